@@ -8,6 +8,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_HELPER_DIR ?= /opt/signoff
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+# extra options for the whole sign-off run, such as --record
+SIGNOFF_FLAGS ?=
 OPENROAD ?= openroad
 
 RTL_FILES := rtl/rtp_pkg.sv $(sort $(filter-out rtl/rtp_pkg.sv,$(wildcard rtl/*.sv)))
@@ -155,7 +157,7 @@ ci:
 FINAL_CHECKS = SCAN_STAGE=6_final PLACED_STAGE=6_final RESET_X_NETLISTS="$(BUILD)/1_synth.v $(BUILD)/6_final.v"
 signoff: gds layout-picture
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	PLACED_DEF=$(BUILD)/6_final.def CHECK_CELLS=1 $(CHECK_RUN) || status=1; \
 	$(MAKE) project-checks $(FINAL_CHECKS) || status=1; \

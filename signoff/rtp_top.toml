@@ -2,6 +2,10 @@
 include = "signoff/rtp_top.limits.toml"
 design = "design.json"
 
+# The timing audit traces each of the 1,280 ports on its own, one search
+# each, in a single thread; at this size that outlasts the default time-out.
+patience = 8
+
 [vars]
 layout = "build/rtp_top"
 
