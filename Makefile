@@ -155,7 +155,7 @@ ci:
 # Sign-off: every stage to GDS, the sign-off command, then the project's own
 # checks on the final layout. Each part runs even when one before it fails.
 FINAL_CHECKS = SCAN_STAGE=6_final PLACED_STAGE=6_final RESET_X_NETLISTS="$(BUILD)/1_synth.v $(BUILD)/6_final.v"
-signoff: gds layout-picture
+signoff: gds layout-picture handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report || status=1; \

@@ -20,7 +20,7 @@ CLOCK_PORTS := clk ref_clk
 
 export FAST_LIBS TECH_LEF CELL_LEFS CELL_GDS LAYER_MAP EMPTY_CELLS CLOCK_PORTS
 
-.PHONY: cts route finish gds layout-picture clock-report clock-report-fails
+.PHONY: cts route finish gds handoff layout-picture clock-report clock-report-fails
 
 cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(BUILD)/3_4_detail_place.odb flow/cts.tcl flow/corners.tcl $(FUNC_SDC)
@@ -44,6 +44,36 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
 		|| { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }; \
 	tail -1 $(BUILD)/logs/6_gds.log; \
 	echo "flow: gds took $$(( $$(date +%s) - start )) s"
+
+# Hand-off views: a timing model for each corner, each in a session of its
+# own, and the LEF, SPEF, netlists, GDS and constraints beside them.
+HANDOFF := $(BUILD)/handoff
+define handoff_corner
+	@mkdir -p $(BUILD)/logs
+	@echo "flow: handoff $(1)"
+	@start=$$(date +%s); \
+	HANDOFF_CORNER=$(1) $(PNR_CMD) flow/handoff.tcl > $(BUILD)/logs/7_handoff_$(1).log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/7_handoff_$(1).log; exit 1; }; \
+	echo "flow: handoff $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+# The models leave out the outside driving cell, which would otherwise be
+# counted into every arc.
+$(HANDOFF)/views.sdc: $(FUNC_SDC)
+	@mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/$(TOP)_SS.lib: $(BUILD)/6_final.odb $(HANDOFF)/views.sdc flow/handoff.tcl
+	$(call handoff_corner,SS)
+
+# The other corners read the slow session's SPEF.
+$(HANDOFF)/$(TOP)_TT.lib $(HANDOFF)/$(TOP)_FF.lib: $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_SS.lib
+	$(call handoff_corner,$*)
+
+handoff: $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_TT.lib $(HANDOFF)/$(TOP)_FF.lib $(BUILD)/6_final.gds
+	cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/
+	@ls $(HANDOFF)
 
 layout-picture: $(BUILD)/reports/6_final.png
 $(BUILD)/reports/6_final.png: $(BUILD)/6_final.def scripts/layout_picture.tcl

@@ -81,7 +81,10 @@ constraints had covered a third of the ports after 50 minutes; up to 30 GB
 of memory), then the clock-tree measurement, the
 floorplan check on the final layout and the project's own checks on the
 final netlist. Other targets: `make place` (through detailed placement),
-`make gds`, `make picture`, `make model` (the Murphi models, outside CI;
+`make gds`, `make handoff` (the hand-off views in `build/rtp_top/handoff/`:
+a timing model at SS, TT and FF written from the routed layout one corner
+a session, the abstract LEF, SPEF, netlists with and without supplies, GDS
+and both SDC files), `make picture`, `make model` (the Murphi models, outside CI;
 needs Debian's rumur), and `make -C tb/unit` (the unit benches).
 
 ## Tools
