@@ -149,6 +149,17 @@ foreach name $clocks {
         puts $out $line
     }
 }
+
+# worst slew at the register clock pins, over both corners
+foreach name $clocks {
+    set worst 0.0
+    foreach pin [all_registers -clock $name -clock_pins] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set line [format "%-8s worst clock-pin slew %.1f ps" $name $worst]
+    puts "clock_report: $line"
+    puts $out $line
+}
 puts $out "Arrivals are midway between early and late, derates included, on extracted wires."
 puts $out "macro_ps is the SRAM clock pin farthest from the registers' mean arrival."
 close $out
