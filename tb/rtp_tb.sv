@@ -673,8 +673,18 @@ module rtp_tb;
     wait_idle(1000);
   endtask
 
-  task automatic pulse_core_reset(int low_cycles);
+  // With on_grant, rst_n falls in a cycle in which gnt_valid is high, which
+  // must then drop at once.
+  task automatic pulse_core_reset(int low_cycles, bit on_grant = 0);
+    int waited;
     @(negedge clk);
+    waited = 0;
+    while (on_grant && gnt_valid !== 1'b1 && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 1000)
+      model.fail("no grant in flight to cut off with rst_n");
     #(period_ns * clk_scale / 4.0);
     rst_n = 1'b0;
     model.reset_core(cycle);

@@ -81,6 +81,32 @@ task automatic test_reset_core();
   start_run();
   first_grant();
 
+  // Assert rst_n while 48 heads fail one a cycle, so that every stage of
+  // the wake-tick divider holds a record. None of them may outlive the reset.
+  $display("  rst_n while 48 heads fail back to back");
+  for (int f = 144; f < 192; f++)
+    cfg_write(1, f, bucket_word(256, 64, 0));
+  cfg_wait();
+  for (int k = 0; k < 6; k++)
+    for (int p = 0; p < 8; p++)
+      send(p, 144 + 8 * k + p, 4096);
+  wait_idle(3000);
+  for (int k = 0; k < 6; k++)
+    for (int p = 0; p < 8; p++)
+      send(p, 144 + 8 * k + p, 512);
+  wait_cycles(28);
+  tick_assert = model.ticks;
+  pulse_core_reset(16);
+  tick_release = model.ticks;
+  first_grant();
+
+  // The wake ticks recorded before the reset come due about 32 ticks later.
+  // Nothing is deferred until then, so a record that outlived the reset
+  // would replay a slot that holds no request.
+  while (model.ticks < tick_release + tick_assert + 40)
+    @(posedge clk);
+  expect_true(model.pending.num() == 0, "reads still waiting after the core reset");
+
   // 4096 bytes of burst at 32 bytes a tick for functions 192 to 239
   for (int f = 192; f < 240; f++)
     cfg_write(1, f, bucket_word(512, 64, 0));
@@ -105,7 +131,10 @@ task automatic test_reset_core();
     for (int p = 0; p < 8; p++)
       send(p, 192 + 8 * k + p, 1024);
   wait_cycles(20);
-  tick_assert = model.ticks;
+
+  // The core counts ticks from the first reset on, so its wake ticks are
+  // at most this far ahead.
+  tick_assert = model.ticks - tick_release;
 
   // Requests, completions and a configuration read stay valid through the
   // reset, so each port sees an access in its first cycle after it.
@@ -114,9 +143,10 @@ task automatic test_reset_core();
     if (model.busy[t])
       pre_reset_tags.push_back(t);
   fork
-    pulse_core_reset(16);
+    pulse_core_reset(16, 1);
     begin
-      wait_cycles(8);
+      wait (rst_n === 1'b0);
+      wait_cycles(7);
       cfg_read(0, 5);
       cfg_read(2, 3);
     end
@@ -397,6 +427,70 @@ task automatic test_config();
   $display("  bucket writes wake deferred heads, every function");
   for (int round = 0; round < 4; round++)
     wake_sweep_round(round);
+
+  $display("  bucket writes beside a head in the last slot of port 5");
+  last_slot_wake();
+endtask
+
+// VF 230 fills slots 0 to 14 of port 5, VF 232 waits on its bucket in slot
+// 15, and VF 234 waits on port 6. Seven ports stream 64-byte reads while
+// VF 234's bucket is rewritten with its old values. Each write costs its
+// five slots and the failed replay of the head that it wakes. A wake of any
+// other head would cost one more slot.
+task automatic last_slot_wake();
+  localparam int WRITES = 4;
+  longint start;
+  longint grants_before;
+  longint window;
+  longint lost;
+
+  // empty three buckets at one byte a tick
+  host_latency = 12;
+  for (int f = 230; f <= 234; f += 2)
+    cfg_write(1, f, bucket_word(16, 64, 0));
+  cfg_wait();
+  send(5, 230, 4096);
+  send(5, 232, 4096);
+  send(6, 234, 4096);
+  wait_idle(3000);
+
+  // hold all 16 slots of port 5 and one slot of port 6
+  for (int i = 0; i < 15; i++)
+    send(5, 230, 4096);
+  send(5, 232, 4096);
+  send(6, 234, 4096);
+  wait_cycles(60);
+  expect_true(queued(230) == 15 && queued(232) == 1 && queued(234) == 1,
+              $sformatf("VFs 230, 232 and 234 have %0d, %0d and %0d reads waiting, expected 15, 1 and 1",
+                        queued(230), queued(232), queued(234)));
+
+  // stream on every port but 5
+  for (int p = 0; p < 8; p++)
+    if (p != 5)
+      feed(p, 160 + p, 4, 8, 64, 64, 0);
+  wait_cycles(30);
+
+  // rewrite the bucket of VF 234 with the values it holds
+  start = cycle;
+  grants_before = grant_count;
+  for (int i = 0; i < WRITES; i++) begin
+    cfg_write(1, 234, bucket_word(16, 64, 0));
+    cfg_wait();
+    wait_cycles(40);
+  end
+  window = cycle - start;
+  lost = window - (grant_count - grants_before);
+  $display("    %0d bucket writes: %0d cycles, %0d admission slots without a grant", WRITES, window, lost);
+  expect_true(lost <= 6 * WRITES + window / 819 + 1,
+              $sformatf("%0d admission slots lost to %0d bucket writes in %0d cycles", lost, WRITES, window));
+  expect_true(queued(232) == 1 && queued(234) == 1, "a head passed with an empty bucket");
+
+  // lift the limits so the lists drain
+  stop_feeds();
+  for (int f = 230; f <= 234; f += 2)
+    cfg_write(1, f, bucket_word(16'hffff, 511, 0));
+  cfg_wait();
+  wait_idle(5000);
 endtask
 
 // Each port defers a 4 KB head and a 64-byte read behind it for eight
@@ -792,6 +886,39 @@ task automatic test_borrow();
   start_run();
   first_grant();
   host_latency = 10;
+
+  // empty the buckets of VF 52 and VF 53 at one byte a tick
+  $display("  borrowing head in slot 3 of port 1 woken by the pool");
+  cfg_write(1, 52, bucket_word(16, 64, 0));
+  cfg_write(1, 53, bucket_word(16, 64, 1));
+  cfg_wait();
+  send(1, 52, 4096);
+  send(1, 53, 4096);
+  wait_idle(3000);
+
+  // VF 52 fills slots 0 to 2 of port 1, so the borrower waits in slot 3
+  for (int i = 0; i < 3; i++)
+    send(1, 52, 4096);
+  wait_cycles(20);
+  send(1, 53, 512);
+  wait_cycles(50);
+  expect_true(queued(53) == 1, "VF 53 passed with an empty bucket and an empty pool");
+
+  // The pool fills at the first scrubber visit of a full idle bucket. The
+  // head must then pass on the pool, hundreds of ticks before its own wake tick.
+  cfg_write(3, 0, 64'd16384);
+  cfg_wait();
+  start_ticks = model.ticks;
+  while (queued(53) > 0 && model.ticks < start_ticks + 48)
+    @(posedge clk);
+  $display("  VF 53 waited %0d ticks after the pool cap was raised", model.ticks - start_ticks);
+  expect_true(queued(53) == 0, "VF 53 in slot 19 was not woken when the pool covered its shortfall");
+
+  // lift both limits so VF 52 drains
+  cfg_write(1, 52, bucket_word(16'hffff, 511, 0));
+  cfg_write(1, 53, bucket_word(16'hffff, 511, 0));
+  cfg_wait();
+  wait_idle(3000);
 
   // pool cap 1 KB; VF 50 borrows, VF 51 runs at 1 Gb/s alone
   cfg_write(3, 0, 64'd16384);
