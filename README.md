@@ -39,8 +39,8 @@ are estimates where a path touches an SRAM.
 | Slew, capacitance, fanout | Liberty's and the SDC's | all within (12 scan-enable pins over in `signoff-1`) | `grid-2`, 0314a93 |
 | Power, sustained workload at TT | reported | 112.3 mW, 90.2 mW of it the SRAMs (estimate) | `grid-2`, 0314a93 |
 | Testbench | every run passes | 12 of 12, on RTL and netlists | `signoff-1`, 156b54c |
-| Mutants | 85% of 30, 70% of 20 control | 86.7% and 90% | `mutants-2`, 4d8300d |
-| Coverage | 90% of lines and branches | 98.8% and 98.0% | `mutants-2`, 4d8300d |
+| Mutants | 85% of 30, 70% of 20 control | 93.3% and 95% (28 of 30, 19 of 20) | `mutants-3`, f2452cb |
+| Coverage | 90% of lines and branches | 98.8% and 98.0% | `mutants-3`, f2452cb |
 
 ## Status
 
