@@ -7,19 +7,20 @@ use ideal clocks and estimated wire parasitics, and the SRAM's timing rests
 on its typical-only view, so they are estimates. A dash means that the
 stage was not reached.
 
-=========== ========== ================== ========= ======= ====== ========= ===== =============================
-Run         Commit     Stage reached      WNS (ps)  TNS     Hold   Overflow  DRC   Area
-=========== ========== ================== ========= ======= ====== ========= ===== =============================
-bench-1     a23fe41    RTL bench          \-        \-      \-     \-        \-    \-
-synth-1     94243eb    synthesis          \-        \-      \-     \-        \-    60,078 cells, 12,979 um2
-placed-1    94243eb    detailed placement +49.1     0       \-     0         \-    52% of 28,353 um2 core
-mutants-1   57c6a4e    RTL mutants        \-        \-      \-     \-        \-    \-
-mutants-2   4d8300d    RTL mutants        \-        \-      \-     \-        \-    \-
-route-1     7cb37ac    GDS, sign-off      +35.0     0       +8.7   0         0     60,444 cells placed
-signoff-1   156b54c    whole sign-off     +44.0     0       +9.1   0         0     die 29,919 um2
-grid-2      0314a93    GDS, three checks  +27.2     0       +11.1  0         0     die 29,919 um2
-mutants-3   f2452cb    RTL mutants        \-        \-      \-     \-        \-    \-
-=========== ========== ================== ========= ======= ====== ========= ===== =============================
+============ ========== ================== ========= ======= ====== ========= ===== =============================
+Run          Commit     Stage reached      WNS (ps)  TNS     Hold   Overflow  DRC   Area
+============ ========== ================== ========= ======= ====== ========= ===== =============================
+bench-1      a23fe41    RTL bench          \-        \-      \-     \-        \-    \-
+synth-1      94243eb    synthesis          \-        \-      \-     \-        \-    60,078 cells, 12,979 um2
+placed-1     94243eb    detailed placement +49.1     0       \-     0         \-    52% of 28,353 um2 core
+mutants-1    57c6a4e    RTL mutants        \-        \-      \-     \-        \-    \-
+mutants-2    4d8300d    RTL mutants        \-        \-      \-     \-        \-    \-
+route-1      7cb37ac    GDS, sign-off      +35.0     0       +8.7   0         0     60,444 cells placed
+signoff-1    156b54c    whole sign-off     +44.0     0       +9.1   0         0     die 29,919 um2
+grid-2       0314a93    GDS, three checks  +27.2     0       +11.1  0         0     die 29,919 um2
+mutants-3    f2452cb    RTL mutants        \-        \-      \-     \-        \-    \-
+sram-clock-3 1278f55    GDS, two checks    +26.8     0       +11.4  0         0     die 29,919 um2
+============ ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
 
@@ -40,3 +41,5 @@ Records:
   figures.
 - `mutants-3 <mutants-3.rst>`_: directed tests for three survivors; 28 of
   30 and 19 of 20 mutants caught.
+- `sram-clock-3 <sram-clock-3.rst>`_: stronger clock buffers at the SRAMs;
+  slack and electrical pass on the rebuilt layout.
