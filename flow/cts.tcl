@@ -78,7 +78,6 @@ report_cts -out_file $reports/4_cts_tree.txt
 # rising-edge registers without an inversion. The SRAM is then clocked
 # close to the registers, while the leaf keeps its load.
 set sram_buffers 0
-set sram_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
 foreach {iterm root_name} $sram_pins {
     dict lappend by_sram [$iterm getInst] $iterm
     dict set root_of [$iterm getInst] $root_name
@@ -135,14 +134,12 @@ dict for {sram iterms} $by_sram {
     set box [$sram getBBox]
     set gap [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
     if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-        set x [expr {[$box xMin] - $gap - [$sram_master getWidth]}]
+        set x [expr {[$box xMin] - $gap - [[$best getMaster] getWidth]}]
     } else {
         set x [expr {[$box xMax] + $gap}]
     }
-    # The two clock pins of an SRAM load 50 fF, which a leaf-sized buffer
-    # drives with up to 200 ps of slew at SS.
     set name "clk_sram_buffer_$sram_buffers"
-    set buffer [odb::dbInst_create $block $sram_master $name]
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
     set net [odb::dbNet_create $block "clk_sram_$sram_buffers"]
     $net setSigType CLOCK
     foreach other [$buffer getITerms] {
@@ -155,7 +152,7 @@ dict for {sram iterms} $by_sram {
     foreach pin $iterms {
         $pin connect $net
     }
-    $buffer setLocation $x [expr {$pin_y - [$sram_master getHeight] / 2}]
+    $buffer setLocation $x [expr {$pin_y - [[$best getMaster] getHeight] / 2}]
     $buffer setPlacementStatus PLACED
     puts [format "cts: %s fed from %s, the leaf %.1f um from its pins" [$sram getName] [$feed getName] \
         [microns $best_distance]]
