@@ -18,6 +18,7 @@ mutants-2    4d8300d    RTL mutants        \-        \-      \-     \-        \-
 route-1      7cb37ac    GDS, sign-off      +35.0     0       +8.7   0         0     60,444 cells placed
 signoff-1    156b54c    whole sign-off     +44.0     0       +9.1   0         0     die 29,919 um2
 grid-2       0314a93    GDS, three checks  +27.2     0       +11.1  0         0     die 29,919 um2
+signoff-2    a34e9ab    whole sign-off     +33.8     0       +11.2  0         0     die 29,919 um2
 mutants-3    f2452cb    RTL mutants        \-        \-      \-     \-        \-    \-
 sram-clock-3 1278f55    GDS, two checks    +26.8     0       +11.4  0         0     die 29,919 um2
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
@@ -39,7 +40,10 @@ Records:
 - `grid-2 <grid-2.rst>`_: slew repair on the global routes and a denser
   mesh; electrical, power and ir pass. Its WNS and hold are the flow's own
   figures.
+- `signoff-2 <signoff-2.rst>`_: whole sign-off run on the layout of
+  grid-2, SIGNOFF PASS.
 - `mutants-3 <mutants-3.rst>`_: directed tests for three survivors; 28 of
   30 and 19 of 20 mutants caught.
 - `sram-clock-3 <sram-clock-3.rst>`_: stronger clock buffers at the SRAMs;
-  slack and electrical pass on the rebuilt layout.
+  slack and electrical pass on the rebuilt layout, taken back after
+  signoff-2.

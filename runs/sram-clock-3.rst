@@ -5,9 +5,8 @@ The clock-tree measurement on the layout of commit a34e9ab showed up to
 152.5 ps of slew at the SRAM clock pins of ``clk``, against at most 41 ps
 at the flops. Each SRAM's two clock pins load 50 fF, and the buffer that
 the clock-tree stage stands beside them copied the cell of the nearest
-register leaf, which was as small as BUFx4f in three places. sign-off's
-clocks check allows 60 ps at a clock pin at TT. The stage now gives each
-SRAM a BUFx16f (commit 1278f55).
+register leaf, which was as small as BUFx4f in three places. The stage was
+changed to give each SRAM a BUFx16f (commit 1278f55).
 
 The layout was rebuilt from the clock trees to GDS in a folder of its own
 (four threads, about four minutes). The route has no overflow and no
@@ -30,7 +29,15 @@ Setup, sign-off                     \-           +26.8 ps
 Hold, sign-off                      \-           +11.4 ps
 =================================== ============ ================
 
-The SRAMs now read about 24 ps earlier, which brings their clock within
+The SRAMs then read about 24 ps earlier, which brings their clock within
 14 ps of the registers' mean and takes the same time from the paths into
 the SRAMs. Clocks, DRC, LVS and the rest of a whole run were not run on
 this layout.
+
+The whole run ``signoff-2`` on the layout before the change then gave
+SIGNOFF PASS with +33.8 ps of setup slack. Its clocks check holds only the
+17,759 register clock pins to 60 ps at TT (worst 25.8 ps), not the SRAM
+clock pins. The change cost 7 ps of sign-off setup slack and had no whole
+run, so it was taken back (commit 0a52460). The SRAM clock-pin slew of up
+to 152.5 ps at SS stays, within the 227 ps that the SRAM's timing view is
+characterized for.

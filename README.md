@@ -11,34 +11,35 @@ behaviour [doc/interface.rst](doc/interface.rst).
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block (run `signoff-1`): SRAM pairs along the
+The picture shows the routed block (run `signoff-2`): SRAM pairs along the
 south edge, logic above them, every pin on the north edge.
 
 ## Targets and results
 
-The block is **not signed off**: no whole sign-off run has yet given
-SIGNOFF PASS. Open items stand in [signoff/pending](signoff/pending), and
-every run that decided something has a record in [runs/](runs/runs.rst).
+The whole sign-off run `signoff-2` (commit a34e9ab) gave **SIGNOFF PASS**
+in both modes at SS, TT and FF. The one open project item, the planned
+size, stands in [signoff/pending](signoff/pending), and every run that
+decided something has a record in [runs/](runs/runs.rst).
 Timing and power figures rest on the SRAM's typical-only timing view and
 are estimates where a path touches an SRAM.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +44.0 ps (func), sign-off slack passes in both modes at SS, TT and FF | `signoff-1`, 156b54c |
-| Hold at SS and FF, 8 ps | slack >= 0 | +34.5 ps at SS, +9.1 ps at FF | `signoff-1`, 156b54c |
-| Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings pass sign-off | `signoff-1`, 156b54c |
-| Grant rate, sustained workload | >= 0.998 | 0.9988 | `mutants-2`, 4d8300d |
-| Completion rate, sustained workload | >= 0.998 | 0.9988 | `mutants-2`, 4d8300d |
-| Latency without contention | <= 8 cycles | 7 cycles | `mutants-2`, 4d8300d |
+| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +33.8 ps (func), sign-off slack passes in both modes at SS, TT and FF | `signoff-2`, a34e9ab |
+| Hold at SS and FF, 8 ps | slack >= 0 | +36.7 ps at SS, +11.2 ps at FF | `signoff-2`, a34e9ab |
+| Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings, sdc, constrained and exceptions pass sign-off | `signoff-2`, a34e9ab |
+| Grant rate, sustained workload | >= 0.998 | 0.9988 | `signoff-2`, a34e9ab |
+| Completion rate, sustained workload | >= 0.998 | 0.9988 | `signoff-2`, a34e9ab |
+| Latency without contention | <= 8 cycles | 7 cycles | `signoff-2`, a34e9ab |
 | Planned size | about 50,000 cells | 60,078 cells at synthesis (TAGS = 512) | `synth-1`, 94243eb |
 | Outline | 2:1, long edge north, 46% | die 244.62 x 122.31 um (29,919 um2), 46.0% at floorplan | `placed-1`, 94243eb |
-| Pins | north edge, hub's order | all 1,280 on the north edge in order | `signoff-1`, 156b54c |
-| SLVT share | <= 32% of cells | 9.4% after placement | `signoff-1`, 156b54c |
-| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7; routing, DRC and LVS pass | `signoff-1`, 156b54c |
-| Static IR drop, SRAMs at 2 mW | <= 3% per rail | VDD 1.33%, VSS 1.39% (3.17% on VSS in `signoff-1`) | `grid-2`, 0314a93 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | all within (12 scan-enable pins over in `signoff-1`) | `grid-2`, 0314a93 |
-| Power, sustained workload at TT | reported | 112.3 mW, 90.2 mW of it the SRAMs (estimate) | `grid-2`, 0314a93 |
-| Testbench | every run passes | 12 of 12, on RTL and netlists | `signoff-1`, 156b54c |
+| Pins | north edge, hub's order | all 1,280 on the north edge in order | `signoff-2`, a34e9ab |
+| SLVT share | <= 32% of cells | 5.6% of logic cells in the final layout | `signoff-2`, a34e9ab |
+| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7; routing, DRC and LVS pass | `signoff-2`, a34e9ab |
+| Static IR drop, SRAMs at 2 mW | <= 3% per rail | VDD 1.33%, VSS 1.39% | `signoff-2`, a34e9ab |
+| Slew, capacitance, fanout | Liberty's and the SDC's | all within; register clock pins 25.8 ps at TT (sign-off's 60 ps) | `signoff-2`, a34e9ab |
+| Power, sustained workload at TT | reported | 112.3 mW, 90.2 mW of it the SRAMs (estimate) | `signoff-2`, a34e9ab |
+| Testbench | every run passes | 12 of 12, on RTL and netlists | `signoff-2`, a34e9ab |
 | Mutants | 85% of 30, 70% of 20 control | 93.3% and 95% (28 of 30, 19 of 20) | `mutants-3`, f2452cb |
 | Coverage | 90% of lines and branches | 98.8% and 98.0% | `mutants-3`, f2452cb |
 
@@ -47,18 +48,21 @@ are estimates where a path touches an SRAM.
 The RTL is frozen at commit b39085d. From there on, every RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
 
-Closed: the specification and review table, the protocol models, the RTL
-and its testbench (both mutant bars and coverage met), the constraints of
-both modes, and the flow from synthesis to GDS, with equivalence, structure,
-crossings, gate simulation, slack in every mode and corner, routing, DRC
-and LVS passing in sign-off.
+The latest whole sign-off run is `signoff-2` (commit a34e9ab, the layout of
+`grid-2`). It gave SIGNOFF PASS: all 27 checks that apply passed, in the
+modes `func` and `shift` at SS, TT and FF. The run ran in a clean checkout
+without the locked limits beside it, so lock had nothing to compare there;
+lock passes in the work tree. The bench has since gained three directed
+tests (`mutants-3`), and the flow has gained the hand-off views. Neither
+changes the layout.
 
-Open: the sdc, constrained, exceptions and clocks checks of a whole run,
-which `signoff-1` did not finish, a whole sign-off run on the layout of
-`grid-2`, whose slew and IR fixes passed their checks but whose slack,
-DRC and LVS were judged only on the layout before them, and the items in
-[signoff/pending](signoff/pending). The planned size of about 50,000 cells
-is exceeded by 20% (see `runs/synth-1.rst`).
+Known weaknesses, none of them failed by sign-off: the planned size of
+about 50,000 cells is exceeded by 20% (see `runs/synth-1.rst`), hold at
+FF has 11.2 ps, and the SRAM clock pins see up to 152.5 ps of slew at SS,
+which sign-off does not judge (`runs/sram-clock-3.rst`).
+
+The block is flat, so it has one level. Sign-off's slack check on the whole
+layout is its flat timing, and no separate flat-timing script exists.
 
 ## Use
 
@@ -75,12 +79,12 @@ four-state check of the control outputs after reset, and the utilization
 and SLVT figures. `make project-checks-fails` shows each of the project's
 own checks refusing its bad input.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS (about 12
-minutes on four threads), runs the whole `signoff run` (in `signoff-1` its audit of the port
-constraints had covered a third of the ports after 50 minutes; up to 30 GB
-of memory), then the clock-tree measurement, the
-floorplan check on the final layout and the project's own checks on the
-final netlist. Other targets: `make place` (through detailed placement),
+`make signoff` rebuilds every stage from a clean checkout to GDS (about five
+minutes on four threads) and the hand-off views, runs the whole
+`signoff run` (about 4 hours 45 minutes in `signoff-2`, nearly all of it the audit of the port constraints, which traces each of the 1,042 inputs on its own; up to 30 GB of memory), then the clock-tree
+measurement, the floorplan check on the final layout and the project's
+own checks on the final netlist. `make signoff SIGNOFF_FLAGS=--record`
+also renews `runs/signoff.csv`. Other targets: `make place` (through detailed placement),
 `make gds`, `make handoff` (the hand-off views in `build/rtp_top/handoff/`:
 a timing model at SS, TT and FF written from the routed layout one corner
 a session, the abstract LEF, SPEF, netlists with and without supplies, GDS
