@@ -84,7 +84,9 @@ floorplan check on the final layout and the project's own checks on the
 final netlist. The clock-tree measurement gave the register skew of
 ``clk`` as 11.0 ps at SS and 7.4 ps at FF, with a mean insertion delay of
 144.1 ps and 81.2 ps. It also showed up to 152.5 ps of slew at the SRAM
-clock pins (``sram-clock-3``), which sign-off does not judge.
+clock pins (``sram-clock-3``), which sign-off does not judge. Every
+project check passed, and each of their bad inputs was refused. The
+whole ``make signoff`` took 4 hours 52 minutes and ended without an error.
 
 Noted by sign-off and left as they are:
 
