@@ -80,11 +80,13 @@ and SLVT figures. `make project-checks-fails` shows each of the project's
 own checks refusing its bad input.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS (about five
-minutes on four threads) and the hand-off views, runs the whole
-`signoff run` (about 4 hours 45 minutes in `signoff-2`, nearly all of it the audit of the port constraints, which traces each of the 1,042 inputs on its own; up to 30 GB of memory), then the clock-tree
-measurement, the floorplan check on the final layout and the project's
-own checks on the final netlist. `make signoff SIGNOFF_FLAGS=--record`
-also renews `runs/signoff.csv`. Other targets: `make place` (through detailed placement),
+minutes on four threads) and the hand-off views, then runs the whole
+`signoff run`. That took about 4 hours 45 minutes in `signoff-2` and up to
+30 GB of memory, nearly all of it in the audit of the port constraints,
+which traces each of the 1,042 inputs on its own. Then come the clock-tree
+measurement, the floorplan check on the final layout and the project's own
+checks on the final netlist. `make signoff SIGNOFF_FLAGS=--record` also
+renews `runs/signoff.csv`. Other targets: `make place` (through detailed placement),
 `make gds`, `make handoff` (the hand-off views in `build/rtp_top/handoff/`:
 a timing model at SS, TT and FF written from the routed layout one corner
 a session, the abstract LEF, SPEF, netlists with and without supplies, GDS
