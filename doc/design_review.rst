@@ -284,7 +284,9 @@ in some traffic, and Low where only a limit or a record is affected.
      - A hold ends when the held slot's replay is decided, granted or
        failed, and a failed head waits again under its new record. The RTL
        already ends a hold on either outcome.
-     - open, no test yet
+     - ``test=shared``, a head woken by shared credits that fails on the
+       shared tag held for a second head, which waits on that tag. Each
+       is granted within 100 cycles of the shared tag freed for it.
    * - E3
      - Under change 1 a 64-credit draw must leave 257 credits free, so a
        shared capacity below 321 credits could leave such a head waiting
@@ -354,7 +356,10 @@ in some traffic, and Low where only a limit or a record is affected.
      - Low
      - Stated as an exception to the wake rule. The replay fails as a head
        and waits again under its new record.
-     - open
+     - ``test=shared``, a reservation raised by 8 credits from 4 cycles
+       before to 7 after the release that wakes a 64-credit head. The head
+       never passes short and is granted once 8 more credits are back. The
+       ports do not show which writes land between wake and replay.
    * - E10
      - Functions A and B borrow from a pool of 1,000 bytes. The pool wakes
        A's head, 800 bytes short, and a new read of B, 600 bytes short,
@@ -364,7 +369,10 @@ in some traffic, and Low where only a limit or a record is affected.
        of other functions fail until A's replay is decided. The plan now
        states the hold. A draw decided in the cycle of the wake itself is
        not held, and is listed with the exceptions of the wake rule.
-     - open
+     - ``test=borrow``, a second borrower decided 1 to 4 cycles ahead of
+       the woken head's replay, as timed without it. The head is granted
+       on time and the second borrower only at the next fill. A draw in
+       the cycle of the wake is not placed.
    * - E11
      - The statement of work limits a function past its reserved credits.
        A function with one reserved credit left that reads two credits is

@@ -599,6 +599,15 @@ package rtp_ref_pkg;
           rtags[index] = data[7:0];
           rcred[index] = data[19:8];
           cap[index] = data[31:20];
+
+          // A grant decided after the write's slot may be sampled before
+          // its response, so the over-commit is checked here as well.
+          if (shared_cred_held > shared_cred_capacity())
+            fail($sformatf("reservation of func %0d leaves %0d shared credits held of a capacity of %0d",
+                           index, shared_cred_held, shared_cred_capacity()));
+          if (shared_tags_held > shared_tag_capacity())
+            fail($sformatf("reservation of func %0d leaves %0d shared tags held of a capacity of %0d",
+                           index, shared_tags_held, shared_tag_capacity()));
         end
         1: begin
           rate[index] = data[15:0];
@@ -607,6 +616,13 @@ package rtp_ref_pkg;
         end
         2: weight[index] = data[15:0];
         3: begin
+          // A full bucket passes what it gained since its last refill at its
+          // next refill, under the cap then in force, so a raised cap can
+          // fill at once.
+          if (data[19:0] > pool_cap)
+            for (int f = 0; f < FUNCS; f++)
+              if (level[f] >= longint'(burst[f]) * 1024)
+                pool = data[19:0];
           pool_cap = data[19:0];
           if (pool > pool_cap)
             pool = pool_cap;

@@ -161,6 +161,7 @@ module rtp_tb;
   longint func_bytes [256];
   longint func_accepted [256];
   longint func_granted [256];
+  int watch_free [$];
   int watch_func;
   int watch_lens [$];
   longint watch_cycles [$];
@@ -172,6 +173,7 @@ module rtp_tb;
   logic [63:0] last_rsp_data;
   logic [63:0] cfg_pkt [$];
   int cfg_pkt_want;
+  longint cfg_done_cycle;
 
   initial begin
     model = new();
@@ -213,6 +215,7 @@ module rtp_tb;
     last_rsp_last = 0;
     last_rsp_data = '0;
     cfg_pkt_want = -1;
+    cfg_done_cycle = -1;
     for (int p = 0; p < 8; p++) begin
       req_data[p] = '0;
       req_taken[p] = 0;
@@ -373,6 +376,7 @@ module rtp_tb;
       if (gnt_data[16:9] == watch_func) begin
         watch_lens.push_back(gnt_data[93:81]);
         watch_cycles.push_back(cycle);
+        watch_free.push_back(model.shared_cred_capacity() - model.shared_cred_held);
       end
       model.grant(gnt_data, cycle);
       grant_count++;
@@ -400,6 +404,7 @@ module rtp_tb;
         if (cfg_req_last) begin
           model.cfg_request(cfg_pkt[0], cfg_pkt.size() > 1 ? cfg_pkt[1] : 64'h0, cfg_pkt.size(), cfg_pkt_want, cycle);
           cfg_pkt.delete();
+          cfg_done_cycle = cycle;
         end
       end
     end

@@ -1030,6 +1030,101 @@ task automatic test_borrow();
   cfg_write(1, 50, bucket_word(16'hffff, 511, 0));
   cfg_write(1, 51, bucket_word(16'hffff, 511, 0));
   cfg_wait();
+  wait_idle(3000);
+  pool_hold();
+endtask
+
+// VF 56 waits 800 bytes short with the pool cap at 0. Raising the cap to
+// 1,000 bytes and sending a read of VF 60, whose bucket is full, fills the
+// pool at that read's refill and wakes VF 56. The first trial times VF 56's
+// grant from VF 60's read. In the others a read of VF 58, 600 bytes short,
+// is decided 1 to 4 cycles ahead of VF 56's replay, so it must fail on the
+// pool held for VF 56 and wait for the next fill.
+task automatic pool_hold();
+  longint latency;
+
+  $display("  borrow pool held for the head that it wakes");
+  cfg_write(3, 0, 64'd0);
+  cfg_write(1, 56, bucket_word(16, 64, 1));
+  cfg_write(1, 58, bucket_word(16, 64, 1));
+  cfg_wait();
+  send(1, 56, 4096);
+  send(3, 58, 4096);
+  wait_idle(3000);
+
+  latency = 0;
+  pool_trial(0, latency);
+  for (int ahead = 1; ahead <= 4; ahead++)
+    pool_trial(ahead, latency);
+
+  cfg_write(1, 56, bucket_word(16'hffff, 511, 0));
+  cfg_write(1, 58, bucket_word(16'hffff, 511, 0));
+  cfg_wait();
+endtask
+
+// A scrubber visit can fill the pool between the cap write and VF 60's
+// refill. VF 56 is then granted early, and the trial is run again.
+task automatic pool_trial(int ahead, inout longint latency);
+  longint filled;
+  longint taken;
+  bit granted;
+  bit early;
+  bit other_first;
+
+  for (int attempt = 0; attempt < 3; attempt++) begin
+    send(1, 56, 800);
+    wait_cycles(30);
+    expect_true(queued(56) == 1, "VF 56 passed 800 bytes short with an empty pool");
+    cfg_write(3, 0, 64'd16000);
+    cfg_wait();
+
+    // fill the pool, and place VF 58's read against the timed replay
+    @(negedge clk);
+    #(period_ns * clk_scale / 4.0);
+    send(2, 60, 64);
+    if (ahead > 0) begin
+      repeat (latency - 8 - ahead) @(negedge clk);
+      #(period_ns * clk_scale / 4.0);
+      send(3, 58, 600);
+    end
+    wait_granted(56, 300);
+    granted = queued(56) == 0;
+    filled = func_accepted[60];
+    taken = func_granted[56] - filled;
+    other_first = ahead > 0 && func_granted[58] > func_accepted[58] &&
+                  (!granted || func_granted[58] < func_granted[56]);
+    early = granted && (ahead == 0 ? taken <= 8 : taken < latency - 1);
+
+    // fill the pool again for VF 58, then empty it
+    wait_cycles(60);
+    send(2, 60, 64);
+    if (ahead > 0)
+      wait_granted(58, 300);
+    wait_granted(56, 300);
+    cfg_write(3, 0, 64'd0);
+    cfg_wait();
+    if (early && !other_first) begin
+      $display("    VF 56 granted %0d cycles after VF 60's read, the scrubber filled the pool first", taken);
+      continue;
+    end
+
+    if (ahead == 0) begin
+      latency = taken;
+      $display("    VF 56 granted %0d cycles after the read that fills the pool", taken);
+    end else begin
+      if (granted)
+        $display("    VF 58 accepted %0d cycles after VF 60's read: VF 58 granted %s, VF 56 %0d cycles after the fill",
+                 func_accepted[58] - filled, other_first ? "first" : "at the next fill", taken);
+      else
+        $display("    VF 58 accepted %0d cycles after VF 60's read: VF 58 granted %s, VF 56 still waiting",
+                 func_accepted[58] - filled, other_first ? "first" : "at the next fill");
+      expect_true(!other_first, $sformatf("VF 58 drew the pool held for VF 56, decided %0d cycles ahead of its replay", ahead));
+      expect_true(granted && taken <= latency + 1,
+                  $sformatf("VF 56 not granted within %0d cycles of the pool filling", latency + 1));
+    end
+    return;
+  end
+  model.fail("the scrubber filled the pool ahead of VF 60's read in three trials");
 endtask
 
 // Slow core clock and an idle gap longer than a stamp wrap
@@ -1296,6 +1391,205 @@ task automatic test_shared();
   $display("  large read waiting: %0d", queued(90));
   expect_true(queued(90) == 0, "large read starved by small reads after three releases");
   stop_feeds();
+
+  // quiet the block for the holds below
+  hold_all(0);
+  release_held();
+  wait_idle(5000);
+  crossed_holds();
+  reservation_at_replay();
+endtask
+
+// Shared pool holds
+
+function automatic int shared_free();
+  return model.shared_cred_capacity() - model.shared_cred_held;
+endfunction
+
+// Return credits from the held reads of funcs first to last, 64 bytes a
+// credit, leaving each read at least one. The model counts bytes only once a
+// completion is in, so call it again only after these have been accepted.
+function automatic void give_back(int first, int last, int credits, longint due);
+  int take;
+  foreach (held_q[i]) begin
+    if (credits <= 0)
+      break;
+    if (held_q[i].func < first || held_q[i].func > last)
+      continue;
+    take = model.t_bytes[held_q[i].tag] / 64 - 1;
+    if (take <= 0)
+      continue;
+    if (take > credits)
+      take = credits;
+    schedule_cpl(held_q[i].tag, 64 * take, 0, due);
+    credits -= take;
+    due++;
+  end
+  if (credits > 0)
+    model.fail($sformatf("reads of funcs %0d to %0d hold %0d credits too few to give back", first, last, credits));
+endfunction
+
+// Head A (func 178) holds the shared credits and head C (func 176) the
+// shared tag. Woken by credits, A fails on the tag held for C, and C, woken
+// by a free tag, would fail on the credits held for A if A's hold outlived
+// its failed replay. Funcs 170 and 172 reserve all but three tags, so func
+// 170 draws shared credits on tags of its own.
+task automatic crossed_holds();
+  localparam int BOUND = 100;
+  held_t h;
+  longint freed;
+
+  $display("  two heads holding the shared credits and the shared tag");
+  cfg_write(0, 170, quota_word(255, 0, 2048));
+  cfg_write(0, 172, quota_word(254, 0, 64));
+  cfg_wait();
+  for (int f = 170; f <= 178; f += 2)
+    host_hold[f] = 1;
+
+  // take the three shared tags with func 174, then let C wait for one
+  for (int i = 0; i < 3; i++)
+    send(0, 174, 4096);
+  wait_granted(174, 200);
+  send(1, 176, 64);
+  wait_cycles(40);
+  expect_true(queued(176) == 1, "func 176 drew a shared tag with none free");
+
+  // Draw 1,280 shared credits on the tags of func 170, past its burst, and
+  // leave 40 of the rest with a reservation of func 180, so A waits for 64.
+  for (int i = 0; i < 20; i++)
+    send(2, 170, 4096);
+  wait_granted(170, 1000);
+  wait_cycles(20);
+  cfg_write(0, 180, quota_word(0, shared_free() - 40, 2048));
+  cfg_wait();
+  send(3, 178, 4096);
+  wait_cycles(40);
+  expect_true(queued(178) == 1, $sformatf("func 178 drew 64 shared credits with %0d free", shared_free()));
+
+  // return 640 credits on reserved tags, which wakes A with no shared tag free
+  for (int i = 0; i < 10; i++) begin
+    h = take_held(170);
+    schedule_cpl(h.tag, 4096, 0, cycle + i);
+  end
+  wait_cycles(80);
+  expect_true(queued(178) == 1 && queued(176) == 1, "a head passed with no shared tag free");
+
+  // free a shared tag for C, then one for A
+  h = take_held(174);
+  schedule_cpl(h.tag, 4096, 0, cycle);
+  freed = cycle;
+  while (queued(176) > 0 && cycle - freed < BOUND)
+    @(posedge clk);
+  expect_true(queued(176) == 0,
+              $sformatf("func 176 not granted within %0d cycles of a free shared tag, while func 178 waits on it", BOUND));
+  expect_true(queued(178) == 1, "func 178 passed on the shared tag taken by func 176");
+  if (queued(176) == 0)
+    $display("    func 176 granted %0d cycles after a shared tag was freed", func_granted[176] - freed);
+  h = take_held(174);
+  schedule_cpl(h.tag, 4096, 0, cycle);
+  freed = cycle;
+  while (queued(178) > 0 && cycle - freed < BOUND)
+    @(posedge clk);
+  expect_true(queued(178) == 0, $sformatf("func 178 not granted within %0d cycles of a free shared tag", BOUND));
+  if (queued(178) == 0)
+    $display("    func 178 granted %0d cycles after the second shared tag was freed", func_granted[178] - freed);
+
+  // give everything back
+  for (int f = 170; f <= 178; f += 2)
+    host_hold[f] = 0;
+  release_held();
+  wait_idle(3000);
+  cfg_write(0, 170, quota_word(0, 0, 2048));
+  cfg_write(0, 172, quota_word(0, 0, 2048));
+  cfg_write(0, 180, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Funcs 184 to 191 fill the shared pool in turn until a 4 KB read waits,
+// then return one credit at a time until that read passes, which gives the
+// fewest free credits that wake a 64-credit head. In each trial func 182
+// waits one credit below that level, one credit comes back, and the
+// reservation of func 180 is raised by 8 around that release. A replay after
+// the raise must fail, and the head must pass once 8 more credits are back.
+task automatic reservation_at_replay();
+  localparam int FIRST = -4;
+  localparam int LAST = 7;
+  localparam int BOUND = 100;
+  int level;
+  int steps;
+  int filler;
+  longint base;
+  longint back;
+  longint late;
+
+  $display("  reservation raised between the wake and the replay of a head");
+  for (int f = 182; f < 192; f++)
+    host_hold[f] = 1;
+
+  // fill from eight functions, so that no bucket runs short
+  filler = 184;
+  for (int i = 0; i < 40; i++) begin
+    filler = 184 + i % 8;
+    send(0, filler, 4096);
+    wait_cycles(30);
+    if (queued(filler) > 0)
+      break;
+  end
+  expect_true(queued(filler) == 1, "the fillers never waited on the shared pool");
+
+  // return a credit at a time, spaced so that each wake clears the next release
+  watch_func = filler;
+  watch_free.delete();
+  steps = 0;
+  while (queued(filler) > 0 && steps < 70) begin
+    give_back(184, 191, 1, cycle);
+    wait_cycles(24);
+    steps++;
+  end
+  watch_func = -1;
+  level = watch_free.size() > 0 ? watch_free[watch_free.size() - 1] : 64;
+  $display("    a 64-credit head is woken at %0d free shared credits, %0d returned", level, steps);
+
+  for (int offset = FIRST; offset <= LAST; offset++) begin
+    give_back(184, 191, level - 1 - shared_free(), cycle);
+    wait_cycles(20);
+    send(1, 182, 4096);
+    wait_cycles(30);
+    expect_true(queued(182) == 1, $sformatf("func 182 passed with %0d free shared credits", shared_free()));
+
+    // return one credit, and land the write's last beat offset cycles from it
+    @(negedge clk);
+    #(period_ns * clk_scale / 4.0);
+    base = cycle;
+    give_back(184, 191, 1, base + 8);
+    repeat (6 + offset) @(negedge clk);
+    #(period_ns * clk_scale / 4.0);
+    cfg_write(0, 180, quota_word(0, model.rcred[180] + 8, 2048), -1);
+    wait_cycles(60);
+    late = cfg_done_cycle - last_cpl_cycle;
+
+    if (queued(182) == 0) begin
+      $display("    write %0d cycles after the release: head granted first", late);
+    end else begin
+      give_back(184, 191, 8, cycle);
+      back = cycle;
+      while (queued(182) > 0 && cycle - back < BOUND)
+        @(posedge clk);
+      expect_true(queued(182) == 0,
+                  $sformatf("write %0d cycles after the release: func 182 not granted within %0d cycles of 8 more credits",
+                            late, BOUND));
+      $display("    write %0d cycles after the release: head waits, granted %0d cycles after 8 more credits",
+               late, func_granted[182] - back);
+    end
+    cfg_wait();
+  end
+
+  for (int f = 182; f < 192; f++)
+    host_hold[f] = 0;
+  release_held();
+  wait_idle(3000);
+  cfg_write(0, 180, quota_word(0, 0, 2048));
+  cfg_wait();
 endtask
 
 // Ordering and back-to-back refill

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 6aceb27..a79d46b 100644
+index 46de3bd..173b8e3 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,6 +26,13 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
@@ -25,7 +25,7 @@ index 6aceb27..a79d46b 100644
  - No function is granted more tokens than its bucket could hold, with a
    slack of two ticks of its rate. A function with borrowing enabled may add
    what the borrow pool could hold. The model refills every tick, earlier
-@@ -74,7 +83,8 @@ Run             What it does
+@@ -79,7 +88,8 @@ Run             What it does
                  read, then port 0 streams alone. Prints ``FIGURE grant_rate``,
                  ``FIGURE completion_rate`` (eight ports) and
                  ``FIGURE grant_rate_one_port``, and fails below 0.998. This is the
@@ -35,7 +35,7 @@ index 6aceb27..a79d46b 100644
  ``latency``     One request at a time on each port, three lengths. Prints
                  ``FIGURE grant_latency_cycles``, counted from the accepting edge to the
                  edge that loads the grant register, and fails above 8 or when fewer
-@@ -137,7 +147,9 @@ Run             What it does
+@@ -148,7 +158,9 @@ Run             What it does
  ``shared``      Split draw, a read of a function holding its one reserved tag decided
                  at the edge of a partial completion (it takes a shared tag, and the pool
                  read shows it), reservation against total in-use, the ``R + S`` bound,
@@ -43,11 +43,11 @@ index 6aceb27..a79d46b 100644
 +                and a 64-credit read behind small reads on an exhausted shared pool
 +                (31 reads fill the pool first, 27 with the floor). The floor cases
 +                come before that read (see `Change orders`_).
- ``order``       Back-to-back requests after idle against an 8 KB burst, one function
-                 issuing every cycle while its own read returns in 16 completions, the
-                 protocol models' counterexamples, rate-limited functions with mixed
-@@ -216,6 +228,53 @@ C5      ``errors``      completions on a tag freed one and two cycles earlier
- C6      ``borrow``      the borrower gets at least 60% of what the pool offers
+                 Then two heads that each fail on a hold of the other (E2), and a
+                 reservation raised by 8 credits around the release that wakes a
+                 64-credit head (E9), see `Review findings`_.
+@@ -265,6 +277,53 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
+                         and VF 58 only after the pool fills again
  ======= =============== ===================================================================
  
 +Change orders
@@ -101,7 +101,7 @@ index 6aceb27..a79d46b 100644
  ------------------------------
  
 diff --git a/tb/rtp_ref_model.sv b/tb/rtp_ref_model.sv
-index 855f935..a2c0e19 100644
+index a45d28d..f9cf9b0 100644
 --- a/tb/rtp_ref_model.sv
 +++ b/tb/rtp_ref_model.sv
 @@ -2,8 +2,16 @@
@@ -190,10 +190,10 @@ index 855f935..a2c0e19 100644
          fail($sformatf("func %0d granted %0d credits with %0d in use, above reservation %0d plus cap %0d",
                         func, need, use_cred[func], rcred[func], cap[func]));
 diff --git a/tb/rtp_tb.sv b/tb/rtp_tb.sv
-index 3b5a672..7ad305c 100644
+index cf55beb..051a4f8 100644
 --- a/tb/rtp_tb.sv
 +++ b/tb/rtp_tb.sv
-@@ -757,6 +757,8 @@ module rtp_tb;
+@@ -783,6 +783,8 @@ module rtp_tb;
        watchdog_ns = 1200000.0;
      #1;
      $display("rtp_tb: test %s", test_name);
@@ -203,7 +203,7 @@ index 3b5a672..7ad305c 100644
        "workload": test_workload();
        "latency": test_latency();
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index a73f067..d03b0b5 100644
+index bcd0c5e..470627d 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
 @@ -32,9 +32,46 @@ task automatic test_workload();
@@ -253,7 +253,7 @@ index a73f067..d03b0b5 100644
  endtask
  
  // Latency without contention
-@@ -1195,10 +1232,14 @@ task automatic test_shared();
+@@ -1365,10 +1402,14 @@ task automatic test_shared();
    cfg_write(0, 82, quota_word(0, 0, 2048));
    cfg_wait();
  
@@ -270,7 +270,7 @@ index a73f067..d03b0b5 100644
      send(0, 84, 4096);
    wait_granted(84, 4000);
    for (int p = 1; p < 5; p++) begin
-@@ -1366,3 +1407,196 @@ task automatic test_order();
+@@ -1735,3 +1776,196 @@ task automatic test_order();
    stop_feeds();
    rsp_random = 0;
  endtask

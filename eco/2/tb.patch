@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index a79d46b..2405d6f 100644
+index 173b8e3..5d789e5 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -27,11 +27,11 @@ watchdog ends every run. The bench runs in two-state and in four-state
@@ -19,17 +19,17 @@ index a79d46b..2405d6f 100644
  
  What every run checks
  ---------------------
-@@ -150,7 +150,8 @@ Run             What it does
-                 and a 64-credit read behind small reads on an exhausted shared pool
-                 (31 reads fill the pool first, 27 with the floor). The floor cases
-                 come before that read (see `Change orders`_).
+@@ -164,7 +164,8 @@ Run             What it does
+                 Then two heads that each fail on a hold of the other (E2), and a
+                 reservation raised by 8 credits around the release that wakes a
+                 64-credit head (E9), see `Review findings`_.
 -``order``       Back-to-back requests after idle against an 8 KB burst, one function
 +``order``       The arbiter's order of grants (see `Change orders`_), then
 +                back-to-back requests after idle against an 8 KB burst, one function
                  issuing every cycle while its own read returns in 16 completions, the
                  protocol models' counterexamples, rate-limited functions with mixed
                  lengths on all ports, and random traffic with split completions and
-@@ -270,6 +271,19 @@ sustained workload, slow host           ``workload`` Host latency 24 cycles, so
+@@ -319,6 +320,19 @@ sustained workload, slow host           ``workload`` Host latency 24 cycles, so
                                                       below 0.98 of the rate that the reads in flight
                                                       allow, 1.0 without the floor (32 reads) and 0.9
                                                       with it (27 / 30).
@@ -50,7 +50,7 @@ index a79d46b..2405d6f 100644
  
  ``FIGURE shared_free_min`` gives the fewest shared credits that a draw left
 diff --git a/tb/rtp_ref_model.sv b/tb/rtp_ref_model.sv
-index a2c0e19..97fe0d8 100644
+index f9cf9b0..d3df89b 100644
 --- a/tb/rtp_ref_model.sv
 +++ b/tb/rtp_ref_model.sv
 @@ -2,10 +2,11 @@
@@ -135,10 +135,10 @@ index a2c0e19..97fe0d8 100644
        int tag;
        int func;
 diff --git a/tb/rtp_tb.sv b/tb/rtp_tb.sv
-index 7ad305c..75c2e49 100644
+index 051a4f8..9dd33b3 100644
 --- a/tb/rtp_tb.sv
 +++ b/tb/rtp_tb.sv
-@@ -162,6 +162,8 @@ module rtp_tb;
+@@ -165,6 +165,8 @@ module rtp_tb;
    int watch_func;
    int watch_lens [$];
    longint watch_cycles [$];
@@ -147,7 +147,7 @@ index 7ad305c..75c2e49 100644
  
    // configuration response checks
    logic last_rsp_valid;
-@@ -226,6 +228,7 @@ module rtp_tb;
+@@ -233,6 +235,7 @@ module rtp_tb;
        func_granted[f] = 0;
      end
      watch_func = -1;
@@ -155,7 +155,7 @@ index 7ad305c..75c2e49 100644
    end
  
    // Ticks, none while ref_rst_n is low
-@@ -354,6 +357,8 @@ module rtp_tb;
+@@ -371,6 +374,8 @@ module rtp_tb;
        if (model.pending.exists(gnt_data[80:17])) begin
          port_grants[model.pending[gnt_data[80:17]].port]++;
          func_bytes[gnt_data[16:9]] += gnt_data[93:81];
@@ -165,10 +165,10 @@ index 7ad305c..75c2e49 100644
        func_granted[gnt_data[16:9]] = cycle;
        if (gnt_data[16:9] == watch_func) begin
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index d03b0b5..4b7913c 100644
+index 470627d..16f8249 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
-@@ -1272,6 +1272,7 @@ task automatic test_order();
+@@ -1641,6 +1641,7 @@ task automatic test_order();
  
    start_run();
    first_grant();
@@ -176,7 +176,7 @@ index d03b0b5..4b7913c 100644
    host_latency = 10;
  
    // back-to-back requests after idle take the refill once
-@@ -1600,3 +1601,84 @@ task automatic shared_floor();
+@@ -1969,3 +1970,84 @@ task automatic shared_floor();
    cfg_write(0, SPLIT, quota_word(0, 0, 2048));
    cfg_wait();
  endtask
