@@ -27,35 +27,40 @@ Gate-level edit
 
 Each change is made on the routed database of its start (the base for
 change 1, change 1's for change 2) by ``make -f flow/eco.mk eco1`` or
-``eco2``.
+``eco2``. The edit is written by hand at the point of change, in the
+change's own script, and proved against the patched RTL's synthesis.
 
 #. The patched copy is synthesized with the base's synthesis stage.
-#. ``flow/eco_patch.py`` compares the start's routed netlist with the new
-   one in functional mode (``scan_en`` and ``test_mode`` held low, the scan
-   outputs left out). Register outputs, SRAM outputs and input ports are
-   the common inputs, and register inputs, SRAM inputs, clock-gate enables
-   and output ports are the sinks. Both netlists are simulated on random
-   patterns and on patterns around every counterexample found so far.
-#. The edit is made at the point of change rather than by replacing every
-   cell downstream of it. For the sinks that differ, the script looks for
-   a start net whose driver, once replaced, makes the most of them match:
-   by a start net of the wanted function where one exists, and otherwise
-   by new cells copied from the new netlist down to nets that the start
-   netlist already has. Sinks that no single net fixes take their whole
-   cone from the new netlist. The search repeats until no sink differs. Cells that then
-   drive nothing are removed, and the scan and clock-gate structure of the
-   start stays as it is.
-#. The edited netlist is proved equal to the new one at every sink by a
-   miter on the combinational logic. A counterexample joins the patterns,
-   and the search starts again. An edit without a proof is reported as
-   unproven.
+#. The change's script (``flow/eco1.py`` or ``flow/eco2.py``) finds the nets
+   it edits in the start's routed netlist. Registers keep their RTL names,
+   so register outputs are found by name. Combinational signals are found
+   by function: for change 1, ``eco/1/probe.patch`` adds registers that
+   sample them to a copy of the start's RTL, and the net of the start that
+   matches each probe on random patterns is taken and then proved equal to
+   it by an AIG miter (ABC). The pins where a signal enters the changed
+   logic are found by what the cell's other inputs depend on, or by the
+   registers that the cell reaches.
+#. New cells are added at those pins. Change 1 adds 257 to both registered
+   excesses ahead of their select, builds the credits term and the
+   reservation's case in place of the start's credits compare, adds 257 to
+   the held token's amount and feeds the scanner's compare with the free
+   count less 257, held at zero below. Change 2 feeds each port's charge
+   pins with the length rounded up to whole credits, and ties the bits
+   below one credit low. Cells left without a load are removed.
+#. The edited netlist is compared with the new one at every sink on random
+   patterns (``scan_en`` and ``test_mode`` held low), and every sink behind
+   the edit is proved equal by an AIG miter. An edit without a proof stops
+   the run.
 #. ``flow/eco.tcl`` applies the edit by name, places each new cell at the
    centre of the pins that it connects to, clears the fill near it and
-   legalizes with every other cell held, sizes only the new cells where a
-   path through them misses its margin, reroutes the touched nets
-   incrementally, fills, and writes the database, DEF, netlist and a
-   report of the cells added, removed, resized and moved and the nets
-   rerouted. The GDS is merged as for the base.
+   legalizes with every other cell held. Where a path through the touched
+   nets misses 5 ps of setup slack on placement wires, it repairs setup by
+   sizing and buffering only the new cells, the drivers of touched nets and
+   the cells that read a new net, with no cell moves and no change to the
+   clock tree. It then reroutes the touched nets incrementally, fills, and
+   writes the database, DEF, netlist and a report of the cells added,
+   removed, resized and moved and the nets rerouted. The GDS is merged as
+   for the base.
 
 Macros, pins and their order, the outline, the clock tree and the placement
 of the start stay as they are. At most 300 cells are added or moved for

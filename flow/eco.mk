@@ -4,7 +4,6 @@ include Makefile
 
 BUILD_ROOT ?= build
 ECO_BASE ?= $(BUILD)
-ECO_PATCH_FLAGS ?=
 
 # files that the synthesis of a patched copy needs beside its RTL
 ECO_REPO_FILES := Makefile tools flow scripts constraints
@@ -44,15 +43,24 @@ define eco_synth
 		> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; false; })
 endef
 
-# Compute the netlist edit from the start's routed netlist to the new one.
-define eco_patch
+# Lay the start's RTL with the probe registers of a change around a copy of
+# the repository, for the netlist edit's search by function.
+define eco_probe
+	@rm -rf $(1)
+	@mkdir -p $(1)/repo
+	cp -R $(ECO_REPO_FILES) rtl $(1)/repo/
+	@cd $(1)/repo && GIT_CEILING_DIRECTORIES="$$(cd .. && pwd -P)" git apply --verbose $(CURDIR)/$(2)
+	touch $@
+endef
+
+# Compute the netlist edit with the change's own script, and prove it.
+define eco_edit
 	@echo "eco: netlist edit $(1)"
 	@mkdir -p $(2)/logs $(2)/reports
-	$(call timed,netlist edit,python3 flow/eco_patch.py --start $(3)/6_final.v --new $(2)/1_synth.v \
-		--out $@ --report $(2)/reports/eco_patch.txt --prefix $(1) --work $(2)/eco_work \
-		--examples $(2)/eco_work/examples.json $(ECO_PATCH_FLAGS) > $(2)/logs/eco_patch.log 2>&1 \
-		|| { tail -20 $(2)/logs/eco_patch.log; false; })
-	@grep -E "^eco_patch: ([0-9]+ (sinks|cells)|wrote)" $(2)/logs/eco_patch.log
+	$(call timed,netlist edit,python3 flow/$(1).py --start $(3)/6_final.v --new $(2)/1_synth.v $(4) \
+		--out $@ --report $(2)/reports/eco_edit.txt --work $(2)/eco_work > $(2)/logs/eco_edit.log 2>&1 \
+		|| { tail -20 $(2)/logs/eco_edit.log; false; })
+	@grep -E "^eco: .*(found|moved|added|proof)" $(2)/logs/eco_edit.log
 endef
 
 # Apply the edit on the start's routed database.
@@ -82,8 +90,13 @@ $(ECO1)/repo/.copied: $(ECO1_FILES)
 	$(call eco_copy,$(ECO1))
 $(ECO1)/$(TOP)/1_synth.v: $(ECO1)/repo/.copied
 	$(call eco_synth,$(ECO1))
-$(ECO1)/$(TOP)/eco_edit.tcl: $(ECO1)/$(TOP)/1_synth.v $(ECO_BASE)/6_final.v flow/eco_patch.py
-	$(call eco_patch,eco1,$(ECO1)/$(TOP),$(ECO_BASE))
+$(ECO1)/probe/repo/.copied: $(RTL_FILES) eco/1/probe.patch
+	$(call eco_probe,$(ECO1)/probe,eco/1/probe.patch)
+$(ECO1)/probe/$(TOP)/1_synth.v: $(ECO1)/probe/repo/.copied
+	$(call eco_synth,$(ECO1)/probe)
+$(ECO1)/$(TOP)/eco_edit.tcl: $(ECO1)/$(TOP)/1_synth.v $(ECO1)/probe/$(TOP)/1_synth.v $(ECO_BASE)/6_final.v \
+		flow/eco1.py flow/eco_netlist.py
+	$(call eco_edit,eco1,$(ECO1)/$(TOP),$(ECO_BASE),--probe $(ECO1)/probe/$(TOP)/1_synth.v)
 $(ECO1)/$(TOP)/6_final.odb: $(ECO1)/$(TOP)/eco_edit.tcl $(ECO_BASE)/6_final.odb $(ECO_LAYOUT_FILES)
 	$(call eco_layout,eco1,$(ECO1)/$(TOP),$(ECO_BASE))
 $(ECO1)/$(TOP)/6_final.def $(ECO1)/$(TOP)/6_final.v: $(ECO1)/$(TOP)/6_final.odb
@@ -95,8 +108,8 @@ $(ECO2)/repo/.copied: $(ECO2_FILES)
 	$(call eco_copy,$(ECO2))
 $(ECO2)/$(TOP)/1_synth.v: $(ECO2)/repo/.copied
 	$(call eco_synth,$(ECO2))
-$(ECO2)/$(TOP)/eco_edit.tcl: $(ECO2)/$(TOP)/1_synth.v $(ECO1)/$(TOP)/6_final.v flow/eco_patch.py
-	$(call eco_patch,eco2,$(ECO2)/$(TOP),$(ECO1)/$(TOP))
+$(ECO2)/$(TOP)/eco_edit.tcl: $(ECO2)/$(TOP)/1_synth.v $(ECO1)/$(TOP)/6_final.v flow/eco2.py flow/eco_netlist.py
+	$(call eco_edit,eco2,$(ECO2)/$(TOP),$(ECO1)/$(TOP))
 $(ECO2)/$(TOP)/6_final.odb: $(ECO2)/$(TOP)/eco_edit.tcl $(ECO1)/$(TOP)/6_final.odb $(ECO_LAYOUT_FILES)
 	$(call eco_layout,eco2,$(ECO2)/$(TOP),$(ECO1)/$(TOP))
 $(ECO2)/$(TOP)/6_final.def $(ECO2)/$(TOP)/6_final.v: $(ECO2)/$(TOP)/6_final.odb

@@ -31,7 +31,7 @@ read_db $start_db
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
+read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -192,54 +192,59 @@ if {[dict size $placed] != [llength $added]} {
     error "eco: [expr {[llength $added] - [dict size $placed]}] new cells reach no placed pin"
 }
 
-# Clear the fill from a window around each new cell, so that the
-# legalizer finds sites close by while every other cell stays put.
+# Clear the fill from a window around each cell that is new or changed size,
+# and legalize those cells alone with every other cell held in place.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set margin_x [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-set margin_y $row_height
-set windows {}
-foreach inst $added {
-    set box [$inst getBBox]
-    lappend windows [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
-        [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
-}
-set cleared 0
-set held {}
-foreach inst [$block getInsts] {
-    if {[dict exists $placed $inst]} {
-        continue
-    }
-    if {[string match FILLER* [[$inst getMaster] getName]]} {
+proc legalize_alone {insts} {
+    set block [ord::get_db_block]
+    set margin_x [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+    set margin_y $::row_height
+    set windows {}
+    set moving {}
+    foreach inst $insts {
         set box [$inst getBBox]
-        set inside 0
-        foreach window $windows {
-            lassign $window x0 y0 x1 y1
-            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                set inside 1
-                break
-            }
-        }
-        if {$inside} {
-            odb::dbInst_destroy $inst
-            incr cleared
+        lappend windows [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+            [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+        dict set moving $inst 1
+    }
+    set cleared 0
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $moving $inst]} {
             continue
         }
+        if {[string match FILLER* [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            set inside 0
+            foreach window $windows {
+                lassign $window x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} {
+                odb::dbInst_destroy $inst
+                incr cleared
+                continue
+            }
+        }
+        lappend held $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus FIRM
     }
-    lappend held $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus FIRM
+    puts "eco: $cleared fill cells cleared around [llength $insts] cells"
+    detailed_placement
+    foreach {inst status} $held {
+        $inst setPlacementStatus $status
+    }
+    check_placement -verbose
 }
-puts "eco: $cleared fill cells cleared around [llength $added] new cells"
+legalize_alone $added
 
-# legalize the new cells alone
-detailed_placement
-foreach {inst status} $held {
-    $inst setPlacementStatus $status
-}
-check_placement -verbose
+step "repair the touched paths"
 
-step "time the touched paths"
-
-# time the new cells on placement wires
+# Time on placement wires. The SDC is read alone, since the loops' reserve
+# was kept for these changes.
 estimate_parasitics -placement
 proc outputs_of {insts} {
     set pins {}
@@ -261,40 +266,85 @@ proc worst_through {pins kind corner} {
     get_property [lindex $paths 0] slack
 }
 
-# Size the new cells where a path through them misses the setup margin of
-# the route stage. No other cell is touched, and no buffer is added.
+# Repair setup by sizing and buffering the new cells, the cells that drive
+# a touched net and the cells that read a new one. Every other cell, the
+# clock tree and the placement stay; cells are not moved.
 set new_pins [outputs_of $added]
+set added_names [lmap inst $added {$inst getName}]
 set setup_margin 5.0
-set resized 0
 set worst [worst_through $new_pins max slow]
-puts "eco: worst setup slack through the new cells $worst ps at the slow corner"
-if {$worst ne "" && $worst < $setup_margin} {
+puts "eco: worst setup slack through the new cells $worst ps at the slow corner, [format %.1f [worst_slack -max]] ps in all"
+set open_cells {}
+foreach inst $added {
+    dict set open_cells [$inst getName] 1
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [string match *clk* [[$iterm getNet] getName]]} {
+            continue
+        }
+        dict set open_cells [$inst getName] 1
+    }
+}
+set touched_nets {}
+foreach name [dict keys $touched] {
+    if {[$block findNet $name] ne "NULL"} {
+        lappend touched_nets $name
+    }
+}
+set worst_touched [worst_through [get_pins -of_objects [get_nets $touched_nets]] max slow]
+puts "eco: worst setup slack through the touched nets $worst_touched ps"
+set changed {}
+set repair_buffers 0
+set resized 0
+if {$worst_touched ne "" && $worst_touched < $setup_margin} {
+    set masters {}
+    foreach inst [$block getInsts] {
+        if {![string match FILLER* [[$inst getMaster] getName]]} {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+    }
     set_dont_touch [get_cells *]
-    unset_dont_touch [get_cells [lmap inst $added {$inst getName}]]
-    set masters [lmap inst $added {[$inst getMaster] getName}]
-    repair_timing -setup -sequence size -skip_cell_moves -skip_last_gasp -setup_margin $setup_margin
+    unset_dont_touch [get_cells [dict keys $open_cells]]
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_gate_cloning \
+        -skip_remap -skip_pin_swap -skip_buffer_removal
     unset_dont_touch [get_cells *]
-    foreach inst $added master $masters {
-        if {[[$inst getMaster] getName] ne $master} {
+    set added [lmap name $added_names {$block findInst $name}]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match FILLER* $master]} {
+            continue
+        }
+        if {![dict exists $masters [$inst getName]]} {
+            lappend changed $inst
+            incr repair_buffers
+        } elseif {[dict get $masters [$inst getName]] ne $master} {
+            lappend changed $inst
             incr resized
         }
     }
-    set worst [worst_through $new_pins max slow]
-    puts "eco: $resized new cells resized, worst setup slack through them now $worst ps"
-    if {$resized} {
-        set held {}
-        foreach inst [$block getInsts] {
-            if {![dict exists $placed $inst]} {
-                lappend held $inst [$inst getPlacementStatus]
-                $inst setPlacementStatus FIRM
-            }
-        }
-        detailed_placement
-        foreach {inst status} $held {
-            $inst setPlacementStatus $status
+}
+puts "eco: repair added $repair_buffers buffers and resized $resized cells"
+if {[llength $changed]} {
+    legalize_alone $changed
+}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
         }
     }
 }
+estimate_parasitics -placement
+set new_pins [outputs_of $added]
+puts "eco: worst setup slack through the new cells [worst_through $new_pins max slow] ps, [format %.1f [worst_slack -max]] ps in all"
 puts "eco: worst hold slack through the new cells [worst_through $new_pins min fast] ps at the fast corner"
 
 step "route the touched nets"
