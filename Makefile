@@ -3,16 +3,27 @@
 include tools/tools.mk
 
 TOP := rtp_top
-BUILD ?= build/$(TOP)
+BUILD_ROOT ?= build
+BUILD ?= $(BUILD_ROOT)/$(TOP)
+
+# Levels: the base revision, change 1 laid on its routed database and
+# change 2 on change 1's. LEVEL is the one that BUILD holds.
+LEVELS ?= base eco1 eco2
+LEVEL ?= base
+
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_HELPER_DIR ?= /opt/signoff
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 # extra options for the whole sign-off run, such as --record
 SIGNOFF_FLAGS ?=
+# sign-off's reports and parasitics, a folder for each configuration
+SIGNOFF_OUT ?= $(BUILD_ROOT)/signoff
+SIGNOFF_DIR = $(SIGNOFF_OUT)/$(basename $(notdir $(SIGNOFF_CONFIG)))
 OPENROAD ?= openroad
 
-RTL_FILES := rtl/rtp_pkg.sv $(sort $(filter-out rtl/rtp_pkg.sv,$(wildcard rtl/*.sv)))
+RTL_DIR ?= rtl
+RTL_FILES := $(RTL_DIR)/rtp_pkg.sv $(sort $(filter-out $(RTL_DIR)/rtp_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
 FUNC_SDC := constraints/rtp_top.func.sdc
 SHIFT_SDC := constraints/rtp_top.shift.sdc
 
@@ -38,7 +49,8 @@ export SYNTH_SDC := $(FUNC_SDC)
 include scripts/checks.mk
 
 .PHONY: all synth floorplan pins macros pdn scan_swap global_place scan_stitch repair place \
-	picture equiv early check-floorplan check-placed check-floorplan-fails ci ci-flow signoff model bench clean-flow
+	picture equiv early check-floorplan check-placed check-floorplan-fails ci ci-flow signoff signoff-checks \
+	signoff-run check-final model bench clean-flow
 
 all: place
 
@@ -116,14 +128,17 @@ EARLY_RUN = signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_2_scan_stitch.def
 early: $(BUILD)/3_2_scan_stitch.odb
 	$(EARLY_RUN)
 
-# floorplan and scan targets, after global placement and after detailed placement
-CHECK_RUN = FLOORPLAN_DEF=$(BUILD)/2_1_floorplan.def SYNCS=$(BUILD)/1_synth_syncs.txt \
+# floorplan and scan targets, after global placement, detailed placement and routing
+CHECK_RUN = FLOORPLAN_DEF=$(CHECK_FLOORPLAN) SYNCS=$(BUILD)/1_synth_syncs.txt \
 	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 check-floorplan: $(BUILD)/3_2_scan_stitch.odb
 	PLACED_DEF=$(BUILD)/3_2_scan_stitch.def $(CHECK_RUN)
 
 check-placed: $(BUILD)/3_4_detail_place.odb
 	PLACED_DEF=$(BUILD)/3_4_detail_place.def CHECK_CELLS=1 $(CHECK_RUN)
+
+check-final: $(BUILD)/6_final.def
+	PLACED_DEF=$(BUILD)/6_final.def CHECK_CELLS=1 $(CHECK_RUN)
 
 # The check must refuse a layout whose SRAM is turned the wrong way.
 BAD_CASE := tests/cases/floorplan_bad
@@ -152,18 +167,75 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) ci-flow
 
-# Sign-off: every stage to GDS, the sign-off command, then the project's own
-# checks on the final layout. Each part runs even when one before it fails.
+# Layout and settings of each level
+LAYOUT_base = $(BUILD)
+LAYOUT_eco1 = $(BUILD_ROOT)/eco1/$(TOP)
+LAYOUT_eco2 = $(BUILD_ROOT)/eco2/$(TOP)
+SIGNOFF_CONFIG_base = $(SIGNOFF_CONFIG)
+SIGNOFF_CONFIG_eco1 ?= signoff/$(TOP)_eco1.toml
+SIGNOFF_CONFIG_eco2 ?= signoff/$(TOP)_eco2.toml
+HANDOFF_LEVELS := base eco2
+level_layout = LEVEL=$(1) BUILD=$(LAYOUT_$(1))
+
+# A change revision keeps the base's floorplan and has no placed or scan
+# stage of its own. Its checks take its final layout and patched RTL, the
+# base's floorplan, and the base's placed DEF as the clock report's bad case.
+level_checks = $(level_layout) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG_$(1)) $(if $(filter-out base,$(1)),\
+	RTL_DIR=$(BUILD_ROOT)/$(1)/src/rtl CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) \
+	CLOCK_BAD_DEF=$(CLOCK_BAD_DEF) SCAN_STAGE=6_final PLACED_STAGE=6_final)
+
+# Build a level's revision. The change scripts rebuild the databases that
+# they start from, and eco/eco.mk writes the design file of the revision.
+.PHONY: revision-base revision-eco1 revision-eco2
+revision-base: gds
+revision-eco1 revision-eco2: revision-%:
+	$(MAKE) --no-print-directory -f flow/eco.mk $*
+	$(MAKE) --no-print-directory -f eco/eco.mk $* BUILD_ROOT=$(BUILD_ROOT)
+
+# Sign-off of each level in LEVELS, with its revision and views, the
+# sign-off command and the project's own checks on its final layout. Each
+# level and each part of it runs even when one before it fails. A level
+# whose build fails is not checked, to avoid judging the files of an
+# earlier build.
 FINAL_CHECKS = SCAN_STAGE=6_final PLACED_STAGE=6_final RESET_X_NETLISTS="$(BUILD)/1_synth.v $(BUILD)/6_final.v"
-signoff: gds layout-picture handoff
+signoff:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	for level in $(LEVELS); do \
+		$(MAKE) --no-print-directory signoff-$$level || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-base signoff-eco1 signoff-eco2
+signoff-base signoff-eco1 signoff-eco2: signoff-%:
+	@echo "signoff: level $* in $(LAYOUT_$*)"
+	@$(MAKE) --no-print-directory revision-$* || { echo "signoff: $* was not built, so it was not checked"; exit 1; }
+	@$(MAKE) --no-print-directory signoff-checks $(call level_checks,$*) \
+		|| { echo "signoff: $* FAILED, see above"; exit 1; }
+	@echo "signoff: $* done, no part failed"
+
+# Each part is a make of its own. Make runs a line that names $(MAKE) even
+# under -n, and a dry run must not start the sign-off command.
+signoff-checks: layout-picture $(if $(filter $(LEVEL),$(HANDOFF_LEVELS)),handoff-views)
+	@status=0; \
+	$(MAKE) signoff-run || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) closure-paths || status=1; \
-	PLACED_DEF=$(BUILD)/6_final.def CHECK_CELLS=1 $(CHECK_RUN) || status=1; \
-	$(MAKE) project-checks $(FINAL_CHECKS) || status=1; \
-	$(MAKE) project-checks-fails clock-report-fails closure-paths-fails check-floorplan-fails || status=1; \
+	$(MAKE) check-final || status=1; \
+	$(MAKE) -k project-checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) -k project-checks-fails clock-report-fails closure-paths-fails check-floorplan-fails || status=1; \
+	$(if $(filter eco2,$(LEVEL)),$(MAKE) -f flow/eco.mk eco-fails BUILD=$(BUILD_ROOT)/$(TOP) LEVEL=base || status=1;) \
 	exit $$status
+
+# The folder is named here so that the clock report and the closure figures
+# read this run's parasitics.
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
+
+# hand-off views of the base and of change 2
+.PHONY: handoff handoff-base handoff-eco1 handoff-eco2
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+handoff-base handoff-eco1 handoff-eco2: handoff-%: revision-%
+	@$(MAKE) --no-print-directory handoff-views $(call level_layout,$*)
 
 model:
 	$(MAKE) -C model

@@ -20,7 +20,7 @@ CLOCK_PORTS := clk ref_clk
 
 export FAST_LIBS TECH_LEF CELL_LEFS CELL_GDS LAYER_MAP EMPTY_CELLS CLOCK_PORTS
 
-.PHONY: cts route finish gds handoff layout-picture clock-report clock-report-fails
+.PHONY: cts route finish gds handoff-views layout-picture clock-report clock-report-fails
 
 cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(BUILD)/3_4_detail_place.odb flow/cts.tcl flow/corners.tcl $(FUNC_SDC)
@@ -30,10 +30,14 @@ route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/corners.tcl $(FUNC_SDC)
 	$(call stage,route,5_route)
 
-# The final DEF is written with the database.
+# The final DEF is written with the database. A change revision's database
+# is laid by its own script, so the rule is left out for it. Otherwise make
+# would run the whole flow into the revision's folder.
 finish: $(BUILD)/6_final.odb
+ifeq ($(LEVEL),base)
 $(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/finish.tcl
 	$(call stage,finish,6_final)
+endif
 $(BUILD)/6_final.def: $(BUILD)/6_final.odb
 
 gds: $(BUILD)/6_final.gds
@@ -70,7 +74,7 @@ $(HANDOFF)/$(TOP)_SS.lib: $(BUILD)/6_final.odb $(HANDOFF)/views.sdc flow/handoff
 $(HANDOFF)/$(TOP)_TT.lib $(HANDOFF)/$(TOP)_FF.lib: $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_SS.lib
 	$(call handoff_corner,$*)
 
-handoff: $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_TT.lib $(HANDOFF)/$(TOP)_FF.lib $(BUILD)/6_final.gds
+handoff-views: $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_TT.lib $(HANDOFF)/$(TOP)_FF.lib $(BUILD)/6_final.gds
 	cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP).gds
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/
 	@ls $(HANDOFF)
@@ -89,7 +93,7 @@ $(BUILD)/reports/6_final.png: $(BUILD)/6_final.def scripts/layout_picture.tcl
 
 # skew and insertion delay of each clock on the routed design
 # The measurement takes sign-off's parasitics of the layout where they exist.
-CLOCK_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
+CLOCK_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
 clock-report: $(BUILD)/6_final.def
 	@echo "flow: clock report"
 	@start=$$(date +%s); \
@@ -100,8 +104,9 @@ clock-report: $(BUILD)/6_final.def
 	echo "flow: clock report took $$(( $$(date +%s) - start )) s"
 
 # The measurement must refuse the placed design, whose clocks have no tree.
-clock-report-fails: $(BUILD)/3_4_detail_place.def
-	@CLOCK_DEF=$(BUILD)/3_4_detail_place.def CLOCK_REPORT=$(BUILD)/reports/clocks_bad.txt \
+CLOCK_BAD_DEF ?= $(BUILD)/3_4_detail_place.def
+clock-report-fails: $(CLOCK_BAD_DEF)
+	@CLOCK_DEF=$(CLOCK_BAD_DEF) CLOCK_REPORT=$(BUILD)/reports/clocks_bad.txt \
 		$(PNR_CMD) scripts/clock_report.tcl > $(BUILD)/logs/clocks_bad.log 2>&1; \
 	status=$$?; grep "^clock_report:" $(BUILD)/logs/clocks_bad.log | tail -3; \
 	if [ $$status -ne 0 ] && grep -q "^clock_report: FAIL" $(BUILD)/logs/clocks_bad.log; then \
@@ -115,7 +120,7 @@ clock-report-fails: $(BUILD)/3_4_detail_place.def
 # buffers at FF in both modes, the SRAM clock pins at every corner. The
 # parasitics are those of the last sign-off run (its parasitics folder).
 CLOSURE_DB ?= $(BUILD)/6_final.odb
-CLOSURE_SPEF ?= build/signoff/$(TOP)/parasitics
+CLOSURE_SPEF ?= $(SIGNOFF_DIR)/parasitics
 CLOSURE_OUT ?= $(BUILD)/reports/closure
 .PHONY: closure-paths closure-paths-fails
 closure-paths:

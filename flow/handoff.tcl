@@ -24,19 +24,17 @@ read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_sdc $out/views.sdc
 
-# Extract once, in the slow corner's session. The RC rules are the same at
-# every corner.
-if {$corner eq "SS"} {
-    source [file join [file dirname [info script]] extraction.tcl]
-    set_via_resistance $platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/$top.spef
-}
-read_spef $out/$top.spef
+# Extract in each corner's session. The kit has one set of RC rules, so the
+# three files hold the same values under each corner's name.
+source [file join [file dirname [info script]] extraction.tcl]
+set_via_resistance $platform
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/${top}_$corner.spef
+read_spef $out/${top}_$corner.spef
 
 # timing model of this corner
 write_timing_model -cell_name $top -library_name ${top}_$corner $out/${top}_$corner.lib
-puts "handoff: wrote ${top}_$corner.lib"
+puts "handoff: wrote ${top}_$corner.lib and ${top}_$corner.spef"
 
 # Write the corner-free views once, with the slow corner.
 if {$corner ne "SS"} {
@@ -45,4 +43,4 @@ if {$corner ne "SS"} {
 write_abstract_lef -bloat_occupied_layers $out/$top.lef
 write_verilog $out/$top.v
 write_verilog -include_pwr_gnd $out/$top.pg.v
-puts "handoff: wrote $top.spef, $top.lef, $top.v and $top.pg.v"
+puts "handoff: wrote $top.lef, $top.v and $top.pg.v"

@@ -1,9 +1,10 @@
 # Project checks beyond sign-off
-# Include after the root Makefile has set BUILD, TOP, PLATFORM_DIR, RTL_FILES and SLOW_LIBS.
+# Include after the root Makefile has set BUILD, TOP, PLATFORM_DIR, RTL_DIR, RTL_FILES and SLOW_LIBS.
 
 include tools/check_sim.mk
 
 CHECK_DIR ?= $(BUILD)/checks
+CHECK_FLOORPLAN ?= $(BUILD)/2_1_floorplan.def
 CHECK_LEF_DIR = $(PLATFORM_DIR)/lef
 CHECK_CELL_LEFS = $(foreach vt,R L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_MODELS = $(CHECK_DIR)/models/cells.v
@@ -70,7 +71,7 @@ check-reset-x-fails:
 	@mkdir -p $(CHECK_DIR)/reset_x_bad
 	@files="$(RTL_FILES)"; \
 	for patch in $(RESET_X_CASE)/*.patch; do \
-		unit=rtl/$$(basename $$patch .patch).sv; \
+		unit=$(RTL_DIR)/$$(basename $$patch .patch).sv; \
 		patch -s -o $$(realpath $(CHECK_DIR))/reset_x_bad/$$(basename $$unit) $$unit $$patch || exit 1; \
 		files=$$(echo " $$files " | sed "s| $$unit | $(CHECK_DIR)/reset_x_bad/$$(basename $$unit) |"); \
 	done; \
@@ -84,7 +85,7 @@ check-reset-x-fails:
 
 # Placed utilization against the floorplan's 46%, and the SLVT share
 PLACED_STAGE ?= 3_4_detail_place
-FIGURES_RUN = python3 scripts/placed_figures.py --floorplan $(BUILD)/2_1_floorplan.def \
+FIGURES_RUN = python3 scripts/placed_figures.py --floorplan $(CHECK_FLOORPLAN) \
 	$(addprefix --lef ,$(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef $(CHECK_CELL_LEFS) $(CHECK_LEF_DIR)/fakeregfile_128x64.lef)
 check-placed-figures:
 	$(FIGURES_RUN) --placed $(BUILD)/$(PLACED_STAGE).def

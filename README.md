@@ -106,21 +106,39 @@ four-state check of the control outputs after reset, and the utilization
 and SLVT figures. `make project-checks-fails` shows each of the project's
 own checks refusing its bad input.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS (about five
-minutes on four threads) and the hand-off views, then runs the whole
-`signoff run`. That took about 4 hours 35 minutes in `signoff-3` and up to
-30 GB of memory, nearly all of it in the audit of the port constraints,
-which traces each of the 1,042 inputs on its own. Then come the clock-tree
-measurement, the closure figures, the floorplan check on the final layout
-and the project's own checks on the final netlist. `make signoff
-SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`; a release run
-(`SIGNOFF_FLAGS=--release`) compares its figures with that file instead
-and cannot renew it. `make signoff` covers the base revision only for
-now. Other targets: `make place` (through detailed placement),
-`make gds`, `make handoff` (the hand-off views in `build/rtp_top/handoff/`:
-a timing model at SS, TT and FF written from the routed layout one corner
-a session, the abstract LEF, SPEF, netlists with and without supplies, GDS
-and both SDC files), `make picture`, `make model` (the Murphi models, outside CI;
+`make signoff` signs off each level of the block in turn: the base
+revision, change 1 laid on its routed database and change 2 laid on
+change 1's. For each level it rebuilds the layout from a clean checkout,
+with its picture and, for the base and change 2, its hand-off views, then
+runs the whole `signoff run` with the level's configuration
+(`signoff/rtp_top.toml`, `rtp_top_eco1.toml` or `rtp_top_eco2.toml`), whose
+reports and parasitics go to `build/signoff/` under the configuration's
+name. Then come the clock-tree measurement and the closure figures with
+those parasitics, the floorplan check on the final layout, the project's
+own checks on the final netlist, and the cases that each check must
+refuse. A change revision has no floorplan or placed stage of its own, so
+its checks take the base's floorplan, and the clock measurement's bad case
+is the base's placed design. Its RTL runs read the patched RTL in
+`build/ecoN/src/`. Every level runs even when another fails, and the
+target fails if any part of any level failed.
+
+`LEVELS` chooses the levels (default `base eco1 eco2`). For example,
+`make signoff LEVELS=eco2` rebuilds the databases of the base and change 1
+that change 2 starts from, and signs off change 2 alone. The base takes
+about five minutes to GDS on four threads. Its `signoff run` took about
+4 hours 35 minutes in `signoff-3` and up to 30 GB of memory, nearly all of
+it in the audit of the port constraints, which traces each of the 1,042
+inputs on its own. `SIGNOFF_FLAGS` is passed to the run of every level.
+`make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`; a
+release run (`SIGNOFF_FLAGS=--release`) compares its figures with that
+file instead and cannot renew it.
+
+Other targets: `make place` (through detailed placement), `make gds`,
+`make handoff` (the hand-off views of the base in `build/rtp_top/handoff/`
+and of change 2 in `build/eco2/rtp_top/handoff/`, each with a timing model
+at SS, TT and FF written from the routed layout one corner a session, the
+abstract LEF, SPEF, netlists with and without supplies, GDS and both SDC
+files), `make picture`, `make model` (the Murphi models, outside CI;
 needs Debian's rumur), and `make -C tb/unit` (the unit benches). `make closure-paths` lists the
 loops of the change orders, the worst endpoints by class, the hold buffers
 by class and the SRAM clock pins, with the parasitics of the last sign-off
