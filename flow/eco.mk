@@ -16,8 +16,8 @@ ECO2 := $(BUILD_ROOT)/eco2
 
 eco-layouts: eco1 eco2
 
-eco1: $(ECO1)/$(TOP)/6_final.gds
-eco2: $(ECO2)/$(TOP)/6_final.gds
+eco1: $(ECO1)/$(TOP)/6_final.gds $(ECO1)/$(TOP)/equiv/passed
+eco2: $(ECO2)/$(TOP)/6_final.gds $(ECO2)/$(TOP)/equiv/passed
 
 # Print how long a step took.
 define timed
@@ -81,6 +81,18 @@ define eco_gds
 	@tail -1 $(2)/logs/6_gds.log
 endef
 
+# Prove the revision's final netlist equal to its patched RTL. The mark is
+# written only on a pass, so a failed proof runs again.
+define eco_equiv
+	@echo "eco: equivalence of $(2)/6_final.v with its patched RTL"
+	@rm -f $@
+	$(call timed,equivalence,RTL_FILES="$(addprefix $(abspath $(1))/repo/,$(RTL_FILES))" \
+		$(EQUIV_CMD) $(2)/6_final.v $(2)/stages $(2)/equiv > $(2)/logs/eco_equiv.log 2>&1 \
+		|| { tail -20 $(2)/logs/eco_equiv.log; false; })
+	@tail -1 $(2)/logs/eco_equiv.log
+	@touch $@
+endef
+
 ECO1_FILES := $(RTL_FILES) eco/1/rtl.patch eco/eco.mk
 ECO2_FILES := $(ECO1_FILES) eco/2/rtl.patch
 ECO_LAYOUT_FILES := flow/eco.tcl flow/corners.tcl flow/extraction.tcl $(FUNC_SDC)
@@ -102,6 +114,8 @@ $(ECO1)/$(TOP)/6_final.odb: $(ECO1)/$(TOP)/eco_edit.tcl $(ECO_BASE)/6_final.odb 
 $(ECO1)/$(TOP)/6_final.def $(ECO1)/$(TOP)/6_final.v: $(ECO1)/$(TOP)/6_final.odb
 $(ECO1)/$(TOP)/6_final.gds: $(ECO1)/$(TOP)/6_final.def scripts/merge_gds.py
 	$(call eco_gds,eco1,$(ECO1)/$(TOP))
+$(ECO1)/$(TOP)/equiv/passed: $(ECO1)/$(TOP)/6_final.v $(EQUIV_CMD)
+	$(call eco_equiv,$(ECO1),$(ECO1)/$(TOP))
 
 # lay change 2 on change 1's revision
 $(ECO2)/repo/.copied: $(ECO2_FILES)
@@ -115,3 +129,26 @@ $(ECO2)/$(TOP)/6_final.odb: $(ECO2)/$(TOP)/eco_edit.tcl $(ECO1)/$(TOP)/6_final.o
 $(ECO2)/$(TOP)/6_final.def $(ECO2)/$(TOP)/6_final.v: $(ECO2)/$(TOP)/6_final.odb
 $(ECO2)/$(TOP)/6_final.gds: $(ECO2)/$(TOP)/6_final.def scripts/merge_gds.py
 	$(call eco_gds,eco2,$(ECO2)/$(TOP))
+$(ECO2)/$(TOP)/equiv/passed: $(ECO2)/$(TOP)/6_final.v $(EQUIV_CMD)
+	$(call eco_equiv,$(ECO2),$(ECO2)/$(TOP))
+
+# Show that the proofs refuse a wrong revision: change 1's netlist against
+# the RTL with both changes, and change 2's edit against a synthesis without
+# change 2. An undecided proof counts as refused, as it would in a run.
+ECO_FAILS := $(BUILD_ROOT)/eco-fails
+.PHONY: eco-fails
+eco-fails: $(ECO1)/$(TOP)/6_final.v $(ECO1)/$(TOP)/1_synth.v $(ECO2)/repo/.copied $(ECO2)/$(TOP)/1_synth.v
+	@rm -rf $(ECO_FAILS)
+	@mkdir -p $(ECO_FAILS)
+	@echo "eco: change 1's netlist against the RTL with both changes"
+	@if RTL_FILES="$(addprefix $(abspath $(ECO2))/repo/,$(RTL_FILES))" $(EQUIV_CMD) $(ECO1)/$(TOP)/6_final.v \
+	    $(ECO2)/$(TOP)/stages $(ECO_FAILS)/equiv > $(ECO_FAILS)/equiv.log 2>&1; then \
+	  echo "eco: FAIL, the proof passed"; exit 1; fi
+	@grep "^equiv: FAIL" $(ECO_FAILS)/equiv.log
+	@echo "eco: refused as expected"
+	@echo "eco: change 2's edit against a synthesis without change 2"
+	@if python3 flow/eco2.py --start $(ECO1)/$(TOP)/6_final.v --new $(ECO1)/$(TOP)/1_synth.v \
+	    --out $(ECO_FAILS)/eco_edit.tcl --report $(ECO_FAILS)/eco_edit.txt --work $(ECO_FAILS)/work \
+	    > $(ECO_FAILS)/edit.log 2>&1; then echo "eco: FAIL, the edit was proved"; exit 1; fi
+	@grep "FAIL" $(ECO_FAILS)/edit.log
+	@echo "eco: refused as expected"

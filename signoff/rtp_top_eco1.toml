@@ -10,12 +10,14 @@ synth = "$layout/1_synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Pins, outline, clock tree and placement of the start stay; only the
-# change's own cells are added, removed or resized.
+# Pins, outline, clock tree and placement of the start stay. The cells of
+# the start's credits compare that nothing reads after the edit are
+# removed.
 [frozen]
 start = "build/rtp_top/6_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "change order 1 is applied by a script on the routed database of its start"
+except = ["_080480_", "_080481_", "_080482_", "_084935_", "_084936_", "_085387_", "_090906_", "_090911_"]
+reason = "change order 1 is applied by a script on the routed database of its start, and replaces the credits compare, whose eight cells are removed"
 
 # The statement of work's limit on each change
 [[goal]]
