@@ -159,6 +159,7 @@ def main():
     if sorted(set(bit for _, _, bit, _ in scanner)) != list(range(12)):
         fail("the scanner's shared-credit compare does not read every bit of sc_free")
 
+    mark = len(builder.cells)
     nq = sc_free_qn
     low4 = gate("AND", nq[0], nq[1], nq[2], nq[3])
     borrow_low = [None, nq[0], gate("AND", nq[0], nq[1]), gate("AND", nq[0], nq[1], nq[2]), low4,
@@ -177,7 +178,9 @@ def main():
     above_floor = [gate("NOR", difference_inverted[bit], below) for bit in range(12)]
     for inst, pin, bit, inverted in scanner:
         edit.move(inst, pin, builder.true((above_floor[bit], inverted)))
-    report.append(f"defer: {len(scanner)} pins of the scanner's compare moved from sc_free to sc_free less 257")
+    report.append(f"defer: {len(scanner)} pins of the scanner's compare moved from sc_free to sc_free less 257, "
+                  f"{len(builder.cells) - mark} cells")
+    mark = len(builder.cells)
 
     # Defer, token: the held token's amount is a register with slack to
     # spare, so its compare takes the amount plus 257 instead.
@@ -195,7 +198,9 @@ def main():
                     and not any(reaches_scan(item) for item in others):
                 edit.move(inst, pin, builder.true((amount[bit], parity ^ 1)))
                 moved += 1
-    report.append(f"defer: {moved} pins of the token's compare moved from its amount to the amount plus 257")
+    report.append(f"defer: {moved} pins of the token's compare moved from its amount to the amount plus 257, "
+                  f"{len(builder.cells) - mark} cells")
+    mark = len(builder.cells)
 
     # Admission, shared-pool term: both registered excesses take 257 ahead of
     # their select, at its data pins.
@@ -210,7 +215,9 @@ def main():
             for inst, pin, parity in loads:
                 edit.move(inst, pin, builder.true((plus[bit], parity ^ 1)))
                 moved += 1
-    report.append(f"admission: {moved} select pins moved from the registered excesses to the excesses plus 257")
+    report.append(f"admission: {moved} select pins moved from the registered excesses to the excesses plus 257, "
+                  f"{len(builder.cells) - mark} cells")
+    mark = len(builder.cells)
 
     # Admission, credits term and the reservation's own case: together they
     # replace the credits compare, whose net they take over.
@@ -251,7 +258,8 @@ def main():
     if not old_inverted:
         fail("the credits compare is found in true polarity, the edit expects its complement")
     edit.move_loads(old_net, gate("NOR", covered, room_ge, no_credits))
-    report.append(f"admission: the loads of {old_net} take the floor's credits term and the reservation case")
+    report.append(f"admission: the loads of {old_net} take the floor's credits term and the reservation case, "
+                  f"{len(builder.cells) - mark} cells")
 
     # apply and prove
     edited = edit.apply()

@@ -99,6 +99,8 @@ def main():
         if not boundary:
             fail(f"no pin of port {port}'s charge reads its length")
 
+        mark = len(builder.cells)
+
         # Round the length up to whole credits: the bits below one credit
         # read as zero, and the rest count one more where any of them is set.
         nq = length
@@ -110,14 +112,15 @@ def main():
         clear[12] = gate("OR", clear[10], nq[10], nq[11])
         targets = {}
         for inst, pin, bit, inverted in boundary:
-            key = (bit, inverted)
+            key = ("tie", inverted) if bit < 6 else (bit, inverted)
             if key not in targets:
                 if bit < 6:
                     targets[key] = builder.tie(inverted)
                 else:
                     targets[key] = gate("XNOR" if inverted else "XOR", nq[bit], clear[bit])
             edit.move(inst, pin, targets[key])
-        report.append(f"port {port}: {len(boundary)} charge pins moved to the rounded length")
+        report.append(f"port {port}: {len(boundary)} charge pins moved to the rounded length, "
+                      f"{len(builder.cells) - mark} cells")
 
     # apply and prove
     edited = edit.apply()
