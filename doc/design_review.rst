@@ -271,8 +271,8 @@ in some traffic, and Low where only a limit or a record is affected.
        draw would leave only 256 credits free.
      - Low
      - The wake is stated as ``s + 257 <= SC``, so no head is woken at
-       ``SC = s + 256``. The RTL already compares strictly
-       (``SC - 256 > s``).
+       ``SC = s + 256``. The RTL compares ``SC - 257 >= s`` for the
+       scanner and ``SC >= s + 257`` for the held token.
      - ``test=shared`` with change 1 (floor at 256 and 255 left, the read
        waits one credit short and passes at the release). It checks the
        grant, not the wake itself.
@@ -305,7 +305,8 @@ in some traffic, and Low where only a limit or a record is affected.
      - High
      - The edit is made at the point of change instead, and the cells
        downstream are kept.
-     - the change runs, not yet run
+     - ``eco-2``: 154 cells added for change 1 and 143 for change 2, each
+       edit proved at every sink behind it
    * - E5
      - The start's scan chains are stitched by location after placement,
        and a gated clock cannot be paired by simulation. Compared as logic,
@@ -315,17 +316,20 @@ in some traffic, and Low where only a limit or a record is affected.
      - The comparison runs in functional mode. The start's SI, SE and
        ``scan_out`` connections are kept, clock-gate enables are compared,
        and gated clocks are frozen.
-     - the scan shift check on each revision, not yet run
+     - ``eco-2``: the scan shift check passes on both revisions (16
+       chains, 17,719 flops), and sign-off's ``frozen`` keeps the clock
+       tree
    * - E6
      - Random values rarely reach a rare decode, such as an equality
        compare on a wide count, so two different nets can be paired. A net
        can also match several partners, and the start's hold buffers have
        none in the new netlist.
      - High
-     - Every pair is proved by the final equivalence check. The edit
-       connects to the driver-side copy of a net, and hold is repaired at
-       FF, with the hold buffers counted toward the 300 cells.
-     - the change runs, not yet run
+     - Every net that the edit reads is found by a probe register and
+       proved equal to it, and the final netlists are proved equal to the
+       patched RTL. Hold is judged at FF after the edit.
+     - ``eco-2``: probes proved, both final netlists equal to their RTL,
+       hold +6.6 ps at FF
    * - E7
      - The round-up of change 2 adds an increment on the path from each
        port's head length bits through the subtraction into
@@ -336,7 +340,8 @@ in some traffic, and Low where only a limit or a record is affected.
        worst path from a head length bit into ``u_arbiter.deficit`` has
        +282.8 ps, against 100 to 126 ps for the increment, so the round-up
        fits without the reserve.
-     - ``closure-1`` (base); the change-2 run, not yet run
+     - ``closure-1`` (base); ``eco-2``: the arbiter's loop keeps +111.6 ps
+       after change 2
    * - E8
      - Change 1 lengthens the paths through the grant decision to endpoints
        that hold no reserve (``grant4``, ``count4``, the wake registers and
@@ -348,7 +353,9 @@ in some traffic, and Low where only a limit or a record is affected.
        has +102.7 ps (into ``count4``). The +24.6 ps path starts in the
        bucket stage and does not pass the decision. The change run times
        and repairs the touched paths.
-     - ``closure-1`` (base); the change runs, not yet run
+     - ``closure-1`` (base); ``eco-2``: the shared-credit loop has +41.0 ps
+       after change 1 (70.3 ps taken, 10.3 ps past the reserve), and setup
+       at SS is +23.5 ps
    * - E9
      - A head with ``s`` = 64 is woken at ``SC`` = 64. A reservation increase
        of 8 credits accepted before its replay leaves 56, and the replay
@@ -425,7 +432,12 @@ in some traffic, and Low where only a limit or a record is affected.
        same fall past 26 cycles of host latency, change 1 past 20.
      - Medium
      - Open. The replay and hold rules of the frozen RTL set the rate
-       under overload, and no fix has been designed. The change-1 and
-       change-2 benches keep the failing check and the revisions list it
-       in ``signoff/pending``.
+       under overload. A prototype in which a draw at least the held
+       amount passes the hold, and the scanner wakes other functions'
+       heads while it lasts, gives 0.877 in change 1's bench (``eco-2``),
+       still under the 0.882 that the check asks for, and it changes the
+       base's hold rule. It is not in either change. The change-1 and
+       change-2 benches keep the failing check, and the revisions list it
+       in ``signoff/pending``. Sign-off's power, IR and gate-level runs use
+       this run, so no change revision can pass a release while it fails.
      - ``test=workload`` of change 1 and change 2 (slow-host phase), fails

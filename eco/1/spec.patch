@@ -26,7 +26,7 @@ index afcc6aa..afd82b4 100644
       - The request is decided with the old values if it reaches admission
         before the write's slot, and with the new ones otherwise. For a
 diff --git a/doc/plan.rst b/doc/plan.rst
-index afc126f..0c136ad 100644
+index afc126f..39db7b4 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -197,16 +197,21 @@ whole block.
@@ -141,7 +141,7 @@ index afc126f..0c136ad 100644
  
  =============================== ===== ====== ==================================
  Port group                      In    Out    Internal budget (derived)
-@@ -805,3 +818,62 @@ specification's range extends to 768, which the fixed set of twelve SRAMs
+@@ -805,3 +818,66 @@ specification's range extends to 768, which the fixed set of twelve SRAMs
  cannot hold. The first synthesis at 512 tags exceeded the estimate of
  about 50,000 cells, and the planned size was corrected to its count (see
  Units) rather than logic removed.
@@ -183,11 +183,12 @@ index afc126f..0c136ad 100644
 +================== ============================================================
 +``rtp_pkg.sv``     ``SHARED_FLOOR`` = 256
 +``rtp_admit.sv``   ``sc_ok`` holds when ``shared_need`` is zero, when
-+                   ``excess + 256 < sc_reach``, or when ``c + 256 < sc_avail``
-+``rtp_defer.sv``   the shared-credit wake of the scanner and the cover of the
-+                   held token compare the recorded ``s`` with
-+                   ``sc_above_floor``, which is ``SC - 256`` above 256 and
-+                   zero otherwise, and wake only when ``sc_above_floor > s``
++                   ``excess + 257 <= sc_reach``, or when ``c + 257 <= sc_avail``
++``rtp_defer.sv``   the held token's cover compares ``sc_free`` with the
++                   recorded ``s + 257``. The scanner's shared-credit wake
++                   compares the recorded ``s`` with ``sc_above_floor``, which
++                   is ``SC - 257`` above 256 and zero otherwise, and wakes
++                   when ``sc_above_floor >= s``
 +================== ============================================================
 +
 +The floor replaces the two compares of ``sc_ok`` rather than adding a
@@ -196,11 +197,14 @@ index afc126f..0c136ad 100644
 +0 to ``c``, the condition splits into the three terms above. Each compare
 +keeps its loop operand, ``sc_reach`` (the three-operand sum) or
 +``sc_avail``. The other operand is formed from registers beside the sum.
-+``excess + 256`` is added to both registered candidates (``excess_a3``,
-+``excess_b3``) ahead of their multiplexer, and ``c + 256`` needs no adder
-+because ``c`` is at most 64. The zero test of ``shared_need`` already
-+reaches the grant through the shared-credit block. The loop thus gains one
-+input on the OR after the compares, less than the compare and AND that the
-+60 ps reserve was kept for. In the deferred store the floor is taken off
-+``sc_free``, a register, so nothing is added behind the 128-way record
-+multiplexer that feeds the scanner's compare. No flip-flop is added.
++``excess + 257`` is added to both registered candidates (``excess_a3``,
++``excess_b3``) ahead of their multiplexer, and ``c + 257`` needs no adder
++because ``c`` is at most 64. The zero test of ``shared_need`` is the
++reservation's own case, the room covering ``c`` or ``c`` being zero. The
++loop thus gains one input on the OR after the compares, less than the
++compare and AND that the 60 ps reserve was kept for. In the deferred store
++the floor goes to the side of each compare that arrives early: the held
++token's amount, a register, for its cover, and ``sc_free``, also a
++register, against the scanner's amount, so nothing is added behind the
++128-way record multiplexer that feeds the scanner's compare. No flip-flop
++is added.

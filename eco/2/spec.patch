@@ -13,7 +13,7 @@ index afd82b4..b2af613 100644
         above a lowered cap is cut to the cap.
  ====== =====================================================================
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 0c136ad..3cac71f 100644
+index 39db7b4..3222a31 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -22,7 +22,8 @@ Data flow
@@ -56,10 +56,10 @@ index 0c136ad..3cac71f 100644
  Admission
  ---------
  
-@@ -877,3 +885,27 @@ input on the OR after the compares, less than the compare and AND that the
- 60 ps reserve was kept for. In the deferred store the floor is taken off
- ``sc_free``, a register, so nothing is added behind the 128-way record
- multiplexer that feeds the scanner's compare. No flip-flop is added.
+@@ -881,3 +889,27 @@ token's amount, a register, for its cover, and ``sc_free``, also a
+ register, against the scanner's amount, so nothing is added behind the
+ 128-way record multiplexer that feeds the scanner's compare. No flip-flop
+ is added.
 +
 +Rounded byte charge
 +~~~~~~~~~~~~~~~~~~~
