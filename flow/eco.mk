@@ -73,7 +73,9 @@ define eco_layout
 	@grep -E "^eco: .*(took|added|violations)|^eco (slow|fast)" $(2)/logs/6_eco.log
 endef
 
-# Merge the GDS as the base's gds target does.
+# Merge the GDS as the base's gds target does. It follows the database,
+# which the layout stage writes with the DEF: a DEF rule without a recipe
+# is not seen to change in the same make.
 define eco_gds
 	@echo "eco: gds $(1)"
 	$(call timed,gds,$(KLAYOUT_PYTHON) scripts/merge_gds.py $(2)/6_final.def $@ > $(2)/logs/6_gds.log 2>&1 \
@@ -112,9 +114,9 @@ $(ECO1)/$(TOP)/eco_edit.tcl: $(ECO1)/$(TOP)/1_synth.v $(ECO1)/probe/$(TOP)/1_syn
 $(ECO1)/$(TOP)/6_final.odb: $(ECO1)/$(TOP)/eco_edit.tcl $(ECO_BASE)/6_final.odb $(ECO_LAYOUT_FILES)
 	$(call eco_layout,eco1,$(ECO1)/$(TOP),$(ECO_BASE))
 $(ECO1)/$(TOP)/6_final.def $(ECO1)/$(TOP)/6_final.v: $(ECO1)/$(TOP)/6_final.odb
-$(ECO1)/$(TOP)/6_final.gds: $(ECO1)/$(TOP)/6_final.def scripts/merge_gds.py
+$(ECO1)/$(TOP)/6_final.gds: $(ECO1)/$(TOP)/6_final.odb scripts/merge_gds.py
 	$(call eco_gds,eco1,$(ECO1)/$(TOP))
-$(ECO1)/$(TOP)/equiv/passed: $(ECO1)/$(TOP)/6_final.v $(EQUIV_CMD)
+$(ECO1)/$(TOP)/equiv/passed: $(ECO1)/$(TOP)/6_final.odb $(EQUIV_CMD)
 	$(call eco_equiv,$(ECO1),$(ECO1)/$(TOP))
 
 # lay change 2 on change 1's revision
@@ -127,9 +129,9 @@ $(ECO2)/$(TOP)/eco_edit.tcl: $(ECO2)/$(TOP)/1_synth.v $(ECO1)/$(TOP)/6_final.v f
 $(ECO2)/$(TOP)/6_final.odb: $(ECO2)/$(TOP)/eco_edit.tcl $(ECO1)/$(TOP)/6_final.odb $(ECO_LAYOUT_FILES)
 	$(call eco_layout,eco2,$(ECO2)/$(TOP),$(ECO1)/$(TOP))
 $(ECO2)/$(TOP)/6_final.def $(ECO2)/$(TOP)/6_final.v: $(ECO2)/$(TOP)/6_final.odb
-$(ECO2)/$(TOP)/6_final.gds: $(ECO2)/$(TOP)/6_final.def scripts/merge_gds.py
+$(ECO2)/$(TOP)/6_final.gds: $(ECO2)/$(TOP)/6_final.odb scripts/merge_gds.py
 	$(call eco_gds,eco2,$(ECO2)/$(TOP))
-$(ECO2)/$(TOP)/equiv/passed: $(ECO2)/$(TOP)/6_final.v $(EQUIV_CMD)
+$(ECO2)/$(TOP)/equiv/passed: $(ECO2)/$(TOP)/6_final.odb $(EQUIV_CMD)
 	$(call eco_equiv,$(ECO2),$(ECO2)/$(TOP))
 
 # Show that the proofs refuse a wrong revision: change 1's netlist against
