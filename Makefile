@@ -245,3 +245,9 @@ bench:
 
 clean-flow:
 	rm -rf $(BUILD)/[123]_* $(BUILD)/logs $(BUILD)/reports $(BUILD)/equiv
+
+# The README's picture, change 2's routed layout scaled to 800 x 400
+.PHONY: readme-picture
+readme-picture:
+	$(MAKE) --no-print-directory layout-picture LEVEL=eco2 BUILD=$(BUILD_ROOT)/eco2/$(TOP)
+	convert $(BUILD_ROOT)/eco2/$(TOP)/reports/6_final.png -resize 800x400 -colors 256 PNG8:doc/images/routed-change2.png

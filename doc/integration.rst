@@ -389,8 +389,9 @@ with and without supplies, the GDS, the functional and shift SDC files and
   only, and it serves every corner.
 - The models are made from the functional SDC without the outside driving
   cell (``views.sdc``), which would otherwise be counted into every arc.
-- The SPEF is extracted once, in the SS session, and read by the TT and FF
-  sessions, because the PDK has one set of RC rules for every corner.
+- Each session extracts and writes its own corner's SPEF. The PDK has one
+  set of RC rules for every corner, so the three files hold the same
+  values.
 - The models leave out exceptions written with ``-to`` or ``-through``.
   The only such exceptions are the bound and the hold false path from
   ``ref_clk`` to ``clk``, whose paths end at the synchronizers inside the
@@ -402,7 +403,8 @@ File                                     Content
 ``rtp_top_SS.lib``, ``rtp_top_TT.lib``,  timing model of each corner
 ``rtp_top_FF.lib``
 ``rtp_top.lef``                          abstract, see `Abstract LEF`_
-``rtp_top.spef``                         parasitics of the routed block
+``rtp_top_SS.spef``, ``rtp_top_TT.spef``, parasitics of the routed block, one file
+``rtp_top_FF.spef``                      for each corner
 ``rtp_top.v``                            netlist
 ``rtp_top.pg.v``                         netlist with ``VDD`` and ``VSS``
 ``rtp_top.gds``                          layout, with each SRAM an empty cell
@@ -461,32 +463,39 @@ of work adds two change orders:
    while more than 256 shared credits remain free after the draw.
 #. The arbiter's byte charge is rounded up to whole 64-byte credits.
 
-Each change is applied as a script on the routed database of the base
-revision. Pins, outline, SRAM placement and clock tree are kept, so the
-abstract LEF and the pin order of this guide serve every revision, and you
-can place and connect the block once. The ports and their protocol stay
-the same. The base revision already refuses any reservation that would
-leave the shared pool below 321 credits, so a 64-credit draw stays possible
-under the first change. The netlists, SPEF, timing models and GDS differ
-between revisions, so take the views of the revision that you build.
+Each change is applied as a script on a routed database, change 1 on the
+base revision's and change 2 on change 1's. Pins, outline, SRAM placement
+and clock tree are kept, so the abstract LEF and the pin order of this
+guide serve every revision, and you can place and connect the block once.
+The ports and their protocol stay the same. The base revision already
+refuses any reservation that would leave the shared pool below 321
+credits, so a 64-credit draw stays possible under the first change. The
+netlists, SPEF, timing models and GDS differ between revisions, so take
+the views of the revision that you build.
 
 Both changes lengthen the one-cycle loops of admission and of the arbiter,
 which is why the specification asks the base revision to keep 60 ps of
-setup slack on them. The flow of ``signoff-3`` holds both loops to that
-reserve, and the worst paths into ``u_admit.sc_free`` and
-``u_arbiter.deficit`` have +111.6 ps and +112.3 ps at SS
-(``timing/func/SS/sta.tsv``). The first trials of both
-changes (``eco-1``) gave no usable revision, so the figures of the change
-revisions are still to be measured:
+setup slack on them. With sign-off's parasitics at SS the worst paths
+into ``u_admit.sc_free`` and ``u_arbiter.deficit`` have +111.3 ps and
++111.5 ps on the base, +41.0 ps and +111.5 ps after change 1, and +41.0 ps
+and +111.6 ps after change 2 (``closure-1``, ``eco-2``). Run ``eco-2``
+judged the change revisions without ``--release`` and left out the checks
+that wait on the audit of the port constraints, so their figures are not
+signed off. The power and IR checks did not run on them, because their
+workload run fails (design review E15).
+
+The hand-off views of change 2 are in ``build/eco2/rtp_top/handoff/``,
+with the same files as the base's.
 
 ================================= ================== ================== ==================
-Figure                            Base, signoff-3    Change 1           Change 2
+Figure                            Base, signoff-3    Change 1, eco-2    Change 2, eco-2
 ================================= ================== ================== ==================
-sign-off verdict                  SIGNOFF PASS       not yet measured   not yet measured
-setup slack, func, SS             +25.3 ps           not yet measured   not yet measured
-hold slack, func, FF              +6.4 ps            not yet measured   not yet measured
-``clk`` mean arrival, SS          299.3 ps           not yet measured   not yet measured
-port registers from the mean, SS  4.7 ps             not yet measured   not yet measured
-IR drop, VDD and VSS              1.33%, 1.39%       not yet measured   not yet measured
-power at TT, workload             112.3 mW           not yet measured   not yet measured
+sign-off verdict                  SIGNOFF PASS       partial, not       partial, not
+                                  (release)          signed off         signed off
+setup slack, func, SS             +25.3 ps           +23.5 ps           +23.5 ps
+hold slack, func, FF              +6.4 ps            +6.6 ps            +6.6 ps
+cells added, removed, resized     \-                 154, 8, 102        143, 0, 0
+cells moved                       \-                 0                  0
+IR drop, VDD and VSS              1.33%, 1.39%       not measured       not measured
+power at TT, workload             112.3 mW           not measured       not measured
 ================================= ================== ================== ==================

@@ -78,3 +78,17 @@ extend, and the flow holds them to it. On the routed base (run
 its worst setup endpoint. Change 1 also reaches other endpoints through
 the grant decision (``grant4``, ``count4``, the wake registers and the
 bucket pool), which hold no reserve of their own.
+
+After the changes (run ``eco-2``, sign-off's parasitics at SS of each
+revision), the shared-credit loop has +41.0 ps, so change 1 took 70.3 ps,
+10.3 ps more than the reserve. The arbiter's loop keeps +111.6 ps after
+change 2, because the rounded length joins the charge well before the
+loop's worst paths. Setup at SS is +23.5 ps on both revisions, and hold at
+FF +6.6 ps.
+
+============================== =========== =========== ===========
+Loop, worst setup at SS        Base        Change 1    Change 2
+============================== =========== =========== ===========
+shared credits (``sc_free``)   +111.3 ps   +41.0 ps    +41.0 ps
+arbiter (``deficit``)          +111.5 ps   +111.5 ps   +111.6 ps
+============================== =========== =========== ===========

@@ -9,10 +9,13 @@ completion-buffer credits as the completion headers come back. It runs at
 flat. The specification is [doc/plan.rst](doc/plan.rst), the port-level
 behaviour [doc/interface.rst](doc/interface.rst).
 
-![Routed layout](doc/images/routed.png)
+![Routed layout of change 2](doc/images/routed-change2.png)
 
-The picture shows the routed base revision (run `signoff-3`): SRAM pairs along the
-south edge, logic above them, every pin on the north edge.
+The picture shows the routed change-2 revision (run `eco-2`, made by `make
+readme-picture`): SRAM pairs along the south edge, logic above them, every
+pin on the north edge. It differs from the base revision
+([doc/images/routed.png](doc/images/routed.png), run `signoff-3`) only in
+the cells that the change orders add (297), remove (8) and resize (102).
 
 ## Targets and results
 
@@ -44,7 +47,7 @@ typical-only timing view and are estimates where a path touches an SRAM.
 | Mutants | 85% of 30, 70% of 20 control | 96.7% and 95% (29 of 30, 19 of 20) | `mutants-4`, f90c791 |
 | Coverage | 90% of lines and branches | 98.8% and 98.0% | `signoff-3`, 823ed20 |
 
-The change-order revisions have no measured figures yet (see Status).
+The change-order revisions have partial sign-off figures only (see Status).
 
 ## Status
 
@@ -64,13 +67,25 @@ mutant and coverage checks passed again on the testbench change (CI at
 
 The two change orders are specified, reviewed and tested as patches in
 [eco/](eco/README.rst), with their sign-off configurations in `signoff/`.
-Their scripts on the routed database ran once (`eco-1`): both revisions
-were routed with no violation, but neither edit is proved, both final
-netlists fail the equivalence check, setup at SS misses by 95.5 and
-191.1 ps, and change 2 adds 314 cells against the limit of 300. Neither
-revision has a sign-off run, no hand-off views exist for them, and
-release 1.0 is not marked. On both revisions the testbench's slow-host
-phase fails (design review E15, listed in `signoff/pending`).
+Each is a proved netlist edit on the routed database of its start
+(`flow/eco1.py`, `flow/eco2.py`, laid by `flow/eco.tcl`): change 1 adds 154
+cells and removes 8, change 2 adds 143, no cell moves, and each final
+netlist is proved equal to its patched RTL by the equivalence checker (run
+`eco-2`). Sign-off without `--release` passed slack (setup +23.5 ps at
+SS, hold +6.6 ps at FF), equivalence, frozen, routing, DRC and LVS on both
+revisions. `make signoff` signs off each level (`LEVELS`), and `make
+handoff` builds the views of the base and of change 2.
+
+Release 1.0 is not marked. No change revision has had a whole sign-off
+run, and none can pass a release while the slow-host phase of the
+testbench's workload run fails (design review E15, listed in
+`signoff/pending`): sign-off's power, IR and gate-level checks take that
+run, and its coverage and mutant checks need every run to pass. E15 needs
+a change to the shared-credit hold of the frozen base, whose best
+prototype gives 0.877 grants a cycle against the 0.882 that the run asks
+for (`eco-2`). The base, change 1 and change 2 then each need a whole
+release run at one design commit, and the change revisions a first
+`--record` run for `runs/signoff.csv`.
 
 Known weaknesses, none of them failed by sign-off:
 
@@ -83,7 +98,11 @@ Known weaknesses, none of them failed by sign-off:
 - Under sustained overload with the host answering after more than 26
   cycles, the grant rate falls to about one in eight cycles while the pool
   is mostly free, because replays of deferred lists are served one list at
-  a time (design review E15). No sign-off workload reaches it.
+  a time (design review E15). No workload of the base's sign-off reaches
+  it; change 1 moves the fall to 20 cycles, and the change revisions' bench
+  fails on it at 24.
+- Change 1 takes 70.3 ps of the shared-credit loop's slack, 10.3 ps more
+  than the 60 ps reserve, and leaves +41.0 ps (`eco-2`).
 - The rtl check rests 42 compare points on random cycles; DRC ran on a
   sample of the die's windows; LVS traces metal only (the kit has no LVS
   deck).
