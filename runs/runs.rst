@@ -25,6 +25,7 @@ closure-1    823ed20    GDS, two checks    +25.3     0       +6.4   0         0 
 signoff-3    823ed20    release sign-off   +25.3     0       +6.4   0         0     die 29,919 um2
 mutants-4    f90c791    RTL mutants        \-        \-      \-     \-        \-    \-
 eco-1        94a965f    change orders      -95.5     -4,867  +7.7   0         0     118 and 314 cells added
+eco-2        ea35a07    change orders      +23.5     0       +6.6   0         0     154 and 143 cells added
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -58,5 +59,8 @@ Records:
   and tested; 29 of 30 and 19 of 20 mutants caught.
 - `eco-1 <eco-1.rst>`_: first trials of both change orders on the routed
   base; routed, but unproved, not equivalent and short of setup.
+- `eco-2 <eco-2.rst>`_: both change orders as proved edits, equal to
+  their RTL, and a partial sign-off of each revision; the testbench's
+  slow-host phase (E15) still fails.
 - `signoff-3 <signoff-3.rst>`_: release run of the base revision with the
   locked limits judged, SIGNOFF PASS under ``--release``.

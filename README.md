@@ -163,8 +163,10 @@ loops of the change orders, the worst endpoints by class, the hold buffers
 by class and the SRAM clock pins, with the parasitics of the last sign-off
 run. `make -f eco/eco.mk eco1` (or `eco2`) makes a copy of the sources with
 the change orders' patches applied, and `make -f flow/eco.mk eco1` (or
-`eco2`) applies them to the routed database, which does not yet give a
-usable revision (`eco-1`).
+`eco2`) lays the change on the routed database of its start, in about two
+minutes a change, and proves the revision's netlist equal to its RTL.
+`make -f flow/eco.mk eco-fails` shows both proofs refusing a wrong
+revision (about 20 minutes, most of it the checker's budget).
 
 ## Tools
 
