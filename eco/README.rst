@@ -92,3 +92,29 @@ Loop, worst setup at SS        Base        Change 1    Change 2
 shared credits (``sc_free``)   +111.3 ps   +41.0 ps    +41.0 ps
 arbiter (``deficit``)          +111.5 ps   +111.5 ps   +111.6 ps
 ============================== =========== =========== ===========
+
+Shared-pool hold trials
+-----------------------
+
+Under change 1 the testbench's slow-host phase falls to about one grant in
+eight cycles (design review E15). The folders under ``eco/e15`` hold trial
+edits of the shared-credit hold and of the replay streamer, each one
+``rtl.patch`` applied to a copy of change 1. They are in no revision.
+``make -f tools/e15.mk`` copies change 1 alone and each trial, runs the
+whole testbench on every copy and writes ``build/e15/summary.txt``:
+
+============ ==============================================================
+Trial        Edit on top of change 1
+============ ==============================================================
+beside       another function's shared draw passes a hold when it leaves
+             the held part above the floor, and the scanner wakes another
+             head that fits beside the held part
+equal        as ``beside``, and a draw of at least the held part also passes
+first-turn   a covered head is woken without a hold on its first turn, and
+             takes the hold when it is not covered or has failed as a
+             replay, with the draws of ``beside``
+overlap      as ``first-turn``, and the next list is woken while a stream
+             waits for the outcome of its last launched entry
+============ ==============================================================
+
+The results are in ``runs/hold-1.rst``.
