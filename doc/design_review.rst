@@ -432,12 +432,17 @@ in some traffic, and Low where only a limit or a record is affected.
        same fall past 26 cycles of host latency, change 1 past 20.
      - Medium
      - Open. The replay and hold rules of the frozen RTL set the rate
-       under overload. A prototype in which a draw at least the held
-       amount passes the hold, and the scanner wakes other functions'
-       heads while it lasts, gives 0.877 in change 1's bench (``eco-2``),
-       still under the 0.882 that the check asks for, and it changes the
-       base's hold rule. It is not in either change. The change-1 and
-       change-2 benches keep the failing check, and the revisions list it
-       in ``signoff/pending``. Sign-off's power, IR and gate-level runs use
-       this run, so no change revision can pass a release while it fails.
+       under overload. Four trial edits on change 1 (``eco/e15``, run
+       ``hold-1``) end the collapse: draws that leave the held part above
+       the floor give 0.860, draws of at least the held part 0.877 but
+       without a bound on a held read's wait, a first turn without a hold
+       0.863, and with it a wake of the next list while a stream waits on
+       its last entry 0.871. Each changes the base's hold or streamer rules
+       and stays under the 0.882 that the check asks for, so none is in
+       either change. At the floor one decision in ten fails and costs a
+       second one at its replay, and the streamer serves one list at a
+       time. The change-1 and change-2 benches keep the failing check, and
+       the revisions list it in ``signoff/pending``. Sign-off's power, IR
+       and gate-level runs use this run, so no change revision can pass a
+       release while it fails.
      - ``test=workload`` of change 1 and change 2 (slow-host phase), fails

@@ -26,6 +26,7 @@ signoff-3    823ed20    release sign-off   +25.3     0       +6.4   0         0 
 mutants-4    f90c791    RTL mutants        \-        \-      \-     \-        \-    \-
 eco-1        94a965f    change orders      -95.5     -4,867  +7.7   0         0     118 and 314 cells added
 eco-2        ea35a07    change orders      +23.5     0       +6.6   0         0     154 and 143 cells added
+hold-1       00b7081    RTL bench          \-        \-      \-     \-        \-    \-
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -62,5 +63,8 @@ Records:
 - `eco-2 <eco-2.rst>`_: both change orders as proved edits, equal to
   their RTL, and a partial sign-off of each revision; the testbench's
   slow-host phase (E15) still fails.
+- `hold-1 <hold-1.rst>`_: four trial edits of the shared-pool hold and
+  the replay streamer on change 1; 0.860 to 0.877 grants a cycle in the
+  slow-host phase against 0.882 asked.
 - `signoff-3 <signoff-3.rst>`_: release run of the base revision with the
   locked limits judged, SIGNOFF PASS under ``--release``.

@@ -76,14 +76,19 @@ SS, hold +6.6 ps at FF), equivalence, frozen, routing, DRC and LVS on both
 revisions. `make signoff` signs off each level (`LEVELS`), and `make
 handoff` builds the views of the base and of change 2.
 
-Release 1.0 is not marked. No change revision has had a whole sign-off
-run, and none can pass a release while the slow-host phase of the
-testbench's workload run fails (design review E15, listed in
+Release 1.0 is not marked, and it waits on design review E15. No change
+revision has had a whole sign-off run, and none can pass a release while
+the slow-host phase of the testbench's workload run fails (listed in
 `signoff/pending`): sign-off's power, IR and gate-level checks take that
-run, and its coverage and mutant checks need every run to pass. E15 needs
-a change to the shared-credit hold of the frozen base, whose best
-prototype gives 0.877 grants a cycle against the 0.882 that the run asks
-for (`eco-2`). The base, change 1 and change 2 then each need a whole
+run, and its coverage and mutant checks need every run to pass. Four trial
+edits of the shared-pool hold and the replay streamer on change 1
+(`eco/e15`, run `hold-1`) give 0.860 to 0.877 grants a cycle against the
+0.882 that the run asks for, and 0.871 is the best of those that keep a
+held read from being starved. The base's deferred store limits them: at
+the floor one decision in ten fails, each failure costs a second decision
+at its replay, and the streamer serves one list at a time. Closing E15
+needs a change to the base's deferred store and hold rules, outside the two
+change orders. The base, change 1 and change 2 then each need a whole
 release run at one design commit, and the change revisions a first
 `--record` run for `runs/signoff.csv`.
 
@@ -100,7 +105,8 @@ Known weaknesses, none of them failed by sign-off:
   is mostly free, because replays of deferred lists are served one list at
   a time (design review E15). No workload of the base's sign-off reaches
   it; change 1 moves the fall to 20 cycles, and the change revisions' bench
-  fails on it at 24.
+  fails on it at 24. Four trial edits reached at most 0.877 of the 0.882
+  asked (`hold-1`).
 - Change 1 takes 70.3 ps of the shared-credit loop's slack, 10.3 ps more
   than the 60 ps reserve, and leaves +41.0 ps (`eco-2`).
 - The rtl check rests 42 compare points on random cycles; DRC ran on a
