@@ -27,6 +27,7 @@ mutants-4    f90c791    RTL mutants        \-        \-      \-     \-        \-
 eco-1        94a965f    change orders      -95.5     -4,867  +7.7   0         0     118 and 314 cells added
 eco-2        ea35a07    change orders      +23.5     0       +6.6   0         0     154 and 143 cells added
 hold-1       00b7081    RTL bench          \-        \-      \-     \-        \-    \-
+signoff-4    4547711    release sign-off   +25.3     0       +6.4   0         0     die 29,919 um2
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -68,3 +69,6 @@ Records:
   slow-host phase against 0.882 asked.
 - `signoff-3 <signoff-3.rst>`_: release run of the base revision with the
   locked limits judged, SIGNOFF PASS under ``--release``.
+- `signoff-4 <signoff-4.rst>`_: release run of the base revision with the
+  later testbench, SIGNOFF PASS under ``--release``; the layout equals
+  signoff-3's.

@@ -20,32 +20,33 @@ the cells that the change orders add (297), remove (8) and resize (102).
 ## Targets and results
 
 The base revision gave **SIGNOFF PASS** under `--release`, with the locked
-limits judged and nothing pending, in the whole sign-off run `signoff-3`
-(commit 823ed20, a clean clone beside the locked limits, `make signoff
-SIGNOFF_FLAGS=--release`). Every run that decided something has a record
+limits judged and nothing of its own pending, in the whole sign-off run
+`signoff-4` (commit 4547711, a clean clone beside the locked limits, `make
+signoff LEVELS=base SIGNOFF_FLAGS=--release`), as it had in `signoff-3` at
+823ed20 on the same layout. Every run that decided something has a record
 in [runs/](runs/runs.rst). Timing and power figures rest on the SRAM's
 typical-only timing view and are estimates where a path touches an SRAM.
 
 | Target | Specification | Measured, base revision | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +25.3 ps (func), sign-off slack passes in both modes at SS, TT and FF | `signoff-3`, 823ed20 |
-| Hold at SS and FF, 8 ps | slack >= 0 | +32.4 ps at SS, +21.6 ps at TT, +6.4 ps at FF | `signoff-3`, 823ed20 |
-| Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings, sdc, constrained and exceptions pass sign-off | `signoff-3`, 823ed20 |
-| Grant rate, sustained workload | >= 0.998 | 0.9988 | `signoff-3`, 823ed20 |
-| Completion rate, sustained workload | >= 0.998 | 0.9988 | `signoff-3`, 823ed20 |
-| Latency without contention | <= 8 cycles | 7 cycles | `signoff-3`, 823ed20 |
+| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +25.3 ps (func), sign-off slack passes in both modes at SS, TT and FF | `signoff-4`, 4547711 |
+| Hold at SS and FF, 8 ps | slack >= 0 | +32.4 ps at SS, +21.6 ps at TT, +6.4 ps at FF | `signoff-4`, 4547711 |
+| Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings, sdc, constrained and exceptions pass sign-off | `signoff-4`, 4547711 |
+| Grant rate, sustained workload | >= 0.998 | 0.9988 | `signoff-4`, 4547711 |
+| Completion rate, sustained workload | >= 0.998 | 0.9988 | `signoff-4`, 4547711 |
+| Latency without contention | <= 8 cycles | 7 cycles | `signoff-4`, 4547711 |
 | Size | about 50,000 cells estimated; planned at 60,078 after the first synthesis | 60,078 cells at synthesis (TAGS = 512), 18% above the estimate | `synth-1`, 94243eb |
-| Outline | 2:1, long edge north, 46%; die at most 29,920 um2 | die 244.62 x 122.31 um (29,919 um2), 46.0% at floorplan | `signoff-3`, 823ed20 |
-| Pins | north edge, hub's order | all 1,280 on the north edge in order | `signoff-3`, 823ed20 |
-| SLVT share | <= 32% of cells | 5.5% of logic cells in the final layout | `signoff-3`, 823ed20 |
-| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7; routing, DRC and LVS pass | `signoff-3`, 823ed20 |
-| Static IR drop, SRAMs at 2 mW | <= 3% per rail | VDD 1.33%, VSS 1.39% | `signoff-3`, 823ed20 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | all within; register clock pins 32.1 ps at TT (sign-off's 60 ps), SRAM clock pins 28 to 34 ps at TT | `signoff-3`, `closure-1`, 823ed20 |
+| Outline | 2:1, long edge north, 46%; die at most 29,920 um2 | die 244.62 x 122.31 um (29,919 um2), 46.0% at floorplan | `signoff-4`, 4547711 |
+| Pins | north edge, hub's order | all 1,280 on the north edge in order | `signoff-4`, 4547711 |
+| SLVT share | <= 32% of cells | 5.5% of logic cells in the final layout | `signoff-4`, 4547711 |
+| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7; routing, DRC and LVS pass | `signoff-4`, 4547711 |
+| Static IR drop, SRAMs at 2 mW | <= 3% per rail | VDD 1.33%, VSS 1.39% | `signoff-4`, 4547711 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | all within; register clock pins 32.1 ps at TT (sign-off's 60 ps), SRAM clock pins 28 to 34 ps at TT | `signoff-4`, `closure-1`, 4547711 |
 | Change orders' reserve | 60 ps on the two loops | +111.3 ps shared-credit loop, +111.5 ps deficit loop | `closure-1`, 823ed20 |
-| Power, sustained workload at TT | reported | 112.3 mW, 90.2 mW of it the SRAMs (estimate) | `signoff-3`, 823ed20 |
-| Testbench | every run passes | 12 of 12, on RTL and netlists | `signoff-3`, 823ed20 |
-| Mutants | 85% of 30, 70% of 20 control | 96.7% and 95% (29 of 30, 19 of 20) | `mutants-4`, f90c791 |
-| Coverage | 90% of lines and branches | 98.8% and 98.0% | `signoff-3`, 823ed20 |
+| Power, sustained workload at TT | reported | 112.3 mW, 90.2 mW of it the SRAMs (estimate) | `signoff-4`, 4547711 |
+| Testbench | every run passes | 12 of 12, on RTL and netlists | `signoff-4`, 4547711 |
+| Mutants | 85% of 30, 70% of 20 control | 96.7% and 95% (29 of 30, 19 of 20) | `signoff-4`, 4547711 |
+| Coverage | 90% of lines and branches | 99.4% and 99.0% | `signoff-4`, 4547711 |
 
 The change-order revisions have partial sign-off figures only (see Status).
 
@@ -54,16 +55,14 @@ The change-order revisions have partial sign-off figures only (see Status).
 The RTL is frozen at commit b39085d. From there on, every RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
 
-The base revision is closed at commit 823ed20: `signoff-3` gave SIGNOFF
-PASS under `--release` with the lock judged, and the change orders start
-from its routed database. The layout of 823ed20 sizes each SRAM's clock
-buffer for its load and holds the change orders' loops to their reserve
-(`closure-1`). Later commits touch only the testbench (the tick-phase test
-of `mutants-4`), documents, records and the project's own measurement
-scripts, which do not change the layout; sign-off's lock, design, bench,
-mutant and coverage checks passed again on the testbench change (CI at
-87a9dc6). `runs/signoff.csv` still holds `signoff-2`'s figures, which
-`signoff-3` met within 2%.
+The base revision is closed. Its layout, built since commit 823ed20,
+sizes each SRAM's clock buffer for its load and holds the change orders'
+loops to their reserve (`closure-1`), and the change orders start from its
+routed database. `signoff-3` gave SIGNOFF PASS under `--release` at
+823ed20, and `signoff-4` again at 4547711 with the later testbench (the
+tick-phase test of `mutants-4` and the tests of review rows E2, E9 and
+E10), on a layout equal to the first. `runs/signoff.csv` still holds
+`signoff-2`'s figures, which both runs met within 2%.
 
 The two change orders are specified, reviewed and tested as patches in
 [eco/](eco/README.rst), with their sign-off configurations in `signoff/`.
@@ -151,7 +150,7 @@ target fails if any part of any level failed.
 `make signoff LEVELS=eco2` rebuilds the databases of the base and change 1
 that change 2 starts from, and signs off change 2 alone. The base takes
 about five minutes to GDS on four threads. Its `signoff run` took about
-4 hours 35 minutes in `signoff-3` and up to 30 GB of memory, nearly all of
+4 hours 35 minutes in `signoff-3` and 4 hours in `signoff-4`, and up to 30 GB of memory, nearly all of
 it in the audit of the port constraints, which traces each of the 1,042
 inputs on its own. `SIGNOFF_FLAGS` is passed to the run of every level.
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`; a
