@@ -478,10 +478,10 @@ which is why the specification asks the base revision to keep 60 ps of
 setup slack on them. With sign-off's parasitics at SS the worst paths
 into ``u_admit.sc_free`` and ``u_arbiter.deficit`` have +111.3 ps and
 +111.5 ps on the base, +41.0 ps and +111.5 ps after change 1, and +41.0 ps
-and +111.6 ps after change 2 (``closure-1``, ``eco-2``). Run ``eco-2``
-judged the change revisions without ``--release`` and left out the checks
-that wait on the audit of the port constraints, so their figures are not
-signed off. The power and IR checks did not run on them, because their
+and +111.6 ps after change 2 (``closure-1``, ``eco-2``). Runs ``eco-2`` and
+``eco-3`` judged the change revisions without ``--release``, ``eco-3`` with
+the checks that wait on the audit of the port constraints, so their figures
+are not signed off. The power and IR checks did not run on them, because their
 workload run fails (design review E15).
 
 The hand-off views of change 2 are in ``build/eco2/rtp_top/handoff/``,

@@ -28,6 +28,7 @@ eco-1        94a965f    change orders      -95.5     -4,867  +7.7   0         0 
 eco-2        ea35a07    change orders      +23.5     0       +6.6   0         0     154 and 143 cells added
 hold-1       00b7081    RTL bench          \-        \-      \-     \-        \-    \-
 signoff-4    4547711    release sign-off   +25.3     0       +6.4   0         0     die 29,919 um2
+eco-3        4547711    change orders      \-        \-      \-     \-        \-    \-
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -72,3 +73,5 @@ Records:
 - `signoff-4 <signoff-4.rst>`_: release run of the base revision with the
   later testbench, SIGNOFF PASS under ``--release``; the layout equals
   signoff-3's.
+- `eco-3 <eco-3.rst>`_: the clock, SDC, constraint and exception checks
+  on both change revisions, all passing, with the base's clock figures.

@@ -72,7 +72,8 @@ cells and removes 8, change 2 adds 143, no cell moves, and each final
 netlist is proved equal to its patched RTL by the equivalence checker (run
 `eco-2`). Sign-off without `--release` passed slack (setup +23.5 ps at
 SS, hold +6.6 ps at FF), equivalence, frozen, routing, DRC and LVS on both
-revisions. `make signoff` signs off each level (`LEVELS`), and `make
+revisions (`eco-2`), and the clock, SDC, constraint and exception checks
+(`eco-3`). `make signoff` signs off each level (`LEVELS`), and `make
 handoff` builds the views of the base and of change 2.
 
 Release 1.0 is not marked, and it waits on design review E15. No change
