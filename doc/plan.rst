@@ -126,14 +126,15 @@ E0    ingress request written into the skid buffer, length checked
 E1    arbiter choice registered, head popped, first level of the request mux
               registered, deferred slot reserved for the port
 E2    A0      request, port and slot registered, SRAM read addresses driven from A0
-E3            SRAM read (data valid 218 ps after the edge in the typical-only model)
+E3            SRAM read (data valid 218 ps after the edge in the typical-only model),
+              new request written into its deferred slot
 E4    A1      SRAM data registered with forwarding, credits needed, token need and
               elapsed ticks computed
 E5            refill product registered (rate times elapsed ticks, clamped)
 E6    A2      decision registered with its one-cycle loops, free-map bit cleared,
               counts, tokens and stamp sent for write-back
 E7    grant   grant register drives ``gnt_valid`` and ``gnt_data``, tag context written,
-              deferred slot freed or the request written into the deferred store
+              deferred slot freed, or the request linked into its list
 ===== ======= ===========================================================================
 
 The SRAMs that admission reads at A0 are ``u_quota_cfg``,
@@ -299,6 +300,15 @@ grant. The shared-tag count, the borrow pool, and the tokens, stamp and
 counts of a function decided in two successive cycles are loops of the same
 shape.
 
+A hold on the credit pool adds one compare to the shared-credit loop (see
+`Shared-pool holds`_). The held part is added to the request's registered
+excess ahead of the loop, and the sum is compared with the same reach of
+``SC`` plus releases as the pool check, beside it. The compare's output
+then masks the block by a hold, one gate level ahead of the grant. The
+loop thus grows by about one gate level and two 14-bit compares on its
+operand, about 100 cells. The shared-tag loop gains a compare of ``ST``
+with 2, in parallel with the existing test for zero.
+
 A request takes the tokens, stamp and counts left by older requests of its
 function at three points, and the outcome equals that of deciding the
 requests one at a time:
@@ -332,6 +342,10 @@ streaming one request a cycle holds 6 slots and keeps 10 for deferred
 requests. Only a port whose 16 slots are taken stops, so a function that
 exceeds its rate holds back its own port and no other.
 
+Every new request is written into its slot at E3, whatever its outcome, so
+that a request that fails needs only to be linked at E7. No replay reads a
+slot before its request is linked.
+
 Lists
 ~~~~~
 
@@ -344,7 +358,11 @@ A0, whichever port they came from. New requests enter A0 in the order in
 which the arbiter chose them. The lists keep that order by these rules:
 
 - A new request of a function whose list is not empty at its decision is
-  not decided. It fails and joins the tail.
+  not decided. It fails and joins the tail. When the list's head waits for
+  a speculative replay (see `Replay`_), the new request brings the head
+  with it: the head is read from the store in the cycle before A0 and is
+  decided in the new request's slot, and the new request joins the tail at
+  the outcome without a decision.
 - A head failure is a failing replay that was not already failed by an
   older head, or a failing new request of a function whose list is empty.
   The failing entry is then the head of its list, and the list waits (see
@@ -376,9 +394,11 @@ tokens           wake tick ``stamp + ceil(shortfall / rate)``, capped at 4,096 t
                  so that a very slow bucket is rechecked once a scrubber round.
                  With borrowing enabled, also the shortfall rounded up to whole
                  bytes, and the list is woken before its tick when the borrow pool
-                 covers it (see `Shared-pool round robin`_).
-shared credits   the shared part ``s``, served by the shared round robin below
-shared tag       none, served by the shared-tag round robin below
+                 covers it (see `Shared-pool holds`_).
+shared credits   the shared part ``s``. The head is replayed speculatively (see
+                 `Replay`_) and may take the hold of the pool (see
+                 `Shared-pool holds`_).
+shared tag       none, replayed speculatively like a shared-credit wait
 ================ ===================================================================
 
 Each slot keeps the record of the head that it holds, 31 bits in all:
@@ -395,61 +415,46 @@ borrow     1     borrowing enabled
 
 A configuration write also wakes the two functions of the row that it
 wrote, by turning the record of a waiting head into a wake at once. The
-wake tick is computed by a divider in ``rtp_defer`` that takes one quotient
-a cycle.
+record can be on its way to the slot, since it passes 13 stages after the
+head's outcome. A write that finds a record of its function there turns it
+into a wake at once too, or the write's wake would be lost and the head
+would wait for its old tick. The wake tick is computed by a divider in
+``rtp_defer`` that takes one quotient a cycle.
 
-A woken replay normally passes the check that woke it, because the
-function's own requests are held behind its list, no other function can
-take its tokens or raise its in-use count, the recorded shortfall and
-shared part can only shrink while it waits, and a hold keeps other
-functions off the pool that woke it (see `Shared-pool round robin`_). The
-replay can still fail on that check in the cases below. It then fails as a
-head and waits again under its new record.
-
-- A reservation increase accepted between the wake and the replay lowers
-  ``SC`` or ``ST``, or a lowered borrow-pool cap cuts the pool.
-- The tag bank is blocked at the replay's decision edge, by the completion
-  that writes it back at that edge or by the decision at the edge before
-  (see `Tag per bank`_).
-- A draw of another function, decided in the cycle of the wake before the
-  hold takes effect, takes the credits, tag or pool tokens that woke it.
-
-Shared-pool round robin
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Lists that wait on shared credits are served one at a time in round robin.
-When the round robin reaches such a list, the list takes a hold on the pool
-and is woken once ``SC`` covers its recorded ``s``. While the hold lasts,
-every shared draw (``s >= 1``) of another function fails and no other list
-that waits on shared credits is woken, while reserved draws continue. The
-credits released in the meantime gather until they cover the head, so a
-large read is never starved by a stream of small ones. Shared tags have a
-round robin and a hold of their own with the same rules.
-
-A hold ends when the outcome of the held slot's replay arrives, whether the
-head was granted or failed. A held head that fails waits again under its
-new record, and the round robin moves on. This prevents a circular wait
-between the two holds. If a hold ended only at a grant, head A could hold
-the credits and fail on a shared tag held for head C, while C fails on a
-shared credit held for A, and neither would ever pass.
-
-The borrow pool is held in the same way. When the round robin wakes a list
-because the pool covers its shortfall, the borrow draws of every other
-function fail until the held slot's replay is decided, so no other borrower
-can empty the pool between the wake and the replay. No other list is woken
-by the pool while the hold lasts.
+A woken replay of an own-credit or token wait normally passes the check
+that woke it, because the function's own requests are held behind its
+list, no other function can take its tokens or raise its in-use count, the
+recorded shortfall can only shrink while it waits, and the borrow hold keeps
+other functions off the pool that woke it (see `Shared-pool holds`_). The
+replay can still fail on that check when a lowered borrow-pool cap cuts
+the pool, or when a draw of another function, decided in the cycle of the
+wake before the hold takes effect, takes the pool tokens. It then fails as
+a head and waits again under its new record.
 
 Replay
 ~~~~~~
 
-A woken list is replayed as a stream, one entry a cycle along its next
-pointers, in the replay share of the admission slots. It stays woken after
-a grant and goes on with entries that join its tail. A stream launches at
-most 16 entries a wake. When all of them are granted and entries remain,
-the list waits again with a wake at once, so that other lists are served
-in between. A replay that fails on its own checks is a head failure (see
-`Lists`_), and the stream restarts from the head when the new condition
-holds.
+Lists are served in two ways, both in the replay share of the admission
+slots. A round robin visits the waiting heads, one a cycle, and for each
+head it either wakes the list, replays the head alone, or passes it over.
+
+=========================== =================================================
+Head waits on               Served by
+=========================== =================================================
+own credits, tokens         the stream, once the wake condition holds
+at once, with entries       the stream
+behind it
+at once, alone in its list  a speculative replay
+shared credits, shared tag  a speculative replay, with no condition
+=========================== =================================================
+
+The stream replays a woken list one entry a cycle along its next pointers.
+It stays woken after a grant and goes on with entries that join its tail.
+A stream launches at most 16 entries a wake. When all of them are granted
+and entries remain, the list waits again with a wake at once, so that other
+lists are served in between. A replay that fails on its own checks is a
+head failure (see `Lists`_), and the stream restarts from the head when the
+new condition holds.
 
 The streamer never issues an entry whose previous replay is still in the
 pipeline. After a wake it restarts at the head, and it waits on an entry
@@ -458,6 +463,68 @@ wake is marked as a restart. From a head failure until that marked replay
 arrives, admission fails every replay of the function, and each keeps its
 place. A replay issued before the failure therefore can never be decided
 ahead of the head.
+
+A speculative replay decides the head alone and keeps its record while it
+is in flight. The round robin passes over a head that has a replay in
+flight, and the stream never wakes it, so a head has at most one replay in
+the pipeline and is never granted twice. The outcome is one of three:
+
+- The head is granted. Its slot is freed, and the next entry, if any,
+  becomes the head with a wake at once.
+- The head misses on shared credits, a shared tag, its tag bank or the
+  order of its function. It keeps its record and its place, and its miss
+  count rises by one, up to 7.
+- The head fails on its own credits or tokens. It waits again under a new
+  record, as a head failure.
+
+Speculative replays and the stream take the replay share in turn. A
+speculative replay is also launched in the slot of a new request of the
+same function (see `Lists`_). Under a sustained overload, where every
+admission slot holds a request, a replay reaches the decision at nearly
+every edge at which credits are released, and the credits are taken at the
+edge of their release.
+
+Shared-pool holds
+~~~~~~~~~~~~~~~~~
+
+A speculative replay is decided against the pool as it stands, so a head
+that needs a large shared part could miss again and again while small
+draws take the credits as they come back. A hold prevents that. When the
+round robin reaches a head that waits on shared credits and has missed 7
+times, and no other head holds the credit pool, the head takes the hold
+with its recorded part ``s``. While it holds:
+
+- the held head is replayed again as soon as its previous replay is
+  decided, ahead of the round robin;
+- while a replay of the held head is in flight, a shared draw of another
+  function passes only when it leaves ``s`` credits free
+  (``SC - s_other >= s`` after the releases of its edge);
+- once the held head has missed twice while it holds, the held part is
+  kept in the same way whether a replay is in flight or not;
+- the hold ends when the held head is granted, or when it fails on its
+  own credits or tokens and waits under a new record. A miss keeps the
+  hold.
+
+Shared tags have a hold of their own with the same rules, in which a
+shared tag of another function passes only while it leaves one shared tag
+free. The two holds can't wait on each other for ever. A head that holds
+the tags and needs credits passes once ``SC`` covers its own part and the
+credit holder's part, and the shared capacity is at least 321 credits, so
+the pool reaches that as the reads outstanding complete. The credit holder
+then finds the shared tag that the tag holder's grant has left to it.
+
+A held head is granted by its first replay that is decided with its part
+free and its tag bank open. Its replays follow each other every 7 cycles,
+8 when the replay share alternates with new requests, so once it keeps its
+part at all times it is granted within 8 cycles of the edge at which the
+free shared credits first cover ``s``, unless its tag bank is blocked at
+that decision.
+
+The borrow pool has a simpler hold. When the round robin wakes a list
+because the pool covers its shortfall, the borrow draws of every other
+function fail until the held slot's replay is decided, so no other borrower
+can empty the pool between the wake and the replay. No other list is woken
+by the pool while the hold lasts.
 
 Rules the design keeps
 ----------------------
@@ -470,11 +537,12 @@ status codes, in the interface specification (*Rules for writes*).
    moment, after that cycle's releases, is refused.
 2. For the deficit refill and for gaining weight, a waiting port has a
    valid head and a free deferred slot.
-3. When the shared-pool round robin reaches a list that waits on shared
-   credits, the shared draws of every other function are blocked until the
-   outcome of that list's replay, granted or failed, while reserved draws
-   continue. The same holds for shared tags, and for borrow draws while a
-   list woken by the borrow pool is replayed.
+3. A head that waits on shared credits or a shared tag is replayed
+   speculatively, and after 7 misses it takes the hold of its pool. Shared
+   draws of other functions then leave its part free while its replay is in
+   flight, and at all times once it has missed twice while holding, until
+   it is granted. Borrow draws of every other function fail while a list
+   woken by the borrow pool is replayed.
 4. A zero rate is refused, and so is any reservation that leaves the shared
    pools with a capacity below one tag or 321 credits. The floor of 321 is
    the first change order's threshold of 256, plus 64 credits for the
