@@ -126,15 +126,14 @@ E0    ingress request written into the skid buffer, length checked
 E1    arbiter choice registered, head popped, first level of the request mux
               registered, deferred slot reserved for the port
 E2    A0      request, port and slot registered, SRAM read addresses driven from A0
-E3            SRAM read (data valid 218 ps after the edge in the typical-only model),
-              new request written into its deferred slot
+E3            SRAM read (data valid 218 ps after the edge in the typical-only model)
 E4    A1      SRAM data registered with forwarding, credits needed, token need and
               elapsed ticks computed
 E5            refill product registered (rate times elapsed ticks, clamped)
 E6    A2      decision registered with its one-cycle loops, free-map bit cleared,
               counts, tokens and stamp sent for write-back
 E7    grant   grant register drives ``gnt_valid`` and ``gnt_data``, tag context written,
-              deferred slot freed, or the request linked into its list
+              deferred slot freed or the request written into the deferred store
 ===== ======= ===========================================================================
 
 The SRAMs that admission reads at A0 are ``u_quota_cfg``,
@@ -342,10 +341,6 @@ streaming one request a cycle holds 6 slots and keeps 10 for deferred
 requests. Only a port whose 16 slots are taken stops, so a function that
 exceeds its rate holds back its own port and no other.
 
-Every new request is written into its slot at E3, whatever its outcome, so
-that a request that fails needs only to be linked at E7. No replay reads a
-slot before its request is linked.
-
 Lists
 ~~~~~
 
@@ -358,11 +353,7 @@ A0, whichever port they came from. New requests enter A0 in the order in
 which the arbiter chose them. The lists keep that order by these rules:
 
 - A new request of a function whose list is not empty at its decision is
-  not decided. It fails and joins the tail. When the list's head waits for
-  a speculative replay (see `Replay`_), the new request brings the head
-  with it: the head is read from the store in the cycle before A0 and is
-  decided in the new request's slot, and the new request joins the tail at
-  the outcome without a decision.
+  not decided. It fails and joins the tail.
 - A head failure is a failing replay that was not already failed by an
   older head, or a failing new request of a function whose list is empty.
   The failing entry is then the head of its list, and the list waits (see
@@ -473,13 +464,12 @@ the pipeline and is never granted twice. The outcome is one of three:
   becomes the head with a wake at once.
 - The head misses on shared credits, a shared tag, its tag bank or the
   order of its function. It keeps its record and its place, and its miss
-  count rises by one, up to 7.
+  count rises by one, up to 3.
 - The head fails on its own credits or tokens. It waits again under a new
   record, as a head failure.
 
-Speculative replays and the stream take the replay share in turn. A
-speculative replay is also launched in the slot of a new request of the
-same function (see `Lists`_). Under a sustained overload, where every
+Speculative replays and the stream take the replay share in turn. Under a
+sustained overload, where every
 admission slot holds a request, a replay reaches the decision at nearly
 every edge at which credits are released, and the credits are taken at the
 edge of their release.
@@ -489,10 +479,13 @@ Shared-pool holds
 
 A speculative replay is decided against the pool as it stands, so a head
 that needs a large shared part could miss again and again while small
-draws take the credits as they come back. A hold prevents that. When the
-round robin reaches a head that waits on shared credits and has missed 7
-times, and no other head holds the credit pool, the head takes the hold
-with its recorded part ``s``. While it holds:
+draws take the credits as they come back. A hold prevents that. A head
+that waits on shared credits or a shared tag and has missed 3 times is
+starved. One head at a time holds the pool that it waits on. While no head
+holds, a pointer steps through the slots, one a cycle from the last
+holder's, and the first starved head that it meets takes the hold. A
+credit hold keeps 64 credits, the largest part, until the held head's next
+miss gives its own part ``s``. While a head holds:
 
 - the held head is replayed again as soon as its previous replay is
   decided, ahead of the round robin;
@@ -505,20 +498,46 @@ with its recorded part ``s``. While it holds:
   own credits or tokens and waits under a new record. A miss keeps the
   hold.
 
-Shared tags have a hold of their own with the same rules, in which a
-shared tag of another function passes only while it leaves one shared tag
-free. The two holds can't wait on each other for ever. A head that holds
-the tags and needs credits passes once ``SC`` covers its own part and the
-credit holder's part, and the shared capacity is at least 321 credits, so
-the pool reaches that as the reads outstanding complete. The credit holder
-then finds the shared tag that the tag holder's grant has left to it.
+A tag hold follows the same rules, in which a shared tag of another
+function passes only while it leaves one shared tag free. The two pools
+are never held at once. Otherwise the holds could wait on each other: with
+one shared tag and the shared-credit capacity at its floor of 321 credits
+under the first change order, a tag holder that needs 64 credits beside a
+credit holder's 64 would need 385 free credits, while the credit holder
+would need the tag that the tag holder keeps.
 
 A held head is granted by its first replay that is decided with its part
-free and its tag bank open. Its replays follow each other every 7 cycles,
-8 when the replay share alternates with new requests, so once it keeps its
-part at all times it is granted within 8 cycles of the edge at which the
-free shared credits first cover ``s``, unless its tag bank is blocked at
-that decision.
+free and its tag bank open. Each replay is launched in the cycle after the
+previous one is decided, 7 cycles apart, plus one cycle for each admission
+slot that a new request, the scrubber or a configuration operation takes
+first. Once the held head keeps its part at all times, it is therefore
+granted by the replay that follows the edge at which the free shared
+credits first cover ``s``, within 7 to 8 cycles under a steady stream of
+new requests, unless its tag bank is blocked at that decision.
+
+This gives a bound on the wait of a read that heads its list and waits on
+shared credits, for a host that answers every read within ``L`` cycles.
+``D`` is the time from a grant's decision edge to the release of its
+credits (see `Rates under a slow host`_).
+
+#. The head misses at most 3 times before it is starved, one replay a
+   round of the scanner. A round visits each waiting head once and takes at
+   most two cycles a head while no list is streamed, 256 cycles for the
+   128 slots.
+#. Holds are taken one at a time in the order of the stepping pointer, so
+   at most 127 other heads hold first. The pointer reaches the next starved
+   head within 128 cycles of a hold's end, and a hold lasts at most
+   ``L + D + 24`` cycles: two misses of 8 cycles before the part is kept at
+   all times, at most one round trip of the host before enough credits come
+   back (the shared capacity is at least 321 credits, so they are in
+   flight), and one more replay.
+#. The held head is then granted.
+
+At ``L`` = 64 and ``D`` = 6 the bound is 3 x 256 + 128 x (128 + 94) =
+29,184 cycles. It is loose, because it assumes that every other head is
+starved and holds first. The mixed phase of the slow-host run checks every 4 KB read
+against it, counted from the later of its acceptance and the grant of the
+previous read of its function.
 
 The borrow pool has a simpler hold. When the round robin wakes a list
 because the pool covers its shortfall, the borrow draws of every other
@@ -538,10 +557,10 @@ status codes, in the interface specification (*Rules for writes*).
 2. For the deficit refill and for gaining weight, a waiting port has a
    valid head and a free deferred slot.
 3. A head that waits on shared credits or a shared tag is replayed
-   speculatively, and after 7 misses it takes the hold of its pool. Shared
-   draws of other functions then leave its part free while its replay is in
-   flight, and at all times once it has missed twice while holding, until
-   it is granted. Borrow draws of every other function fail while a list
+   speculatively, and after 3 misses it may take the hold of its pool, one
+   hold at a time. Shared draws of other functions then leave its part free
+   while its replay is in flight, and at all times once it has missed twice
+   while holding, until it is granted. Borrow draws of every other function fail while a list
    woken by the borrow pool is replayed.
 4. A zero rate is refused, and so is any reservation that leaves the shared
    pools with a capacity below one tag or 321 credits. The floor of 321 is
