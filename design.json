@@ -57,8 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=reset_core",
-      "+test=reset_ref",
+      "+test=reset",
       "+test=config",
       "+test=errors",
       "+test=defer",

@@ -786,8 +786,7 @@ module rtp_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
-      "reset_core": test_reset_core();
-      "reset_ref": test_reset_ref();
+      "reset": test_reset();
       "config": test_config();
       "errors": test_errors();
       "defer": test_defer();

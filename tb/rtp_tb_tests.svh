@@ -70,16 +70,23 @@ task automatic test_latency();
   expect_true(exact >= 22, $sformatf("only %0d of 24 grants came 7 cycles after acceptance", exact));
 endtask
 
-// Core reset alone in mid-traffic
+// Core reset, then time-reference reset, each alone in mid-traffic
 
-task automatic test_reset_core();
+task automatic test_reset();
+  start_run();
+  first_grant();
+  core_reset_cases();
+  wait_idle(2000);
+  ref_reset_case();
+endtask
+
+// Core reset alone
+
+task automatic core_reset_cases();
   int late_tag;
   longint drops;
   longint tick_assert;
   longint tick_release;
-
-  start_run();
-  first_grant();
 
   // Assert rst_n while 48 heads fail one a cycle, so that every stage of
   // the wake-tick divider holds a record. None of them may outlive the reset.
@@ -257,15 +264,14 @@ task automatic check_tick_phase(int port, int func);
   cfg_wait();
 endtask
 
-// Time-reference reset alone in mid-traffic
+// Time-reference reset alone
 
-task automatic test_reset_ref();
+task automatic ref_reset_case();
   longint bytes_before [4];
   longint ticks_before;
   longint expected;
 
-  start_run();
-  first_grant();
+  $display("  ref_rst_n while four rate-limited functions stream");
   host_latency = 20;
 
   // four rate-limited functions at 256 bytes a tick, the rest unlimited
