@@ -57,6 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=slowhost",
       "+test=reset",
       "+test=config",
       "+test=errors",

@@ -161,6 +161,10 @@ module rtp_tb;
   longint func_bytes [256];
   longint func_accepted [256];
   longint func_granted [256];
+  longint credit_count;
+  bit large_watch;
+  longint large_grants;
+  longint large_wait_max;
   int watch_free [$];
   int watch_func;
   int watch_lens [$];
@@ -210,6 +214,10 @@ module rtp_tb;
     host_split = 0;
     grant_count = 0;
     cpl_count = 0;
+    credit_count = 0;
+    large_watch = 0;
+    large_grants = 0;
+    large_wait_max = 0;
     last_rsp_valid = 0;
     last_rsp_ready = 0;
     last_rsp_last = 0;
@@ -371,7 +379,13 @@ module rtp_tb;
       if (model.pending.exists(gnt_data[80:17])) begin
         port_grants[model.pending[gnt_data[80:17]].port]++;
         func_bytes[gnt_data[16:9]] += gnt_data[93:81];
+        if (large_watch && gnt_data[93:81] == 4096) begin
+          large_grants++;
+          if (cycle - model.pending[gnt_data[80:17]].accepted - 1 > large_wait_max)
+            large_wait_max = cycle - model.pending[gnt_data[80:17]].accepted - 1;
+        end
       end
+      credit_count += (gnt_data[93:81] + 63) / 64;
       func_granted[gnt_data[16:9]] = cycle;
       if (gnt_data[16:9] == watch_func) begin
         watch_lens.push_back(gnt_data[93:81]);
@@ -786,6 +800,7 @@ module rtp_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
+      "slowhost": test_slowhost();
       "reset": test_reset();
       "config": test_config();
       "errors": test_errors();

@@ -37,6 +37,176 @@ task automatic test_workload();
   expect_true(one_port_rate >= 0.998, $sformatf("grant rate %0.4f below 0.998 with one port", one_port_rate));
 endtask
 
+// Sustained overload with a slow host
+
+// Edges from the decision of a grant to the release of its credits, beyond
+// the host latency: two to the bench's sample of gnt_valid and four from the
+// completion's acceptance to the release (C0 to C3).
+localparam int RELEASE_DELAY = 6;
+
+// Each window holds at least this many grants at the bound, so that one
+// grant is under 0.3% of the count. In the mix one grant is up to 64 credits.
+localparam int WINDOW_GRANTS = 350;
+
+task automatic test_slowhost();
+  int latencies [4] = '{24, 32, 64, 200};
+
+  start_run();
+  first_grant();
+  foreach (latencies[i])
+    slow_phase($sformatf("4k_%0d", latencies[i]), 4096, latencies[i]);
+  slow_phase("256_2000", 256, 2000);
+  slow_mix("mix_64", 64);
+endtask
+
+// Credits that the reads in flight may hold together
+function automatic int flight_credits();
+  return CREDITS;
+endfunction
+
+// Reads of the given credits that may be in flight together
+function automatic int flight_reads(int credits);
+  int reads;
+  reads = flight_credits() / credits;
+  return reads < TAGS ? reads : TAGS;
+endfunction
+
+// Whole round trips that hold WINDOW_GRANTS quanta at the bound
+function automatic int window_cycles(int trip, real bound, int quantum);
+  int trips;
+  trips = int'($ceil(real'(WINDOW_GRANTS * quantum) / (bound * real'(trip))));
+  return trips * trip;
+endfunction
+
+// Warm up in blocks of whole round trips, at least 200 cycles each, until
+// the mean of the reads in flight over a block is within 3% or one read of
+// the block before, for at most ten blocks
+task automatic warm_up(int trip);
+  int block;
+  int blocks;
+  longint sum;
+  real mean;
+  real mean_before;
+  real change;
+
+  block = trip * ((200 + trip - 1) / trip);
+  mean_before = -1.0;
+  for (blocks = 1; blocks <= 10; blocks++) begin
+    sum = 0;
+    repeat (block) begin
+      @(posedge clk);
+      sum += model.outstanding;
+    end
+    mean = real'(sum) / real'(block);
+    change = mean > mean_before ? mean - mean_before : mean_before - mean;
+    if (mean_before >= 0.0 && change <= 1.0 + 0.03 * mean_before)
+      break;
+    mean_before = mean;
+  end
+  $display("    warm-up of %0d cycles, %0.1f reads in flight on average", block * (blocks > 10 ? 10 : blocks), mean);
+endtask
+
+// Drain the backlog with the host back at 12 cycles
+task automatic drain_slow();
+  stop_feeds();
+  host_latency = 12;
+  wait_idle(20000);
+endtask
+
+// Eight ports stream reads of one length, each cycling its 32 functions
+task automatic slow_phase(string name, int len, int latency);
+  int reads;
+  int trip;
+  int window;
+  real bound;
+  real rate;
+  real cpl_rate;
+
+  reads = flight_reads((len + 63) / 64);
+  trip = latency + RELEASE_DELAY;
+  bound = real'(reads) / real'(trip);
+  if (bound > 1.0)
+    bound = 1.0;
+  window = window_cycles(trip, bound, 1);
+  $display("  %s: %0d-byte reads, host at %0d cycles, %0d reads in flight allow %0.4f grants a cycle",
+           name, len, latency, reads, bound);
+
+  // load, settle, measure
+  host_latency = latency;
+  for (int p = 0; p < 8; p++)
+    feed(p, p, 32, 8, len, len, 0);
+  warm_up(trip);
+  measure(window, rate, cpl_rate);
+  $display("    %0.4f grants and %0.4f completions a cycle over %0d cycles, round trip %0d",
+           rate, cpl_rate, window, trip);
+  drain_slow();
+
+  $display("FIGURE slowhost_%s_rate %0.4f", name, rate);
+  $display("FIGURE slowhost_%s_bound %0.4f", name, bound);
+  expect_true(rate >= 0.98 * bound, $sformatf("%s: %0.4f grants a cycle, %0d reads in flight allow %0.4f",
+                                               name, rate, reads, bound));
+endtask
+
+// Ports 0 to 3 stream 256-byte reads and ports 4 to 7 4 KB reads. At equal
+// weights the arbiter gives each port 4,096 bytes a round, so a round is 68
+// grants carrying 512 credits. Every 4 KB read must be granted within
+// STARVE_CYCLES of its acceptance.
+task automatic slow_mix(string name, int latency);
+  localparam int STARVE_CYCLES = 2000;
+  int lens [8] = '{256, 256, 256, 256, 4096, 4096, 4096, 4096};
+  int round_grants;
+  int round_credits;
+  int trip;
+  int window;
+  real pool_bound;
+  real grant_bound;
+  real bound;
+  longint credits_before;
+  real credit_rate;
+  real rate;
+  real cpl_rate;
+
+  // credits a cycle that the pool and one grant a cycle allow
+  round_grants = 0;
+  round_credits = 0;
+  for (int p = 0; p < 8; p++) begin
+    round_grants += RESET_WEIGHT / lens[p];
+    round_credits += RESET_WEIGHT / lens[p] * ((lens[p] + 63) / 64);
+  end
+  trip = latency + RELEASE_DELAY;
+  pool_bound = real'(flight_credits()) / real'(trip);
+  grant_bound = real'(round_credits) / real'(round_grants);
+  bound = pool_bound < grant_bound ? pool_bound : grant_bound;
+  window = window_cycles(trip, bound, 64);
+  $display("  %s: 256-byte reads on ports 0 to 3, 4 KB reads on ports 4 to 7, host at %0d cycles", name, latency);
+  $display("    %0d credits in flight allow %0.3f credits a cycle, one grant a cycle %0.3f", flight_credits(), pool_bound, grant_bound);
+
+  // load, settle, measure
+  host_latency = latency;
+  large_grants = 0;
+  large_wait_max = 0;
+  large_watch = 1;
+  for (int p = 0; p < 8; p++)
+    feed(p, p, 32, 8, lens[p], lens[p], 0);
+  warm_up(trip);
+  credits_before = credit_count;
+  measure(window, rate, cpl_rate);
+  credit_rate = real'(credit_count - credits_before) / real'(window);
+  $display("    %0.3f credits and %0.4f grants a cycle over %0d cycles", credit_rate, rate, window);
+  drain_slow();
+  large_watch = 0;
+  $display("    %0d reads of 4 KB granted at most %0d cycles after acceptance", large_grants, large_wait_max);
+
+  $display("FIGURE slowhost_%s_credit_rate %0.3f", name, credit_rate);
+  $display("FIGURE slowhost_%s_bound %0.3f", name, bound);
+  $display("FIGURE slowhost_%s_large_wait %0d", name, large_wait_max);
+  expect_true(credit_rate >= 0.98 * bound, $sformatf("%s: %0.3f credits a cycle, the bound is %0.3f",
+                                                      name, credit_rate, bound));
+  expect_true(large_grants > 0, $sformatf("%s: no 4 KB read granted", name));
+  expect_true(large_wait_max <= STARVE_CYCLES, $sformatf("%s: a 4 KB read waited %0d cycles, above %0d",
+                                                          name, large_wait_max, STARVE_CYCLES));
+endtask
+
 // Latency without contention
 
 task automatic test_latency();
