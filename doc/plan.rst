@@ -805,3 +805,48 @@ specification's range extends to 768, which the fixed set of twelve SRAMs
 cannot hold. The first synthesis at 512 tags exceeded the estimate of
 about 50,000 cells, and the planned size was corrected to its count (see
 Units) rather than logic removed.
+
+Rates under a slow host
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When the host answers slowly, the grant rate is bound by the reads that can
+be in flight. A read holds its credits and its tag from the edge that
+decides its grant to the edge that releases them, ``L + D`` edges, where
+``L`` is the host latency, counted from the edge that samples ``gnt_valid``
+to the edge that accepts the read's completion, and ``D`` = 6. The decision
+is registered at E6, the grant register loads at E7 and ``gnt_valid`` is
+sampled at E8, two edges after the decision. The release comes at C3, four
+edges after the completion's C0, and the decision registered at that same
+edge can use it. With ``N`` reads in flight at most, the block grants at
+most ``min(1, N / (L + D))`` reads a cycle.
+
+For reads of ``c`` credits each, ``N = min(TAGS, CREDITS / c)``: 32 reads
+of 4,096 bytes, and 512 reads of 256 bytes, for which tags and credits bind
+together. A freed tag can be taken only two edges after its release (see
+`Tag per bank`_), so where the tags bind, the round trip of a tag is two
+edges longer, which lowers the bound at ``L`` = 2,000 by 0.1%. With the
+first change order every shared draw must leave more than 256 credits free,
+so the reads in flight hold at most 2,048 - 257 = 1,791 credits and
+``N = floor(1,791 / c)``: 27 reads of 4,096 bytes and 447 of 256 bytes.
+
+A mix of lengths is bound in credits a cycle, by ``N_credits / (L + D)``
+(2,048 credits, 1,791 with the floor) and by the credits that one grant a
+cycle carries. At the reset weights every waiting port is granted 4,096
+bytes a round of the arbiter, so four ports of 256-byte reads and four of
+4,096-byte reads take 68 grants and 512 credits a round, 7.53 credits a
+grant. The credits in flight bind such a mix only when ``L + D`` exceeds
+2,048 / 7.53 = 272 cycles (238 with the floor).
+
+=============================== ========= ========= ========= ==========
+Reads                           ``L``     ``L + D`` Base      Floor
+=============================== ========= ========= ========= ==========
+4,096 bytes                     24        30        1.000     0.900
+4,096 bytes                     32        38        0.842     0.711
+4,096 bytes                     64        70        0.457     0.386
+4,096 bytes                     200       206       0.155     0.131
+256 bytes                       2,000     2,006     0.255     0.223
+mix, in credits a cycle         64        70        7.53      7.53
+=============================== ========= ========= ========= ==========
+
+The bounds are in grants a cycle except for the mix. The testbench
+measures each case and holds it to 0.98 of its bound.
