@@ -26,7 +26,7 @@ index afcc6aa..afd82b4 100644
       - The request is decided with the old values if it reaches admission
         before the write's slot, and with the new ones otherwise. For a
 diff --git a/doc/plan.rst b/doc/plan.rst
-index afc126f..39db7b4 100644
+index 900beb5..f872f30 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -197,16 +197,21 @@ whole block.
@@ -141,10 +141,10 @@ index afc126f..39db7b4 100644
  
  =============================== ===== ====== ==================================
  Port group                      In    Out    Internal budget (derived)
-@@ -805,3 +818,66 @@ specification's range extends to 768, which the fixed set of twelve SRAMs
- cannot hold. The first synthesis at 512 tags exceeded the estimate of
- about 50,000 cells, and the planned size was corrected to its count (see
- Units) rather than logic removed.
+@@ -850,3 +863,66 @@ mix, in credits a cycle         64        70        7.53      7.53
+ 
+ The bounds are in grants a cycle except for the mix. The testbench
+ measures each case and holds it to 0.98 of its bound.
 +
 +Change orders
 +-------------

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 46de3bd..173b8e3 100644
+index c90454c..74b7808 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,6 +26,13 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
@@ -25,17 +25,7 @@ index 46de3bd..173b8e3 100644
  - No function is granted more tokens than its bucket could hold, with a
    slack of two ticks of its rate. A function with borrowing enabled may add
    what the borrow pool could hold. The model refills every tick, earlier
-@@ -79,7 +88,8 @@ Run             What it does
-                 read, then port 0 streams alone. Prints ``FIGURE grant_rate``,
-                 ``FIGURE completion_rate`` (eight ports) and
-                 ``FIGURE grant_rate_one_port``, and fails below 0.998. This is the
--                activity run for power.
-+                activity run for power. Then the eight ports again with the host at
-+                24 cycles (see `Change orders`_).
- ``latency``     One request at a time on each port, three lengths. Prints
-                 ``FIGURE grant_latency_cycles``, counted from the accepting edge to the
-                 edge that loads the grant register, and fails above 8 or when fewer
-@@ -148,7 +158,9 @@ Run             What it does
+@@ -165,7 +174,9 @@ Run             What it does
  ``shared``      Split draw, a read of a function holding its one reserved tag decided
                  at the edge of a partial completion (it takes a shared tag, and the pool
                  read shows it), reservation against total in-use, the ``R + S`` bound,
@@ -46,7 +36,7 @@ index 46de3bd..173b8e3 100644
                  Then two heads that each fail on a hold of the other (E2), and a
                  reservation raised by 8 credits around the release that wakes a
                  64-credit head (E9), see `Review findings`_.
-@@ -265,6 +277,53 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
+@@ -286,6 +297,51 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
                          and VF 58 only after the pool fills again
  ======= =============== ===================================================================
  
@@ -84,18 +74,16 @@ index 46de3bd..173b8e3 100644
 +                                                     take the pool to 257. The 4 KB read waits and is
 +                                                     granted within three releases of 64 credits.
 +floor at every grant                    every run    the model's check above
-+sustained workload, slow host           ``workload`` Host latency 24 cycles, so a read holds its credits
-+                                                     for 30 decisions. Prints
-+                                                     ``FIGURE grant_rate_slow_host``,
-+                                                     ``FIGURE completion_rate_slow_host`` and
-+                                                     ``FIGURE shared_free_min_slow_host``, and fails
-+                                                     below 0.98 of the rate that the reads in flight
-+                                                     allow, 1.0 without the floor (32 reads) and 0.9
-+                                                     with it (27 / 30).
++slow host at the floor                  ``slowhost`` The reads in flight hold at most 1,791 credits, 27
++                                                     reads of 4 KB or 447 of 256 bytes, so the bounds
++                                                     fall to 0.900, 0.711, 0.386 and 0.131 for 4 KB
++                                                     reads at 24, 32, 64 and 200 cycles and 0.223 for
++                                                     256-byte reads at 2,000, and the mix stays bound
++                                                     by one grant a cycle. Each phase also prints
++                                                     ``FIGURE slowhost_<phase>_shared_free_min``, the
++                                                     fewest shared credits that a draw left free in its
++                                                     window.
 +======================================= ============ =====================================================
-+
-+``FIGURE shared_free_min`` gives the fewest shared credits that a draw left
-+free in ``workload`` before the slow host.
 +
  Protocol model counterexamples
  ------------------------------
@@ -190,10 +178,10 @@ index a45d28d..f9cf9b0 100644
          fail($sformatf("func %0d granted %0d credits with %0d in use, above reservation %0d plus cap %0d",
                         func, need, use_cred[func], rcred[func], cap[func]));
 diff --git a/tb/rtp_tb.sv b/tb/rtp_tb.sv
-index cf55beb..051a4f8 100644
+index 9242ad3..5d7d061 100644
 --- a/tb/rtp_tb.sv
 +++ b/tb/rtp_tb.sv
-@@ -783,6 +783,8 @@ module rtp_tb;
+@@ -797,6 +797,8 @@ module rtp_tb;
        watchdog_ns = 1200000.0;
      #1;
      $display("rtp_tb: test %s", test_name);
@@ -203,57 +191,78 @@ index cf55beb..051a4f8 100644
        "workload": test_workload();
        "latency": test_latency();
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index bcd0c5e..470627d 100644
+index 2e54920..0e8844c 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
-@@ -32,9 +32,46 @@ task automatic test_workload();
-   $display("FIGURE grant_rate %0.4f", grant_rate);
-   $display("FIGURE completion_rate %0.4f", cpl_rate);
-   $display("FIGURE grant_rate_one_port %0.4f", one_port_rate);
-+  $display("FIGURE shared_free_min %0d", model.shared_free_min);
-   expect_true(grant_rate >= 0.998, $sformatf("grant rate %0.4f below 0.998 with eight ports", grant_rate));
-   expect_true(cpl_rate >= 0.998, $sformatf("completion rate %0.4f below 0.998", cpl_rate));
-   expect_true(one_port_rate >= 0.998, $sformatf("grant rate %0.4f below 0.998 with one port", one_port_rate));
-+  slow_host_workload();
-+endtask
-+
-+// With the host answering after 24 cycles, a read holds its 64 credits for
-+// 30 admission decisions. The 32 reads that the shared pool holds cover that,
-+// but with the floor only 27 fit, so the pool bounds the rate at 27 / 30.
-+task automatic slow_host_workload();
-+  real grant_rate;
-+  real cpl_rate;
-+  int in_flight;
-+  real bound;
-+
-+  $display("  eight ports streaming 4096-byte reads, host latency 24 cycles");
-+  stop_feeds();
-+  wait_idle(5000);
-+  host_latency = 24;
-+  for (int p = 0; p < 8; p++)
-+    feed(p, p, 32, 8, 4096, 4096, 0);
-+  wait_cycles(400);
-+  model.shared_free_min = CREDITS;
-+  measure(3000, grant_rate, cpl_rate);
-+  in_flight = CREDITS / 64;
-+  if (ECO >= 1)
-+    in_flight = (CREDITS - SHARED_FLOOR - 1) / 64;
-+  bound = real'(in_flight) / real'(host_latency + 6);
-+  if (bound > 1.0)
-+    bound = 1.0;
-+  $display("  slow host: %0.4f grants and %0.4f completions per cycle, %0d reads in flight allow %0.4f",
-+           grant_rate, cpl_rate, in_flight, bound);
-+  $display("FIGURE grant_rate_slow_host %0.4f", grant_rate);
-+  $display("FIGURE completion_rate_slow_host %0.4f", cpl_rate);
-+  $display("FIGURE shared_free_min_slow_host %0d", model.shared_free_min);
-+  expect_true(grant_rate >= 0.98 * bound,
-+              $sformatf("grant rate %0.4f with the slow host, %0d reads in flight allow %0.4f", grant_rate, in_flight, bound));
-+  stop_feeds();
-+  host_latency = 12;
+@@ -59,9 +59,10 @@ task automatic test_slowhost();
+   slow_mix("mix_64", 64);
  endtask
  
- // Latency without contention
-@@ -1365,10 +1402,14 @@ task automatic test_shared();
+-// Credits that the reads in flight may hold together
++// Credits that the reads in flight may hold together. With the floor every
++// shared draw leaves more than SHARED_FLOOR credits free.
+ function automatic int flight_credits();
+-  return CREDITS;
++  return ECO >= 1 ? CREDITS - SHARED_FLOOR - 1 : CREDITS;
+ endfunction
+ 
+ // Reads of the given credits that may be in flight together
+@@ -121,6 +122,7 @@ task automatic slow_phase(string name, int len, int latency);
+   real bound;
+   real rate;
+   real cpl_rate;
++  int free_min;
+ 
+   reads = flight_reads((len + 63) / 64);
+   trip = latency + RELEASE_DELAY;
+@@ -136,13 +138,17 @@ task automatic slow_phase(string name, int len, int latency);
+   for (int p = 0; p < 8; p++)
+     feed(p, p, 32, 8, len, len, 0);
+   warm_up(trip);
++  model.shared_free_min = CREDITS;
+   measure(window, rate, cpl_rate);
+   $display("    %0.4f grants and %0.4f completions a cycle over %0d cycles, round trip %0d",
+            rate, cpl_rate, window, trip);
++  free_min = model.shared_free_min;
++  $display("    %0d shared credits free at the least after a draw", free_min);
+   drain_slow();
+ 
+   $display("FIGURE slowhost_%s_rate %0.4f", name, rate);
+   $display("FIGURE slowhost_%s_bound %0.4f", name, bound);
++  $display("FIGURE slowhost_%s_shared_free_min %0d", name, free_min);
+   expect_true(rate >= 0.98 * bound, $sformatf("%s: %0.4f grants a cycle, %0d reads in flight allow %0.4f",
+                                                name, rate, reads, bound));
+ endtask
+@@ -165,6 +171,7 @@ task automatic slow_mix(string name, int latency);
+   real credit_rate;
+   real rate;
+   real cpl_rate;
++  int free_min;
+ 
+   // credits a cycle that the pool and one grant a cycle allow
+   round_grants = 0;
+@@ -190,9 +197,12 @@ task automatic slow_mix(string name, int latency);
+     feed(p, p, 32, 8, lens[p], lens[p], 0);
+   warm_up(trip);
+   credits_before = credit_count;
++  model.shared_free_min = CREDITS;
+   measure(window, rate, cpl_rate);
+   credit_rate = real'(credit_count - credits_before) / real'(window);
+   $display("    %0.3f credits and %0.4f grants a cycle over %0d cycles", credit_rate, rate, window);
++  free_min = model.shared_free_min;
++  $display("    %0d shared credits free at the least after a draw", free_min);
+   drain_slow();
+   large_watch = 0;
+   $display("    %0d reads of 4 KB granted at most %0d cycles after acceptance", large_grants, large_wait_max);
+@@ -200,6 +210,7 @@ task automatic slow_mix(string name, int latency);
+   $display("FIGURE slowhost_%s_credit_rate %0.3f", name, credit_rate);
+   $display("FIGURE slowhost_%s_bound %0.3f", name, bound);
+   $display("FIGURE slowhost_%s_large_wait %0d", name, large_wait_max);
++  $display("FIGURE slowhost_%s_shared_free_min %0d", name, free_min);
+   expect_true(credit_rate >= 0.98 * bound, $sformatf("%s: %0.3f credits a cycle, the bound is %0.3f",
+                                                       name, credit_rate, bound));
+   expect_true(large_grants > 0, $sformatf("%s: no 4 KB read granted", name));
+@@ -1541,10 +1552,14 @@ task automatic test_shared();
    cfg_write(0, 82, quota_word(0, 0, 2048));
    cfg_wait();
  
@@ -270,7 +279,7 @@ index bcd0c5e..470627d 100644
      send(0, 84, 4096);
    wait_granted(84, 4000);
    for (int p = 1; p < 5; p++) begin
-@@ -1735,3 +1776,196 @@ task automatic test_order();
+@@ -1911,3 +1926,196 @@ task automatic test_order();
    stop_feeds();
    rsp_random = 0;
  endtask

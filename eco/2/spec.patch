@@ -13,7 +13,7 @@ index afd82b4..b2af613 100644
         above a lowered cap is cut to the cap.
  ====== =====================================================================
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 39db7b4..3222a31 100644
+index f872f30..edff846 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -22,7 +22,8 @@ Data flow
@@ -56,7 +56,7 @@ index 39db7b4..3222a31 100644
  Admission
  ---------
  
-@@ -881,3 +889,27 @@ token's amount, a register, for its cover, and ``sc_free``, also a
+@@ -926,3 +934,27 @@ token's amount, a register, for its cover, and ``sc_free``, also a
  register, against the scanner's amount, so nothing is added behind the
  128-way record multiplexer that feeds the scanner's compare. No flip-flop
  is added.

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 173b8e3..5d789e5 100644
+index 74b7808..8b2d809 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -27,11 +27,11 @@ watchdog ends every run. The bench runs in two-state and in four-state
@@ -19,7 +19,7 @@ index 173b8e3..5d789e5 100644
  
  What every run checks
  ---------------------
-@@ -164,7 +164,8 @@ Run             What it does
+@@ -180,7 +180,8 @@ Run             What it does
                  Then two heads that each fail on a hold of the other (E2), and a
                  reservation raised by 8 credits around the release that wakes a
                  64-credit head (E9), see `Review findings`_.
@@ -29,10 +29,10 @@ index 173b8e3..5d789e5 100644
                  issuing every cycle while its own read returns in 16 completions, the
                  protocol models' counterexamples, rate-limited functions with mixed
                  lengths on all ports, and random traffic with split completions and
-@@ -319,6 +320,19 @@ sustained workload, slow host           ``workload`` Host latency 24 cycles, so
-                                                      below 0.98 of the rate that the reads in flight
-                                                      allow, 1.0 without the floor (32 reads) and 0.9
-                                                      with it (27 / 30).
+@@ -340,6 +341,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
+                                                      ``FIGURE slowhost_<phase>_shared_free_min``, the
+                                                      fewest shared credits that a draw left free in its
+                                                      window.
 +rounded charge, 1 to 4,096 bytes        ``order``    Right after the first grant, ports 1 to 6 stream
 +                                                     reads of 1, 63, 64, 65, 4,095 and 4,096 bytes of
 +                                                     their own functions from deficit zero, port 0
@@ -48,7 +48,7 @@ index 173b8e3..5d789e5 100644
 +                                                     second grant ahead of port 1.
  ======================================= ============ =====================================================
  
- ``FIGURE shared_free_min`` gives the fewest shared credits that a draw left
+ Protocol model counterexamples
 diff --git a/tb/rtp_ref_model.sv b/tb/rtp_ref_model.sv
 index f9cf9b0..d3df89b 100644
 --- a/tb/rtp_ref_model.sv
@@ -135,10 +135,10 @@ index f9cf9b0..d3df89b 100644
        int tag;
        int func;
 diff --git a/tb/rtp_tb.sv b/tb/rtp_tb.sv
-index 051a4f8..9dd33b3 100644
+index 5d7d061..51836f5 100644
 --- a/tb/rtp_tb.sv
 +++ b/tb/rtp_tb.sv
-@@ -165,6 +165,8 @@ module rtp_tb;
+@@ -169,6 +169,8 @@ module rtp_tb;
    int watch_func;
    int watch_lens [$];
    longint watch_cycles [$];
@@ -147,7 +147,7 @@ index 051a4f8..9dd33b3 100644
  
    // configuration response checks
    logic last_rsp_valid;
-@@ -233,6 +235,7 @@ module rtp_tb;
+@@ -241,6 +243,7 @@ module rtp_tb;
        func_granted[f] = 0;
      end
      watch_func = -1;
@@ -155,20 +155,20 @@ index 051a4f8..9dd33b3 100644
    end
  
    // Ticks, none while ref_rst_n is low
-@@ -371,6 +374,8 @@ module rtp_tb;
+@@ -379,6 +382,8 @@ module rtp_tb;
        if (model.pending.exists(gnt_data[80:17])) begin
          port_grants[model.pending[gnt_data[80:17]].port]++;
          func_bytes[gnt_data[16:9]] += gnt_data[93:81];
 +        if (order_watch)
 +          order_ports.push_back(model.pending[gnt_data[80:17]].port);
-       end
-       func_granted[gnt_data[16:9]] = cycle;
-       if (gnt_data[16:9] == watch_func) begin
+         if (large_watch && gnt_data[93:81] == 4096) begin
+           large_grants++;
+           if (cycle - model.pending[gnt_data[80:17]].accepted - 1 > large_wait_max)
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index 470627d..16f8249 100644
+index 0e8844c..244d20d 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
-@@ -1641,6 +1641,7 @@ task automatic test_order();
+@@ -1791,6 +1791,7 @@ task automatic test_order();
  
    start_run();
    first_grant();
@@ -176,7 +176,7 @@ index 470627d..16f8249 100644
    host_latency = 10;
  
    // back-to-back requests after idle take the refill once
-@@ -1969,3 +1970,84 @@ task automatic shared_floor();
+@@ -2119,3 +2120,84 @@ task automatic shared_floor();
    cfg_write(0, SPLIT, quota_word(0, 0, 2048));
    cfg_wait();
  endtask
