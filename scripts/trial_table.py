@@ -5,8 +5,9 @@ import os
 import re
 import sys
 
-# The check of the slow-host phase, as the workload run states it
-BOUND_LINE = re.compile(r"slow host: ([0-9.]+) grants .* allow ([0-9.]+)")
+# The slowhost run's phase of 4 KB reads with the host at 24 cycles
+RATE_LINE = re.compile(r"^FIGURE slowhost_4k_24_rate ([0-9.]+)$", re.M)
+BOUND_LINE = re.compile(r"^FIGURE slowhost_4k_24_bound ([0-9.]+)$", re.M)
 
 
 def trial_row(root, name):
@@ -16,11 +17,13 @@ def trial_row(root, name):
     if not verdicts:
         sys.exit(f"trial_table: no verdicts for {name}")
     failed = [fields[0] for fields in verdicts if fields[1] != "PASS"]
-    with open(os.path.join(folder, "workload.log")) as handle:
-        found = BOUND_LINE.search(handle.read())
-    if not found:
-        sys.exit(f"trial_table: {name} has no slow-host figure in its workload log")
-    rate, bound = float(found.group(1)), float(found.group(2))
+    with open(os.path.join(folder, "slowhost.log")) as handle:
+        text = handle.read()
+    rate_found = RATE_LINE.search(text)
+    bound_found = BOUND_LINE.search(text)
+    if not rate_found or not bound_found:
+        sys.exit(f"trial_table: {name} has no 4k_24 figures in its slowhost log")
+    rate, bound = float(rate_found.group(1)), float(bound_found.group(1))
     return name, len(verdicts) - len(failed), len(verdicts), rate, 0.98 * bound, failed
 
 
