@@ -152,6 +152,8 @@ endtask
 // grants carrying 512 credits. Every 4 KB read must be granted within
 // STARVE_CYCLES of its acceptance.
 task automatic slow_mix(string name, int latency);
+  // The specification has not fixed the starvation bound yet, so 2,000
+  // cycles stands in for it.
   localparam int STARVE_CYCLES = 2000;
   int lens [8] = '{256, 256, 256, 256, 4096, 4096, 4096, 4096};
   int round_grants;
