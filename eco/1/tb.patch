@@ -191,7 +191,7 @@ index 9242ad3..5d7d061 100644
        "workload": test_workload();
        "latency": test_latency();
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index 2e54920..0e8844c 100644
+index 10751de..d0650fd 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
 @@ -59,9 +59,10 @@ task automatic test_slowhost();
@@ -233,7 +233,7 @@ index 2e54920..0e8844c 100644
    expect_true(rate >= 0.98 * bound, $sformatf("%s: %0.4f grants a cycle, %0d reads in flight allow %0.4f",
                                                 name, rate, reads, bound));
  endtask
-@@ -165,6 +171,7 @@ task automatic slow_mix(string name, int latency);
+@@ -167,6 +173,7 @@ task automatic slow_mix(string name, int latency);
    real credit_rate;
    real rate;
    real cpl_rate;
@@ -241,7 +241,7 @@ index 2e54920..0e8844c 100644
  
    // credits a cycle that the pool and one grant a cycle allow
    round_grants = 0;
-@@ -190,9 +197,12 @@ task automatic slow_mix(string name, int latency);
+@@ -192,9 +199,12 @@ task automatic slow_mix(string name, int latency);
      feed(p, p, 32, 8, lens[p], lens[p], 0);
    warm_up(trip);
    credits_before = credit_count;
@@ -254,7 +254,7 @@ index 2e54920..0e8844c 100644
    drain_slow();
    large_watch = 0;
    $display("    %0d reads of 4 KB granted at most %0d cycles after acceptance", large_grants, large_wait_max);
-@@ -200,6 +210,7 @@ task automatic slow_mix(string name, int latency);
+@@ -202,6 +212,7 @@ task automatic slow_mix(string name, int latency);
    $display("FIGURE slowhost_%s_credit_rate %0.3f", name, credit_rate);
    $display("FIGURE slowhost_%s_bound %0.3f", name, bound);
    $display("FIGURE slowhost_%s_large_wait %0d", name, large_wait_max);
@@ -262,7 +262,7 @@ index 2e54920..0e8844c 100644
    expect_true(credit_rate >= 0.98 * bound, $sformatf("%s: %0.3f credits a cycle, the bound is %0.3f",
                                                        name, credit_rate, bound));
    expect_true(large_grants > 0, $sformatf("%s: no 4 KB read granted", name));
-@@ -1541,10 +1552,14 @@ task automatic test_shared();
+@@ -1543,10 +1554,14 @@ task automatic test_shared();
    cfg_write(0, 82, quota_word(0, 0, 2048));
    cfg_wait();
  
@@ -279,7 +279,7 @@ index 2e54920..0e8844c 100644
      send(0, 84, 4096);
    wait_granted(84, 4000);
    for (int p = 1; p < 5; p++) begin
-@@ -1911,3 +1926,196 @@ task automatic test_order();
+@@ -1913,3 +1928,196 @@ task automatic test_order();
    stop_feeds();
    rsp_random = 0;
  endtask
