@@ -80,10 +80,12 @@ endfunction
 
 // Warm up in blocks of whole round trips, at least 200 cycles each, until
 // the mean of the reads in flight over a block is within 3% or one read of
-// the block before, for at most ten blocks
-task automatic warm_up(int trip);
+// the block before. A phase that has not settled after eight blocks fails,
+// because its window would not give the steady rate.
+task automatic warm_up(string name, int trip);
   int block;
   int blocks;
+  bit settled;
   longint sum;
   real mean;
   real mean_before;
@@ -91,19 +93,22 @@ task automatic warm_up(int trip);
 
   block = trip * ((200 + trip - 1) / trip);
   mean_before = -1.0;
-  for (blocks = 1; blocks <= 10; blocks++) begin
+  settled = 0;
+  blocks = 0;
+  while (!settled && blocks < 8) begin
     sum = 0;
     repeat (block) begin
       @(posedge clk);
       sum += model.outstanding;
     end
+    blocks++;
     mean = real'(sum) / real'(block);
     change = mean > mean_before ? mean - mean_before : mean_before - mean;
-    if (mean_before >= 0.0 && change <= 1.0 + 0.03 * mean_before)
-      break;
+    settled = mean_before >= 0.0 && change <= 1.0 + 0.03 * mean_before;
     mean_before = mean;
   end
-  $display("    warm-up of %0d cycles, %0.1f reads in flight on average", block * (blocks > 10 ? 10 : blocks), mean);
+  $display("    warm-up of %0d cycles, %0.1f reads in flight on average", block * blocks, mean);
+  expect_true(settled, $sformatf("%s: reads in flight still moving after %0d cycles of warm-up", name, block * blocks));
 endtask
 
 // Drain the backlog with the host back at 12 cycles
@@ -135,7 +140,7 @@ task automatic slow_phase(string name, int len, int latency);
   host_latency = latency;
   for (int p = 0; p < 8; p++)
     feed(p, p, 32, 8, len, len, 0);
-  warm_up(trip);
+  warm_up(name, trip);
   measure(window, rate, cpl_rate);
   $display("    %0.4f grants and %0.4f completions a cycle over %0d cycles, round trip %0d",
            rate, cpl_rate, window, trip);
@@ -190,7 +195,7 @@ task automatic slow_mix(string name, int latency);
   large_watch = 1;
   for (int p = 0; p < 8; p++)
     feed(p, p, 32, 8, lens[p], lens[p], 0);
-  warm_up(trip);
+  warm_up(name, trip);
   credits_before = credit_count;
   measure(window, rate, cpl_rate);
   credit_rate = real'(credit_count - credits_before) / real'(window);
