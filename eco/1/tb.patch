@@ -191,7 +191,7 @@ index 9242ad3..5d7d061 100644
        "workload": test_workload();
        "latency": test_latency();
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index 10751de..d0650fd 100644
+index 0dca333..c6f7e93 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
 @@ -59,9 +59,10 @@ task automatic test_slowhost();
@@ -207,7 +207,7 @@ index 10751de..d0650fd 100644
  endfunction
  
  // Reads of the given credits that may be in flight together
-@@ -121,6 +122,7 @@ task automatic slow_phase(string name, int len, int latency);
+@@ -126,6 +127,7 @@ task automatic slow_phase(string name, int len, int latency);
    real bound;
    real rate;
    real cpl_rate;
@@ -215,10 +215,10 @@ index 10751de..d0650fd 100644
  
    reads = flight_reads((len + 63) / 64);
    trip = latency + RELEASE_DELAY;
-@@ -136,13 +138,17 @@ task automatic slow_phase(string name, int len, int latency);
+@@ -141,13 +143,17 @@ task automatic slow_phase(string name, int len, int latency);
    for (int p = 0; p < 8; p++)
      feed(p, p, 32, 8, len, len, 0);
-   warm_up(trip);
+   warm_up(name, trip);
 +  model.shared_free_min = CREDITS;
    measure(window, rate, cpl_rate);
    $display("    %0.4f grants and %0.4f completions a cycle over %0d cycles, round trip %0d",
@@ -233,7 +233,7 @@ index 10751de..d0650fd 100644
    expect_true(rate >= 0.98 * bound, $sformatf("%s: %0.4f grants a cycle, %0d reads in flight allow %0.4f",
                                                 name, rate, reads, bound));
  endtask
-@@ -167,6 +173,7 @@ task automatic slow_mix(string name, int latency);
+@@ -172,6 +178,7 @@ task automatic slow_mix(string name, int latency);
    real credit_rate;
    real rate;
    real cpl_rate;
@@ -241,9 +241,9 @@ index 10751de..d0650fd 100644
  
    // credits a cycle that the pool and one grant a cycle allow
    round_grants = 0;
-@@ -192,9 +199,12 @@ task automatic slow_mix(string name, int latency);
+@@ -197,9 +204,12 @@ task automatic slow_mix(string name, int latency);
      feed(p, p, 32, 8, lens[p], lens[p], 0);
-   warm_up(trip);
+   warm_up(name, trip);
    credits_before = credit_count;
 +  model.shared_free_min = CREDITS;
    measure(window, rate, cpl_rate);
@@ -254,7 +254,7 @@ index 10751de..d0650fd 100644
    drain_slow();
    large_watch = 0;
    $display("    %0d reads of 4 KB granted at most %0d cycles after acceptance", large_grants, large_wait_max);
-@@ -202,6 +212,7 @@ task automatic slow_mix(string name, int latency);
+@@ -207,6 +217,7 @@ task automatic slow_mix(string name, int latency);
    $display("FIGURE slowhost_%s_credit_rate %0.3f", name, credit_rate);
    $display("FIGURE slowhost_%s_bound %0.3f", name, bound);
    $display("FIGURE slowhost_%s_large_wait %0d", name, large_wait_max);
@@ -262,7 +262,7 @@ index 10751de..d0650fd 100644
    expect_true(credit_rate >= 0.98 * bound, $sformatf("%s: %0.3f credits a cycle, the bound is %0.3f",
                                                        name, credit_rate, bound));
    expect_true(large_grants > 0, $sformatf("%s: no 4 KB read granted", name));
-@@ -1543,10 +1554,14 @@ task automatic test_shared();
+@@ -1548,10 +1559,14 @@ task automatic test_shared();
    cfg_write(0, 82, quota_word(0, 0, 2048));
    cfg_wait();
  
@@ -279,7 +279,7 @@ index 10751de..d0650fd 100644
      send(0, 84, 4096);
    wait_granted(84, 4000);
    for (int p = 1; p < 5; p++) begin
-@@ -1913,3 +1928,196 @@ task automatic test_order();
+@@ -1918,3 +1933,196 @@ task automatic test_order();
    stop_feeds();
    rsp_random = 0;
  endtask

@@ -165,10 +165,10 @@ index 5d7d061..51836f5 100644
            large_grants++;
            if (cycle - model.pending[gnt_data[80:17]].accepted - 1 > large_wait_max)
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index d0650fd..57bd404 100644
+index c6f7e93..665c27e 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
-@@ -1793,6 +1793,7 @@ task automatic test_order();
+@@ -1798,6 +1798,7 @@ task automatic test_order();
  
    start_run();
    first_grant();
@@ -176,7 +176,7 @@ index d0650fd..57bd404 100644
    host_latency = 10;
  
    // back-to-back requests after idle take the refill once
-@@ -2121,3 +2122,84 @@ task automatic shared_floor();
+@@ -2126,3 +2127,84 @@ task automatic shared_floor();
    cfg_write(0, SPLIT, quota_word(0, 0, 2048));
    cfg_wait();
  endtask
