@@ -9,6 +9,7 @@ UNIT_SIM_FLAGS ?= --timescale 1ns/1ps
 # synthesis (gatesyn)
 SYNTH_CMD ?= gatesyn tools/synth.tcl
 SYNC_LIST_CMD ?= gatesyn tools/sync_cells.tcl
+SYNTH_UNITS_CMD ?= gatesyn tools/synth_units.tcl
 
 # place and route (laypnr), one script a stage
 PNR_CMD ?= laypnr -exit
