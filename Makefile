@@ -48,7 +48,7 @@ export SYNTH_SDC := $(FUNC_SDC)
 
 include scripts/checks.mk
 
-.PHONY: all synth floorplan pins macros pdn scan_swap global_place scan_stitch repair place \
+.PHONY: all synth synth-units floorplan pins macros pdn scan_swap global_place scan_stitch repair place \
 	picture equiv early check-floorplan check-placed check-floorplan-fails ci ci-flow signoff signoff-checks \
 	signoff-run check-final model bench clean-flow
 
@@ -74,6 +74,15 @@ $(BUILD)/1_synth.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/sync_cells.tc
 	$(SYNTH_CMD) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
 	$(SYNC_LIST_CMD) > $(BUILD)/logs/1_synth_syncs.log 2>&1 || { tail -20 $(BUILD)/logs/1_synth_syncs.log; exit 1; }
 	@grep -E "^(cells|registers|area) " $(BUILD)/logs/1_synth.log
+
+# cell count by unit, from a synthesis that keeps the units
+synth-units: $(BUILD)/units/units_cells.txt
+$(BUILD)/units/units_cells.txt: $(RTL_FILES) $(FUNC_SDC) tools/synth_units.tcl
+	@mkdir -p $(BUILD)/logs
+	@echo "flow: synthesis by unit"
+	SYNTH_UNITS_DIR=$(BUILD)/units $(SYNTH_UNITS_CMD) > $(BUILD)/logs/1_synth_units.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/1_synth_units.log; exit 1; }
+	@grep -E "^(cells|registers|area) " $(BUILD)/logs/1_synth_units.log
 
 # floorplan, pins, SRAMs with taps, power grid, scan swap
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -140,17 +149,20 @@ check-placed: $(BUILD)/3_4_detail_place.odb
 check-final: $(BUILD)/6_final.def
 	PLACED_DEF=$(BUILD)/6_final.def CHECK_CELLS=1 $(CHECK_RUN)
 
-# The check must refuse a layout whose SRAM is turned the wrong way.
+# The check must refuse a layout whose SRAM is turned the wrong way, and a
+# utilization off its target when no open item lists it.
 BAD_CASE := tests/cases/floorplan_bad
 check-floorplan-fails:
 	@mkdir -p $(BUILD)/logs
-	@FLOORPLAN_DEF=$(BAD_CASE)/floorplan.def PLACED_DEF=$(BAD_CASE)/placed.def SYNCS=$(BAD_CASE)/syncs.txt \
+	@PENDING_FILE=/dev/null FLOORPLAN_DEF=$(BAD_CASE)/floorplan.def PLACED_DEF=$(BAD_CASE)/placed.def \
+		SYNCS=$(BAD_CASE)/syncs.txt \
 		$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_bad.log 2>&1; \
-	status=$$?; grep -E "^(PASS|FAIL) " $(BUILD)/logs/check_floorplan_bad.log; \
-	if [ $$status -ne 0 ] && grep -q "^FAIL  macro_orientation" $(BUILD)/logs/check_floorplan_bad.log; then \
-		echo "check-floorplan-fails: the SRAM turned MX was refused, as it must be"; \
+	status=$$?; grep -E "^(PASS|FAIL|MISS) " $(BUILD)/logs/check_floorplan_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  macro_orientation" $(BUILD)/logs/check_floorplan_bad.log \
+		&& grep -q "^FAIL  utilization" $(BUILD)/logs/check_floorplan_bad.log; then \
+		echo "check-floorplan-fails: the SRAM turned MX and the utilization were refused, as they must be"; \
 	else \
-		echo "check-floorplan-fails: the check did not refuse the SRAM turned MX"; exit 1; \
+		echo "check-floorplan-fails: the check did not refuse the SRAM turned MX and the utilization"; exit 1; \
 	fi
 
 # CI: synthesis through global placement and scan stitch, then the proof and
