@@ -26,7 +26,7 @@ index afcc6aa..afd82b4 100644
       - The request is decided with the old values if it reaches admission
         before the write's slot, and with the new ones otherwise. For a
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 900beb5..f872f30 100644
+index 7e43330..efee595 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -197,16 +197,21 @@ whole block.
@@ -60,53 +60,19 @@ index 900beb5..f872f30 100644
  - A grant adds ``c`` to ``U`` and one to ``T``, and takes ``s`` from ``SC``
    and a shared tag from ``ST``. The tag context records ``s`` and whether
    the tag was shared.
-@@ -377,7 +382,9 @@ tokens           wake tick ``stamp + ceil(shortfall / rate)``, capped at 4,096 t
-                  With borrowing enabled, also the shortfall rounded up to whole
-                  bytes, and the list is woken before its tick when the borrow pool
-                  covers it (see `Shared-pool round robin`_).
--shared credits   the shared part ``s``, served by the shared round robin below
-+shared credits   the shared part ``s`` as it failed. The list is woken when
-+                 ``s + 257 <= SC``, in its turn of the shared round robin below,
-+                 so a head is not woken at ``SC = s + 256``.
- shared tag       none, served by the shared-tag round robin below
- ================ ===================================================================
- 
-@@ -403,8 +410,9 @@ function's own requests are held behind its list, no other function can
- take its tokens or raise its in-use count, the recorded shortfall and
- shared part can only shrink while it waits, and a hold keeps other
- functions off the pool that woke it (see `Shared-pool round robin`_). The
--replay can still fail on that check in the cases below. It then fails as a
--head and waits again under its new record.
-+shared-credit wake tests the same condition as admission, including the
-+floor. The replay can still fail on that check in the cases below. It then
-+fails as a head and waits again under its new record.
- 
- - A reservation increase accepted between the wake and the replay lowers
-   ``SC`` or ``ST``, or a lowered borrow-pool cap cuts the pool.
-@@ -419,12 +427,17 @@ Shared-pool round robin
- 
- Lists that wait on shared credits are served one at a time in round robin.
- When the round robin reaches such a list, the list takes a hold on the pool
--and is woken once ``SC`` covers its recorded ``s``. While the hold lasts,
-+and is woken once ``SC`` reaches ``s + 257``. While the hold lasts,
- every shared draw (``s >= 1``) of another function fails and no other list
- that waits on shared credits is woken, while reserved draws continue. The
--credits released in the meantime gather until they cover the head, so a
--large read is never starved by a stream of small ones. Shared tags have a
--round robin and a hold of their own with the same rules.
-+credits released in the meantime gather until they reach that level, so a
-+large read is never starved by a stream of small ones. That level can
-+always be reached. While the hold lasts, only the held head can draw shared
-+credits, every shared credit held by a read comes back when the read
-+completes, and ``SC`` rises to the shared capacity. The configuration
-+refuses any reservation that leaves a shared capacity below 321 credits
-+(256 + 64 + 1), which covers ``s + 257`` for the largest head, ``s = 64``.
-+Shared tags have a round robin and a hold of their own with the same rules.
- 
- A hold ends when the outcome of the held slot's replay arrives, whether the
- head was granted or failed. A held head that fails waits again under its
-@@ -477,10 +490,9 @@ status codes, in the interface specification (*Rules for writes*).
-    list woken by the borrow pool is replayed.
+@@ -490,8 +495,8 @@ miss gives its own part ``s``. While a head holds:
+ - the held head is replayed again as soon as its previous replay is
+   decided, ahead of the round robin;
+ - while a replay of the held head is in flight, a shared draw of another
+-  function passes only when it leaves ``s`` credits free
+-  (``SC - s_other >= s`` after the releases of its edge);
++  function passes only when it leaves ``s`` credits free above the floor
++  (``SC - s_other >= s + 257`` after the releases of its edge);
+ - once the held head has missed twice while it holds, the held part is
+   kept in the same way whether a replay is in flight or not;
+ - the hold ends when the held head is granted, or when it fails on its
+@@ -564,10 +569,9 @@ status codes, in the interface specification (*Rules for writes*).
+    woken by the borrow pool is replayed.
  4. A zero rate is refused, and so is any reservation that leaves the shared
     pools with a capacity below one tag or 321 credits. The floor of 321 is
 -   the first change order's threshold of 256, plus 64 credits for the
@@ -119,7 +85,7 @@ index 900beb5..f872f30 100644
  5. A completion for a tag that is not outstanding, including frees in
     flight, changes no state and gives one return with last and error set.
  6. A function with borrowing enabled is also woken when the borrow pool
-@@ -773,13 +785,14 @@ ECO reserve on the two loops    -60        kept in the base revision
+@@ -860,13 +864,14 @@ ECO reserve on the two loops    -60        kept in the base revision
  =============================== ========== =================================================
  
  The long paths are the one-cycle loops in A2, the 128-bit search per bank
@@ -141,7 +107,7 @@ index 900beb5..f872f30 100644
  
  =============================== ===== ====== ==================================
  Port group                      In    Out    Internal budget (derived)
-@@ -850,3 +863,66 @@ mix, in credits a cycle         64        70        7.53      7.53
+@@ -937,3 +942,61 @@ mix, in credits a cycle         64        70        7.53      7.53
  
  The bounds are in grants a cycle except for the mix. The testbench
  measures each case and holds it to 0.98 of its bound.
@@ -163,8 +129,8 @@ index 900beb5..f872f30 100644
 +
 +A function past its reservation may draw from the shared pool only while
 +more than 256 credits remain free. The rule is given in `Credits and
-+tags`_, its wake in `Wake conditions`_, and the capacity that keeps it
-+reachable in `Shared-pool round robin`_. The refusal of any reservation
++tags`_, and the part that a hold keeps beside it in `Shared-pool
++holds`_. The refusal of any reservation
 +that leaves a shared capacity below 321 credits is rule 4 of the base
 +revision (see `Rules the design keeps`_), and this change leaves it as it
 +is.
@@ -183,12 +149,9 @@ index 900beb5..f872f30 100644
 +================== ============================================================
 +``rtp_pkg.sv``     ``SHARED_FLOOR`` = 256
 +``rtp_admit.sv``   ``sc_ok`` holds when ``shared_need`` is zero, when
-+                   ``excess + 257 <= sc_reach``, or when ``c + 257 <= sc_avail``
-+``rtp_defer.sv``   the held token's cover compares ``sc_free`` with the
-+                   recorded ``s + 257``. The scanner's shared-credit wake
-+                   compares the recorded ``s`` with ``sc_above_floor``, which
-+                   is ``SC - 257`` above 256 and zero otherwise, and wakes
-+                   when ``sc_above_floor >= s``
++                   ``excess + 257 <= sc_reach``, or when ``c + 257 <= sc_avail``.
++                   The compares beside a hold take the same 257 with the held
++                   part: ``excess + 257 + s`` and ``c + 257 + s``
 +================== ============================================================
 +
 +The floor replaces the two compares of ``sc_ok`` rather than adding a
@@ -202,9 +165,7 @@ index 900beb5..f872f30 100644
 +because ``c`` is at most 64. The zero test of ``shared_need`` is the
 +reservation's own case, the room covering ``c`` or ``c`` being zero. The
 +loop thus gains one input on the OR after the compares, less than the
-+compare and AND that the 60 ps reserve was kept for. In the deferred store
-+the floor goes to the side of each compare that arrives early: the held
-+token's amount, a register, for its cover, and ``sc_free``, also a
-+register, against the scanner's amount, so nothing is added behind the
-+128-way record multiplexer that feeds the scanner's compare. No flip-flop
-+is added.
++compare and AND that the 60 ps reserve was kept for. The compares beside a
++hold take their 257 on the same registered operands, so they keep their
++length too. The deferred store replays heads that wait on shared credits
++without testing the pool, so it is not changed. No flip-flop is added.

@@ -13,7 +13,7 @@ index afd82b4..b2af613 100644
         above a lowered cap is cut to the cap.
  ====== =====================================================================
 diff --git a/doc/plan.rst b/doc/plan.rst
-index f872f30..edff846 100644
+index efee595..fccd592 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -22,7 +22,8 @@ Data flow
@@ -56,10 +56,10 @@ index f872f30..edff846 100644
  Admission
  ---------
  
-@@ -926,3 +934,27 @@ token's amount, a register, for its cover, and ``sc_free``, also a
- register, against the scanner's amount, so nothing is added behind the
- 128-way record multiplexer that feeds the scanner's compare. No flip-flop
- is added.
+@@ -1000,3 +1008,27 @@ compare and AND that the 60 ps reserve was kept for. The compares beside a
+ hold take their 257 on the same registered operands, so they keep their
+ length too. The deferred store replays heads that wait on shared credits
+ without testing the pool, so it is not changed. No flip-flop is added.
 +
 +Rounded byte charge
 +~~~~~~~~~~~~~~~~~~~
