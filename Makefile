@@ -55,7 +55,7 @@ include scripts/checks.mk
 all: place
 
 # Run one stage script and keep its log beside its database.
-STAGE_DEPS := flow/setup.tcl $(FUNC_SDC)
+STAGE_DEPS := flow/setup.tcl flow/wire_rc.tcl $(FUNC_SDC)
 define stage
 	@mkdir -p $(BUILD)/logs
 	@echo "flow: $(1)"

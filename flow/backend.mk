@@ -23,11 +23,11 @@ export FAST_LIBS TECH_LEF CELL_LEFS CELL_GDS LAYER_MAP EMPTY_CELLS CLOCK_PORTS
 .PHONY: cts route finish gds handoff-views layout-picture clock-report clock-report-fails
 
 cts: $(BUILD)/4_cts.odb
-$(BUILD)/4_cts.odb: $(BUILD)/3_4_detail_place.odb flow/cts.tcl flow/corners.tcl $(FUNC_SDC)
+$(BUILD)/4_cts.odb: $(BUILD)/3_4_detail_place.odb flow/cts.tcl flow/corners.tcl flow/wire_rc.tcl $(FUNC_SDC)
 	$(call stage,cts,4_cts)
 
 route: $(BUILD)/5_route.odb
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/corners.tcl $(FUNC_SDC)
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/corners.tcl flow/wire_rc.tcl $(FUNC_SDC)
 	$(call stage,route,5_route)
 
 # The final DEF is written with the database. A change revision's database

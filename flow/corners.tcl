@@ -1,6 +1,7 @@
 # Two-corner stage setup
 
 set build $::env(BUILD)
+set flow_dir [file dirname [file normalize [info script]]]
 set platform $::env(PLATFORM_DIR)
 set top $::env(TOP)
 set reports $build/reports
@@ -50,11 +51,7 @@ proc load_stage {name tree_built} {
     read_db $::build/$name.odb
     set ::clock_tree_built $tree_built
     read_constraints $::env(FUNC_SDC)
-    source $::platform/setRC.tcl
-
-    # The platform's clock wire value is a thin layer's. Clock nets run on
-    # M4 to M7, so M5 stands for them.
-    set_wire_rc -clock -layer M5
+    source $::flow_dir/wire_rc.tcl
 
     # M1 carries the cell pins and rails, so signal routing starts on M2.
     set_routing_layers -signal M2-M7 -clock M4-M7

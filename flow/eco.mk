@@ -97,7 +97,7 @@ endef
 
 ECO1_FILES := $(RTL_FILES) eco/1/rtl.patch eco/eco.mk
 ECO2_FILES := $(ECO1_FILES) eco/2/rtl.patch
-ECO_LAYOUT_FILES := flow/eco.tcl flow/corners.tcl flow/extraction.tcl $(FUNC_SDC)
+ECO_LAYOUT_FILES := flow/eco.tcl flow/corners.tcl flow/wire_rc.tcl flow/extraction.tcl $(FUNC_SDC)
 
 # lay change 1 on the base
 $(ECO1)/repo/.copied: $(ECO1_FILES)

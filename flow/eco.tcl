@@ -32,8 +32,7 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+source $flow_dir/wire_rc.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $::env(DONT_USE_CELLS)
 

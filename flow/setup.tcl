@@ -1,6 +1,7 @@
 # Shared stage setup
 
 set build $::env(BUILD)
+set flow_dir [file dirname [file normalize [info script]]]
 set platform $::env(PLATFORM_DIR)
 set top $::env(TOP)
 set_thread_count $::env(THREADS)
@@ -41,7 +42,7 @@ proc reserve_loops {} {
 proc load_stage {name} {
     read_db $::build/$name.odb
     read_constraints $::env(FUNC_SDC)
-    source $::platform/setRC.tcl
+    source $::flow_dir/wire_rc.tcl
 
     # M1 carries the cell pins and rails, so signal routing starts on M2.
     set_routing_layers -signal M2-M7 -clock M4-M7
