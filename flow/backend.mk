@@ -144,3 +144,44 @@ closure-paths-fails:
 	else \
 		echo "closure-paths-fails: the missing parasitics were not refused"; exit 1; \
 	fi
+
+# The flow's wire estimates on the routed layout against sign-off's
+# parasitics of it, and the layer values fitted to those. The flow's own
+# extraction is compared too where the route stage left it.
+RC_DB ?= $(BUILD)/6_final.odb
+RC_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+RC_SETTINGS ?= flow/wire_rc.tcl
+RC_OUT ?= $(BUILD)/reports/rc
+RC_RUN = RC_DB=$(RC_DB) RC_SETTINGS=$(RC_SETTINGS) $(PNR_CMD) scripts/rc_correlate.tcl
+.PHONY: rc-correlate rc-correlate-fails
+rc-correlate: $(RC_DB)
+	@mkdir -p $(RC_OUT) $(BUILD)/logs
+	@echo "flow: wire correlation"
+	@start=$$(date +%s); \
+	RC_SPEF=$(RC_SPEF) RC_OUT=$(RC_OUT) RC_FLOW_SPEF=$(wildcard $(BUILD)/5_route.spef) \
+		$(RC_RUN) > $(BUILD)/logs/rc_correlate.log 2>&1 || { tail -20 $(BUILD)/logs/rc_correlate.log; exit 1; }; \
+	grep -B1 -A4 "^source  *mean" $(RC_OUT)/rc_correlate.txt; \
+	echo "flow: wire correlation took $$(( $$(date +%s) - start )) s"
+
+# The script must refuse a missing SPEF, one cut off after 20,000 nets
+# and a layer without wires.
+RC_BAD := $(RC_OUT)/bad
+rc-correlate-fails: $(RC_DB)
+	@mkdir -p $(RC_BAD) $(BUILD)/logs
+	@awk '/^\*D_NET/ { nets++ } nets <= 20000' $(RC_SPEF) > $(RC_BAD)/cut_off.spef
+	@status=0; \
+	for case in "missing:$(BUILD)/no.spef:M2 M3 M4 M5 M6 M7:does not exist" \
+	    "cut_off:$(RC_BAD)/cut_off.spef:M2 M3 M4 M5 M6 M7:drivers have no parasitics" \
+	    "empty_layer:$(RC_SPEF):M2 M3 M4 M5 M6 M7 M8:no routed wire on M8"; do \
+		name=$${case%%:*}; rest=$${case#*:}; spef=$${rest%%:*}; rest=$${rest#*:}; \
+		layers=$${rest%%:*}; message=$${rest#*:}; \
+		RC_SPEF=$$spef RC_LAYERS="$$layers" RC_OUT=$(RC_BAD)/$$name $(RC_RUN) \
+			> $(BUILD)/logs/rc_correlate_$$name.log 2>&1; \
+		result=$$?; grep "FAIL" $(BUILD)/logs/rc_correlate_$$name.log; \
+		if [ $$result -ne 0 ] && grep -q "FAIL.*$$message" $(BUILD)/logs/rc_correlate_$$name.log; then \
+			echo "rc-correlate-fails: $$name was refused, as it must be"; \
+		else \
+			echo "rc-correlate-fails: $$name was not refused, see $(BUILD)/logs/rc_correlate_$$name.log"; status=1; \
+		fi; \
+	done; \
+	exit $$status
