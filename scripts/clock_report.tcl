@@ -81,8 +81,9 @@ if {[llength $unrouted]} {
     fail "[llength $unrouted] clock nets have no wires, [lindex $unrouted 0] first"
 }
 
-# Read sign-off's parasitics where a run has left them, since the flow's
-# own extraction gives about 40% less insertion delay. Otherwise extract.
+# Read sign-off's parasitics where a run has left them, so that the figures
+# are sign-off's. Otherwise extract. On the base the flow's own extraction
+# gave 0.5% less insertion delay than sign-off's (run rc-1).
 if {[info exists ::env(CLOCK_SPEF)] && [file exists $::env(CLOCK_SPEF)]} {
     set spef $::env(CLOCK_SPEF)
     puts "clock_report: parasitics from $spef"
