@@ -29,6 +29,7 @@ eco-2        ea35a07    change orders      +23.5     0       +6.6   0         0 
 hold-1       00b7081    RTL bench          \-        \-      \-     \-        \-    \-
 signoff-4    4547711    release sign-off   +25.3     0       +6.4   0         0     die 29,919 um2
 eco-3        4547711    change orders      \-        \-      \-     \-        \-    \-
+rc-1         e15610d    GDS, two checks    +35.0     0       +12.2  0         0     die 29,919 um2
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -75,3 +76,6 @@ Records:
   signoff-3's.
 - `eco-3 <eco-3.rst>`_: the clock, SDC, constraint and exception checks
   on both change revisions, all passing, with the base's clock figures.
+- `rc-1 <rc-1.rst>`_: the flow's layer and wire values fitted to
+  sign-off's extraction; the placement estimate now meets sign-off's slack
+  within 4 ps, and the rebuilt clock tree has 52 ps more insertion.

@@ -167,7 +167,12 @@ files), `make picture`, `make model` (the Murphi models, outside CI;
 needs Debian's rumur), and `make -C tb/unit` (the unit benches). `make closure-paths` lists the
 loops of the change orders, the worst endpoints by class, the hold buffers
 by class and the SRAM clock pins, with the parasitics of the last sign-off
-run. `make -f eco/eco.mk eco1` (or `eco2`) makes a copy of the sources with
+run. `make rc-correlate` times the routed base with those parasitics, with
+the flow's placement and global-route estimates and with the flow's own
+extraction, compares clock insertion and the 200 worst setup endpoints, and
+fits the layer values of `flow/wire_rc.tcl` to sign-off's nets
+(`RC_SPEF` names another SPEF). `make rc-correlate-fails` shows it
+refusing a missing or cut-off SPEF and a layer without wires. `make -f eco/eco.mk eco1` (or `eco2`) makes a copy of the sources with
 the change orders' patches applied, and `make -f flow/eco.mk eco1` (or
 `eco2`) lays the change on the routed database of its start, in about two
 minutes a change, and proves the revision's netlist equal to its RTL.
