@@ -155,6 +155,11 @@ it moved none before. Change 2 adds 145 cells
 was proved equal to its RTL. Neither revision was signed off, so the
 frozen check on change 1's two moved cells is still to be seen.
 
+``make ci-flow`` passed on the rebuilt base's stitched placement in 7
+minutes: the equivalence proof, the early sign-off (placement, exceptions,
+constrained, sdc), the floorplan and scan check, the scan shift, the reset
+check and the placed figures (SLVT 7.8% of 63,916 cells).
+
 Run times on four threads: each base build about 4 minutes (3 min 55 s
 before, 4 min 38 s after), sign-off's parasitics 10 minutes, parasitics and
 slack 10 to 11 minutes, ``make rc-correlate`` 30 s and
