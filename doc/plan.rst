@@ -479,32 +479,34 @@ Shared-pool holds
 
 A speculative replay is decided against the pool as it stands, so a head
 that needs a large shared part could miss again and again while small
-draws take the credits as they come back. A hold prevents that. A head
-that waits on shared credits or a shared tag and has missed 3 times is
-starved. One head at a time holds the pool that it waits on. While no head
-holds, a pointer steps through the slots, one a cycle from the last
-holder's, and the first starved head that it meets takes the hold. A
-credit hold keeps 64 credits, the largest part, until the held head's next
-miss gives its own part ``s``. While a head holds:
+draws take the credits or tags as they come back. A hold prevents that. A
+head that has missed 3 times is starved. One head at a time holds both
+shared pools, whatever its record names, because a head recorded on one
+pool can go on to miss on the other. While no head holds, a pointer steps
+through the slots, one a cycle from the last holder's, and the first
+starved head that it meets takes the hold. The hold keeps 64 credits, the
+largest part, and one shared tag. The held head's misses then set the part:
+its shared part ``s`` after a miss on credits, and no credits after a miss
+on a shared tag. While a head holds:
 
 - the held head is replayed again as soon as its previous replay is
   decided, ahead of the round robin;
 - while a replay of the held head is in flight, a shared draw of another
-  function passes only when it leaves ``s`` credits free
-  (``SC - s_other >= s`` after the releases of its edge);
+  function passes only when it leaves the held part free
+  (``SC - s_other >= s`` after the releases of its edge), and a shared tag
+  of another function only when it leaves one shared tag free;
 - once the held head has missed twice while it holds, the held part is
   kept in the same way whether a replay is in flight or not;
 - the hold ends when the held head is granted, or when it fails on its
   own credits or tokens and waits under a new record. A miss keeps the
   hold.
 
-A tag hold follows the same rules, in which a shared tag of another
-function passes only while it leaves one shared tag free. The two pools
-are never held at once. Otherwise the holds could wait on each other: with
-one shared tag and the shared-credit capacity at its floor of 321 credits
-under the first change order, a tag holder that needs 64 credits beside a
-credit holder's 64 would need 385 free credits, while the credit holder
-would need the tag that the tag holder keeps.
+Because one head holds both pools, no two holds can wait on each other.
+With two holders, one of each pool, they could: with one shared tag and the
+shared-credit capacity at its floor of 321 credits under the first change
+order, a tag holder that needs 64 credits beside a credit holder's 64 would
+need 385 free credits, while the credit holder would need the tag that the
+tag holder keeps.
 
 A held head is granted by its first replay that is decided with its part
 free and its tag bank open. Each replay is launched in the cycle after the
@@ -557,10 +559,11 @@ status codes, in the interface specification (*Rules for writes*).
 2. For the deficit refill and for gaining weight, a waiting port has a
    valid head and a free deferred slot.
 3. A head that waits on shared credits or a shared tag is replayed
-   speculatively, and after 3 misses it may take the hold of its pool, one
-   hold at a time. Shared draws of other functions then leave its part free
-   while its replay is in flight, and at all times once it has missed twice
-   while holding, until it is granted. Borrow draws of every other function fail while a list
+   speculatively, and after 3 misses it may take the hold of both shared
+   pools, one head at a time. Shared draws of other functions then leave its
+   part and one shared tag free while its replay is in flight, and at all
+   times once it has missed twice while holding, until it is granted.
+   Borrow draws of every other function fail while a list
    woken by the borrow pool is replayed.
 4. A zero rate is refused, and so is any reservation that leaves the shared
    pools with a capacity below one tag or 321 credits. The floor of 321 is

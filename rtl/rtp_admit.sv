@@ -108,6 +108,8 @@ module rtp_admit
   logic [7:0]          rp_func;
   logic [6:0]          rp_slot;
   logic                rp_epoch;
+  logic                rp_spec;
+  logic [6:0]          blk_credit_amount;
   logic [REQ_W-1:0]    rp_req;
   logic                blk_credit;
   logic [7:0]          blk_credit_func;
@@ -258,6 +260,7 @@ module rtp_admit
   logic [7:0]       func1;
   logic [6:0]       slot1;
   logic             epoch1;
+  logic             spec1;
   logic [REQ_W-1:0] req1;
   logic             forced1;
   logic [12:0]      tick1;
@@ -271,6 +274,7 @@ module rtp_admit
       func1 <= '0;
       slot1 <= '0;
       epoch1 <= 1'b0;
+      spec1 <= 1'b0;
       req1 <= '0;
       forced1 <= 1'b0;
       tick1 <= '0;
@@ -282,6 +286,7 @@ module rtp_admit
       func1 <= func0;
       slot1 <= slot0;
       epoch1 <= rp_epoch;
+      spec1 <= rp_spec;
       req1 <= req0;
       forced1 <= (kind0 == KIND_NEW) && probe_busy;
       tick1 <= tick_now[12:0];
@@ -396,6 +401,7 @@ module rtp_admit
   logic [2:0]       kind2;
   logic [6:0]       slot2;
   logic             epoch2;
+  logic             spec2;
   logic [REQ_W-1:0] req2;
   logic             forced2;
   logic [21:0]      count2;
@@ -413,6 +419,7 @@ module rtp_admit
       func2 <= '0;
       slot2 <= '0;
       epoch2 <= 1'b0;
+      spec2 <= 1'b0;
       req2 <= '0;
       forced2 <= 1'b0;
       tick2 <= '0;
@@ -429,6 +436,7 @@ module rtp_admit
       func2 <= func1;
       slot2 <= slot1;
       epoch2 <= epoch1;
+      spec2 <= spec1;
       req2 <= req1;
       forced2 <= forced1;
       tick2 <= tick1;
@@ -531,6 +539,7 @@ module rtp_admit
   logic [2:0]       kind3;
   logic [6:0]       slot3;
   logic             epoch3;
+  logic             spec3;
   logic [REQ_W-1:0] req3;
   logic             forced3;
   logic [21:0]      count3;
@@ -556,6 +565,7 @@ module rtp_admit
       func3 <= '0;
       slot3 <= '0;
       epoch3 <= 1'b0;
+      spec3 <= 1'b0;
       req3 <= '0;
       forced3 <= 1'b0;
       tick3 <= '0;
@@ -582,6 +592,7 @@ module rtp_admit
       func3 <= func2;
       slot3 <= slot2;
       epoch3 <= epoch2;
+      spec3 <= spec2;
       req3 <= req2;
       forced3 <= forced2;
       tick3 <= tick2;
@@ -680,8 +691,15 @@ module rtp_admit
   assign sc_reach = 14'(sc_free) + (rel_valid ? 14'(rel_shared_credits) : 14'd0) + 14'(rel_here_credits);
   assign sc_ok = (excess <= $signed(sc_reach)) || (12'(credits3) <= sc_avail);
   assign st_ok = !shared_tag || (st_avail != '0);
-  assign credit_blocked = blk_credit && (blk_credit_func != func3) && (shared_need != '0);
-  assign tag_blocked = blk_tag && (blk_tag_func != func3) && shared_tag;
+  // A draw beside a hold passes when it leaves the held part free.
+  logic credit_beside;
+  logic tag_beside;
+
+  assign credit_beside = ((excess + $signed({7'd0, blk_credit_amount})) <= $signed(sc_reach))
+                         || ((12'(credits3) + 12'(blk_credit_amount)) <= sc_avail);
+  assign tag_beside = (st_avail > 10'd1);
+  assign credit_blocked = blk_credit && (blk_credit_func != func3) && (shared_need != '0) && !credit_beside;
+  assign tag_blocked = blk_tag && (blk_tag_func != func3) && shared_tag && !tag_beside;
   assign borrow_block = blk_borrow && (blk_borrow_func != func3);
 
   assign is_request = v3 && ((kind3 == KIND_NEW) || (kind3 == KIND_REPLAY));
@@ -821,6 +839,7 @@ module rtp_admit
   logic [2:0]       kind4;
   logic [6:0]       slot4;
   logic             epoch4;
+  logic             spec4;
   logic [REQ_W-1:0] req4;
   logic [8:0]       tag4;
   logic             refill4;
@@ -842,6 +861,7 @@ module rtp_admit
       func4 <= '0;
       slot4 <= '0;
       epoch4 <= 1'b0;
+      spec4 <= 1'b0;
       req4 <= '0;
       grant4 <= 1'b0;
       tick4 <= '0;
@@ -867,6 +887,7 @@ module rtp_admit
       func4 <= func3;
       slot4 <= slot3;
       epoch4 <= epoch3;
+      spec4 <= spec3;
       req4 <= req3;
       grant4 <= grant;
       tick4 <= tick3;
@@ -1071,14 +1092,16 @@ module rtp_admit
     .rp_func         (rp_func),
     .rp_slot         (rp_slot),
     .rp_epoch        (rp_epoch),
+    .rp_spec         (rp_spec),
     .rp_req          (rp_req),
     .oc_valid        (v4 && ((kind4 == KIND_NEW) || (kind4 == KIND_REPLAY))),
     .oc_replay       (kind4 == KIND_REPLAY),
     .oc_epoch        (epoch4),
+    .oc_spec         (spec4),
     .oc_func         (func4),
     .oc_slot         (slot4),
-    .oc_grant        (grant4),
     .oc_req          (req4),
+    .oc_grant        (grant4),
     .oc_wake         (wake4),
     .oc_count        (wake_count4),
     .oc_shortfall    (shortfall4),
@@ -1087,8 +1110,6 @@ module rtp_admit
     .oc_borrow       (borrow4),
     .cw_valid        (quota_write4 || bucket_write4 || cfg_wake_second),
     .cw_func         (cfg_wake_second ? (func5 ^ 8'd1) : func4),
-    .sc_free         (sc_free),
-    .st_free         (st_free),
     .pool            (pool),
     .tick_now        (tick_now[12:0]),
     .rel_valid       (rel_valid),
@@ -1096,6 +1117,7 @@ module rtp_admit
     .rel_credits     (rel_credits),
     .blk_credit      (blk_credit),
     .blk_credit_func (blk_credit_func),
+    .blk_credit_amount (blk_credit_amount),
     .blk_tag         (blk_tag),
     .blk_tag_func    (blk_tag_func),
     .blk_borrow      (blk_borrow),

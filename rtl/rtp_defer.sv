@@ -25,12 +25,14 @@ module rtp_defer
   output logic [7:0]           rp_func,
   output logic [6:0]           rp_slot,
   output logic                 rp_epoch,
+  output logic                 rp_spec,
   output logic [REQ_W-1:0]     rp_req,
 
   // outcome of the request decided one cycle earlier
   input  logic                 oc_valid,
   input  logic                 oc_replay,
   input  logic                 oc_epoch,
+  input  logic                 oc_spec,
   input  logic [7:0]           oc_func,
   input  logic [6:0]           oc_slot,
   input  logic                 oc_grant,
@@ -47,8 +49,6 @@ module rtp_defer
   input  logic [7:0]           cw_func,
 
   // pools and time for the wake checks
-  input  logic [11:0]          sc_free,
-  input  logic [9:0]           st_free,
   input  logic [19:0]          pool,
   input  logic [12:0]          tick_now,
   input  logic                 rel_valid,
@@ -58,6 +58,7 @@ module rtp_defer
   // shared draws held for one list
   output logic                 blk_credit,
   output logic [7:0]           blk_credit_func,
+  output logic [6:0]           blk_credit_amount,
   output logic                 blk_tag,
   output logic [7:0]           blk_tag_func,
   output logic                 blk_borrow,
@@ -71,6 +72,8 @@ module rtp_defer
   localparam logic [2:0] WAKE_CREDIT = 3'd3;
   localparam logic [2:0] WAKE_TAG = 3'd4;
   localparam int BUDGET = 16;
+  localparam int MISS_HOLD = 3;
+  localparam int MAX_PART = 64;
 
   logic rst_q;
 
@@ -276,6 +279,9 @@ module rtp_defer
   logic [63:0]  store_rdata0;
   logic [63:0]  store_rdata1;
   logic [6:0]   stream_slot;
+  logic [6:0]   launch_slot;
+  logic         launch_spec;
+  logic         stream_launch;
 
   assign store_we = init_active || enqueue;
   assign store_waddr = init_active ? init_row : oc_slot;
@@ -284,7 +290,7 @@ module rtp_defer
   rtp_sram_2p u_defer0 (
     .clk     (clk),
     .rd_en   (rp_launch),
-    .rd_addr (stream_slot),
+    .rd_addr (launch_slot),
     .rd_data (store_rdata0),
     .wr_en   (store_we),
     .wr_addr (store_waddr),
@@ -295,7 +301,7 @@ module rtp_defer
   rtp_sram_2p u_defer1 (
     .clk     (clk),
     .rd_en   (rp_launch),
-    .rd_addr (stream_slot),
+    .rd_addr (launch_slot),
     .rd_data (store_rdata1),
     .wr_en   (store_we),
     .wr_addr (store_waddr),
@@ -304,6 +310,24 @@ module rtp_defer
   );
 
   assign rp_req = {store_rdata1[REQ_W-65:0], store_rdata0};
+
+  // Speculative replays: a head alone, one register, one replay in flight a slot
+  logic             spec_valid;
+  logic [6:0]       spec_slot;
+  logic [7:0]       spec_func;
+  logic             spec_turn;
+  logic [NSLOT-1:0] spec_busy;
+  logic             spec_free;
+  logic             spec_load;
+  logic [6:0]       spec_load_slot;
+  logic             spec_outcome;
+  logic             spec_soft;
+  logic [NSLOT-1:0] wait_miss_full;
+
+  // A speculative replay that misses on a shared pool, its tag bank or its
+  // order keeps its record. Any other failure waits under a new record.
+  assign spec_outcome = oc_valid && oc_replay && oc_spec;
+  assign spec_soft = spec_outcome && !oc_grant && ((oc_wake == WAKE_CREDIT) || (oc_wake == WAKE_TAG) || (oc_wake == WAKE_NOW));
 
   // replay stream state
   logic       stream_active;
@@ -322,16 +346,19 @@ module rtp_defer
   logic       stream_end;
   logic       stream_end_yield;
 
-  assign stream_outcome = stream_active && oc_valid && oc_replay && (oc_func == stream_func) && (oc_epoch == stream_epoch);
+  assign stream_outcome = stream_active && oc_valid && oc_replay && !oc_spec && (oc_func == stream_func) && (oc_epoch == stream_epoch);
   assign stream_kill = stream_outcome && !oc_grant;
-  assign rp_want = stream_active && stream_has && (stream_budget != '0) && !stream_kill;
+  logic stream_want;
+
+  assign stream_want = stream_active && stream_has && (stream_budget != '0) && !stream_kill;
+  assign rp_want = stream_want || spec_valid;
 
   // follow the next pointer of the entry to launch, or of the last one launched
   assign walk_slot = stream_has ? stream_slot : stream_last;
   assign walk_next = next_slot[walk_slot];
   assign walk_next_valid = next_valid[walk_slot];
 
-  assign inflight_next = stream_inflight + 4'(rp_launch) - 4'(stream_outcome);
+  assign inflight_next = stream_inflight + 4'(stream_launch) - 4'(stream_outcome);
 
   // A stream ends on a failure, when its list empties, or when it has used its
   // budget and every launched entry was granted. The last case leaves the list
@@ -399,7 +426,7 @@ module rtp_defer
     if (enqueue && !look_nonempty) begin
       push.valid = 1'b1;
     end
-    if (replay_fail && (oc_slot == look_head)) begin
+    if (replay_fail && (oc_slot == look_head) && !spec_soft) begin
       push.valid = 1'b1;
     end
     push.slot = oc_slot;
@@ -413,6 +440,11 @@ module rtp_defer
     push.over = (oc_wake == WAKE_TICK) && ((oc_rate == '0) || ((push_numer >> 12) >= 18'(oc_rate)));
     push.rem = 17'(push_numer[17:12]);
     push.work = push_numer[11:0];
+    if (spec_outcome && oc_grant && oc_next_valid) begin
+      push.valid = 1'b1;
+      push.slot = oc_next;
+      push.kind = WAKE_NOW;
+    end
     if (stream_end_yield) begin
       push.valid = 1'b1;
       push.slot = oc_next;
@@ -430,10 +462,17 @@ module rtp_defer
       div_d[d] = (d == 0) ? push : divide_steps(div_q[d - 1]);
       div_d[d].count = count_after_release(div_d[d].count, div_d[d].kind, div_d[d].func,
                                            (d == 0) ? 1'b0 : rel_valid, rel_func, rel_credits);
+      if (cw_valid && (div_d[d].func == cw_func)) begin
+        div_d[d].kind = WAKE_NOW;
+      end
     end
     record_d = divide_steps(div_q[DIV_STAGES - 1]);
     record_d.count = count_after_release(record_d.count, record_d.kind, record_d.func,
                                          rel_valid, rel_func, rel_credits);
+    // a configuration wake also reaches a record on its way to the slot
+    if (cw_valid && (record_d.func == cw_func)) begin
+      record_d.kind = WAKE_NOW;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -509,51 +548,72 @@ module rtp_defer
 
   assign cfg_wake = cw_valid && !oc_valid && look_nonempty && wait_valid[look_head];
 
-  // shared-wait tokens: credits, tags and borrow pool, each held by one list
-  localparam int TOKENS = 3;
-  localparam int TOKEN_CREDIT = 0;
-  localparam int TOKEN_TAG = 1;
-  localparam int TOKEN_BORROW = 2;
+  // holds: the shared pools, held together by one head, and the borrow pool
+  localparam int TOKENS = 2;
+  localparam int TOKEN_SHARED = 0;
+  localparam int TOKEN_BORROW = 1;
 
   logic [TOKENS-1:0]       token_active;
-  logic [TOKENS-1:0]       token_woken;
+  logic [TOKENS-1:0][1:0]  token_missed;
+  logic [TOKENS-1:0]       token_strict;
   logic [TOKENS-1:0][6:0]  token_slot;
   logic [TOKENS-1:0][7:0]  token_func;
   logic [TOKENS-1:0][12:0] token_amount;
-  logic [TOKENS-1:0]       token_cover;
   logic [TOKENS-1:0]       token_ready;
   logic [TOKENS-1:0]       token_release;
 
+  // A held head is replayed again after every miss, and keeps its hold until
+  // it is granted or waits under a new record. The borrow pool's hold ends at
+  // any outcome of its head.
   always_comb begin
-    token_cover[TOKEN_CREDIT] = (13'(sc_free) >= token_amount[TOKEN_CREDIT]);
-    token_cover[TOKEN_TAG] = (st_free != '0);
-    token_cover[TOKEN_BORROW] = (pool >= {3'd0, token_amount[TOKEN_BORROW], 4'd0});
     for (int k = 0; k < TOKENS; k++) begin
-      token_ready[k] = token_active[k] && !token_woken[k] && wait_valid[token_slot[k]] && token_cover[k];
-      token_release[k] = token_active[k] && oc_valid && oc_replay && (oc_slot == token_slot[k]);
+      if (k == TOKEN_BORROW) begin
+        token_ready[k] = 1'b0;
+        token_release[k] = token_active[k] && oc_valid && oc_replay && (oc_slot == token_slot[k]);
+      end else begin
+        token_ready[k] = token_active[k] && wait_valid[token_slot[k]] && !spec_busy[token_slot[k]];
+        token_release[k] = token_active[k] && oc_valid && oc_replay && (oc_slot == token_slot[k]) && !spec_soft;
+      end
     end
   end
 
-  assign blk_credit = token_active[TOKEN_CREDIT];
-  assign blk_credit_func = token_func[TOKEN_CREDIT];
-  assign blk_tag = token_active[TOKEN_TAG];
-  assign blk_tag_func = token_func[TOKEN_TAG];
+  // The held part is kept while the held head is in flight, and at all times
+  // once it has missed twice.
+  always_comb begin
+    for (int k = 0; k < TOKENS; k++) begin
+      token_strict[k] = (token_missed[k] == 2'd2);
+    end
+  end
+
+  assign blk_credit = token_active[TOKEN_SHARED] && (spec_busy[token_slot[TOKEN_SHARED]] || token_strict[TOKEN_SHARED]);
+  assign blk_credit_func = token_func[TOKEN_SHARED];
+  assign blk_credit_amount = token_amount[TOKEN_SHARED][6:0];
+  assign blk_tag = blk_credit;
+  assign blk_tag_func = token_func[TOKEN_SHARED];
   assign blk_borrow = token_active[TOKEN_BORROW];
   assign blk_borrow_func = token_func[TOKEN_BORROW];
 
-  // Round robin over the waiting heads: the next waiting slot is registered,
-  // checked in the following cycle, and a wake is applied one cycle later.
-  logic             idle;
+  // launch: the stream and the speculative register take turns
+  assign launch_spec = spec_valid && (!stream_want || spec_turn);
+  assign stream_launch = rp_launch && !launch_spec;
+  assign launch_slot = launch_spec ? spec_slot : stream_slot;
+  assign spec_free = !spec_valid || (rp_launch && launch_spec);
+
+  // Round robin over the waiting heads: the next one is registered, checked in
+  // the following cycle, and then woken, launched speculatively or passed over.
+  logic             stream_free;
   logic             wake_q;
   logic [6:0]       wake_slot_q;
   logic [6:0]       scan_ptr;
   logic             scan_found;
   logic [6:0]       scan_next;
+  logic [NSLOT-1:0] scan_pool;
   logic [NSLOT-1:0] scan_upper;
   logic             scan_valid_q;
   logic [6:0]       scan_slot;
+  logic             scan_consume;
 
-  assign idle = !stream_active && !wake_q && !init_active;
+  assign stream_free = !stream_active && !wake_q && !init_active;
 
   // lowest waiting slot at or above the pointer, else the lowest of all
   function automatic logic [7:0] first_set(logic [NSLOT-1:0] bits);
@@ -577,11 +637,12 @@ module rtp_defer
   logic [NSLOT-1:0] scan_mask;
 
   always_comb begin
+    scan_pool = wait_valid & ~spec_busy;
     for (int s = 0; s < NSLOT; s++) begin
       scan_mask[s] = (7'(s) >= scan_ptr);
     end
-    scan_upper = wait_valid & scan_mask;
-    scan_low = first_set(wait_valid);
+    scan_upper = scan_pool & scan_mask;
+    scan_low = first_set(scan_pool);
     scan_high = first_set(scan_upper);
     scan_found = scan_low[7];
     scan_next = scan_high[7] ? scan_high[6:0] : scan_low[6:0];
@@ -592,12 +653,12 @@ module rtp_defer
       scan_ptr <= '0;
       scan_valid_q <= 1'b0;
       scan_slot <= '0;
-    end else if (idle && scan_found) begin
-      scan_ptr <= scan_next + 7'd1;
-      scan_valid_q <= 1'b1;
-      scan_slot <= scan_next;
-    end else begin
-      scan_valid_q <= 1'b0;
+    end else if (!init_active && (!scan_valid_q || scan_consume)) begin
+      scan_valid_q <= scan_found;
+      if (scan_found) begin
+        scan_ptr <= scan_next + 7'd1;
+        scan_slot <= scan_next;
+      end
     end
   end
 
@@ -608,6 +669,8 @@ module rtp_defer
   logic        scan_borrow;
   logic [7:0]  scan_func;
   logic [12:0] tick_gap;
+  logic        scan_live;
+  logic        scan_shared;
   logic        scan_wake;
   logic [TOKENS-1:0] scan_take;
 
@@ -617,6 +680,11 @@ module rtp_defer
   assign scan_borrow = wait_borrow[scan_slot];
   assign scan_func = slot_func[scan_slot];
   assign tick_gap = tick_now - scan_a;
+  assign scan_live = scan_valid_q && wait_valid[scan_slot] && !spec_busy[scan_slot]
+                     && !(token_active[TOKEN_SHARED] && (token_slot[TOKEN_SHARED] == scan_slot));
+  // a head alone in its list is replayed without the stream
+  assign scan_shared = (scan_kind == WAKE_CREDIT) || (scan_kind == WAKE_TAG)
+                       || ((scan_kind == WAKE_NOW) && !next_valid[scan_slot]);
 
   always_comb begin
     scan_wake = 1'b0;
@@ -636,17 +704,8 @@ module rtp_defer
           scan_take[TOKEN_BORROW] = 1'b1;
         end
       end
-      WAKE_CREDIT: begin
-        if (!token_active[TOKEN_CREDIT]) begin
-          scan_take[TOKEN_CREDIT] = 1'b1;
-          scan_wake = (13'(sc_free) >= scan_a);
-        end
-      end
-      WAKE_TAG: begin
-        if (!token_active[TOKEN_TAG]) begin
-          scan_take[TOKEN_TAG] = 1'b1;
-          scan_wake = (st_free != '0);
-        end
+      WAKE_CREDIT, WAKE_TAG: begin
+        scan_wake = 1'b0;
       end
       default: begin
         scan_wake = 1'b1;
@@ -654,28 +713,29 @@ module rtp_defer
     endcase
   end
 
-  // choose one wake: held tokens first, then the scanner
+  // held heads first, then the scanner
   logic       wake_go;
-  logic [6:0] wake_slot;
-  logic       scan_act;
+  logic       scan_spec;
+  logic       token_spec;
 
   always_comb begin
+    token_spec = spec_free && token_ready[TOKEN_SHARED];
+    scan_spec = 1'b0;
     wake_go = 1'b0;
-    wake_slot = scan_slot;
-    scan_act = 1'b0;
-    if (idle) begin
-      if (token_ready[TOKEN_CREDIT]) begin
-        wake_go = 1'b1;
-        wake_slot = token_slot[TOKEN_CREDIT];
-      end else if (token_ready[TOKEN_TAG]) begin
-        wake_go = 1'b1;
-        wake_slot = token_slot[TOKEN_TAG];
-      end else if (scan_valid_q && wait_valid[scan_slot]) begin
-        scan_act = 1'b1;
-        wake_go = scan_wake;
+    scan_consume = 1'b1;
+    if (scan_live) begin
+      if (scan_shared) begin
+        scan_spec = spec_free && !token_spec;
+        scan_consume = scan_spec;
+      end else if (scan_wake) begin
+        wake_go = stream_free;
+        scan_consume = stream_free;
       end
     end
   end
+
+  assign spec_load = token_spec || scan_spec;
+  assign spec_load_slot = token_spec ? token_slot[TOKEN_SHARED] : scan_slot;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -683,7 +743,57 @@ module rtp_defer
       wake_slot_q <= '0;
     end else begin
       wake_q <= wake_go;
-      wake_slot_q <= wake_slot;
+      wake_slot_q <= scan_slot;
+    end
+  end
+
+  // speculative register and the copies in flight
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      spec_valid <= 1'b0;
+      spec_slot <= '0;
+      spec_func <= '0;
+      spec_turn <= 1'b0;
+      spec_busy <= '0;
+    end else begin
+      if (spec_load) begin
+        spec_valid <= 1'b1;
+        spec_slot <= spec_load_slot;
+        spec_func <= token_spec ? token_func[TOKEN_SHARED] : scan_func;
+      end else if (rp_launch && launch_spec) begin
+        spec_valid <= 1'b0;
+      end
+      if (rp_launch) begin
+        spec_turn <= !launch_spec;
+      end
+      for (int s = 0; s < NSLOT; s++) begin
+        if (spec_load && (spec_load_slot == 7'(s))) begin
+          spec_busy[s] <= 1'b1;
+        end else if (spec_outcome && (oc_slot == 7'(s))) begin
+          spec_busy[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // While the shared pools are free, a pointer steps through the slots, one a
+  // cycle, and the first starved head that it meets takes the hold. The
+  // pointer stops while the hold lasts, so each starved head waits behind at
+  // most one hold of every other slot.
+  logic [6:0] hold_ptr;
+  logic       hold_take;
+  logic [7:0] hold_func;
+
+  // A head whose outcome arrives in this cycle may be leaving its slot.
+  assign hold_take = !token_active[TOKEN_SHARED] && wait_valid[hold_ptr] && wait_miss_full[hold_ptr]
+                     && !(oc_valid && (oc_slot == hold_ptr));
+  assign hold_func = slot_func[hold_ptr];
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      hold_ptr <= '0;
+    end else if (!token_active[TOKEN_SHARED]) begin
+      hold_ptr <= hold_ptr + 7'd1;
     end
   end
 
@@ -691,21 +801,33 @@ module rtp_defer
     for (int k = 0; k < TOKENS; k++) begin
       if (rst_q) begin
         token_active[k] <= 1'b0;
-        token_woken[k] <= 1'b0;
+        token_missed[k] <= '0;
         token_slot[k] <= '0;
         token_func[k] <= '0;
         token_amount[k] <= '0;
       end else if (token_release[k]) begin
         token_active[k] <= 1'b0;
-        token_woken[k] <= 1'b0;
-      end else if (scan_act && scan_take[k]) begin
+      end else if ((k == TOKEN_BORROW) && scan_live && scan_take[k] && stream_free) begin
         token_active[k] <= 1'b1;
-        token_woken[k] <= scan_wake;
         token_slot[k] <= scan_slot;
         token_func[k] <= scan_func;
-        token_amount[k] <= (k == TOKEN_BORROW) ? scan_b : scan_a;
-      end else if (wake_go && token_active[k] && (wake_slot == token_slot[k])) begin
-        token_woken[k] <= 1'b1;
+        token_amount[k] <= scan_b;
+      end else if ((k == TOKEN_SHARED) && hold_take) begin
+        // hold the largest part until the held head's next miss gives its own
+        token_active[k] <= 1'b1;
+        token_missed[k] <= '0;
+        token_slot[k] <= hold_ptr;
+        token_func[k] <= hold_func;
+        token_amount[k] <= 13'(MAX_PART);
+      end else if (token_active[k] && spec_soft && (oc_slot == token_slot[k])) begin
+        if (!token_strict[k]) begin
+          token_missed[k] <= token_missed[k] + 2'd1;
+        end
+        if (oc_wake == WAKE_CREDIT) begin
+          token_amount[k] <= 13'(oc_count);
+        end else if (oc_wake == WAKE_TAG) begin
+          token_amount[k] <= '0;
+        end
       end
     end
   end
@@ -731,10 +853,13 @@ module rtp_defer
     logic [5:0]  high_q;
     logic [12:0] b_q;
     logic        borrow_q;
+    logic [1:0]  miss_q;
+    logic        drop_hit;
 
     assign write_hit = record_we && (record_out.slot == 7'(s));
     assign wake_hit = wake_q && (wake_slot_q == 7'(s));
     assign cfg_hit = cfg_wake && (look_head == 7'(s));
+    assign drop_hit = spec_outcome && !spec_soft && (oc_slot == 7'(s));
 
     always_ff @(posedge clk) begin
       if (rst_q) begin
@@ -742,9 +867,9 @@ module rtp_defer
         kind_q <= '0;
       end else if (write_hit) begin
         valid_q <= 1'b1;
-        kind_q <= record_out.kind;
+        kind_q <= (cw_valid && (cw_func == record_out.func)) ? WAKE_NOW : record_out.kind;
       end else begin
-        if (wake_hit) begin
+        if (wake_hit || drop_hit) begin
           valid_q <= 1'b0;
         end
         if (cfg_hit) begin
@@ -784,6 +909,16 @@ module rtp_defer
       borrow_q <= record_borrow_d;
     end
 
+    // count speculative misses of the head
+    always_ff @(posedge clk) begin
+      if (rst_q || write_hit) begin
+        miss_q <= '0;
+      end else if (spec_soft && (oc_slot == 7'(s)) && (miss_q != '1)) begin
+        miss_q <= miss_q + 2'd1;
+      end
+    end
+
+    assign wait_miss_full[s] = (miss_q >= 2'(MISS_HOLD));
     assign wait_valid[s] = valid_q;
     assign wait_kind[s] = kind_q;
     assign wait_a[s] = {high_q, low_q};
@@ -805,11 +940,13 @@ module rtp_defer
       rp_func <= '0;
       rp_slot <= '0;
       rp_epoch <= 1'b0;
+      rp_spec <= 1'b0;
     end else begin
       if (rp_launch) begin
-        rp_func <= stream_func;
-        rp_slot <= stream_slot;
+        rp_func <= launch_spec ? spec_func : stream_func;
+        rp_slot <= launch_slot;
         rp_epoch <= stream_epoch;
+        rp_spec <= launch_spec;
       end
       if (wake_q) begin
         stream_active <= 1'b1;
@@ -824,7 +961,7 @@ module rtp_defer
         if (stream_end) begin
           stream_active <= 1'b0;
         end
-        if (rp_launch) begin
+        if (stream_launch) begin
           stream_last <= stream_slot;
           stream_budget <= stream_budget - 5'd1;
           if (walk_next_valid) begin

@@ -26,7 +26,7 @@ index afcc6aa..afd82b4 100644
       - The request is decided with the old values if it reaches admission
         before the write's slot, and with the new ones otherwise. For a
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 7e43330..efee595 100644
+index 3026c60..f9c485f 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -197,16 +197,21 @@ whole block.
@@ -60,18 +60,20 @@ index 7e43330..efee595 100644
  - A grant adds ``c`` to ``U`` and one to ``T``, and takes ``s`` from ``SC``
    and a shared tag from ``ST``. The tag context records ``s`` and whether
    the tag was shared.
-@@ -490,8 +495,8 @@ miss gives its own part ``s``. While a head holds:
+@@ -492,9 +497,9 @@ on a shared tag. While a head holds:
  - the held head is replayed again as soon as its previous replay is
    decided, ahead of the round robin;
  - while a replay of the held head is in flight, a shared draw of another
--  function passes only when it leaves ``s`` credits free
--  (``SC - s_other >= s`` after the releases of its edge);
-+  function passes only when it leaves ``s`` credits free above the floor
-+  (``SC - s_other >= s + 257`` after the releases of its edge);
+-  function passes only when it leaves the held part free
+-  (``SC - s_other >= s`` after the releases of its edge), and a shared tag
+-  of another function only when it leaves one shared tag free;
++  function passes only when it leaves the held part free above the floor
++  (``SC - s_other >= s + 257`` after the releases of its edge), and a
++  shared tag of another function only when it leaves one shared tag free;
  - once the held head has missed twice while it holds, the held part is
    kept in the same way whether a replay is in flight or not;
  - the hold ends when the held head is granted, or when it fails on its
-@@ -564,10 +569,9 @@ status codes, in the interface specification (*Rules for writes*).
+@@ -567,10 +572,9 @@ status codes, in the interface specification (*Rules for writes*).
     woken by the borrow pool is replayed.
  4. A zero rate is refused, and so is any reservation that leaves the shared
     pools with a capacity below one tag or 321 credits. The floor of 321 is
@@ -85,7 +87,7 @@ index 7e43330..efee595 100644
  5. A completion for a tag that is not outstanding, including frees in
     flight, changes no state and gives one return with last and error set.
  6. A function with borrowing enabled is also woken when the borrow pool
-@@ -860,13 +864,14 @@ ECO reserve on the two loops    -60        kept in the base revision
+@@ -863,13 +867,14 @@ ECO reserve on the two loops    -60        kept in the base revision
  =============================== ========== =================================================
  
  The long paths are the one-cycle loops in A2, the 128-bit search per bank
@@ -107,7 +109,7 @@ index 7e43330..efee595 100644
  
  =============================== ===== ====== ==================================
  Port group                      In    Out    Internal budget (derived)
-@@ -937,3 +942,61 @@ mix, in credits a cycle         64        70        7.53      7.53
+@@ -940,3 +945,61 @@ mix, in credits a cycle         64        70        7.53      7.53
  
  The bounds are in grants a cycle except for the mix. The testbench
  measures each case and holds it to 0.98 of its bound.
