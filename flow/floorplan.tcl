@@ -27,20 +27,19 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2" $cell_area $macro_area]
 
-# Size a 2:1 die whose core, inside an even margin, holds both at 46%.
-# The margin is 8 rows, which is also a whole number of M4 and site pitches.
-set utilization 0.46
+# Keep the 2:1 outline recorded at the first RTL freeze, 437 rows of 4,450
+# sites inside an even margin of 8 rows. It was sized for the cells and SRAMs
+# of that RTL at 46%, and the outline is a locked goal, so later RTL fills it
+# more densely rather than moving it.
 set margin 2.16
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(6 * $margin + sqrt(36 * $margin ** 2 - 8 * (4 * $margin ** 2 - $core_area))) / 4}]
-set rows [expr {round(($die_height - 2 * $margin) / $row_height)}]
+set rows 437
+set sites 4450
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {2 * $die_height}]
-set sites [expr {int(($die_width - 2 * $margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
+set die_height [expr {$core_height + 2 * $margin}]
+set die_width [expr {$core_width + 2 * $margin}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d rows" \
     $die_width $die_height $core_width $core_height $rows]
 

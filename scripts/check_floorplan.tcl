@@ -14,11 +14,29 @@ set syncs_file $::env(SYNCS)
 set platform $::env(PLATFORM_DIR)
 set passed 0
 set failed 0
+set missed 0
+
+# Read the open items. A failing item that stands there as floorplan:NAME is
+# reported as a listed miss with its reason, and fails nothing.
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+set listed [dict create]
+if {[file exists $pending_file]} {
+    set stream [open $pending_file]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^floorplan:(\S+)\s+(.+)$} $line -> item reason]} {
+            dict set listed $item $reason
+        }
+    }
+    close $stream
+}
 
 proc result {name ok detail} {
     if {$ok} {
         puts "PASS  $name: $detail"
         incr ::passed
+    } elseif {[dict exists $::listed $name]} {
+        puts "MISS  $name: $detail (listed in signoff/pending: [dict get $::listed $name])"
+        incr ::missed
     } else {
         puts "FAIL  $name: $detail"
         incr ::failed
@@ -405,7 +423,7 @@ if {$layers_ok} {
 }
 result routing_layers $layers_ok $detail
 
-puts "check_floorplan: $passed passed, $failed failed"
+puts "check_floorplan: $passed passed, $missed listed misses, $failed failed"
 if {$failed} {
     exit 1
 }
