@@ -116,6 +116,7 @@ package rtp_ref_pkg;
 
     // token buckets
     longint level[FUNCS];
+    longint overflow[FUNCS];
     longint pool;
     longint ticks;
 
@@ -164,6 +165,7 @@ package rtp_ref_pkg;
         use_cred[f] = 0;
         use_tags[f] = 0;
         level[f] = longint'(RESET_BURST) * 64 * 16;
+        overflow[f] = 0;
         pending_func[f] = 0;
       end
       for (int p = 0; p < PORTS; p++)
@@ -194,9 +196,11 @@ package rtp_ref_pkg;
 
     // Time reference
 
-    // Refill every bucket by one tick. The block refills lazily, so this
-    // gives each bucket its tokens and the pool its overflow no later than
-    // the block does.
+    // Refill every bucket by one tick, so that each bucket holds its tokens
+    // no later than the block's lazy refill gives them. The overflow is kept
+    // for its function and not passed to the pool here. The block passes it
+    // only when it refills that bucket, which can come after a draw has made
+    // room in a pool that an eager refill would have found full.
     function void tick();
       longint top;
       ticks++;
@@ -204,12 +208,10 @@ package rtp_ref_pkg;
         top = longint'(burst[f]) * 1024;
         level[f] += rate[f];
         if (level[f] > top) begin
-          pool += level[f] - top;
+          overflow[f] += level[f] - top;
           level[f] = top;
         end
       end
-      if (pool > pool_cap)
-        pool = pool_cap;
     endfunction
 
     function void count_bad(int index, longint cycle);
@@ -292,6 +294,10 @@ package rtp_ref_pkg;
       longint slack;
       longint own;
       longint rest;
+      longint top;
+      longint lead;
+      longint reach;
+      longint taken;
       request_t r;
 
       advance(cycle);
@@ -356,6 +362,20 @@ package rtp_ref_pkg;
       if (shared_tag && shared_tags_held + 1 > shared_tag_capacity())
         fail($sformatf("func %0d drew a shared tag with %0d of %0d held", func, shared_tags_held, shared_tag_capacity()));
 
+      // pass the kept overflow to the pool
+      // A grant is the one refill that the ports show. Its decision can count
+      // one tick more than the bench, so that tick's overflow is passed too,
+      // or up to SLACK_TICKS fewer, so the overflow of those ticks stays kept.
+      top = longint'(burst[func]) * 1024;
+      lead = level[func] + rate[func] - top;
+      if (lead < 0)
+        lead = 0;
+      pool += overflow[func] + lead;
+      if (pool > pool_cap)
+        pool = pool_cap;
+      if (overflow[func] > longint'(rate[func]) * SLACK_TICKS)
+        overflow[func] = longint'(rate[func]) * SLACK_TICKS;
+
       // tokens
       need_tokens = longint'(len) * 16;
       slack = longint'(rate[func]) * SLACK_TICKS;
@@ -364,19 +384,29 @@ package rtp_ref_pkg;
           fail($sformatf("func %0d granted %0d bytes with %0d tokens in its bucket", func, len, level[func]));
         level[func] -= need_tokens;
       end else begin
+        // The overflow kept by other functions can reach the pool at refills
+        // that the ports do not show. The borrower's own cannot, because a
+        // bucket that overflowed since its last grant holds its burst, and a
+        // burst covers any read.
         own = level[func] > 0 ? level[func] : 0;
-        if (own + pool + slack < need_tokens)
-          fail($sformatf("func %0d granted %0d bytes with %0d tokens and %0d in the borrow pool", func, len, level[func], pool));
+        reach = pool;
+        for (int f = 0; f < FUNCS; f++)
+          if (f != func)
+            reach += overflow[f];
+        if (reach > pool_cap)
+          reach = pool_cap;
+        if (own + reach + slack < need_tokens)
+          fail($sformatf("func %0d granted %0d bytes with %0d tokens and %0d in the borrow pool", func, len, level[func], reach));
+
+        // A draw beyond the pool takes overflow that other functions still
+        // keep, and leaves the pool negative by that amount.
         if (own >= need_tokens) begin
           level[func] -= need_tokens;
         end else begin
-          level[func] -= own;
           rest = need_tokens - own;
-          pool -= rest;
-          if (pool < 0) begin
-            level[func] += pool;
-            pool = 0;
-          end
+          taken = reach > rest ? rest : (reach > 0 ? reach : 0);
+          pool -= taken;
+          level[func] -= own + rest - taken;
         end
       end
 
@@ -616,13 +646,6 @@ package rtp_ref_pkg;
         end
         2: weight[index] = data[15:0];
         3: begin
-          // A full bucket passes what it gained since its last refill at its
-          // next refill, under the cap then in force, so a raised cap can
-          // fill at once.
-          if (data[19:0] > pool_cap)
-            for (int f = 0; f < FUNCS; f++)
-              if (level[f] >= longint'(burst[f]) * 1024)
-                pool = data[19:0];
           pool_cap = data[19:0];
           if (pool > pool_cap)
             pool = pool_cap;
