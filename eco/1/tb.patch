@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index c90454c..74b7808 100644
+index 5cfddae..33d9a40 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,6 +26,13 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
@@ -23,9 +23,9 @@ index c90454c..74b7808 100644
 +- With the floor, a grant whose shared part ``s`` is 1 or more leaves at
 +  least 257 shared credits free, counted as above.
  - No function is granted more tokens than its bucket could hold, with a
-   slack of two ticks of its rate. A function with borrowing enabled may add
-   what the borrow pool could hold. The model refills every tick, earlier
-@@ -165,7 +174,9 @@ Run             What it does
+   slack of two ticks of its rate. The model refills every bucket at every
+   tick, never later than the block's lazy refill does. A function with
+@@ -175,7 +184,9 @@ Run             What it does
  ``shared``      Split draw, a read of a function holding its one reserved tag decided
                  at the edge of a partial completion (it takes a shared tag, and the pool
                  read shows it), reservation against total in-use, the ``R + S`` bound,
@@ -36,7 +36,7 @@ index c90454c..74b7808 100644
                  Then two heads that each fail on a hold of the other (E2), and a
                  reservation raised by 8 credits around the release that wakes a
                  64-credit head (E9), see `Review findings`_.
-@@ -286,6 +297,51 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
+@@ -301,6 +312,51 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
                          and VF 58 only after the pool fills again
  ======= =============== ===================================================================
  
@@ -89,7 +89,7 @@ index c90454c..74b7808 100644
  ------------------------------
  
 diff --git a/tb/rtp_ref_model.sv b/tb/rtp_ref_model.sv
-index a45d28d..f9cf9b0 100644
+index e096aa4..53a9e38 100644
 --- a/tb/rtp_ref_model.sv
 +++ b/tb/rtp_ref_model.sv
 @@ -2,8 +2,16 @@
@@ -120,7 +120,7 @@ index a45d28d..f9cf9b0 100644
    // table reset values
    localparam int RESET_CAP = 2048;
    localparam int RESET_RATE = 16'hffff;
-@@ -137,6 +149,7 @@ package rtp_ref_pkg;
+@@ -138,6 +150,7 @@ package rtp_ref_pkg;
      longint grants;
      longint completions;
      longint latency_max;
@@ -128,7 +128,7 @@ index a45d28d..f9cf9b0 100644
  
      function new();
        max_errors = 20;
-@@ -190,6 +203,7 @@ package rtp_ref_pkg;
+@@ -192,6 +205,7 @@ package rtp_ref_pkg;
        cfg_q.delete();
        rsp_data_due = 0;
        last_activity = cycle;
@@ -136,7 +136,7 @@ index a45d28d..f9cf9b0 100644
      endfunction
  
      // Time reference
-@@ -278,6 +292,28 @@ package rtp_ref_pkg;
+@@ -280,6 +294,28 @@ package rtp_ref_pkg;
        return TAGS - sum_rtags;
      endfunction
  
@@ -165,7 +165,7 @@ index a45d28d..f9cf9b0 100644
      function void grant(logic [93:0] data, longint cycle);
        int tag;
        int func;
-@@ -344,6 +380,11 @@ package rtp_ref_pkg;
+@@ -350,6 +386,11 @@ package rtp_ref_pkg;
        if (reserved_part > need)
          reserved_part = need;
        shared_part = need - reserved_part;

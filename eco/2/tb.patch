@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 74b7808..8b2d809 100644
+index 33d9a40..e2aa8ec 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -27,11 +27,11 @@ watchdog ends every run. The bench runs in two-state and in four-state
@@ -19,7 +19,7 @@ index 74b7808..8b2d809 100644
  
  What every run checks
  ---------------------
-@@ -180,7 +180,8 @@ Run             What it does
+@@ -190,7 +190,8 @@ Run             What it does
                  Then two heads that each fail on a hold of the other (E2), and a
                  reservation raised by 8 credits around the release that wakes a
                  64-credit head (E9), see `Review findings`_.
@@ -29,7 +29,7 @@ index 74b7808..8b2d809 100644
                  issuing every cycle while its own read returns in 16 completions, the
                  protocol models' counterexamples, rate-limited functions with mixed
                  lengths on all ports, and random traffic with split completions and
-@@ -340,6 +341,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
+@@ -355,6 +356,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
                                                       ``FIGURE slowhost_<phase>_shared_free_min``, the
                                                       fewest shared credits that a draw left free in its
                                                       window.
@@ -50,7 +50,7 @@ index 74b7808..8b2d809 100644
  
  Protocol model counterexamples
 diff --git a/tb/rtp_ref_model.sv b/tb/rtp_ref_model.sv
-index f9cf9b0..d3df89b 100644
+index 53a9e38..08b751b 100644
 --- a/tb/rtp_ref_model.sv
 +++ b/tb/rtp_ref_model.sv
 @@ -2,10 +2,11 @@
@@ -68,7 +68,7 @@ index f9cf9b0..d3df89b 100644
  `endif
  
  package rtp_ref_pkg;
-@@ -151,6 +152,10 @@ package rtp_ref_pkg;
+@@ -152,6 +153,10 @@ package rtp_ref_pkg;
      longint latency_max;
      int shared_free_min;
  
@@ -79,7 +79,7 @@ index f9cf9b0..d3df89b 100644
      function new();
        max_errors = 20;
        errors = 0;
-@@ -204,6 +209,9 @@ package rtp_ref_pkg;
+@@ -206,6 +211,9 @@ package rtp_ref_pkg;
        rsp_data_due = 0;
        last_activity = cycle;
        shared_free_min = CREDITS;
@@ -89,7 +89,7 @@ index f9cf9b0..d3df89b 100644
      endfunction
  
      // Time reference
-@@ -314,6 +322,44 @@ package rtp_ref_pkg;
+@@ -316,6 +324,44 @@ package rtp_ref_pkg;
        return ECO < 1 || shared_part == 0 || free - shared_part > SHARED_FLOOR;
      endfunction
  
