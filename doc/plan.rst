@@ -436,8 +436,17 @@ own credits, tokens         the stream, once the wake condition holds
 at once, with entries       the stream
 behind it
 at once, alone in its list  a speculative replay
-shared credits, shared tag  a speculative replay, with no condition
+shared credits, shared tag  a speculative replay, while its pool is live
 =========================== =================================================
+
+A pool is live while it covers the head's part (``SC`` at least the
+recorded ``s``, or ``ST`` at least one), and for 255 cycles after any
+release of shared credits or of a shared tag. A speculative replay that
+misses still takes an admission slot, and with the pool drained and
+nothing coming back its misses would take the slots of requests that do
+not need the pool, down to 0.874 grants a cycle with one head waiting. 255
+cycles is longer than the gap between the bursts of releases at a host
+latency of 200 cycles, so under overload the pool stays live.
 
 The stream replays a woken list one entry a cycle along its next pointers.
 It stays woken after a grant and goes on with entries that join its tail.
@@ -490,7 +499,8 @@ its shared part ``s`` after a miss on credits, and no credits after a miss
 on a shared tag. While a head holds:
 
 - the held head is replayed again as soon as its previous replay is
-  decided, ahead of the round robin;
+  decided and the speculative register is free, ahead of the round robin,
+  while its pool is live;
 - while a replay of the held head is in flight, a shared draw of another
   function passes only when it leaves the held part free
   (``SC - s_other >= s`` after the releases of its edge), and a shared tag

@@ -54,6 +54,10 @@ module rtp_defer
   input  logic                 rel_valid,
   input  logic [7:0]           rel_func,
   input  logic [6:0]           rel_credits,
+  input  logic                 rel_shared_credit,
+  input  logic                 rel_shared_tag,
+  input  logic [11:0]          sc_free,
+  input  logic [9:0]           st_free,
 
   // shared draws held for one list
   output logic                 blk_credit,
@@ -74,6 +78,7 @@ module rtp_defer
   localparam int BUDGET = 16;
   localparam int MISS_HOLD = 3;
   localparam int MAX_PART = 64;
+  localparam int POOL_WINDOW = 255;
 
   logic rst_q;
 
@@ -713,20 +718,50 @@ module rtp_defer
     endcase
   end
 
+  // A head that waits on a shared pool is replayed only while the pool covers
+  // its part, or for a while after that pool last got credits or a tag back.
+  // Otherwise, with the pool drained and nothing coming back, its misses
+  // would take admission slots from requests that do not need the pool.
+  logic [7:0] credit_window;
+  logic [7:0] tag_window;
+  logic       credit_live;
+  logic       tag_live;
+  logic       scan_covered;
+  logic       token_covered;
+
+  assign credit_live = (credit_window != '0) || (13'(sc_free) >= scan_a);
+  assign tag_live = (tag_window != '0) || (st_free != '0);
+  assign scan_covered = (scan_kind == WAKE_CREDIT) ? credit_live : ((scan_kind == WAKE_TAG) ? tag_live : 1'b1);
+  assign token_covered = (token_amount[TOKEN_SHARED] == '0)
+                         ? tag_live : ((credit_window != '0) || (13'(sc_free) >= token_amount[TOKEN_SHARED]));
+
+  always_ff @(posedge clk) begin
+    if (rst_q || rel_shared_credit) begin
+      credit_window <= 8'(POOL_WINDOW);
+    end else if (credit_window != '0) begin
+      credit_window <= credit_window - 8'd1;
+    end
+    if (rst_q || rel_shared_tag) begin
+      tag_window <= 8'(POOL_WINDOW);
+    end else if (tag_window != '0) begin
+      tag_window <= tag_window - 8'd1;
+    end
+  end
+
   // held heads first, then the scanner
   logic       wake_go;
   logic       scan_spec;
   logic       token_spec;
 
   always_comb begin
-    token_spec = spec_free && token_ready[TOKEN_SHARED];
+    token_spec = spec_free && token_ready[TOKEN_SHARED] && token_covered;
     scan_spec = 1'b0;
     wake_go = 1'b0;
     scan_consume = 1'b1;
     if (scan_live) begin
       if (scan_shared) begin
-        scan_spec = spec_free && !token_spec;
-        scan_consume = scan_spec;
+        scan_spec = spec_free && !token_spec && scan_covered;
+        scan_consume = scan_spec || !scan_covered;
       end else if (scan_wake) begin
         wake_go = stream_free;
         scan_consume = stream_free;
