@@ -446,7 +446,11 @@ misses still takes an admission slot, and with the pool drained and
 nothing coming back its misses would take the slots of requests that do
 not need the pool, down to 0.874 grants a cycle with one head waiting. 255
 cycles is longer than the gap between the bursts of releases at a host
-latency of 200 cycles, so under overload the pool stays live.
+latency of 200 cycles, so under overload the pool stays live. The rule
+keeps no head waiting for ever. A part is at most 64 credits, and the
+shared capacity is at least 321 credits and one tag, so while a pool does
+not cover a part, outstanding reads hold its credits or tags, and their
+release makes the pool live again.
 
 The stream replays a woken list one entry a cycle along its next pointers.
 It stays woken after a grant and goes on with entries that join its tail.
