@@ -498,9 +498,8 @@ shared pools, whatever its record names, because a head recorded on one
 pool can go on to miss on the other. While no head holds, a pointer steps
 through the slots, one a cycle from the last holder's, and the first
 starved head that it meets takes the hold. The hold keeps 64 credits, the
-largest part, and one shared tag. The held head's misses then set the part:
-its shared part ``s`` after a miss on credits, and no credits after a miss
-on a shared tag. While a head holds:
+largest part, and one shared tag. A miss of the held head on credits then
+sets the part to its own shared part ``s``. While a head holds:
 
 - the held head is replayed again as soon as its previous replay is
   decided and the speculative register is free, ahead of the round robin,
@@ -538,8 +537,9 @@ credits (see `Rates under a slow host`_).
 
 #. The head misses at most 3 times before it is starved, one replay a
    round of the scanner. A round visits each waiting head once and takes at
-   most two cycles a head while no list is streamed, 256 cycles for the
-   128 slots.
+   most two cycles a head, or 40 where the head's list is streamed (16
+   launches two cycles apart and the last one's decision), 5,120 cycles for
+   the 128 slots.
 #. Holds are taken one at a time in the order of the stepping pointer, so
    at most 127 other heads hold first. The pointer reaches the next starved
    head within 128 cycles of a hold's end, and a hold lasts at most
@@ -549,9 +549,9 @@ credits (see `Rates under a slow host`_).
    flight), and one more replay.
 #. The held head is then granted.
 
-At ``L`` = 64 and ``D`` = 6 the bound is 3 x 256 + 128 x (128 + 94) =
-29,184 cycles. It is loose, because it assumes that every other head is
-starved and holds first. The mixed phase of the slow-host run checks every 4 KB read
+At ``L`` = 64 and ``D`` = 6 the bound is 3 x 5,120 + 128 x (128 + 94) =
+43,776 cycles. It is loose, because it assumes that every list is streamed
+and every other head is starved and holds first. The mixed phase of the slow-host run checks every 4 KB read
 against it, counted from the later of its acceptance and the grant of the
 previous read of its function.
 

@@ -732,8 +732,7 @@ module rtp_defer
   assign credit_live = (credit_window != '0) || (13'(sc_free) >= scan_a);
   assign tag_live = (tag_window != '0) || (st_free != '0);
   assign scan_covered = (scan_kind == WAKE_CREDIT) ? credit_live : ((scan_kind == WAKE_TAG) ? tag_live : 1'b1);
-  assign token_covered = (token_amount[TOKEN_SHARED] == '0)
-                         ? tag_live : ((credit_window != '0) || (13'(sc_free) >= token_amount[TOKEN_SHARED]));
+  assign token_covered = ((credit_window != '0) || (13'(sc_free) >= token_amount[TOKEN_SHARED])) && tag_live;
 
   always_ff @(posedge clk) begin
     if (rst_q || rel_shared_credit) begin
@@ -860,8 +859,6 @@ module rtp_defer
         end
         if (oc_wake == WAKE_CREDIT) begin
           token_amount[k] <= 13'(oc_count);
-        end else if (oc_wake == WAKE_TAG) begin
-          token_amount[k] <= '0;
         end
       end
     end
