@@ -26,7 +26,7 @@ index afcc6aa..afd82b4 100644
       - The request is decided with the old values if it reaches admission
         before the write's slot, and with the new ones otherwise. For a
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 3026c60..f9c485f 100644
+index 1a779a2..dbed3d7 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -197,16 +197,21 @@ whole block.
@@ -60,9 +60,9 @@ index 3026c60..f9c485f 100644
  - A grant adds ``c`` to ``U`` and one to ``T``, and takes ``s`` from ``SC``
    and a shared tag from ``ST``. The tag context records ``s`` and whether
    the tag was shared.
-@@ -492,9 +497,9 @@ on a shared tag. While a head holds:
- - the held head is replayed again as soon as its previous replay is
-   decided, ahead of the round robin;
+@@ -505,9 +510,9 @@ sets the part to its own shared part ``s``. While a head holds:
+   decided and the speculative register is free, ahead of the round robin,
+   while its pool is live;
  - while a replay of the held head is in flight, a shared draw of another
 -  function passes only when it leaves the held part free
 -  (``SC - s_other >= s`` after the releases of its edge), and a shared tag
@@ -73,7 +73,7 @@ index 3026c60..f9c485f 100644
  - once the held head has missed twice while it holds, the held part is
    kept in the same way whether a replay is in flight or not;
  - the hold ends when the held head is granted, or when it fails on its
-@@ -567,10 +572,9 @@ status codes, in the interface specification (*Rules for writes*).
+@@ -581,10 +586,9 @@ status codes, in the interface specification (*Rules for writes*).
     woken by the borrow pool is replayed.
  4. A zero rate is refused, and so is any reservation that leaves the shared
     pools with a capacity below one tag or 321 credits. The floor of 321 is
@@ -87,7 +87,7 @@ index 3026c60..f9c485f 100644
  5. A completion for a tag that is not outstanding, including frees in
     flight, changes no state and gives one return with last and error set.
  6. A function with borrowing enabled is also woken when the borrow pool
-@@ -863,13 +867,14 @@ ECO reserve on the two loops    -60        kept in the base revision
+@@ -877,13 +881,14 @@ ECO reserve on the two loops    -60        kept in the base revision
  =============================== ========== =================================================
  
  The long paths are the one-cycle loops in A2, the 128-bit search per bank
@@ -109,7 +109,7 @@ index 3026c60..f9c485f 100644
  
  =============================== ===== ====== ==================================
  Port group                      In    Out    Internal budget (derived)
-@@ -940,3 +945,61 @@ mix, in credits a cycle         64        70        7.53      7.53
+@@ -954,3 +959,62 @@ mix, in credits a cycle         64        70        7.53      7.53
  
  The bounds are in grants a cycle except for the mix. The testbench
  measures each case and holds it to 0.98 of its bound.
@@ -169,5 +169,6 @@ index 3026c60..f9c485f 100644
 +loop thus gains one input on the OR after the compares, less than the
 +compare and AND that the 60 ps reserve was kept for. The compares beside a
 +hold take their 257 on the same registered operands, so they keep their
-+length too. The deferred store replays heads that wait on shared credits
-+without testing the pool, so it is not changed. No flip-flop is added.
++length too. The deferred store's test of a live pool stays as it is: it
++only gates replays, and a replay that meets the floor misses. No flip-flop
++is added.

@@ -13,7 +13,7 @@ index afd82b4..b2af613 100644
         above a lowered cap is cut to the cap.
  ====== =====================================================================
 diff --git a/doc/plan.rst b/doc/plan.rst
-index f9c485f..ccb7cb3 100644
+index dbed3d7..04a54b6 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -22,7 +22,8 @@ Data flow
@@ -56,10 +56,10 @@ index f9c485f..ccb7cb3 100644
  Admission
  ---------
  
-@@ -1003,3 +1011,27 @@ compare and AND that the 60 ps reserve was kept for. The compares beside a
- hold take their 257 on the same registered operands, so they keep their
- length too. The deferred store replays heads that wait on shared credits
- without testing the pool, so it is not changed. No flip-flop is added.
+@@ -1018,3 +1026,27 @@ hold take their 257 on the same registered operands, so they keep their
+ length too. The deferred store's test of a live pool stays as it is: it
+ only gates replays, and a replay that meets the floor misses. No flip-flop
+ is added.
 +
 +Rounded byte charge
 +~~~~~~~~~~~~~~~~~~~
