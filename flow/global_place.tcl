@@ -57,7 +57,9 @@ foreach net {VDD VSS} {
 puts "supply check: every supply pin connected, grid whole"
 
 # Spread the cells at a target density somewhat above the mean, to leave room
-# for scan, repair and the clock tree.
-global_placement -timing_driven -routability_driven -density 0.60
+# for scan, repair and the clock tree. The cells fill 47.7% of the locked
+# core at the floorplan, and at 0.60 single gcells of M2 went a track or two
+# over their global-route capacity, so the target is held at 0.58.
+global_placement -timing_driven -routability_driven -density 0.58
 
 save_stage 3_1_global_place
