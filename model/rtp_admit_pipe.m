@@ -1,33 +1,45 @@
 -- Admission pipeline, cycle by cycle
 
 const
+  -- configuration, changed by the Makefile for the bucket run
+  RATED: 0;
+  TAG_RESERVE: 1;
+  CAP1: 3;
+  PORT1_LEN: 2;
+  RECORD_CHECK: 1;
+
   FUNCS: 2;
   PORTS: 2;
   TAGS: 3;
   BANKS: 2;
   POOL: 3;
-  CAP: 2;
   MAXLEN: 2;
   BURST: 2;
   RATE: 1;
   LAGMAX: 2;
   REFLAGMAX: 3;
-  SOURCES: 1 + FUNCS + PORTS * FUNCS * MAXLEN;
+  MISS_HOLD: 1;
+  STRICT: 2;
+  SHARED_TAGS: TAGS - TAG_RESERVE;
+  SOURCES: 1 + 2 * FUNCS + PORTS * FUNCS * MAXLEN;
   COMPLETIONS: 2 * TAGS;
 
 type
   func_t: 0..FUNCS-1;
+  holder_t: 0..FUNCS;
   slot_t: 0..PORTS-1;
   tag_t: 0..TAGS-1;
   bank_t: 0..BANKS-1;
   len_t: 1..MAXLEN;
   credit_t: 0..POOL;
+  used_t: 0..CAP1;
   token_t: 0..BURST;
   lag_t: 0..LAGMAX;
   count_t: 0..PORTS;
 
   slot_state_t: enum { SLOT_FREE, SLOT_NEW, SLOT_LISTED, SLOT_REPLAYING };
   list_state_t: enum { LIST_IDLE, LIST_WAITING, LIST_STREAMING };
+  wait_kind_t: enum { WAIT_NOW, WAIT_OWN, WAIT_TICK, WAIT_CREDIT, WAIT_TAG };
   tag_state_t: enum { TAG_FREE, TAG_OUT, TAG_CLOSING };
 
   request_t: record
@@ -41,8 +53,11 @@ type
     valid: boolean;
     slot: slot_t;
     replay: boolean;
+    spec: boolean;
+    join: boolean;
+    join_slot: slot_t;
     killed: boolean;
-    used: credit_t;
+    used: used_t;
     tokens: token_t;
     table_elapsed: lag_t;
     forward_elapsed: 0..1;
@@ -56,7 +71,7 @@ type
     func: func_t;
     granted: boolean;
     tag: tag_t;
-    used: credit_t;
+    used: used_t;
     tokens: token_t;
   end;
 
@@ -72,6 +87,7 @@ type
   context_t: record
     func: func_t;
     held: credit_t;
+    shared_tag: boolean;
   end;
 
 var
@@ -88,23 +104,29 @@ var
   completion: completion_t;
 
   -- tables
-  used: array [func_t] of credit_t;
+  used: array [func_t] of used_t;
   tokens: array [func_t] of token_t;
   lag: array [func_t] of lag_t;
   shared_free: credit_t;
+  shared_tags: 0..SHARED_TAGS;
   tag_state: array [tag_t] of tag_state_t;
   context: array [tag_t] of context_t;
   candidate: array [bank_t] of tag_t;
   candidate_valid: array [bank_t] of boolean;
 
-  -- deferred lists
+  -- deferred lists and head records
   list_state: array [func_t] of list_state_t;
   list_slot: array [func_t] of array [0..PORTS-1] of slot_t;
   list_count: array [func_t] of count_t;
   list_next: array [func_t] of count_t;
-  need_tokens: array [func_t] of boolean;
-  need_credits: array [func_t] of boolean;
-  need_tag: array [func_t] of boolean;
+  wait_kind: array [func_t] of wait_kind_t;
+  misses: array [func_t] of 0..MISS_HOLD;
+
+  -- shared-pool holds, FUNCS when free
+  credit_holder: holder_t;
+  credit_strikes: 0..STRICT;
+  tag_holder: holder_t;
+  tag_strikes: 0..STRICT;
 
   -- reference bucket, in sample order
   reference_tokens: array [func_t] of token_t;
@@ -113,6 +135,29 @@ var
 function bank(t: tag_t): bank_t;
 begin
   return t % BANKS;
+end;
+
+-- quotas: function 0 may reserve tags, function 1 may have the larger cap
+function cap(f: func_t): used_t;
+begin
+  if f = 0 then return 2; else return CAP1; endif;
+end;
+
+function reserved_tags(f: func_t): 0..TAG_RESERVE;
+begin
+  if f = 0 then return TAG_RESERVE; else return 0; endif;
+end;
+
+-- only function 0 can have a rate limit, function 1's bucket stays full
+function limited(f: func_t): boolean;
+begin
+  return f < RATED;
+end;
+
+-- port 0 carries function 0 only, port 1 carries both
+function carries(p: slot_t; f: func_t; len: len_t): boolean;
+begin
+  return (p = 1 | f = 0) & (p = 0 | len <= PORT1_LEN);
 end;
 
 function held(f: func_t): 0..TAGS*MAXLEN;
@@ -127,16 +172,28 @@ begin
   return total;
 end;
 
--- function 1 has no rate limit, so its bucket stays full
-function limited(f: func_t): boolean;
+function tags_held(f: func_t): 0..TAGS;
+var total: 0..TAGS;
 begin
-  return f = 0;
+  total := 0;
+  for t: tag_t do
+    if tag_state[t] != TAG_FREE & context[t].func = f then
+      total := total + 1;
+    endif;
+  endfor;
+  return total;
 end;
 
--- port 0 carries function 0 only, port 1 carries both
-function port_carries(p: slot_t; f: func_t): boolean;
+function shared_tags_held(): 0..TAGS;
+var total: 0..TAGS;
 begin
-  return p = 1 | f = 0;
+  total := 0;
+  for t: tag_t do
+    if tag_state[t] != TAG_FREE & context[t].shared_tag then
+      total := total + 1;
+    endif;
+  endfor;
+  return total;
 end;
 
 function refilled(base: token_t; elapsed: 0..REFLAGMAX): token_t;
@@ -150,16 +207,43 @@ begin
   return request[list_slot[f][0]].len;
 end;
 
-function wake_ready(f: func_t): boolean;
-var found: boolean;
+-- the head of f has a replay between A0 and the decision
+function head_in_flight(f: func_t): boolean;
 begin
-  found := false;
-  for t: tag_t do
-    if tag_state[t] = TAG_FREE then found := true; endif;
-  endfor;
-  return (!need_tokens[f] | refilled(tokens[f], lag[f]) >= head_len(f))
-       & (!need_credits[f] | (used[f] + head_len(f) <= CAP & shared_free >= head_len(f)))
-       & (!need_tag[f] | found);
+  return list_count[f] > 0 & slot_state[list_slot[f][0]] = SLOT_REPLAYING;
+end;
+
+-- the head waits for a speculative replay and has none in flight
+function speculative(f: func_t): boolean;
+begin
+  return list_state[f] = LIST_WAITING & list_count[f] > 0
+       & slot_state[list_slot[f][0]] = SLOT_LISTED
+       & (wait_kind[f] = WAIT_CREDIT | wait_kind[f] = WAIT_TAG
+          | (wait_kind[f] = WAIT_NOW & list_count[f] = 1));
+end;
+
+function wake_ready(f: func_t): boolean;
+begin
+  if slot_state[list_slot[f][0]] != SLOT_LISTED then return false; endif;
+  switch wait_kind[f]
+  case WAIT_OWN: return used[f] + head_len(f) <= cap(f);
+  case WAIT_TICK: return refilled(tokens[f], lag[f]) >= head_len(f);
+  case WAIT_NOW: return list_count[f] > 1;
+  else return false;
+  endswitch;
+end;
+
+-- a hold keeps its part while its head is in flight, and always once strict
+function credit_hold_on(f: func_t): boolean;
+begin
+  return credit_holder != FUNCS & credit_holder != f
+       & (head_in_flight(credit_holder) | credit_strikes = STRICT);
+end;
+
+function tag_hold_on(f: func_t): boolean;
+begin
+  return tag_holder != FUNCS & tag_holder != f
+       & (head_in_flight(tag_holder) | tag_strikes = STRICT);
 end;
 
 procedure clear_stage(var stage: stage_t);
@@ -183,10 +267,12 @@ begin
   endfor;
   list_count[f] := list_count[f] - 1;
   undefine list_slot[f][list_count[f]];
-  list_next[f] := list_next[f] - 1;
+  if list_next[f] > 0 then list_next[f] := list_next[f] - 1; endif;
   if list_count[f] = 0 then
     list_state[f] := LIST_IDLE;
     list_next[f] := 0;
+    undefine wait_kind[f];
+    misses[f] := 0;
   endif;
 end;
 
@@ -196,6 +282,18 @@ begin
     if request[stage.slot].func = f then
       stage.killed := true;
     endif;
+  endif;
+end;
+
+procedure end_holds(f: func_t);
+begin
+  if credit_holder = f then
+    credit_holder := FUNCS;
+    credit_strikes := 0;
+  endif;
+  if tag_holder = f then
+    tag_holder := FUNCS;
+    tag_strikes := 0;
   endif;
 end;
 
@@ -214,13 +312,13 @@ begin
     undefine list_slot[f];
     list_count[f] := 0;
     list_next[f] := 0;
-    need_tokens[f] := false;
-    need_credits[f] := false;
-    need_tag[f] := false;
+    undefine wait_kind[f];
+    misses[f] := 0;
     reference_tokens[f] := BURST;
     reference_lag[f] := REFLAGMAX;
   endfor;
   shared_free := POOL;
+  shared_tags := SHARED_TAGS;
   for t: tag_t do
     tag_state[t] := TAG_FREE;
     undefine context[t];
@@ -229,6 +327,10 @@ begin
     candidate[b] := b;
     candidate_valid[b] := true;
   endfor;
+  credit_holder := FUNCS;
+  credit_strikes := 0;
+  tag_holder := FUNCS;
+  tag_strikes := 0;
   clear_stage(a0);
   clear_stage(a1);
   clear_stage(refill);
@@ -238,9 +340,9 @@ begin
   completion.valid := false;
 end;
 
--- One rule firing is one clock cycle. The source loads A0 (bubble, replay of a
--- function, or a new request on a port), a completion may reach C2, and a tick
--- may arrive.
+-- One rule firing is one clock cycle. The source loads A0 (bubble, stream
+-- replay of a function, speculative replay of a head, or a new request on a
+-- port), a completion may reach C2, and a tick may arrive.
 ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
   rule "cycle"
     -- source is available
@@ -249,8 +351,10 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
         & list_state[source - 1] = LIST_STREAMING
         & list_next[source - 1] < list_count[source - 1]
         & slot_state[list_slot[source - 1][list_next[source - 1]]] = SLOT_LISTED)
-     | (source > FUNCS & slot_state[(source - FUNCS - 1) / (FUNCS * MAXLEN)] = SLOT_FREE
-        & (port_carries((source - FUNCS - 1) / (FUNCS * MAXLEN), ((source - FUNCS - 1) / MAXLEN) % FUNCS))))
+     | (source > FUNCS & source <= 2 * FUNCS & speculative(source - FUNCS - 1))
+     | (source > 2 * FUNCS & slot_state[(source - 2 * FUNCS - 1) / (FUNCS * MAXLEN)] = SLOT_FREE
+        & carries((source - 2 * FUNCS - 1) / (FUNCS * MAXLEN), ((source - 2 * FUNCS - 1) / MAXLEN) % FUNCS,
+                  (source - 2 * FUNCS - 1) % MAXLEN + 1)))
     -- completion is for an outstanding tag, partial only while more than one credit is held
     & (arrival = 0
        | (arrival <= TAGS & tag_state[arrival - 1] = TAG_OUT & context[arrival - 1].held > 1)
@@ -261,17 +365,27 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
   var s: slot_t;
   var fresh: completion_t;
   var release: array [func_t] of credit_t;
-  var base_used: credit_t;
+  var credit_room: 0..2 * POOL;
+  var tag_room: 0..SHARED_TAGS + 1;
+  var base_used: used_t;
   var base_tokens: token_t;
-  var now_used: 0..POOL + TAGS * MAXLEN;
+  var now_used: 0..POOL + CAP1;
   var now_tokens: token_t;
-  var credits_ok: boolean;
+  var tags_now: 0..TAGS;
+  var shared_tag: boolean;
+  var decided: boolean;
+  var own_ok: boolean;
   var tokens_ok: boolean;
   var tag_ok: boolean;
+  var credits_ok: boolean;
+  var tags_ok: boolean;
   var blocked: array [bank_t] of boolean;
   var chosen: tag_t;
   var pass: boolean;
+  var kind: wait_kind_t;
+  var soft: boolean;
   var head_failure: boolean;
+  var fails_younger: boolean;
   var result: decision_t;
   var next_candidate: array [bank_t] of tag_t;
   var next_candidate_valid: array [bank_t] of boolean;
@@ -290,8 +404,14 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
 
     -- release bus of the completion at C3
     for g: func_t do release[g] := 0; endfor;
+    credit_room := shared_free;
+    tag_room := shared_tags;
     if completion.valid then
       release[completion.func] := completion.credits;
+      credit_room := credit_room + completion.credits;
+      if completion.last & context[completion.tag].shared_tag then
+        tag_room := tag_room + 1;
+      endif;
     endif;
 
     -- completion entering C2
@@ -325,10 +445,18 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
     -- decide the entry in the refill stage
     undefine result;
     result.valid := false;
+    pass := false;
+    soft := false;
+    head_failure := false;
+    fails_younger := false;
     if refill.valid then
       s := refill.slot;
       f := request[s].func;
       len := request[s].len;
+
+      if refill.replay & slot_state[s] != SLOT_REPLAYING then
+        error "replay decided for a slot that is not being replayed";
+      endif;
 
       -- take counts and tokens from an older decision of the same function
       if a2.valid & a2.func = f then
@@ -347,8 +475,12 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
           "tokens differ from the reference bucket";
       endif;
 
-      credits_ok := now_used + len <= CAP & len <= shared_free + release[f];
-      tokens_ok := !limited(f) | now_tokens >= len;
+      -- a tag is shared once the reserved tags of the function are out
+      tags_now := tags_held(f);
+      if completion.valid & completion.last & completion.func = f then
+        tags_now := tags_now - 1;
+      endif;
+      shared_tag := tags_now >= reserved_tags(f);
 
       -- bank terms: written by the completion at the grant edge, or taken one cycle ago
       for b: bank_t do
@@ -370,9 +502,40 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
         endif;
       endfor;
 
-      pass := credits_ok & tokens_ok & tag_ok & !refill.killed
-            & (refill.replay | list_count[f] = 0);
-      head_failure := !pass & !refill.killed & (refill.replay | list_count[f] = 0);
+      own_ok := now_used + len <= cap(f);
+      tokens_ok := !limited(f) | now_tokens >= len;
+      credits_ok := len <= credit_room;
+      if credit_hold_on(f) then
+        credits_ok := credits_ok & len + head_len(credit_holder) <= credit_room;
+      endif;
+      tags_ok := !shared_tag | tag_room >= 1;
+      if shared_tag & tag_hold_on(f) then
+        tags_ok := tag_room >= 2;
+      endif;
+
+      -- first failed check, in the order of the wake table
+      decided := refill.replay | list_count[f] = 0;
+      pass := false;
+      kind := WAIT_NOW;
+      if refill.killed then
+        kind := WAIT_NOW;
+      elsif !own_ok then
+        kind := WAIT_OWN;
+      elsif !tag_ok then
+        kind := WAIT_NOW;
+      elsif !tokens_ok then
+        kind := WAIT_TICK;
+      elsif !credits_ok then
+        kind := WAIT_CREDIT;
+      elsif !tags_ok then
+        kind := WAIT_TAG;
+      else
+        pass := decided;
+      endif;
+      soft := refill.spec & !pass
+              & (kind = WAIT_NOW | kind = WAIT_CREDIT | kind = WAIT_TAG);
+      head_failure := decided & !pass & !refill.killed & !soft;
+      fails_younger := decided & !pass & !refill.killed;
 
       result.valid := true;
       result.func := f;
@@ -412,6 +575,9 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
       used[completion.func] := used[completion.func] - completion.credits;
       shared_free := shared_free + completion.credits;
       if completion.last then
+        if context[completion.tag].shared_tag then
+          shared_tags := shared_tags + 1;
+        endif;
         tag_state[completion.tag] := TAG_FREE;
         undefine context[completion.tag];
       endif;
@@ -429,11 +595,15 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
         endif;
       endif;
 
-      if result.granted then
+      if pass then
         shared_free := shared_free - len;
+        if shared_tag then
+          shared_tags := shared_tags - 1;
+        endif;
         tag_state[result.tag] := TAG_OUT;
         context[result.tag].func := f;
         context[result.tag].held := len;
+        context[result.tag].shared_tag := shared_tag;
         for q: slot_t do
           if q != s & slot_state[q] != SLOT_FREE then
             if request[q].func = f then
@@ -447,6 +617,13 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
             error "replay granted ahead of its list head";
           endif;
           pop_head(f);
+          end_holds(f);
+          -- after a speculative grant the next entry waits at once
+          if refill.spec & list_count[f] > 0 then
+            list_state[f] := LIST_WAITING;
+            wait_kind[f] := WAIT_NOW;
+            misses[f] := 0;
+          endif;
         endif;
         slot_state[s] := SLOT_FREE;
         undefine request[s];
@@ -455,6 +632,9 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
         if refill.replay then
           slot_state[s] := SLOT_LISTED;
         else
+          if list_count[f] = 0 & !head_failure then
+            error "request joins an empty list without a record";
+          endif;
           append(f, s);
           slot_state[s] := SLOT_LISTED;
         endif;
@@ -464,9 +644,40 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
           endif;
           list_state[f] := LIST_WAITING;
           list_next[f] := 0;
-          need_credits[f] := !credits_ok;
-          need_tokens[f] := !tokens_ok;
-          need_tag[f] := !tag_ok;
+          wait_kind[f] := kind;
+          misses[f] := 0;
+          end_holds(f);
+        endif;
+        -- a miss keeps the record and the hold
+        if soft then
+          if list_slot[f][0] != s then
+            error "missing entry is not its list head";
+          endif;
+          -- a miss on a pool counts toward that pool's hold only under its record
+          if RECORD_CHECK = 1 & (kind = WAIT_CREDIT | kind = WAIT_TAG) & kind != wait_kind[f] then
+            error "head misses on a shared pool that its record cannot hold";
+          endif;
+          if misses[f] < MISS_HOLD then misses[f] := misses[f] + 1; endif;
+          if credit_holder = f & credit_strikes < STRICT then
+            credit_strikes := credit_strikes + 1;
+          endif;
+          if tag_holder = f & tag_strikes < STRICT then
+            tag_strikes := tag_strikes + 1;
+          endif;
+        endif;
+      endif;
+
+      -- the request that brought the head joins the tail at its outcome
+      if refill.join then
+        if slot_state[refill.join_slot] != SLOT_NEW then
+          error "joined request is not a new request";
+        endif;
+        append(f, refill.join_slot);
+        slot_state[refill.join_slot] := SLOT_LISTED;
+        if list_count[f] = 1 then
+          list_state[f] := LIST_WAITING;
+          wait_kind[f] := WAIT_NOW;
+          misses[f] := 0;
         endif;
       endif;
     endif;
@@ -523,29 +734,61 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
       a0.valid := true;
       a0.slot := p;
       a0.replay := true;
+      a0.spec := false;
+      a0.join := false;
       a0.killed := false;
-    elsif source > FUNCS then
-      p := (source - FUNCS - 1) / (FUNCS * MAXLEN);
-      rf := ((source - FUNCS - 1) / MAXLEN) % FUNCS;
-      rlen := (source - FUNCS - 1) % MAXLEN + 1;
+    elsif source > FUNCS & source <= 2 * FUNCS then
+      -- round robin reaches the head, which takes a free hold after enough misses
+      rf := source - FUNCS - 1;
+      p := list_slot[rf][0];
+      if misses[rf] = MISS_HOLD then
+        if wait_kind[rf] = WAIT_CREDIT & credit_holder = FUNCS then
+          credit_holder := rf;
+          credit_strikes := 0;
+        elsif wait_kind[rf] = WAIT_TAG & tag_holder = FUNCS then
+          tag_holder := rf;
+          tag_strikes := 0;
+        endif;
+      endif;
+      slot_state[p] := SLOT_REPLAYING;
+      a0.valid := true;
+      a0.slot := p;
+      a0.replay := true;
+      a0.spec := true;
+      a0.join := false;
+      a0.killed := false;
+    elsif source > 2 * FUNCS then
+      p := (source - 2 * FUNCS - 1) / (FUNCS * MAXLEN);
+      rf := ((source - 2 * FUNCS - 1) / MAXLEN) % FUNCS;
+      rlen := (source - 2 * FUNCS - 1) % MAXLEN + 1;
       slot_state[p] := SLOT_NEW;
       request[p].func := rf;
       request[p].len := rlen;
       request[p].seq := waiting[rf];
       waiting[rf] := waiting[rf] + 1;
       a0.valid := true;
-      a0.slot := p;
-      a0.replay := false;
       a0.killed := false;
+      if speculative(rf) then
+        -- the new request brings its list's head into its slot
+        a0.slot := list_slot[rf][0];
+        slot_state[list_slot[rf][0]] := SLOT_REPLAYING;
+        a0.replay := true;
+        a0.spec := true;
+        a0.join := true;
+        a0.join_slot := p;
+      else
+        a0.slot := p;
+        a0.replay := false;
+        a0.spec := false;
+        a0.join := false;
+      endif;
     endif;
 
-    -- edge: a failing head fails every younger entry of its function
-    if result.valid then
-      if head_failure then
-        kill_younger(f, refill);
-        kill_younger(f, a1);
-        kill_younger(f, a0);
-      endif;
+    -- edge: a failing decision fails every younger entry of its function
+    if fails_younger then
+      kill_younger(f, refill);
+      kill_younger(f, a1);
+      kill_younger(f, a0);
     endif;
 
     -- edge: completion enters C2, its context is updated there
@@ -557,32 +800,81 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
     endif;
     completion := fresh;
 
-    -- edge: wake lists whose recorded checks now pass
+    -- edge: wake lists whose recorded check now passes
     for g: func_t do
       if list_state[g] = LIST_WAITING then
         if wake_ready(g) then
           list_state[g] := LIST_STREAMING;
           list_next[g] := 0;
-          need_tokens[g] := false;
-          need_credits[g] := false;
-          need_tag[g] := false;
+          undefine wait_kind[g];
+          misses[g] := 0;
         endif;
       endif;
     endfor;
   end;
 endruleset;
 
+-- conservation of both shared pools
 invariant "shared credits conserved"
   shared_free
   + (completion.valid ? completion.credits : 0)
   + held(0) + held(1)
   = POOL;
 
+invariant "shared tags conserved"
+  shared_tags + shared_tags_held() = SHARED_TAGS;
+
 invariant "in-use within cap"
-  forall f: func_t do used[f] <= CAP endforall;
+  forall f: func_t do used[f] <= cap(f) endforall;
+
+-- a slot is in at most one pipeline stage
+function stage_holds(stage: stage_t; s: slot_t): 0..1;
+begin
+  if stage.valid then
+    if stage.slot = s then return 1; endif;
+  endif;
+  return 0;
+end;
+
+invariant "one replay in flight a head"
+  forall s: slot_t do
+    stage_holds(a0, s) + stage_holds(a1, s) + stage_holds(refill, s) <= 1
+  endforall;
+
+-- every occupied slot is in flight as a new request or in its function's list
+function listed(s: slot_t): boolean;
+var f: func_t;
+begin
+  f := request[s].func;
+  for i: 0..PORTS-1 do
+    if i < list_count[f] then
+      if list_slot[f][i] = s then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function joined(stage: stage_t; s: slot_t): boolean;
+begin
+  if stage.valid then
+    if stage.join then
+      return stage.join_slot = s;
+    endif;
+  endif;
+  return false;
+end;
+
+invariant "every slot is in flight or listed"
+  forall s: slot_t do
+    slot_state[s] = SLOT_FREE
+    | (slot_state[s] = SLOT_NEW
+       & (stage_holds(a0, s) + stage_holds(a1, s) + stage_holds(refill, s) = 1
+          | joined(a0, s) | joined(a1, s) | joined(refill, s)))
+    | (slot_state[s] != SLOT_NEW & listed(s))
+  endforall;
 
 -- deadlock freedom: once the pipeline, completions and tags are idle and the
--- bucket is full, every list is empty or has a head that the streamer can issue
+-- bucket is full, every list can be replayed and one of its heads would pass
 function quiet(): boolean;
 begin
   return !a0.valid & !a1.valid & !refill.valid & !completion.valid
@@ -590,10 +882,47 @@ begin
        & lag[0] = LAGMAX;
 end;
 
+function issuable(f: func_t): boolean;
+begin
+  return speculative(f)
+       | (list_state[f] = LIST_STREAMING & list_next[f] < list_count[f]
+          & slot_state[list_slot[f][list_next[f]]] = SLOT_LISTED);
+end;
+
+function passes_when_quiet(f: func_t): boolean;
+begin
+  if credit_holder != FUNCS & credit_holder != f & credit_strikes = STRICT then
+    if head_len(f) + head_len(credit_holder) > POOL then return false; endif;
+  endif;
+  if reserved_tags(f) = 0 & tag_holder != FUNCS & tag_holder != f & tag_strikes = STRICT then
+    if SHARED_TAGS < 2 then return false; endif;
+  endif;
+  return true;
+end;
+
 invariant "no list is stuck when the block is quiet"
   quiet() ->
-    forall f: func_t do
-      list_count[f] = 0
-      | (list_state[f] = LIST_STREAMING & list_next[f] < list_count[f]
-         & slot_state[list_slot[f][list_next[f]]] = SLOT_LISTED)
-    endforall;
+    (forall f: func_t do list_count[f] = 0 | issuable(f) endforall)
+    & ((forall f: func_t do list_count[f] = 0 endforall)
+       | (exists f: func_t do list_count[f] > 0 & passes_when_quiet(f) endexists));
+
+-- scenarios that the sizes must reach
+function spec_in_flight(f: func_t): boolean;
+begin
+  return (a0.valid & a0.spec & request[a0.slot].func = f)
+       | (a1.valid & a1.spec & request[a1.slot].func = f)
+       | (refill.valid & refill.spec & request[refill.slot].func = f);
+end;
+
+cover "two lists replayed speculatively at once"
+  spec_in_flight(0) & spec_in_flight(1);
+
+cover "a join read in flight"
+  (a0.valid & a0.join) | (a1.valid & a1.join) | (refill.valid & refill.join);
+
+cover "a credit hold keeps its part at all times"
+  credit_holder != FUNCS & credit_strikes = STRICT;
+
+-- without reserved tags a head never waits on a shared tag
+cover "credit and tag holds meet"
+  TAG_RESERVE = 0 | (credit_holder != FUNCS & tag_holder != FUNCS);
