@@ -1,27 +1,34 @@
 -- Admission message protocol
 
 const
+  RECORD_CHECK: 1;
+
   FUNCS: 2;
   PORTS: 2;
-  TAGS: 3;
-  POOL: 3;
+  TAGS: 2;
+  POOL: 2;
   MAXLEN: 2;
   QUEUE: 2;
   DSQUEUE: 4;
   RELQUEUE: 2;
+  MISS_HOLD: 1;
+  STRICT: 2;
 
 type
   func_t: 0..FUNCS-1;
+  holder_t: 0..FUNCS;
   slot_t: 0..PORTS-1;
   tag_t: 0..TAGS-1;
   len_t: 1..MAXLEN;
   credit_t: 0..POOL;
+  part_t: 0..MAXLEN;
   seq_t: 0..PORTS-1;
   count_t: 0..PORTS;
 
   slot_state_t: enum { SLOT_FREE, SLOT_ISSUED, SLOT_LISTED, SLOT_REPLAYING };
   list_state_t: enum { LIST_IDLE, LIST_WAITING, LIST_STREAMING };
   admit_state_t: enum { ADMIT_OPEN, ADMIT_WAIT_COND, ADMIT_WAIT_RESTART };
+  wait_kind_t: enum { WAIT_NOW, WAIT_OWN, WAIT_CREDIT, WAIT_TAG };
   tag_state_t: enum { TAG_FREE, TAG_OUT, TAG_FREEING };
 
   request_t: record
@@ -30,22 +37,29 @@ type
     seq: seq_t;
   end;
 
-  -- admission input: new requests and replays in slot order
-  admit_kind_t: enum { MSG_REQUEST, MSG_REPLAY };
+  -- admission input: new requests, stream replays, speculative replays and
+  -- new requests that carry their list's head, in slot order
+  admit_kind_t: enum { MSG_REQUEST, MSG_REPLAY, MSG_SPEC, MSG_JOIN };
   admit_msg_t: record
     kind: admit_kind_t;
     slot: slot_t;
+    joined: slot_t;
     restart: boolean;
   end;
 
-  -- admission to deferred store: deferral, grant, wake
-  store_kind_t: enum { MSG_DEFER, MSG_GRANT, MSG_WAKE };
+  -- admission to deferred store: outcomes and wakes
+  store_kind_t: enum { MSG_DEFER, MSG_GRANT, MSG_MISS, MSG_WAKE };
   store_msg_t: record
     kind: store_kind_t;
     slot: slot_t;
     func: func_t;
     is_new: boolean;
     head: boolean;
+    spec: boolean;
+    wait: wait_kind_t;
+    part: part_t;
+    join: boolean;
+    joined: slot_t;
   end;
 
   -- completion to admission: release
@@ -79,22 +93,31 @@ var
   -- admission
   admit_state: array [func_t] of admit_state_t;
   listed: array [func_t] of count_t;
-  need_credits: array [func_t] of boolean;
-  need_tag: array [func_t] of boolean;
+  need_own: array [func_t] of boolean;
   need_len: array [func_t] of len_t;
   used: array [func_t] of credit_t;
   shared_free: credit_t;
+  free_tags: 0..TAGS;
 
   -- tag allocator and contexts
   tag_state: array [tag_t] of tag_state_t;
   context: array [tag_t] of context_t;
 
-  -- deferred store
+  -- deferred store, with the record of each list head
   list_state: array [func_t] of list_state_t;
   list_slot: array [func_t] of array [0..PORTS-1] of slot_t;
   list_count: array [func_t] of count_t;
   list_next: array [func_t] of count_t;
   restart_pending: array [func_t] of boolean;
+  wait_kind: array [func_t] of wait_kind_t;
+  wait_part: array [func_t] of part_t;
+  misses: array [func_t] of 0..MISS_HOLD;
+
+  -- shared-pool holds, FUNCS when free
+  credit_holder: holder_t;
+  credit_strikes: 0..STRICT;
+  tag_holder: holder_t;
+  tag_strikes: 0..STRICT;
 
 -- configuration (values that the configuration rules accept)
 function reserved(f: func_t): credit_t;
@@ -115,24 +138,37 @@ begin
   return reserved(f) - used[f];
 end;
 
-function credits_pass(f: func_t; len: len_t): boolean;
+function own_pass(f: func_t; len: len_t): boolean;
 begin
-  return used[f] + len <= reserved(f) + cap(f)
-       & len - reserved_part(f, len) <= shared_free;
+  return used[f] + len <= reserved(f) + cap(f);
 end;
 
-function tag_free_exists(): boolean;
+-- the head of f has a replay that the store has not seen decided
+function head_in_flight(f: func_t): boolean;
 begin
-  for t: tag_t do
-    if tag_state[t] = TAG_FREE then return true; endif;
-  endfor;
-  return false;
+  return list_count[f] > 0 & slot_state[list_slot[f][0]] = SLOT_REPLAYING;
 end;
 
-function wake_ready(f: func_t): boolean;
+-- the head waits for a speculative replay and has none in flight
+function speculative(f: func_t): boolean;
 begin
-  return (!need_credits[f] | credits_pass(f, need_len[f]))
-       & (!need_tag[f] | tag_free_exists());
+  return list_state[f] = LIST_WAITING & list_count[f] > 0
+       & slot_state[list_slot[f][0]] = SLOT_LISTED
+       & (wait_kind[f] = WAIT_CREDIT | wait_kind[f] = WAIT_TAG
+          | (wait_kind[f] = WAIT_NOW & list_count[f] = 1));
+end;
+
+-- a hold keeps its part while its head is in flight, and always once strict
+function credit_hold_on(f: func_t): boolean;
+begin
+  return credit_holder != FUNCS & credit_holder != f
+       & (head_in_flight(credit_holder) | credit_strikes = STRICT);
+end;
+
+function tag_hold_on(f: func_t): boolean;
+begin
+  return tag_holder != FUNCS & tag_holder != f
+       & (head_in_flight(tag_holder) | tag_strikes = STRICT);
 end;
 
 -- channel queues
@@ -144,6 +180,8 @@ begin
   store_queue[store_count].func := f;
   store_queue[store_count].is_new := is_new;
   store_queue[store_count].head := head;
+  store_queue[store_count].spec := false;
+  store_queue[store_count].join := false;
   store_count := store_count + 1;
 end;
 
@@ -189,6 +227,12 @@ begin
   undefine release_queue[release_count];
 end;
 
+procedure append(f: func_t; s: slot_t);
+begin
+  list_slot[f][list_count[f]] := s;
+  list_count[f] := list_count[f] + 1;
+end;
+
 -- admission decision for the entry in slot
 procedure grant(slot: slot_t);
 var f: func_t;
@@ -223,6 +267,7 @@ begin
   from_reserved := reserved_part(f, len);
   used[f] := used[f] + len;
   shared_free := shared_free - (len - from_reserved);
+  free_tags := free_tags - 1;
   tag_state[chosen] := TAG_OUT;
   context[chosen].func := f;
   context[chosen].held := len;
@@ -230,31 +275,56 @@ begin
   push_store(MSG_GRANT, slot, f, false, false);
 end;
 
-procedure decide(slot: slot_t; is_new: boolean);
+procedure decide(slot: slot_t; is_new: boolean; spec: boolean);
 var f: func_t;
 var len: len_t;
+var part: part_t;
 var credits_ok: boolean;
 var tag_ok: boolean;
+var kind: wait_kind_t;
 begin
   f := request[slot].func;
   len := request[slot].len;
-  credits_ok := credits_pass(f, len);
-  tag_ok := tag_free_exists();
-  if credits_ok & tag_ok then
+  part := len - reserved_part(f, len);
+  credits_ok := part <= shared_free;
+  if part > 0 & credit_hold_on(f) then
+    credits_ok := credits_ok & part + wait_part[credit_holder] <= shared_free;
+  endif;
+  tag_ok := free_tags >= 1;
+  if tag_hold_on(f) then
+    tag_ok := free_tags >= 2;
+  endif;
+
+  if own_pass(f, len) & credits_ok & tag_ok then
     if !is_new then
       listed[f] := listed[f] - 1;
     endif;
     grant(slot);
+    store_queue[store_count - 1].spec := spec;
   else
-    -- record every failed check on the new head
-    admit_state[f] := ADMIT_WAIT_COND;
-    need_credits[f] := !credits_ok;
-    need_tag[f] := !tag_ok;
-    need_len[f] := len;
-    if is_new then
-      listed[f] := listed[f] + 1;
+    -- first failed check
+    if !own_pass(f, len) then
+      kind := WAIT_OWN;
+    elsif !credits_ok then
+      kind := WAIT_CREDIT;
+    else
+      kind := WAIT_TAG;
     endif;
-    push_store(MSG_DEFER, slot, f, is_new, true);
+    if spec & kind != WAIT_OWN then
+      -- a miss keeps the head's record and place
+      push_store(MSG_MISS, slot, f, false, true);
+    else
+      admit_state[f] := ADMIT_WAIT_COND;
+      need_own[f] := kind = WAIT_OWN;
+      need_len[f] := len;
+      if is_new then
+        listed[f] := listed[f] + 1;
+      endif;
+      push_store(MSG_DEFER, slot, f, is_new, true);
+    endif;
+    store_queue[store_count - 1].spec := spec;
+    store_queue[store_count - 1].wait := kind;
+    store_queue[store_count - 1].part := part;
   endif;
 end;
 
@@ -268,8 +338,7 @@ begin
     waiting[f] := 0;
     admit_state[f] := ADMIT_OPEN;
     listed[f] := 0;
-    need_credits[f] := false;
-    need_tag[f] := false;
+    need_own[f] := false;
     undefine need_len[f];
     used[f] := 0;
     list_state[f] := LIST_IDLE;
@@ -277,12 +346,20 @@ begin
     list_count[f] := 0;
     list_next[f] := 0;
     restart_pending[f] := false;
+    undefine wait_kind[f];
+    undefine wait_part[f];
+    misses[f] := 0;
   endfor;
   shared_free := POOL;
+  free_tags := TAGS;
   for t: tag_t do
     tag_state[t] := TAG_FREE;
     undefine context[t];
   endfor;
+  credit_holder := FUNCS;
+  credit_strikes := 0;
+  tag_holder := FUNCS;
+  tag_strikes := 0;
   undefine admit_queue;
   admit_count := 0;
   undefine store_queue;
@@ -296,13 +373,22 @@ ruleset p: slot_t; f: func_t; len: len_t do
   rule "request"
     slot_state[p] = SLOT_FREE & admit_count < QUEUE
   ==>
+  var h: slot_t;
   begin
     slot_state[p] := SLOT_ISSUED;
     request[p].func := f;
     request[p].len := len;
     request[p].seq := waiting[f];
     waiting[f] := waiting[f] + 1;
-    push_admit(MSG_REQUEST, p, false);
+    if speculative(f) then
+      -- the store reads the head into the new request's slot
+      h := list_slot[f][0];
+      slot_state[h] := SLOT_REPLAYING;
+      push_admit(MSG_JOIN, h, false);
+      admit_queue[admit_count - 1].joined := p;
+    else
+      push_admit(MSG_REQUEST, p, false);
+    endif;
   end;
 endruleset;
 
@@ -317,7 +403,8 @@ begin
   pop_admit();
   f := request[message.slot].func;
 
-  if message.kind = MSG_REQUEST then
+  switch message.kind
+  case MSG_REQUEST:
     if slot_state[message.slot] != SLOT_ISSUED then
       error "request for a slot that was not issued";
     endif;
@@ -326,41 +413,87 @@ begin
       listed[f] := listed[f] + 1;
       push_store(MSG_DEFER, message.slot, f, true, false);
     else
-      decide(message.slot, true);
+      decide(message.slot, true, false);
     endif;
-  else
+
+  case MSG_REPLAY:
     if slot_state[message.slot] != SLOT_REPLAYING then
       error "replay of a slot that is not being replayed";
     endif;
     if message.restart then
-      if admit_state[f] != ADMIT_WAIT_RESTART then
+      if admit_state[f] = ADMIT_WAIT_COND then
         error "restarted stream without a wake";
       endif;
       admit_state[f] := ADMIT_OPEN;
     endif;
     if admit_state[f] = ADMIT_OPEN then
-      decide(message.slot, false);
+      decide(message.slot, false, false);
     else
       -- an older entry failed, so this one keeps its place
       push_store(MSG_DEFER, message.slot, f, false, false);
     endif;
-  endif;
+
+  case MSG_SPEC, MSG_JOIN:
+    if slot_state[message.slot] != SLOT_REPLAYING then
+      error "speculative replay of a slot that is not being replayed";
+    endif;
+    if admit_state[f] = ADMIT_WAIT_RESTART then
+      error "speculative replay of a woken list";
+    endif;
+    if message.kind = MSG_JOIN then
+      if slot_state[message.joined] != SLOT_ISSUED then
+        error "join read for a slot that was not issued";
+      endif;
+      listed[f] := listed[f] + 1;
+    endif;
+    -- every older replay of the function has been failed, so the head is decided
+    admit_state[f] := ADMIT_OPEN;
+    decide(message.slot, false, true);
+    if message.kind = MSG_JOIN then
+      store_queue[store_count - 1].join := true;
+      store_queue[store_count - 1].joined := message.joined;
+    endif;
+  endswitch;
 end;
 
--- wake scheduler
+-- wake scheduler for heads that wait on their own credits
 ruleset f: func_t do
   rule "wake"
-    admit_state[f] = ADMIT_WAIT_COND & wake_ready(f) & store_count < DSQUEUE
+    admit_state[f] = ADMIT_WAIT_COND & need_own[f] & own_pass(f, need_len[f])
+    & store_count < DSQUEUE
   ==>
   begin
     admit_state[f] := ADMIT_WAIT_RESTART;
-    need_credits[f] := false;
-    need_tag[f] := false;
+    need_own[f] := false;
     undefine need_len[f];
     push_store(MSG_WAKE, 0, f, false, false);
     undefine store_queue[store_count - 1].slot;
   end;
 endruleset;
+
+procedure end_holds(f: func_t);
+begin
+  if credit_holder = f then
+    credit_holder := FUNCS;
+    credit_strikes := 0;
+  endif;
+  if tag_holder = f then
+    tag_holder := FUNCS;
+    tag_strikes := 0;
+  endif;
+end;
+
+procedure keep_record(f: func_t; kind: wait_kind_t; part: part_t);
+begin
+  list_state[f] := LIST_WAITING;
+  wait_kind[f] := kind;
+  if kind = WAIT_CREDIT then
+    wait_part[f] := part;
+  else
+    undefine wait_part[f];
+  endif;
+  misses[f] := 0;
+end;
 
 -- deferred store takes its next message
 rule "store"
@@ -381,8 +514,7 @@ begin
       if slot_state[s] != SLOT_ISSUED then
         error "deferral of a new request that was not issued";
       endif;
-      list_slot[f][list_count[f]] := s;
-      list_count[f] := list_count[f] + 1;
+      append(f, s);
     else
       if slot_state[s] != SLOT_REPLAYING then
         error "deferral of a replay that was not replayed";
@@ -390,17 +522,39 @@ begin
     endif;
     slot_state[s] := SLOT_LISTED;
     if message.head then
-      if list_state[f] = LIST_WAITING then
+      if list_state[f] = LIST_WAITING & !message.spec then
         error "head failure on a list that is already waiting";
       endif;
       if list_slot[f][0] != s then
         error "head failure of an entry that is not the head";
       endif;
-      list_state[f] := LIST_WAITING;
+      keep_record(f, message.wait, message.part);
       list_next[f] := 0;
       restart_pending[f] := false;
+      end_holds(f);
     elsif list_state[f] = LIST_IDLE then
       error "tail deferral on an idle list";
+    endif;
+
+  case MSG_MISS:
+    s := message.slot;
+    if slot_state[s] != SLOT_REPLAYING | list_slot[f][0] != s then
+      error "miss of a slot that is not a replayed head";
+    endif;
+    if list_state[f] != LIST_WAITING then
+      error "miss of a head that does not wait";
+    endif;
+    -- a miss on a pool counts toward that pool's hold only under its record
+    if RECORD_CHECK = 1 & message.wait != wait_kind[f] then
+      error "head misses on a shared pool that its record cannot hold";
+    endif;
+    slot_state[s] := SLOT_LISTED;
+    if misses[f] < MISS_HOLD then misses[f] := misses[f] + 1; endif;
+    if credit_holder = f & credit_strikes < STRICT then
+      credit_strikes := credit_strikes + 1;
+    endif;
+    if tag_holder = f & tag_strikes < STRICT then
+      tag_strikes := tag_strikes + 1;
     endif;
 
   case MSG_GRANT:
@@ -418,12 +572,19 @@ begin
       endfor;
       list_count[f] := list_count[f] - 1;
       undefine list_slot[f][list_count[f]];
-      list_next[f] := list_next[f] - 1;
+      if list_next[f] > 0 then list_next[f] := list_next[f] - 1; endif;
       slot_state[s] := SLOT_FREE;
+      end_holds(f);
       if list_count[f] = 0 then
         list_state[f] := LIST_IDLE;
         list_next[f] := 0;
         restart_pending[f] := false;
+        undefine wait_kind[f];
+        undefine wait_part[f];
+        misses[f] := 0;
+      elsif message.spec then
+        -- the next entry becomes the head with a wake at once
+        keep_record(f, WAIT_NOW, 0);
       endif;
     else
       error "grant of a slot that is neither issued nor replayed";
@@ -437,8 +598,39 @@ begin
     list_state[f] := LIST_STREAMING;
     list_next[f] := 0;
     restart_pending[f] := true;
+    undefine wait_kind[f];
+    undefine wait_part[f];
+    misses[f] := 0;
   endswitch;
+
+  -- the request that carried the head joins the tail at the head's outcome
+  if message.join then
+    if slot_state[message.joined] != SLOT_ISSUED then
+      error "joined request was not issued";
+    endif;
+    append(f, message.joined);
+    slot_state[message.joined] := SLOT_LISTED;
+    if list_count[f] = 1 then
+      keep_record(f, WAIT_NOW, 0);
+    endif;
+  endif;
 end;
+
+-- a head that waits at once with entries behind it is streamed
+ruleset f: func_t do
+  rule "wake at once"
+    list_state[f] = LIST_WAITING & list_count[f] > 1 & wait_kind[f] = WAIT_NOW
+    & slot_state[list_slot[f][0]] = SLOT_LISTED
+  ==>
+  begin
+    list_state[f] := LIST_STREAMING;
+    list_next[f] := 0;
+    restart_pending[f] := true;
+    undefine wait_kind[f];
+    undefine wait_part[f];
+    misses[f] := 0;
+  end;
+endruleset;
 
 -- replay streamer, one entry at a time along the list
 ruleset f: func_t do
@@ -456,6 +648,28 @@ ruleset f: func_t do
     push_admit(MSG_REPLAY, s, restart_pending[f]);
     restart_pending[f] := false;
     list_next[f] := list_next[f] + 1;
+  end;
+endruleset;
+
+-- round robin replays a head alone, which takes a free hold after enough misses
+ruleset f: func_t do
+  rule "speculative replay"
+    speculative(f) & admit_count < QUEUE
+  ==>
+  var s: slot_t;
+  begin
+    if misses[f] = MISS_HOLD then
+      if wait_kind[f] = WAIT_CREDIT & credit_holder = FUNCS then
+        credit_holder := f;
+        credit_strikes := 0;
+      elsif wait_kind[f] = WAIT_TAG & tag_holder = FUNCS then
+        tag_holder := f;
+        tag_strikes := 0;
+      endif;
+    endif;
+    s := list_slot[f][0];
+    slot_state[s] := SLOT_REPLAYING;
+    push_admit(MSG_SPEC, s, false);
   end;
 endruleset;
 
@@ -515,6 +729,7 @@ begin
   shared_free := shared_free + message.shared;
   if message.last then
     tag_state[message.tag] := TAG_FREE;
+    free_tags := free_tags + 1;
     undefine context[message.tag];
   endif;
 end;
@@ -571,6 +786,19 @@ end;
 invariant "shared credits conserved"
   shared_free + shared_held() = POOL;
 
+function tags_out(): 0..TAGS;
+var total: 0..TAGS;
+begin
+  total := 0;
+  for t: tag_t do
+    if tag_state[t] != TAG_FREE then total := total + 1; endif;
+  endfor;
+  return total;
+end;
+
+invariant "tags conserved"
+  free_tags + tags_out() = TAGS;
+
 invariant "in-use credits match the tags"
   forall f: func_t do used[f] = held(f) endforall;
 
@@ -580,8 +808,48 @@ invariant "reserved part within reservation"
 invariant "function within reservation plus cap"
   forall f: func_t do used[f] <= reserved(f) + cap(f) endforall;
 
+-- a head has at most one replay between the store and its outcome
+function replays_of(s: slot_t): 0..QUEUE + DSQUEUE;
+var total: 0..QUEUE + DSQUEUE;
+begin
+  total := 0;
+  for i: 0..QUEUE-1 do
+    if i < admit_count then
+      if admit_queue[i].kind != MSG_REQUEST & admit_queue[i].slot = s then
+        total := total + 1;
+      endif;
+    endif;
+  endfor;
+  for i: 0..DSQUEUE-1 do
+    if i < store_count then
+      if store_queue[i].kind != MSG_WAKE & !store_queue[i].is_new
+         & store_queue[i].slot = s & slot_state[s] = SLOT_REPLAYING then
+        total := total + 1;
+      endif;
+    endif;
+  endfor;
+  return total;
+end;
+
+invariant "one replay in flight a head"
+  forall s: slot_t do replays_of(s) <= 1 endforall;
+
 -- deadlock freedom
 liveness "every function drains"
   forall f: func_t do
     listed[f] = 0 & list_count[f] = 0 & admit_state[f] = ADMIT_OPEN
-  endforall;
+  endforall
+  & credit_holder = FUNCS & tag_holder = FUNCS;
+
+-- scenarios that the sizes must reach
+cover "two lists replayed speculatively at once"
+  forall f: func_t do head_in_flight(f) & list_state[f] = LIST_WAITING endforall;
+
+cover "a join read in flight"
+  exists i: 0..QUEUE-1 do i < admit_count & admit_queue[i].kind = MSG_JOIN endexists;
+
+cover "a credit hold keeps its part at all times"
+  credit_holder != FUNCS & credit_strikes = STRICT;
+
+cover "credit and tag holds meet"
+  credit_holder != FUNCS & tag_holder != FUNCS;
