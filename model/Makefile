@@ -5,29 +5,86 @@ MODEL_CC ?= cc
 MODEL_BUILD ?= $(abspath ../build/model)
 MODEL_THREADS ?= 2
 MODEL_TIME_LIMIT ?= 300
+MODEL_RECORD_CHECK ?= 1
 
-MODELS := rtp_messages rtp_admit_pipe
+MODELS := rtp_messages rtp_admit_pipe rtp_admit_bucket
 
-# Seeded faults: name, model, line to replace, replacement. Each must give a counterexample.
-FAULT_tail_join := rtp_messages|    if listed\[f\] > 0 then|    if false then
-FAULT_bank_taken := rtp_admit_pipe|          blocked\[bank(a2.tag)\] := true;|          blocked[bank(a2.tag)] := blocked[bank(a2.tag)];
-FAULT_forward := rtp_admit_pipe|      if a2.valid & a2.func = f then|      if false then
-FAULT_relcopy := rtp_admit_pipe|      entering.used := entering.used - release\[rf\];|      entering.used := entering.used;
-FAULTS := tail_join bank_taken forward relcopy
+# Each model is its source with sed edits, one changed line for each
+SOURCE_rtp_messages := rtp_messages
+SOURCE_rtp_admit_pipe := rtp_admit_pipe
+SOURCE_rtp_admit_bucket := rtp_admit_pipe
 
-.PHONY: all faults clean tool-check $(MODELS) $(addprefix fault-,$(FAULTS))
+# The bucket run adds the rate limit of function 0 and gives up the tag
+# reservation and the larger reads on port 1, to stay inside the time limit.
+EDIT_rtp_admit_bucket := -e 's/^  RATED: 0;/  RATED: 1;/' \
+	-e 's/^  TAG_RESERVE: 1;/  TAG_RESERVE: 0;/' \
+	-e 's/^  CAP1: 3;/  CAP1: 2;/' \
+	-e 's/^  PORT1_LEN: 2;/  PORT1_LEN: 1;/'
+
+RECORD_OFF := -e 's/^  RECORD_CHECK: 1;/  RECORD_CHECK: 0;/'
+RECORD_EDIT := $(if $(filter 0,$(MODEL_RECORD_CHECK)),$(RECORD_OFF))
+
+# Seeded faults: model, sed edits and the error that the copy must report.
+# Every copy leaves out the record check, whose counterexample on the rules
+# would otherwise be found first.
+MODEL_tail_join := rtp_messages
+EDIT_tail_join := -e 's/^    if listed\[f\] > 0 then$$/    if false then/'
+EXPECT_tail_join := grant out of order within a function
+
+MODEL_join_early := rtp_messages
+EDIT_join_early := -e 's/^  PORTS: 2;/  PORTS: 3;/' \
+	-e 's/^      admit_queue\[admit_count - 1\]\.joined := p;$$/&\n      append(f, p);/' \
+	-e 's/^    append(f, message\.joined);$$/    list_count[f] := list_count[f];/'
+EXPECT_join_early := grant out of order within a function
+
+MODEL_next_wake := rtp_messages
+EDIT_next_wake := -e 's/^        keep_record(f, WAIT_NOW, 0);$$/        list_state[f] := LIST_IDLE;/'
+EXPECT_next_wake := tail deferral on an idle list
+
+MODEL_bank_taken := rtp_admit_pipe
+EDIT_bank_taken := -e 's/^          blocked\[bank(a2\.tag)\] := true;$$/          blocked[bank(a2.tag)] := blocked[bank(a2.tag)];/'
+EXPECT_bank_taken := tag granted twice while outstanding
+
+MODEL_forward := rtp_admit_pipe
+EDIT_forward := -e 's/^      if a2\.valid & a2\.func = f then$$/      if false then/'
+EXPECT_forward := in-use count differs from the credits held
+
+MODEL_relcopy := rtp_admit_pipe
+EDIT_relcopy := -e 's/^      entering\.used := entering\.used - release\[rf\];$$/      entering.used := entering.used;/'
+EXPECT_relcopy := in-use count differs from the credits held
+
+MODEL_spec_twice := rtp_admit_pipe
+EDIT_spec_twice := -e 's/^       & slot_state\[list_slot\[f\]\[0\]\] = SLOT_LISTED$$/       \& slot_state[list_slot[f][0]] != SLOT_FREE/'
+EXPECT_spec_twice := one replay in flight a head
+
+MODEL_join_lost := rtp_admit_pipe
+EDIT_join_lost := -e 's/^        append(f, refill\.join_slot);$$/        if !pass then append(f, refill.join_slot); endif;/'
+EXPECT_join_lost := every slot is in flight or listed
+
+FAULTS := tail_join join_early next_wake bank_taken forward relcopy spec_twice join_lost
+
+.PHONY: all faults clean tool-check FORCE $(MODELS) $(addprefix fault-,$(FAULTS))
 
 all: $(MODELS)
 
 .SECONDARY:
+.SECONDEXPANSION:
 
 tool-check:
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found" >&2; exit 1; }
 	@command -v $(MODEL_CC) > /dev/null || { echo "model: $(MODEL_CC) not found" >&2; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
 
+# Write each model's source, keeping the old file when nothing changed
+$(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(MODELS))): $(MODEL_BUILD)/%.m: $$(SOURCE_$$*).m FORCE | tool-check
+	@sed -e '' $(EDIT_$*) $(RECORD_EDIT) $< > $@.new; \
+	want=$(words $(filter -e,$(EDIT_$*) $(RECORD_EDIT))); \
+	got=$$(diff $< $@.new | grep -c '^>'); \
+	[ "$$want" = "$$got" ] || { echo "model $*: $$got lines edited, $$want expected"; rm -f $@.new; exit 1; }; \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
 # Generate and compile each verifier
-$(MODEL_BUILD)/%.c: %.m | tool-check
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
@@ -42,25 +99,25 @@ $(MODELS): %: $(MODEL_BUILD)/%.bin | tool-check
 	tail -1 $(MODEL_BUILD)/$@.log; \
 	if [ $$status -eq 124 ]; then echo "model $@: FAIL, time limit of $(MODEL_TIME_LIMIT) s reached"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$@.log; then \
-		grep -A2 "error trace for the error" $(MODEL_BUILD)/$@.log; echo "model $@: FAIL"; exit 1; fi; \
+		grep -A2 "error trace for the error" $(MODEL_BUILD)/$@.log; \
+		grep "not hit" $(MODEL_BUILD)/$@.log; echo "model $@: FAIL"; exit 1; fi; \
 	echo "model $@: PASS"
 
-# Seed one fault into a copy and expect a counterexample
+# Seed one fault into a copy and expect its own counterexample
 faults: $(addprefix fault-,$(FAULTS))
 
 $(addprefix fault-,$(FAULTS)): fault-%: | tool-check
-	@model=$$(echo '$(FAULT_$*)' | cut -d'|' -f1); \
-	line=$$(echo '$(FAULT_$*)' | cut -d'|' -f2); \
-	fix=$$(echo '$(FAULT_$*)' | cut -d'|' -f3); \
-	copy=$(MODEL_BUILD)/fault_$*; \
+	@model=$(MODEL_$*); copy=$(MODEL_BUILD)/fault_$*; \
 	echo "fault $*: seeding $$model.m"; \
-	[ "$$(grep -c "^$$line\$$" $$model.m)" = 1 ] || { echo "fault $*: line not found exactly once"; exit 1; }; \
-	sed "s|^$$line\$$|$$fix|" $$model.m > $$copy.m; \
+	sed $(EDIT_$*) $(RECORD_OFF) $$model.m > $$copy.m; \
+	want=$(words $(filter -e,$(EDIT_$*) $(RECORD_OFF))); \
+	got=$$(diff $$model.m $$copy.m | grep -c '^>'); \
+	[ "$$got" -ge "$$want" ] || { echo "fault $*: $$got lines edited, $$want expected"; exit 1; }; \
 	$(RUMUR) --quiet --threads $(MODEL_THREADS) --output $$copy.c $$copy.m && \
 	$(MODEL_CC) -O2 -mcx16 -o $$copy.bin $$copy.c -lpthread || exit 1; \
 	status=0; timeout $(MODEL_TIME_LIMIT) $$copy.bin > $$copy.log 2>&1 || status=$$?; \
-	if [ $$status -eq 124 ] || ! grep -q "error trace for the error" $$copy.log; then \
-		echo "fault $*: FAIL, no counterexample"; exit 1; fi; \
+	if [ $$status -eq 124 ] || ! grep -A2 "error trace for the error" $$copy.log | grep -q "$(EXPECT_$*)"; then \
+		echo "fault $*: FAIL, no counterexample from the check \"$(EXPECT_$*)\""; exit 1; fi; \
 	grep -A2 "error trace for the error" $$copy.log | tail -1; \
 	echo "fault $*: counterexample found, trace in $$copy.log"
 
