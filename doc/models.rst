@@ -1,102 +1,156 @@
 Protocol models
 ===============
 
-The ordering and replay rules of admission, and the forwarding in the
+The ordering, replay and hold rules of admission, and the forwarding in the
 admission pipeline, are checked with two small Murphi models under
 ``model/``. They are run with Rumur, an explicit-state model checker, at the
-smallest sizes at which requests of two functions meet on one tag, one
-credit pool and one deferred list. The models are not part of CI.
+smallest sizes at which two lists are replayed speculatively at once, a new
+request brings its list's head into its slot (a join read), and a hold on
+the shared credits meets a hold on the shared tags. The models are not part
+of CI.
 
 ``model/rtp_messages.m`` treats each unit as a state machine that exchanges
-messages: request, grant, deferral, replay, wake, completion and release. A
-message that arrives in a state that does not expect it is an error.
+messages: request, join read, replay, speculative replay, grant, deferral,
+miss, wake, completion and release. A message that arrives in a state that
+does not expect it is an error.
 
 ``model/rtp_admit_pipe.m`` steps the admission pipeline one clock cycle per
 rule, with its tables and only the stalls and bypasses of the architecture.
+It is run twice, once with the tag reservation that a tag hold needs and
+once with the token bucket (``rtp_admit_bucket``).
 
 Running the models
 ------------------
 
-You run both models from the repository with ``make model``, or directly:
+You run the three models from the repository with ``make model``, or
+directly:
 
 .. code-block:: sh
 
    make -C model
 
 Rumur writes the C verifier into ``MODEL_BUILD`` (default ``build/model``,
-which you can point elsewhere on the command line),
-which is compiled with ``-O2 -mcx16`` and run with two threads. A model
-passes only when its verifier reports ``No error found`` within the time
-limit of 300 s. A missing ``rumur`` or C compiler, a counterexample, a
-crash or the time limit fails the target. Each log is kept as
-``MODEL_BUILD/NAME.log``.
+which you can point elsewhere on the command line), which is compiled with
+``-O2 -mcx16`` and run with two threads. The Makefile first writes each
+model's source there, with the sed edits of its run. A model passes only
+when its verifier reports ``No error found`` within the time limit of 300 s,
+which also needs every cover property to be hit. A missing ``rumur`` or C
+compiler, a counterexample, a cover that is not hit, a crash or the time
+limit fails the target. Each log is kept as ``MODEL_BUILD/NAME.log``.
 
-``make -C model faults`` seeds each fault of `Counterexamples`_ into a copy
-of its model and fails unless the copy gives a counterexample. Use it after
-you change a model, to see that the checks still find each fault.
+The rules as written give a counterexample to the record check (see
+`Counterexample on the rules`_), so ``make model`` fails until they change.
+To run every other check past it, you leave the record check out:
+
+.. code-block:: sh
+
+   make model MODEL_RECORD_CHECK=0
+
+``make -C model faults`` seeds each fault of `Seeded faults`_ into a copy of
+its model and fails unless the copy gives a counterexample from the check
+that the fault names. The copies leave out the record check, whose own
+counterexample would otherwise be found first. Use it after you change a
+model, to see that the checks still find each fault.
 
 Message model
 -------------
 
 The agents are the queue-engine ports, the admission input (one ordered
-queue that carries new requests and replays), admission with the tag
-allocator and the credit counts, the deferred store with its lists and
-replay streamer, and the completion unit. Every channel is in order.
+queue that carries new requests, join reads and replays), admission with
+the tag allocator and the credit counts, the deferred store with its lists,
+head records, holds and replay streamer, and the completion unit. Every
+channel is in order. Admission reads the holds and the heads in flight from
+the store directly, as the RTL does over wires.
 
-========== ======================= ============================================
-Message    From, to                Expected when
-========== ======================= ============================================
-request    port, admission         the slot of the port was issued
-replay     store, admission        the slot is being replayed, and a replay
-                                   marked as a restart only after a wake
-grant      admission, store        the slot is a new request, or a replay at
-                                   the head of its list
-deferral   admission, store        a new request that was issued, or a replay
-                                   that was replayed, a head failure only on a
-                                   list that is not already waiting
-wake       admission, store        the list is waiting
-completion host, completion        the tag is outstanding (the host sends no
-                                   other)
-release    completion, admission   the tag is outstanding or closing, and the
-                                   function holds the released credits
-========== ======================= ============================================
+================= ======================= ========================================
+Message           From, to                Expected when
+================= ======================= ========================================
+request           port, admission         the slot of the port was issued
+join read         port and store,         the slot was issued and the list's head
+                  admission               waits for a speculative replay with none
+                                          in flight
+replay            store, admission        the slot is being streamed, and a replay
+                                          marked as a restart only after a wake
+speculative       store, admission        the slot is a head that waits on shared
+replay                                    credits, a shared tag, or at once alone,
+                                          and the list is not being woken
+grant             admission, store        the slot is a new request, or a replay at
+                                          the head of its list
+deferral          admission, store        a new request that was issued, or a replay
+                                          that was replayed, a head failure only on
+                                          a list that is not already waiting or
+                                          from a speculative replay
+miss              admission, store        a speculative replay of the list's head
+wake              admission, store        the list waits on its own credits
+completion        host, completion        the tag is outstanding (the host sends no
+                                          other)
+release           completion, admission   the tag is outstanding or closing, and the
+                                          function holds the released credits
+================= ======================= ========================================
 
-Sizes: two functions, two ports with one deferred-store slot each, three
-tags, a shared pool of three credit units and reads of one or two units. A
-unit stands for 32 credits (2 KB), so two units are a 4 KB read.
-Function 0 has a reservation of one unit and a cap of one unit, function 1
-no reservation and a cap of two units, which are the smallest quotas that
-the configuration rules accept.
+A grant, deferral or miss of a join read also carries the new request,
+which the store links to the tail after the head's outcome. The store
+streams a list whose head waits at once with entries behind it. It may
+replay an eligible head alone at any time, which covers every order of its
+round robin.
+
+Sizes: two functions, two ports with one deferred-store slot each, two
+tags, a shared pool of two credit units and reads of one or two units. A
+unit stands for 32 credits (2 KB), so two units are a 4 KB read. Function 0
+has a reservation of one unit and a cap of one unit, function 1 no
+reservation and a cap of two units, which are the smallest quotas that the
+configuration rules accept. With a pool of three units the shared parts
+that the caps allow (one and two units) always fit, so no head ever waited
+on shared credits. With two units and two tags a head of either function
+can wait on either pool.
+
+A head takes a hold after one miss, not seven. The count only delays the
+hold, and a head can still miss any number of times without one, while the
+other head holds the pool or while join reads replay it.
 
 Checks:
 
 - grants of one function leave in the order in which its requests entered
   admission;
 - the shared free count plus the shared credits held by tags and in flight
-  on the release channel equals the pool;
+  on the release channel equals the pool, and the free tags plus the tags
+  outstanding or closing equal the tags;
 - the in-use count of each function equals the credits that its tags hold;
 - the reserved part held stays within the reservation, and in-use stays
   within reservation plus cap;
 - a grant finds a free tag, and a tag is released only while outstanding;
+- a head has at most one replay between the store and its outcome;
+- a speculative replay that misses on a shared pool has that pool as its
+  record (the record check);
 - from every reachable state a state is reachable in which every list is
-  empty and admission is open for every function (Rumur ``liveness``).
+  empty, admission is open for every function and neither pool is held
+  (Rumur ``liveness``).
 
-The model leaves out the token bucket, cycle timing, tag banks, the
-arbiter's deficits, configuration writes, the borrow pool, the scrubber and
-resets. An error completion is the same as a last completion here.
+Cover properties require two lists with speculative replays in flight at
+once, a join read, a credit hold that keeps its part at all times, and a
+credit hold and a tag hold at once.
+
+The model leaves out the token bucket, cycle timing, tag banks, tag
+reservations, the arbiter's deficits, configuration writes and their
+wakes, the borrow pool and its hold, the stream's budget of 16, the
+scrubber and resets. An error completion is the same as a last completion
+here.
 
 Pipeline model
 --------------
 
 Each rule firing is one cycle. Its choices are the A0 source (a bubble, the
-next replay of a woken list, or a new request on a port with a free slot),
-a completion that enters C2 for any outstanding tag (partial while the tag
-holds more than one unit, or last), and a tick.
+next replay of a woken list, a speculative replay of a head, or a new
+request on a port with a free slot), a completion that enters C2 for any
+outstanding tag (partial while the tag holds more than one unit, or last),
+and a tick. A new request whose list's head waits for a speculative replay
+with none in flight becomes a join read.
 
 ======== =============================================================
 Register Contents
 ======== =============================================================
-A0       slot, replay flag, killed flag
+A0       slot, replay, speculative and join flags, the joining
+         request's slot, killed flag
 A1       table values after every write at its edge (in-use, tokens,
          stamp age), and whether a tick fell on that edge
 R        refill result (elapsed ticks), in-use with the relcopy write of
@@ -107,30 +161,58 @@ C2       completion whose release, free and write-back land at the next
 ======== =============================================================
 
 The tables are the in-use count per function (granted minus relcopy), the
-tokens and stamp age of the bucket, the shared free count, the tag free map
-and contexts, one registered candidate per bank, and the deferred lists
-with their recorded checks.
+tokens and stamp age of the bucket, the shared free credits and tags, the
+tag free map and contexts (with the shared-tag bit), one registered
+candidate per bank, the deferred lists with one record and a miss count
+per head, and the two holds with their misses while holding.
 
-Sizes: two functions, two ports with one slot each, three tags in two banks
-(tag t in bank t mod 2), a shared pool of three units, a cap of two units
-and no reservation for each function, reads of one or two units, and a
-bucket of two units with a rate of one unit per tick for function 0.
+Sizes of the first run: two functions, two ports with one slot each, three
+tags in two banks (tag t in bank t mod 2), a shared pool of three units,
+reads of one or two units, no rate limit. Function 0 reserves one tag and
+has a cap of two units, function 1 has a cap of three units. A head waits
+on a shared tag only while the shared tags are out and a tag reserved for
+another function is free, so function 1 must hold two tags and still pass
+its cap, which needs the tag reservation and the larger cap.
+
+The bucket run adds a bucket of two units with a rate of one unit per tick
+for function 0, and gives up the tag reservation, function 1's larger cap
+and reads of two units on port 1. With the bucket and the tag reservation
+together the pipeline model had not finished after 15 minutes and 20
+million states, and it still had 6.8 million states with function 1
+limited to one-unit reads. Without a reserved tag no head waits on a shared
+tag, so the bucket run has no tag hold.
+
+Both runs take a hold after one miss, as the message model does.
 
 Checks:
 
 - at every decision the in-use count equals the credits that the tags of
   the function hold, so a release is counted exactly once;
-- at every decision of function 0 the tokens equal a reference bucket that
-  is refilled in sample order, so a refill is counted exactly once;
+- at every decision of a rate-limited function the tokens equal a
+  reference bucket that is refilled in sample order, so a refill is counted
+  exactly once;
 - the chosen tag is free, so no tag is granted twice while outstanding;
 - the allocation and the completion never write one tag-context bank at one
   edge;
-- grants of one function leave in order, and a replay is granted only at the
-  head of its list;
-- the shared free count plus the units held and in C2 equals the pool, and
-  in-use stays within the cap;
-- once the pipeline, C2 and every tag are idle and the bucket is full, every
-  list is empty or its head can be issued by the streamer.
+- grants of one function leave in order, a replay is granted only at the
+  head of its list, and a replay is decided only for a slot that is being
+  replayed, so a granted head is never decided again;
+- a slot is in at most one stage from A0 to R, so a head never has two
+  replays in flight;
+- every occupied slot is in flight as a new request or in its function's
+  list, and a request never joins an empty list without a record;
+- the shared free credits plus the units held and in C2 equal the pool, the
+  shared free tags plus the shared tags outstanding equal the shared tags,
+  and in-use stays within the cap;
+- a speculative replay that misses on a shared pool has that pool as its
+  record (the record check);
+- once the pipeline, C2 and every tag are idle and the bucket is full,
+  every list is empty or can be replayed, and one of the heads would pass
+  its checks against the holds.
+
+Cover properties require the same four scenarios as in the message model.
+Without a tag reservation the two holds cannot meet, so the bucket run
+passes that cover by its configuration.
 
 The model leaves out the following, to stay inside the time limit:
 
@@ -138,13 +220,23 @@ The model leaves out the following, to stay inside the time limit:
 - the grant register, except for the check of the allocation write at the
   edge after the decision;
 - C0 and C1, and the completion pipeline's own context forwarding;
-- reservations and reserved tags (the message model covers the split draw);
-- the borrow pool, the scrubber, the configuration slot and the arbiter;
+- credit reservations (the message model covers the split draw), and the
+  forwarding of the tag count, which is taken from the contexts;
+- the 13 stages that a record takes to its slot, and configuration wakes;
+- the speculative register and the order of the round robin. A0 takes any
+  available source, which covers every order that the slot scheduler gives
+  and more. A hold is taken when its head is launched, and a head is in
+  flight from A0 to its decision rather than from the register load to its
+  outcome;
+- the stream's budget of 16 and the single stream (here both lists can
+  stream at once);
+- the borrow pool and its hold, the scrubber, the configuration slot and
+  the arbiter;
 - a rate limit on function 1, and requests of function 1 on port 0;
 - the reachability form of deadlock freedom. Rumur's ``liveness`` check did
-  not finish within 5 minutes at these sizes, so the quiet-state invariant
-  stands in for it. Any state can reach a quiet one, because every source
-  is optional and every outstanding tag can complete.
+  not finish within 5 minutes at the earlier, smaller sizes, so the
+  quiet-state invariant stands in for it. Any state can reach a quiet one,
+  because every source is optional and every outstanding tag can complete.
 
 A tick may arrive in any cycle, which is more often than the block sees
 (one in about 51 cycles). Between any two samples of one function this
@@ -153,19 +245,27 @@ covers both no tick and one tick.
 Results
 -------
 
-The figures come from ``make model``
-with Rumur 2025.02.02 on two threads.
+The figures come from ``make -k model`` and ``make model
+MODEL_RECORD_CHECK=0`` with Rumur 2025.02.02 on two threads, on a machine
+shared with other jobs (load average about 10). With the record check, each
+verifier stops at its first counterexample, and the figures are those at
+that point.
 
-================== ========== ============ ======== =================
-Model              States     Rules fired  Time     Result
-================== ========== ============ ======== =================
-``rtp_messages``   1,148,747  3,777,326    33 s     No error found
-``rtp_admit_pipe`` 2,065,616  15,039,890   140 s    No error found
-================== ========== ============ ======== =================
+==================== ============ ========== ============ ======== ===================
+Model                Record check States     Rules fired  Time     Result
+==================== ============ ========== ============ ======== ===================
+``rtp_messages``     on           20,907     49,483       0.3 s    counterexample
+``rtp_admit_pipe``   on           77,609     413,326      5 s      counterexample
+``rtp_admit_bucket`` on           506,791    2,769,960    33 s     counterexample
+``rtp_messages``     off          2,272,571  6,928,816    74 s     No error found
+``rtp_admit_pipe``   off          1,280,794  10,178,020   119 s    No error found
+``rtp_admit_bucket`` off          2,049,484  14,468,792   187 s    No error found
+==================== ============ ========== ============ ======== ===================
 
 The message model's time includes its ``liveness`` proof. Peak memory was
-65 MB and 106 MB. ``make -C model faults`` took about 40 s more for the
-four seeded copies.
+144 MB, 66 MB and 110 MB without the record check. Every cover was hit in
+the runs without it. ``make -C model faults`` took about 2 minutes for the
+eight seeded copies, most of it in the C compiler.
 
 Rules for the specification
 ---------------------------
@@ -176,24 +276,40 @@ and the specification must state.
 #. A function's grant order is the order in which its requests enter A0,
    whichever port they came from.
 #. A new request of a function whose list is not empty fails without a
-   decision and joins the tail. It still writes back its tokens and stamp,
-   as every pass does.
-#. A head failure is a failing replay that was not already failed, or a
-   failing new request of a function with an empty list. It records every
-   check that failed (tokens, credits, tag), sets the list waiting, and
-   fails every entry of its function in A0, A1 and the refill stage,
+   decision and joins the tail. When the list's head waits for a
+   speculative replay with none in flight and the list is not being
+   streamed, the request carries the head in its slot, the head is decided,
+   and the request joins the tail after the head's outcome, in the same
+   list update. A new request still writes back its tokens and stamp, as
+   every pass does.
+#. A head failure is a failing stream replay that was not already failed,
+   a failing new request of a function with an empty list, or a
+   speculative replay that fails on its own credits or tokens. It records
+   the first check that failed (own credits, tag bank, tokens, shared
+   credits, shared tag), sets the list waiting, ends any hold of the head,
+   and fails every entry of its function in A0, A1 and the refill stage,
    including the entry loaded into A0 at the same edge. Failed replays keep
    their place, and failed new requests join the tail in pipeline order.
-#. The streamer never issues an entry whose previous replay is still in the
-   pipeline. After a wake it restarts at the head and waits on such an
-   entry.
-#. A wake is evaluated on the tables after each edge and never reaches the
-   streamer before the deferral that it answers. The first replay after a
-   wake is marked as a restart, and admission fails every replay of the
-   function from a head failure until that marked replay arrives.
-#. A request that passes on counts but finds no candidate records a tag
-   need. Its list is woken as soon as the free map holds any free tag,
-   which is the retry at once.
+#. A speculative replay that fails on the order, its tag bank, shared
+   credits or a shared tag is a miss. The head keeps its record, place and
+   any hold, and its miss count rises. After a speculative grant the next
+   entry becomes the head with a wake at once.
+#. A head has at most one replay in flight. The streamer never issues an
+   entry whose previous replay is still in the pipeline, and no speculative
+   replay or join read takes a head with one in flight. After a wake the
+   streamer restarts at the head and waits on such an entry.
+#. An own-credit or token wake is evaluated on the tables after each edge
+   and never reaches the streamer before the deferral that it answers. The
+   first replay after a wake is marked as a restart, and admission fails
+   every replay of the function from a head failure until that marked
+   replay arrives. A speculative replay reopens admission for its function,
+   because every older replay of the function was decided before it.
+#. A head takes the hold of the pool of its record when it is replayed
+   after its misses and no other head holds that pool. While the held
+   head's replay is in flight, and at all times once it has missed twice
+   while holding, a shared draw of another function passes only when it
+   leaves the held part free (one tag for the tag hold), counted with the
+   releases of its edge. The hold ends at the head's grant or head failure.
 #. The allocation writes the tag context at the edge after the decision.
    The decision therefore excludes the bank that the completion pipeline
    writes back at that next edge, and the completion pipeline must give
@@ -224,22 +340,84 @@ and the specification must state.
    the reservation and the rest from the shared pool. It passes when in-use
    plus len is at most reservation plus cap and the shared part is at most
    the shared free count, including the release bus of the same cycle.
-   Completions return shared credits first.
+   Completions return shared credits first. A tag is shared once the
+   function's reserved tags are out, and a tag freed at C3 counts in the
+   shared tags at C3.
 
-Counterexamples
----------------
+Counterexample on the rules
+---------------------------
 
-No counterexample was found in the committed models. Each seeded fault
-below gave one, which ``make -C model faults`` reproduces. Each is written
-as a directed test for the testbench. Credits and lengths are given at full
-scale, one model unit being 2 KB.
+Both models find a head whose misses count toward a hold that cannot help
+it. A head keeps the record of its first failure while its speculative
+replays miss, and the round robin gives it only the hold of the pool that
+its record names. A head whose record is shared credits but whose replays
+miss on the shared tags (or a head that waits at once and misses on a
+pool) therefore never takes the hold of the pool that stops it. Other
+functions can take that pool as it comes back for as long as they keep
+reading, which is the starvation that the holds are there to prevent.
+
+The pipeline model's shortest trace (one thread, 12 cycles) is as
+follows.
+
+#. A read of one unit of function 1 is granted with a shared tag.
+#. A read of two units of function 0 is granted with its reserved tag. It
+   takes the last shared credits.
+#. A second one-unit read of function 1 fails on shared credits and waits
+   as the head of its list under a shared-credit record.
+#. A one-unit read of function 0 is granted with the credit that a partial
+   completion returns. It takes the second shared tag, because function
+   0's reserved tag is out.
+#. The last completion of function 0's first read frees its reserved tag.
+#. Function 1's head is replayed speculatively. It has its credit and a
+   free tag in an open bank, but no shared tag. It misses on the shared
+   tags and keeps its shared-credit record.
+
+The message model's shortest trace (one thread, 14 steps) is the same
+case, with the head brought in by a join read.
+
+The case is written as a directed test below. It fails on the rules as
+they stand.
+
+#. Configure function 0 with 255 reserved tags and no reserved credits,
+   and function 2 with 255 reserved tags and 1,727 reserved credits, which
+   leaves 2 shared tags and 321 shared credits. Function 2 sends nothing.
+#. Send two 64-byte reads of function 4 (C1 and C2). They take both shared
+   tags.
+#. Send reads of function 0 that take the other 319 shared credits on its
+   reserved tags (four 4 KB reads and one 4,032-byte read).
+#. Send a 64-byte read B of function 1. It fails on shared credits first
+   and waits under a shared-credit record.
+#. Complete function 0's reads. The shared credits come back, but the
+   shared tags stay out, so B's replays miss on the shared tags.
+#. Keep function 4 busy: complete C1 and C2 after about 100 cycles each
+   and keep four 64-byte reads of function 4 queued on its port for 5,000
+   cycles.
+
+Expected, as the holds intend: B takes the tag hold after seven misses on
+the shared tags. After its ninth miss no other function is granted a
+shared tag that leaves none free, so B is granted at the next shared tag
+that is freed. With the rules as written B keeps its shared-credit record
+and is never given the tag hold, while function 4's head, recorded on the
+shared tag, takes it, so each freed shared tag can go to function 4 for as
+long as its reads stay queued.
+
+Seeded faults
+-------------
+
+Each seeded fault below gives a counterexample from the check that it
+names, which ``make -C model faults`` reproduces. Each is written as a
+directed test for the testbench. Credits and lengths are given at full
+scale, one model unit being 2 KB. Where a test needs the shared pools to
+run short, first reserve 1,727 credits for an idle function (2 here),
+which leaves the smallest shared capacity of 321 credits, and 255 tags
+each for two idle functions (2 and 3), which leaves two shared tags.
 
 Out-of-order grant past a deferred head
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Seeded fault: a new request is decided even though its function's list is
-not empty (message model). The model reported ``grant out of order within a
-function``.
+Seeded fault ``tail_join``: a new request is decided even though its
+function's list is not empty (message model). The model reported ``grant
+out of order within a function``.
 
 #. Configure function 0 with 32 reserved credits and a shared cap of 32
    credits. Leave its bucket at the reset value.
@@ -255,12 +433,49 @@ Expected: function 0 is granted 2 KB, 4 KB, 2 KB in that order. The 4 KB
 read is granted only after the completion, and the second 2 KB read only
 after it.
 
+Join read linked ahead of an older request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seeded fault ``join_early``: the request of a join read is linked into the
+list when the head is read, not at the head's outcome (message model, with
+three ports, since the case needs three requests of one function). The
+model reported ``grant out of order within a function``.
+
+#. Hold both shared tags outstanding with 64-byte reads of function 1.
+#. Send a 64-byte read A of function 0. It fails on the shared tags and
+   waits as the head.
+#. Send a 64-byte read B of function 0 while A's speculative replay is in
+   flight, so that B joins the tail without a join read.
+#. Send a 64-byte read C of function 0 just after A's replay misses and
+   while B is still between A0 and its outcome, so that C carries A as a
+   join read.
+#. Complete function 1's reads.
+
+Expected: function 0 is granted A, B, C in that order.
+
+Lost wake of the next head
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seeded fault ``next_wake``: after a speculative grant the next entry does
+not become the head with a wake at once (message model). The model
+reported ``tail deferral on an idle list`` when a later request of the
+function joined a list that was left without a wake.
+
+#. Hold all but 32 shared credits with reads of function 0, so that a
+   4 KB read A of function 1 fails on shared credits.
+#. Send a 2 KB read B of function 1. It joins the tail behind A.
+#. Complete function 0's read, so that A's speculative replay is granted.
+#. Send a 2 KB read C of function 1.
+
+Expected: B is granted after A without any further traffic, and C after
+B.
+
 Tag candidate taken in the cycle before
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Seeded fault: the decision no longer excludes the bank whose candidate the
-previous decision took (pipeline model). The model reported ``tag granted
-twice while outstanding``.
+Seeded fault ``bank_taken``: the decision no longer excludes the bank whose
+candidate the previous decision took (pipeline model). The model reported
+``tag granted twice while outstanding``.
 
 #. Leave at least two tags of bank 0 free and hold every tag of banks 1 to
    3 outstanding with reads that do not complete during the test.
@@ -275,8 +490,8 @@ tag issued twice while outstanding.
 Count forwarding from the older decision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Seeded fault: the decision uses its own A1 values even when A2 holds a
-decision of the same function (pipeline model). The model reported
+Seeded fault ``forward``: the decision uses its own A1 values even when A2
+holds a decision of the same function (pipeline model). The model reported
 ``in-use count differs from the credits held``.
 
 #. Configure function 0 with no reservation and a shared cap of 64
@@ -291,9 +506,9 @@ completion. The reference model checks in-use every cycle.
 Release landing as a request enters the refill stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Seeded fault: the refill stage no longer applies the relcopy write that
-lands at its own entry edge (pipeline model). The model reported ``in-use
-count differs from the credits held``.
+Seeded fault ``relcopy``: the refill stage no longer applies the relcopy
+write that lands at its own entry edge (pipeline model). The model reported
+``in-use count differs from the credits held``.
 
 #. Configure function 0 with no reservation and a shared cap of 64
    credits.
@@ -313,3 +528,37 @@ decision, so the read is deferred and granted on its replay. In every run
 in-use returns to zero after the last completion. The model merges the
 SRAM stage E3 into A1, so it places the last offset that passes one cycle
 later than the RTL and the interface do.
+
+Second replay of a head in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seeded fault ``spec_twice``: a head can be replayed speculatively, or read
+by a join read, while its previous replay is still in flight (pipeline
+model). The model reported ``one replay in flight a head`` when the round
+robin launched a head that a join read had taken a cycle earlier.
+
+#. Hold all but 32 shared credits with reads of function 1, so that a
+   4 KB read A of function 0 fails on shared credits and waits.
+#. Send a 2 KB read B of function 0, which carries A as a join read, and
+   keep replays waiting so that the round robin reaches A in the next
+   cycles.
+#. Complete function 1's reads while B's join read is in flight.
+
+Expected: A is granted once, with one tag, and B after it. The scoreboard
+must see no read granted twice.
+
+Join read lost at its head's grant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seeded fault ``join_lost``: the request of a join read is linked only when
+its head is not granted (pipeline model). The model reported ``every slot
+is in flight or listed``.
+
+#. Hold all but 32 shared credits with reads of function 1, so that a
+   4 KB read A of function 0 fails on shared credits and waits.
+#. Send a 2 KB read B of function 0, which carries A as a join read, and
+   accept a completion of function 1 that releases 32 credits so that its
+   C3 falls at or before A's decision, and A is granted.
+
+Expected: A is granted, then B, and B's deferred slot is freed at its own
+grant.
