@@ -57,8 +57,8 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=reset_core",
-      "+test=reset_ref",
+      "+test=slowhost",
+      "+test=reset",
       "+test=config",
       "+test=errors",
       "+test=defer",

@@ -126,15 +126,14 @@ E0    ingress request written into the skid buffer, length checked
 E1    arbiter choice registered, head popped, first level of the request mux
               registered, deferred slot reserved for the port
 E2    A0      request, port and slot registered, SRAM read addresses driven from A0
-E3            SRAM read (data valid 218 ps after the edge in the typical-only model),
-              new request written into its deferred slot
+E3            SRAM read (data valid 218 ps after the edge in the typical-only model)
 E4    A1      SRAM data registered with forwarding, credits needed, token need and
               elapsed ticks computed
 E5            refill product registered (rate times elapsed ticks, clamped)
 E6    A2      decision registered with its one-cycle loops, free-map bit cleared,
               counts, tokens and stamp sent for write-back
 E7    grant   grant register drives ``gnt_valid`` and ``gnt_data``, tag context written,
-              deferred slot freed, or the request linked into its list
+              deferred slot freed or the request written into the deferred store
 ===== ======= ===========================================================================
 
 The SRAMs that admission reads at A0 are ``u_quota_cfg``,
@@ -342,10 +341,6 @@ streaming one request a cycle holds 6 slots and keeps 10 for deferred
 requests. Only a port whose 16 slots are taken stops, so a function that
 exceeds its rate holds back its own port and no other.
 
-Every new request is written into its slot at E3, whatever its outcome, so
-that a request that fails needs only to be linked at E7. No replay reads a
-slot before its request is linked.
-
 Lists
 ~~~~~
 
@@ -358,11 +353,7 @@ A0, whichever port they came from. New requests enter A0 in the order in
 which the arbiter chose them. The lists keep that order by these rules:
 
 - A new request of a function whose list is not empty at its decision is
-  not decided. It fails and joins the tail. When the list's head waits for
-  a speculative replay (see `Replay`_), the new request brings the head
-  with it: the head is read from the store in the cycle before A0 and is
-  decided in the new request's slot, and the new request joins the tail at
-  the outcome without a decision.
+  not decided. It fails and joins the tail.
 - A head failure is a failing replay that was not already failed by an
   older head, or a failing new request of a function whose list is empty.
   The failing entry is then the head of its list, and the list waits (see
@@ -473,13 +464,12 @@ the pipeline and is never granted twice. The outcome is one of three:
   becomes the head with a wake at once.
 - The head misses on shared credits, a shared tag, its tag bank or the
   order of its function. It keeps its record and its place, and its miss
-  count rises by one, up to 7.
+  count rises by one, up to 3.
 - The head fails on its own credits or tokens. It waits again under a new
   record, as a head failure.
 
-Speculative replays and the stream take the replay share in turn. A
-speculative replay is also launched in the slot of a new request of the
-same function (see `Lists`_). Under a sustained overload, where every
+Speculative replays and the stream take the replay share in turn. Under a
+sustained overload, where every
 admission slot holds a request, a replay reaches the decision at nearly
 every edge at which credits are released, and the credits are taken at the
 edge of their release.
@@ -489,36 +479,67 @@ Shared-pool holds
 
 A speculative replay is decided against the pool as it stands, so a head
 that needs a large shared part could miss again and again while small
-draws take the credits as they come back. A hold prevents that. When the
-round robin reaches a head that waits on shared credits and has missed 7
-times, and no other head holds the credit pool, the head takes the hold
-with its recorded part ``s``. While it holds:
+draws take the credits or tags as they come back. A hold prevents that. A
+head that has missed 3 times is starved. One head at a time holds both
+shared pools, whatever its record names, because a head recorded on one
+pool can go on to miss on the other. While no head holds, a pointer steps
+through the slots, one a cycle from the last holder's, and the first
+starved head that it meets takes the hold. The hold keeps 64 credits, the
+largest part, and one shared tag. The held head's misses then set the part:
+its shared part ``s`` after a miss on credits, and no credits after a miss
+on a shared tag. While a head holds:
 
 - the held head is replayed again as soon as its previous replay is
   decided, ahead of the round robin;
 - while a replay of the held head is in flight, a shared draw of another
-  function passes only when it leaves ``s`` credits free
-  (``SC - s_other >= s`` after the releases of its edge);
+  function passes only when it leaves the held part free
+  (``SC - s_other >= s`` after the releases of its edge), and a shared tag
+  of another function only when it leaves one shared tag free;
 - once the held head has missed twice while it holds, the held part is
   kept in the same way whether a replay is in flight or not;
 - the hold ends when the held head is granted, or when it fails on its
   own credits or tokens and waits under a new record. A miss keeps the
   hold.
 
-Shared tags have a hold of their own with the same rules, in which a
-shared tag of another function passes only while it leaves one shared tag
-free. The two holds can't wait on each other for ever. A head that holds
-the tags and needs credits passes once ``SC`` covers its own part and the
-credit holder's part, and the shared capacity is at least 321 credits, so
-the pool reaches that as the reads outstanding complete. The credit holder
-then finds the shared tag that the tag holder's grant has left to it.
+Because one head holds both pools, no two holds can wait on each other.
+With two holders, one of each pool, they could: with one shared tag and the
+shared-credit capacity at its floor of 321 credits under the first change
+order, a tag holder that needs 64 credits beside a credit holder's 64 would
+need 385 free credits, while the credit holder would need the tag that the
+tag holder keeps.
 
 A held head is granted by its first replay that is decided with its part
-free and its tag bank open. Its replays follow each other every 7 cycles,
-8 when the replay share alternates with new requests, so once it keeps its
-part at all times it is granted within 8 cycles of the edge at which the
-free shared credits first cover ``s``, unless its tag bank is blocked at
-that decision.
+free and its tag bank open. Each replay is launched in the cycle after the
+previous one is decided, 7 cycles apart, plus one cycle for each admission
+slot that a new request, the scrubber or a configuration operation takes
+first. Once the held head keeps its part at all times, it is therefore
+granted by the replay that follows the edge at which the free shared
+credits first cover ``s``, within 7 to 8 cycles under a steady stream of
+new requests, unless its tag bank is blocked at that decision.
+
+This gives a bound on the wait of a read that heads its list and waits on
+shared credits, for a host that answers every read within ``L`` cycles.
+``D`` is the time from a grant's decision edge to the release of its
+credits (see `Rates under a slow host`_).
+
+#. The head misses at most 3 times before it is starved, one replay a
+   round of the scanner. A round visits each waiting head once and takes at
+   most two cycles a head while no list is streamed, 256 cycles for the
+   128 slots.
+#. Holds are taken one at a time in the order of the stepping pointer, so
+   at most 127 other heads hold first. The pointer reaches the next starved
+   head within 128 cycles of a hold's end, and a hold lasts at most
+   ``L + D + 24`` cycles: two misses of 8 cycles before the part is kept at
+   all times, at most one round trip of the host before enough credits come
+   back (the shared capacity is at least 321 credits, so they are in
+   flight), and one more replay.
+#. The held head is then granted.
+
+At ``L`` = 64 and ``D`` = 6 the bound is 3 x 256 + 128 x (128 + 94) =
+29,184 cycles. It is loose, because it assumes that every other head is
+starved and holds first. The mixed phase of the slow-host run checks every 4 KB read
+against it, counted from the later of its acceptance and the grant of the
+previous read of its function.
 
 The borrow pool has a simpler hold. When the round robin wakes a list
 because the pool covers its shortfall, the borrow draws of every other
@@ -538,10 +559,11 @@ status codes, in the interface specification (*Rules for writes*).
 2. For the deficit refill and for gaining weight, a waiting port has a
    valid head and a free deferred slot.
 3. A head that waits on shared credits or a shared tag is replayed
-   speculatively, and after 7 misses it takes the hold of its pool. Shared
-   draws of other functions then leave its part free while its replay is in
-   flight, and at all times once it has missed twice while holding, until
-   it is granted. Borrow draws of every other function fail while a list
+   speculatively, and after 3 misses it may take the hold of both shared
+   pools, one head at a time. Shared draws of other functions then leave its
+   part and one shared tag free while its replay is in flight, and at all
+   times once it has missed twice while holding, until it is granted.
+   Borrow draws of every other function fail while a list
    woken by the borrow pool is replayed.
 4. A zero rate is refused, and so is any reservation that leaves the shared
    pools with a capacity below one tag or 321 credits. The floor of 321 is
@@ -873,3 +895,48 @@ specification's range extends to 768, which the fixed set of twelve SRAMs
 cannot hold. The first synthesis at 512 tags exceeded the estimate of
 about 50,000 cells, and the planned size was corrected to its count (see
 Units) rather than logic removed.
+
+Rates under a slow host
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When the host answers slowly, the grant rate is bound by the reads that can
+be in flight. A read holds its credits and its tag from the edge that
+decides its grant to the edge that releases them, ``L + D`` edges, where
+``L`` is the host latency, counted from the edge that samples ``gnt_valid``
+to the edge that accepts the read's completion, and ``D`` = 6. The decision
+is registered at E6, the grant register loads at E7 and ``gnt_valid`` is
+sampled at E8, two edges after the decision. The release comes at C3, four
+edges after the completion's C0, and the decision registered at that same
+edge can use it. With ``N`` reads in flight at most, the block grants at
+most ``min(1, N / (L + D))`` reads a cycle.
+
+For reads of ``c`` credits each, ``N = min(TAGS, CREDITS / c)``: 32 reads
+of 4,096 bytes, and 512 reads of 256 bytes, for which tags and credits bind
+together. A freed tag can be taken only two edges after its release (see
+`Tag per bank`_), so where the tags bind, the round trip of a tag is two
+edges longer, which lowers the bound at ``L`` = 2,000 by 0.1%. With the
+first change order every shared draw must leave more than 256 credits free,
+so the reads in flight hold at most 2,048 - 257 = 1,791 credits and
+``N = floor(1,791 / c)``: 27 reads of 4,096 bytes and 447 of 256 bytes.
+
+A mix of lengths is bound in credits a cycle, by ``N_credits / (L + D)``
+(2,048 credits, 1,791 with the floor) and by the credits that one grant a
+cycle carries. At the reset weights every waiting port is granted 4,096
+bytes a round of the arbiter, so four ports of 256-byte reads and four of
+4,096-byte reads take 68 grants and 512 credits a round, 7.53 credits a
+grant. The credits in flight bind such a mix only when ``L + D`` exceeds
+2,048 / 7.53 = 272 cycles (238 with the floor).
+
+=============================== ========= ========= ========= ==========
+Reads                           ``L``     ``L + D`` Base      Floor
+=============================== ========= ========= ========= ==========
+4,096 bytes                     24        30        1.000     0.900
+4,096 bytes                     32        38        0.842     0.711
+4,096 bytes                     64        70        0.457     0.386
+4,096 bytes                     200       206       0.155     0.131
+256 bytes                       2,000     2,006     0.255     0.223
+mix, in credits a cycle         64        70        7.53      7.53
+=============================== ========= ========= ========= ==========
+
+The bounds are in grants a cycle except for the mix. The testbench
+measures each case and holds it to 0.98 of its bound.
