@@ -31,12 +31,6 @@ MODEL_tail_join := rtp_messages
 EDIT_tail_join := -e 's/^    if listed\[f\] > 0 then$$/    if false then/'
 EXPECT_tail_join := grant out of order within a function
 
-MODEL_join_early := rtp_messages
-EDIT_join_early := -e 's/^  PORTS: 2;/  PORTS: 3;/' \
-	-e 's/^      admit_queue\[admit_count - 1\]\.joined := p;$$/&\n      append(f, p);/' \
-	-e 's/^    append(f, message\.joined);$$/    list_count[f] := list_count[f];/'
-EXPECT_join_early := grant out of order within a function
-
 MODEL_next_wake := rtp_messages
 EDIT_next_wake := -e 's/^        keep_record(f, WAIT_NOW, 0);$$/        list_state[f] := LIST_IDLE;/'
 EXPECT_next_wake := tail deferral on an idle list
@@ -57,11 +51,7 @@ MODEL_spec_twice := rtp_admit_pipe
 EDIT_spec_twice := -e 's/^       & slot_state\[list_slot\[f\]\[0\]\] = SLOT_LISTED$$/       \& slot_state[list_slot[f][0]] != SLOT_FREE/'
 EXPECT_spec_twice := one replay in flight a head
 
-MODEL_join_lost := rtp_admit_pipe
-EDIT_join_lost := -e 's/^        append(f, refill\.join_slot);$$/        if !pass then append(f, refill.join_slot); endif;/'
-EXPECT_join_lost := every slot is in flight or listed
-
-FAULTS := tail_join join_early next_wake bank_taken forward relcopy spec_twice join_lost
+FAULTS := tail_join next_wake bank_taken forward relcopy spec_twice
 
 .PHONY: all faults clean tool-check FORCE $(MODELS) $(addprefix fault-,$(FAULTS))
 

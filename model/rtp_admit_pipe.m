@@ -54,8 +54,6 @@ type
     slot: slot_t;
     replay: boolean;
     spec: boolean;
-    join: boolean;
-    join_slot: slot_t;
     killed: boolean;
     used: used_t;
     tokens: token_t;
@@ -666,20 +664,6 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
           endif;
         endif;
       endif;
-
-      -- the request that brought the head joins the tail at its outcome
-      if refill.join then
-        if slot_state[refill.join_slot] != SLOT_NEW then
-          error "joined request is not a new request";
-        endif;
-        append(f, refill.join_slot);
-        slot_state[refill.join_slot] := SLOT_LISTED;
-        if list_count[f] = 1 then
-          list_state[f] := LIST_WAITING;
-          wait_kind[f] := WAIT_NOW;
-          misses[f] := 0;
-        endif;
-      endif;
     endif;
     a2 := result;
 
@@ -735,7 +719,6 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
       a0.slot := p;
       a0.replay := true;
       a0.spec := false;
-      a0.join := false;
       a0.killed := false;
     elsif source > FUNCS & source <= 2 * FUNCS then
       -- round robin reaches the head, which takes a free hold after enough misses
@@ -755,7 +738,6 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
       a0.slot := p;
       a0.replay := true;
       a0.spec := true;
-      a0.join := false;
       a0.killed := false;
     elsif source > 2 * FUNCS then
       p := (source - 2 * FUNCS - 1) / (FUNCS * MAXLEN);
@@ -767,21 +749,10 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
       request[p].seq := waiting[rf];
       waiting[rf] := waiting[rf] + 1;
       a0.valid := true;
+      a0.slot := p;
+      a0.replay := false;
+      a0.spec := false;
       a0.killed := false;
-      if speculative(rf) then
-        -- the new request brings its list's head into its slot
-        a0.slot := list_slot[rf][0];
-        slot_state[list_slot[rf][0]] := SLOT_REPLAYING;
-        a0.replay := true;
-        a0.spec := true;
-        a0.join := true;
-        a0.join_slot := p;
-      else
-        a0.slot := p;
-        a0.replay := false;
-        a0.spec := false;
-        a0.join := false;
-      endif;
     endif;
 
     -- edge: a failing decision fails every younger entry of its function
@@ -854,22 +825,11 @@ begin
   return false;
 end;
 
-function joined(stage: stage_t; s: slot_t): boolean;
-begin
-  if stage.valid then
-    if stage.join then
-      return stage.join_slot = s;
-    endif;
-  endif;
-  return false;
-end;
-
 invariant "every slot is in flight or listed"
   forall s: slot_t do
     slot_state[s] = SLOT_FREE
     | (slot_state[s] = SLOT_NEW
-       & (stage_holds(a0, s) + stage_holds(a1, s) + stage_holds(refill, s) = 1
-          | joined(a0, s) | joined(a1, s) | joined(refill, s)))
+       & stage_holds(a0, s) + stage_holds(a1, s) + stage_holds(refill, s) = 1)
     | (slot_state[s] != SLOT_NEW & listed(s))
   endforall;
 
@@ -916,9 +876,6 @@ end;
 
 cover "two lists replayed speculatively at once"
   spec_in_flight(0) & spec_in_flight(1);
-
-cover "a join read in flight"
-  (a0.valid & a0.join) | (a1.valid & a1.join) | (refill.valid & refill.join);
 
 cover "a credit hold keeps its part at all times"
   credit_holder != FUNCS & credit_strikes = STRICT;

@@ -37,13 +37,11 @@ type
     seq: seq_t;
   end;
 
-  -- admission input: new requests, stream replays, speculative replays and
-  -- new requests that carry their list's head, in slot order
-  admit_kind_t: enum { MSG_REQUEST, MSG_REPLAY, MSG_SPEC, MSG_JOIN };
+  -- admission input: new requests, stream replays and speculative replays
+  admit_kind_t: enum { MSG_REQUEST, MSG_REPLAY, MSG_SPEC };
   admit_msg_t: record
     kind: admit_kind_t;
     slot: slot_t;
-    joined: slot_t;
     restart: boolean;
   end;
 
@@ -58,8 +56,6 @@ type
     spec: boolean;
     wait: wait_kind_t;
     part: part_t;
-    join: boolean;
-    joined: slot_t;
   end;
 
   -- completion to admission: release
@@ -181,7 +177,6 @@ begin
   store_queue[store_count].is_new := is_new;
   store_queue[store_count].head := head;
   store_queue[store_count].spec := false;
-  store_queue[store_count].join := false;
   store_count := store_count + 1;
 end;
 
@@ -373,22 +368,13 @@ ruleset p: slot_t; f: func_t; len: len_t do
   rule "request"
     slot_state[p] = SLOT_FREE & admit_count < QUEUE
   ==>
-  var h: slot_t;
   begin
     slot_state[p] := SLOT_ISSUED;
     request[p].func := f;
     request[p].len := len;
     request[p].seq := waiting[f];
     waiting[f] := waiting[f] + 1;
-    if speculative(f) then
-      -- the store reads the head into the new request's slot
-      h := list_slot[f][0];
-      slot_state[h] := SLOT_REPLAYING;
-      push_admit(MSG_JOIN, h, false);
-      admit_queue[admit_count - 1].joined := p;
-    else
-      push_admit(MSG_REQUEST, p, false);
-    endif;
+    push_admit(MSG_REQUEST, p, false);
   end;
 endruleset;
 
@@ -433,26 +419,16 @@ begin
       push_store(MSG_DEFER, message.slot, f, false, false);
     endif;
 
-  case MSG_SPEC, MSG_JOIN:
+  case MSG_SPEC:
     if slot_state[message.slot] != SLOT_REPLAYING then
       error "speculative replay of a slot that is not being replayed";
     endif;
     if admit_state[f] = ADMIT_WAIT_RESTART then
       error "speculative replay of a woken list";
     endif;
-    if message.kind = MSG_JOIN then
-      if slot_state[message.joined] != SLOT_ISSUED then
-        error "join read for a slot that was not issued";
-      endif;
-      listed[f] := listed[f] + 1;
-    endif;
     -- every older replay of the function has been failed, so the head is decided
     admit_state[f] := ADMIT_OPEN;
     decide(message.slot, false, true);
-    if message.kind = MSG_JOIN then
-      store_queue[store_count - 1].join := true;
-      store_queue[store_count - 1].joined := message.joined;
-    endif;
   endswitch;
 end;
 
@@ -602,18 +578,6 @@ begin
     undefine wait_part[f];
     misses[f] := 0;
   endswitch;
-
-  -- the request that carried the head joins the tail at the head's outcome
-  if message.join then
-    if slot_state[message.joined] != SLOT_ISSUED then
-      error "joined request was not issued";
-    endif;
-    append(f, message.joined);
-    slot_state[message.joined] := SLOT_LISTED;
-    if list_count[f] = 1 then
-      keep_record(f, WAIT_NOW, 0);
-    endif;
-  endif;
 end;
 
 -- a head that waits at once with entries behind it is streamed
@@ -844,9 +808,6 @@ liveness "every function drains"
 -- scenarios that the sizes must reach
 cover "two lists replayed speculatively at once"
   forall f: func_t do head_in_flight(f) & list_state[f] = LIST_WAITING endforall;
-
-cover "a join read in flight"
-  exists i: 0..QUEUE-1 do i < admit_count & admit_queue[i].kind = MSG_JOIN endexists;
 
 cover "a credit hold keeps its part at all times"
   credit_holder != FUNCS & credit_strikes = STRICT;
