@@ -5,7 +5,6 @@ MODEL_CC ?= cc
 MODEL_BUILD ?= $(abspath ../build/model)
 MODEL_THREADS ?= 2
 MODEL_TIME_LIMIT ?= 300
-MODEL_RECORD_CHECK ?= 1
 
 MODELS := rtp_messages rtp_admit_pipe rtp_admit_bucket
 
@@ -21,18 +20,13 @@ EDIT_rtp_admit_bucket := -e 's/^  RATED: 0;/  RATED: 1;/' \
 	-e 's/^  CAP1: 3;/  CAP1: 2;/' \
 	-e 's/^  PORT1_LEN: 2;/  PORT1_LEN: 1;/'
 
-RECORD_OFF := -e 's/^  RECORD_CHECK: 1;/  RECORD_CHECK: 0;/'
-RECORD_EDIT := $(if $(filter 0,$(MODEL_RECORD_CHECK)),$(RECORD_OFF))
-
-# Seeded faults: model, sed edits and the error that the copy must report.
-# Every copy leaves out the record check, whose counterexample on the rules
-# would otherwise be found first.
+# Seeded faults: model, sed edits and the error that the copy must report
 MODEL_tail_join := rtp_messages
 EDIT_tail_join := -e 's/^    if listed\[f\] > 0 then$$/    if false then/'
 EXPECT_tail_join := grant out of order within a function
 
 MODEL_next_wake := rtp_messages
-EDIT_next_wake := -e 's/^        keep_record(f, WAIT_NOW, 0);$$/        list_state[f] := LIST_IDLE;/'
+EDIT_next_wake := -e 's/^        keep_record(f, WAIT_NOW);$$/        list_state[f] := LIST_IDLE;/'
 EXPECT_next_wake := tail deferral on an idle list
 
 MODEL_bank_taken := rtp_admit_pipe
@@ -48,10 +42,14 @@ EDIT_relcopy := -e 's/^      entering\.used := entering\.used - release\[rf\];$$
 EXPECT_relcopy := in-use count differs from the credits held
 
 MODEL_spec_twice := rtp_admit_pipe
-EDIT_spec_twice := -e 's/^       & slot_state\[list_slot\[f\]\[0\]\] = SLOT_LISTED$$/       \& slot_state[list_slot[f][0]] != SLOT_FREE/'
+EDIT_spec_twice := -e 's/^    return slot_state\[list_slot\[f\]\[0\]\] = SLOT_LISTED;$$/    return true;/'
 EXPECT_spec_twice := one replay in flight a head
 
-FAULTS := tail_join next_wake bank_taken forward relcopy spec_twice
+MODEL_hold_credits := rtp_admit_pipe
+EDIT_hold_credits := -e 's/^  HOLD_TAGS: 1;$$/  HOLD_TAGS: 0;/'
+EXPECT_hold_credits := held head misses on a pool that its hold does not keep
+
+FAULTS := tail_join next_wake bank_taken forward relcopy spec_twice hold_credits
 
 .PHONY: all faults clean tool-check FORCE $(MODELS) $(addprefix fault-,$(FAULTS))
 
@@ -67,8 +65,8 @@ tool-check:
 
 # Write each model's source, keeping the old file when nothing changed
 $(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(MODELS))): $(MODEL_BUILD)/%.m: $$(SOURCE_$$*).m FORCE | tool-check
-	@sed -e '' $(EDIT_$*) $(RECORD_EDIT) $< > $@.new; \
-	want=$(words $(filter -e,$(EDIT_$*) $(RECORD_EDIT))); \
+	@sed -e '' $(EDIT_$*) $< > $@.new; \
+	want=$(words $(filter -e,$(EDIT_$*))); \
 	got=$$(diff $< $@.new | grep -c '^>'); \
 	[ "$$want" = "$$got" ] || { echo "model $*: $$got lines edited, $$want expected"; rm -f $@.new; exit 1; }; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
@@ -99,8 +97,8 @@ faults: $(addprefix fault-,$(FAULTS))
 $(addprefix fault-,$(FAULTS)): fault-%: | tool-check
 	@model=$(MODEL_$*); copy=$(MODEL_BUILD)/fault_$*; \
 	echo "fault $*: seeding $$model.m"; \
-	sed $(EDIT_$*) $(RECORD_OFF) $$model.m > $$copy.m; \
-	want=$(words $(filter -e,$(EDIT_$*) $(RECORD_OFF))); \
+	sed $(EDIT_$*) $$model.m > $$copy.m; \
+	want=$(words $(filter -e,$(EDIT_$*))); \
 	got=$$(diff $$model.m $$copy.m | grep -c '^>'); \
 	[ "$$got" -ge "$$want" ] || { echo "fault $*: $$got lines edited, $$want expected"; exit 1; }; \
 	$(RUMUR) --quiet --threads $(MODEL_THREADS) --output $$copy.c $$copy.m && \

@@ -6,7 +6,9 @@ const
   TAG_RESERVE: 1;
   CAP1: 3;
   PORT1_LEN: 2;
-  RECORD_CHECK: 1;
+
+  -- the hold keeps a shared tag as well as its part
+  HOLD_TAGS: 1;
 
   FUNCS: 2;
   PORTS: 2;
@@ -120,11 +122,10 @@ var
   wait_kind: array [func_t] of wait_kind_t;
   misses: array [func_t] of 0..MISS_HOLD;
 
-  -- shared-pool holds, FUNCS when free
-  credit_holder: holder_t;
-  credit_strikes: 0..STRICT;
-  tag_holder: holder_t;
-  tag_strikes: 0..STRICT;
+  -- one head holds both shared pools, FUNCS when free
+  holder: holder_t;
+  hold_part: 0..MAXLEN;
+  hold_misses: 0..STRICT;
 
   -- reference bucket, in sample order
   reference_tokens: array [func_t] of token_t;
@@ -214,10 +215,23 @@ end;
 -- the head waits for a speculative replay and has none in flight
 function speculative(f: func_t): boolean;
 begin
-  return list_state[f] = LIST_WAITING & list_count[f] > 0
-       & slot_state[list_slot[f][0]] = SLOT_LISTED
+  if list_state[f] != LIST_WAITING | list_count[f] = 0 then return false; endif;
+  -- the held head goes again once its last replay is decided
+  if holder = f then
+    return slot_state[list_slot[f][0]] = SLOT_LISTED;
+  endif;
+  return slot_state[list_slot[f][0]] = SLOT_LISTED
        & (wait_kind[f] = WAIT_CREDIT | wait_kind[f] = WAIT_TAG
           | (wait_kind[f] = WAIT_NOW & list_count[f] = 1));
+end;
+
+-- the head in slot s waits and has missed enough to take the hold
+function starved(s: slot_t): boolean;
+var f: func_t;
+begin
+  if slot_state[s] = SLOT_FREE | slot_state[s] = SLOT_NEW then return false; endif;
+  f := request[s].func;
+  return list_state[f] = LIST_WAITING & list_slot[f][0] = s & misses[f] = MISS_HOLD;
 end;
 
 function wake_ready(f: func_t): boolean;
@@ -226,22 +240,21 @@ begin
   switch wait_kind[f]
   case WAIT_OWN: return used[f] + head_len(f) <= cap(f);
   case WAIT_TICK: return refilled(tokens[f], lag[f]) >= head_len(f);
-  case WAIT_NOW: return list_count[f] > 1;
+  case WAIT_NOW: return list_count[f] > 1 & holder != f;
   else return false;
   endswitch;
 end;
 
--- a hold keeps its part while its head is in flight, and always once strict
-function credit_hold_on(f: func_t): boolean;
+-- the hold keeps its part while its head is in flight, and always once strict
+function hold_on(f: func_t): boolean;
 begin
-  return credit_holder != FUNCS & credit_holder != f
-       & (head_in_flight(credit_holder) | credit_strikes = STRICT);
+  return holder != FUNCS & holder != f
+       & (head_in_flight(holder) | hold_misses = STRICT);
 end;
 
-function tag_hold_on(f: func_t): boolean;
+function hold_keeps(kind: wait_kind_t): boolean;
 begin
-  return tag_holder != FUNCS & tag_holder != f
-       & (head_in_flight(tag_holder) | tag_strikes = STRICT);
+  return kind = WAIT_CREDIT | (kind = WAIT_TAG & HOLD_TAGS = 1);
 end;
 
 procedure clear_stage(var stage: stage_t);
@@ -283,15 +296,12 @@ begin
   endif;
 end;
 
-procedure end_holds(f: func_t);
+procedure end_hold(f: func_t);
 begin
-  if credit_holder = f then
-    credit_holder := FUNCS;
-    credit_strikes := 0;
-  endif;
-  if tag_holder = f then
-    tag_holder := FUNCS;
-    tag_strikes := 0;
+  if holder = f then
+    holder := FUNCS;
+    hold_part := 0;
+    hold_misses := 0;
   endif;
 end;
 
@@ -325,10 +335,9 @@ begin
     candidate[b] := b;
     candidate_valid[b] := true;
   endfor;
-  credit_holder := FUNCS;
-  credit_strikes := 0;
-  tag_holder := FUNCS;
-  tag_strikes := 0;
+  holder := FUNCS;
+  hold_part := 0;
+  hold_misses := 0;
   clear_stage(a0);
   clear_stage(a1);
   clear_stage(refill);
@@ -393,6 +402,7 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
   var rf: func_t;
   var rlen: len_t;
   begin
+
     -- check tag-context write ports at this edge
     if a2.valid & completion.valid then
       if a2.granted & !completion.last & bank(a2.tag) = bank(completion.tag) then
@@ -503,11 +513,11 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
       own_ok := now_used + len <= cap(f);
       tokens_ok := !limited(f) | now_tokens >= len;
       credits_ok := len <= credit_room;
-      if credit_hold_on(f) then
-        credits_ok := credits_ok & len + head_len(credit_holder) <= credit_room;
+      if hold_on(f) then
+        credits_ok := credits_ok & len + hold_part <= credit_room;
       endif;
       tags_ok := !shared_tag | tag_room >= 1;
-      if shared_tag & tag_hold_on(f) then
+      if shared_tag & hold_on(f) & HOLD_TAGS = 1 then
         tags_ok := tag_room >= 2;
       endif;
 
@@ -615,7 +625,7 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
             error "replay granted ahead of its list head";
           endif;
           pop_head(f);
-          end_holds(f);
+          end_hold(f);
           -- after a speculative grant the next entry waits at once
           if refill.spec & list_count[f] > 0 then
             list_state[f] := LIST_WAITING;
@@ -644,23 +654,25 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
           list_next[f] := 0;
           wait_kind[f] := kind;
           misses[f] := 0;
-          end_holds(f);
+          end_hold(f);
         endif;
         -- a miss keeps the record and the hold
         if soft then
           if list_slot[f][0] != s then
             error "missing entry is not its list head";
           endif;
-          -- a miss on a pool counts toward that pool's hold only under its record
-          if RECORD_CHECK = 1 & (kind = WAIT_CREDIT | kind = WAIT_TAG) & kind != wait_kind[f] then
-            error "head misses on a shared pool that its record cannot hold";
-          endif;
           if misses[f] < MISS_HOLD then misses[f] := misses[f] + 1; endif;
-          if credit_holder = f & credit_strikes < STRICT then
-            credit_strikes := credit_strikes + 1;
-          endif;
-          if tag_holder = f & tag_strikes < STRICT then
-            tag_strikes := tag_strikes + 1;
+          if holder = f then
+            if (kind = WAIT_CREDIT | kind = WAIT_TAG) & !hold_keeps(kind) then
+              error "held head misses on a pool that its hold does not keep";
+            endif;
+            if hold_misses < STRICT then hold_misses := hold_misses + 1; endif;
+            -- a miss on a pool gives the part to keep, a bank or order miss keeps it
+            if kind = WAIT_CREDIT then
+              hold_part := len;
+            elsif kind = WAIT_TAG then
+              hold_part := 0;
+            endif;
           endif;
         endif;
       endif;
@@ -721,18 +733,9 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
       a0.spec := false;
       a0.killed := false;
     elsif source > FUNCS & source <= 2 * FUNCS then
-      -- round robin reaches the head, which takes a free hold after enough misses
+      -- the hold or the round robin replays the head alone
       rf := source - FUNCS - 1;
       p := list_slot[rf][0];
-      if misses[rf] = MISS_HOLD then
-        if wait_kind[rf] = WAIT_CREDIT & credit_holder = FUNCS then
-          credit_holder := rf;
-          credit_strikes := 0;
-        elsif wait_kind[rf] = WAIT_TAG & tag_holder = FUNCS then
-          tag_holder := rf;
-          tag_strikes := 0;
-        endif;
-      endif;
       slot_state[p] := SLOT_REPLAYING;
       a0.valid := true;
       a0.slot := p;
@@ -782,6 +785,20 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
         endif;
       endif;
     endfor;
+  end;
+endruleset;
+
+-- Any starved head may take a free hold, except at the edge of its own
+-- outcome, when it may be leaving its slot.
+ruleset f: func_t do
+  rule "take the hold"
+    holder = FUNCS & list_count[f] > 0 & starved(list_slot[f][0])
+    & !(refill.valid & refill.slot = list_slot[f][0])
+  ==>
+  begin
+    holder := f;
+    hold_part := MAXLEN;
+    hold_misses := 0;
   end;
 endruleset;
 
@@ -851,11 +868,9 @@ end;
 
 function passes_when_quiet(f: func_t): boolean;
 begin
-  if credit_holder != FUNCS & credit_holder != f & credit_strikes = STRICT then
-    if head_len(f) + head_len(credit_holder) > POOL then return false; endif;
-  endif;
-  if reserved_tags(f) = 0 & tag_holder != FUNCS & tag_holder != f & tag_strikes = STRICT then
-    if SHARED_TAGS < 2 then return false; endif;
+  if holder != FUNCS & holder != f & hold_misses = STRICT then
+    if head_len(f) + hold_part > POOL then return false; endif;
+    if reserved_tags(f) = 0 & HOLD_TAGS = 1 & SHARED_TAGS < 2 then return false; endif;
   endif;
   return true;
 end;
@@ -877,9 +892,11 @@ end;
 cover "two lists replayed speculatively at once"
   spec_in_flight(0) & spec_in_flight(1);
 
-cover "a credit hold keeps its part at all times"
-  credit_holder != FUNCS & credit_strikes = STRICT;
+cover "a hold keeps its part at all times"
+  holder != FUNCS & hold_misses = STRICT;
 
--- without reserved tags a head never waits on a shared tag
-cover "credit and tag holds meet"
-  TAG_RESERVE = 0 | (credit_holder != FUNCS & tag_holder != FUNCS);
+-- Only a miss on a shared tag leaves the held part at zero. Without reserved
+-- tags no tag is free once the shared tags are out, so the bank check fails
+-- first and the bucket run passes here.
+cover "a held head misses on a shared tag"
+  TAG_RESERVE = 0 | (holder != FUNCS & hold_part = 0);

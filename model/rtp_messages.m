@@ -1,7 +1,8 @@
 -- Admission message protocol
 
 const
-  RECORD_CHECK: 1;
+  -- the hold keeps a shared tag as well as its part
+  HOLD_TAGS: 1;
 
   FUNCS: 2;
   PORTS: 2;
@@ -106,14 +107,12 @@ var
   list_next: array [func_t] of count_t;
   restart_pending: array [func_t] of boolean;
   wait_kind: array [func_t] of wait_kind_t;
-  wait_part: array [func_t] of part_t;
   misses: array [func_t] of 0..MISS_HOLD;
 
-  -- shared-pool holds, FUNCS when free
-  credit_holder: holder_t;
-  credit_strikes: 0..STRICT;
-  tag_holder: holder_t;
-  tag_strikes: 0..STRICT;
+  -- one head holds both shared pools, FUNCS when free
+  holder: holder_t;
+  hold_part: part_t;
+  hold_misses: 0..STRICT;
 
 -- configuration (values that the configuration rules accept)
 function reserved(f: func_t): credit_t;
@@ -148,23 +147,31 @@ end;
 -- the head waits for a speculative replay and has none in flight
 function speculative(f: func_t): boolean;
 begin
-  return list_state[f] = LIST_WAITING & list_count[f] > 0
-       & slot_state[list_slot[f][0]] = SLOT_LISTED
-       & (wait_kind[f] = WAIT_CREDIT | wait_kind[f] = WAIT_TAG
-          | (wait_kind[f] = WAIT_NOW & list_count[f] = 1));
+  if list_state[f] != LIST_WAITING | list_count[f] = 0 then return false; endif;
+  if slot_state[list_slot[f][0]] != SLOT_LISTED then return false; endif;
+  return holder = f | wait_kind[f] = WAIT_CREDIT | wait_kind[f] = WAIT_TAG
+       | (wait_kind[f] = WAIT_NOW & list_count[f] = 1);
 end;
 
--- a hold keeps its part while its head is in flight, and always once strict
-function credit_hold_on(f: func_t): boolean;
+-- the head in slot s waits and has missed enough to take the hold
+function starved(s: slot_t): boolean;
+var f: func_t;
 begin
-  return credit_holder != FUNCS & credit_holder != f
-       & (head_in_flight(credit_holder) | credit_strikes = STRICT);
+  if slot_state[s] = SLOT_FREE | slot_state[s] = SLOT_ISSUED then return false; endif;
+  f := request[s].func;
+  return list_state[f] = LIST_WAITING & list_slot[f][0] = s & misses[f] = MISS_HOLD;
 end;
 
-function tag_hold_on(f: func_t): boolean;
+-- the hold keeps its part while its head is in flight, and always once strict
+function hold_on(f: func_t): boolean;
 begin
-  return tag_holder != FUNCS & tag_holder != f
-       & (head_in_flight(tag_holder) | tag_strikes = STRICT);
+  return holder != FUNCS & holder != f
+       & (head_in_flight(holder) | hold_misses = STRICT);
+end;
+
+function hold_keeps(kind: wait_kind_t): boolean;
+begin
+  return kind = WAIT_CREDIT | (kind = WAIT_TAG & HOLD_TAGS = 1);
 end;
 
 -- channel queues
@@ -282,11 +289,11 @@ begin
   len := request[slot].len;
   part := len - reserved_part(f, len);
   credits_ok := part <= shared_free;
-  if part > 0 & credit_hold_on(f) then
-    credits_ok := credits_ok & part + wait_part[credit_holder] <= shared_free;
+  if part > 0 & hold_on(f) then
+    credits_ok := credits_ok & part + hold_part <= shared_free;
   endif;
   tag_ok := free_tags >= 1;
-  if tag_hold_on(f) then
+  if hold_on(f) & HOLD_TAGS = 1 then
     tag_ok := free_tags >= 2;
   endif;
 
@@ -342,7 +349,6 @@ begin
     list_next[f] := 0;
     restart_pending[f] := false;
     undefine wait_kind[f];
-    undefine wait_part[f];
     misses[f] := 0;
   endfor;
   shared_free := POOL;
@@ -351,10 +357,9 @@ begin
     tag_state[t] := TAG_FREE;
     undefine context[t];
   endfor;
-  credit_holder := FUNCS;
-  credit_strikes := 0;
-  tag_holder := FUNCS;
-  tag_strikes := 0;
+  holder := FUNCS;
+  hold_part := 0;
+  hold_misses := 0;
   undefine admit_queue;
   admit_count := 0;
   undefine store_queue;
@@ -447,27 +452,19 @@ ruleset f: func_t do
   end;
 endruleset;
 
-procedure end_holds(f: func_t);
+procedure end_hold(f: func_t);
 begin
-  if credit_holder = f then
-    credit_holder := FUNCS;
-    credit_strikes := 0;
-  endif;
-  if tag_holder = f then
-    tag_holder := FUNCS;
-    tag_strikes := 0;
+  if holder = f then
+    holder := FUNCS;
+    hold_part := 0;
+    hold_misses := 0;
   endif;
 end;
 
-procedure keep_record(f: func_t; kind: wait_kind_t; part: part_t);
+procedure keep_record(f: func_t; kind: wait_kind_t);
 begin
   list_state[f] := LIST_WAITING;
   wait_kind[f] := kind;
-  if kind = WAIT_CREDIT then
-    wait_part[f] := part;
-  else
-    undefine wait_part[f];
-  endif;
   misses[f] := 0;
 end;
 
@@ -504,10 +501,10 @@ begin
       if list_slot[f][0] != s then
         error "head failure of an entry that is not the head";
       endif;
-      keep_record(f, message.wait, message.part);
+      keep_record(f, message.wait);
       list_next[f] := 0;
       restart_pending[f] := false;
-      end_holds(f);
+      end_hold(f);
     elsif list_state[f] = LIST_IDLE then
       error "tail deferral on an idle list";
     endif;
@@ -520,17 +517,19 @@ begin
     if list_state[f] != LIST_WAITING then
       error "miss of a head that does not wait";
     endif;
-    -- a miss on a pool counts toward that pool's hold only under its record
-    if RECORD_CHECK = 1 & message.wait != wait_kind[f] then
-      error "head misses on a shared pool that its record cannot hold";
-    endif;
     slot_state[s] := SLOT_LISTED;
     if misses[f] < MISS_HOLD then misses[f] := misses[f] + 1; endif;
-    if credit_holder = f & credit_strikes < STRICT then
-      credit_strikes := credit_strikes + 1;
-    endif;
-    if tag_holder = f & tag_strikes < STRICT then
-      tag_strikes := tag_strikes + 1;
+    if holder = f then
+      if !hold_keeps(message.wait) then
+        error "held head misses on a pool that its hold does not keep";
+      endif;
+      if hold_misses < STRICT then hold_misses := hold_misses + 1; endif;
+      -- the miss gives the part to keep
+      if message.wait = WAIT_CREDIT then
+        hold_part := message.part;
+      else
+        hold_part := 0;
+      endif;
     endif;
 
   case MSG_GRANT:
@@ -550,17 +549,16 @@ begin
       undefine list_slot[f][list_count[f]];
       if list_next[f] > 0 then list_next[f] := list_next[f] - 1; endif;
       slot_state[s] := SLOT_FREE;
-      end_holds(f);
+      end_hold(f);
       if list_count[f] = 0 then
         list_state[f] := LIST_IDLE;
         list_next[f] := 0;
         restart_pending[f] := false;
         undefine wait_kind[f];
-        undefine wait_part[f];
         misses[f] := 0;
       elsif message.spec then
         -- the next entry becomes the head with a wake at once
-        keep_record(f, WAIT_NOW, 0);
+        keep_record(f, WAIT_NOW);
       endif;
     else
       error "grant of a slot that is neither issued nor replayed";
@@ -575,23 +573,21 @@ begin
     list_next[f] := 0;
     restart_pending[f] := true;
     undefine wait_kind[f];
-    undefine wait_part[f];
     misses[f] := 0;
   endswitch;
 end;
 
--- a head that waits at once with entries behind it is streamed
+-- a head that waits at once with entries behind it is streamed, unless it holds
 ruleset f: func_t do
   rule "wake at once"
     list_state[f] = LIST_WAITING & list_count[f] > 1 & wait_kind[f] = WAIT_NOW
-    & slot_state[list_slot[f][0]] = SLOT_LISTED
+    & slot_state[list_slot[f][0]] = SLOT_LISTED & holder != f
   ==>
   begin
     list_state[f] := LIST_STREAMING;
     list_next[f] := 0;
     restart_pending[f] := true;
     undefine wait_kind[f];
-    undefine wait_part[f];
     misses[f] := 0;
   end;
 endruleset;
@@ -615,25 +611,28 @@ ruleset f: func_t do
   end;
 endruleset;
 
--- round robin replays a head alone, which takes a free hold after enough misses
+-- round robin, or the hold, replays a head alone
 ruleset f: func_t do
   rule "speculative replay"
     speculative(f) & admit_count < QUEUE
   ==>
   var s: slot_t;
   begin
-    if misses[f] = MISS_HOLD then
-      if wait_kind[f] = WAIT_CREDIT & credit_holder = FUNCS then
-        credit_holder := f;
-        credit_strikes := 0;
-      elsif wait_kind[f] = WAIT_TAG & tag_holder = FUNCS then
-        tag_holder := f;
-        tag_strikes := 0;
-      endif;
-    endif;
     s := list_slot[f][0];
     slot_state[s] := SLOT_REPLAYING;
     push_admit(MSG_SPEC, s, false);
+  end;
+endruleset;
+
+-- any starved head may take a free hold with the largest part
+ruleset f: func_t do
+  rule "take the hold"
+    holder = FUNCS & list_count[f] > 0 & starved(list_slot[f][0])
+  ==>
+  begin
+    holder := f;
+    hold_part := MAXLEN;
+    hold_misses := 0;
   end;
 endruleset;
 
@@ -803,14 +802,15 @@ liveness "every function drains"
   forall f: func_t do
     listed[f] = 0 & list_count[f] = 0 & admit_state[f] = ADMIT_OPEN
   endforall
-  & credit_holder = FUNCS & tag_holder = FUNCS;
+  & holder = FUNCS;
 
 -- scenarios that the sizes must reach
 cover "two lists replayed speculatively at once"
   forall f: func_t do head_in_flight(f) & list_state[f] = LIST_WAITING endforall;
 
-cover "a credit hold keeps its part at all times"
-  credit_holder != FUNCS & credit_strikes = STRICT;
+cover "a hold keeps its part at all times"
+  holder != FUNCS & hold_misses = STRICT;
 
-cover "credit and tag holds meet"
-  credit_holder != FUNCS & tag_holder != FUNCS;
+-- only a miss on a shared tag leaves the held part at zero
+cover "a held head misses on a shared tag"
+  holder != FUNCS & hold_part = 0;
