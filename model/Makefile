@@ -1,6 +1,8 @@
 # Protocol models
 
 RUMUR ?= rumur
+# Unpacked states check faster, and each model needs under 400 MB
+RUMUR_FLAGS ?= --pack-state off
 MODEL_CC ?= cc
 MODEL_BUILD ?= $(abspath ../build/model)
 MODEL_THREADS ?= 2
@@ -14,11 +16,12 @@ SOURCE_rtp_admit_pipe := rtp_admit_pipe
 SOURCE_rtp_admit_bucket := rtp_admit_pipe
 
 # The bucket run adds the rate limit of function 0 and gives up the tag
-# reservation and the larger reads on port 1, to stay inside the time limit.
+# reservation, function 1's larger cap and one of the three tags, to stay
+# inside the time limit.
 EDIT_rtp_admit_bucket := -e 's/^  RATED: 0;/  RATED: 1;/' \
 	-e 's/^  TAG_RESERVE: 1;/  TAG_RESERVE: 0;/' \
 	-e 's/^  CAP1: 3;/  CAP1: 2;/' \
-	-e 's/^  PORT1_LEN: 2;/  PORT1_LEN: 1;/'
+	-e 's/^  TAGS: 3;/  TAGS: 2;/'
 
 # Seeded faults: model, sed edits and the error that the copy must report
 MODEL_tail_join := rtp_messages
@@ -73,7 +76,7 @@ $(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(MODELS))): $(MODEL_BUILD)/%.m: $$(S
 
 # Generate and compile each verifier
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
-	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+	$(RUMUR) $(RUMUR_FLAGS) --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -O2 -mcx16 -o $@ $< -lpthread
@@ -101,7 +104,7 @@ $(addprefix fault-,$(FAULTS)): fault-%: | tool-check
 	want=$(words $(filter -e,$(EDIT_$*))); \
 	got=$$(diff $$model.m $$copy.m | grep -c '^>'); \
 	[ "$$got" -ge "$$want" ] || { echo "fault $*: $$got lines edited, $$want expected"; exit 1; }; \
-	$(RUMUR) --quiet --threads $(MODEL_THREADS) --output $$copy.c $$copy.m && \
+	$(RUMUR) $(RUMUR_FLAGS) --quiet --threads $(MODEL_THREADS) --output $$copy.c $$copy.m && \
 	$(MODEL_CC) -O2 -mcx16 -o $$copy.bin $$copy.c -lpthread || exit 1; \
 	status=0; timeout $(MODEL_TIME_LIMIT) $$copy.bin > $$copy.log 2>&1 || status=$$?; \
 	if [ $$status -eq 124 ] || ! grep -A2 "error trace for the error" $$copy.log | grep -q "$(EXPECT_$*)"; then \

@@ -5,14 +5,14 @@ const
   RATED: 0;
   TAG_RESERVE: 1;
   CAP1: 3;
-  PORT1_LEN: 2;
+  TAGS: 3;
 
   -- the hold keeps a shared tag as well as its part
   HOLD_TAGS: 1;
 
   FUNCS: 2;
   PORTS: 2;
-  TAGS: 3;
+  PORT1_LEN: 1;
   BANKS: 2;
   POOL: 3;
   MAXLEN: 2;
@@ -349,8 +349,9 @@ end;
 
 -- One rule firing is one clock cycle. The source loads A0 (bubble, stream
 -- replay of a function, speculative replay of a head, or a new request on a
--- port), a completion may reach C2, and a tick may arrive.
-ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
+-- port), a completion may reach C2, and a tick may arrive. Ticks are offered
+-- only with a rate limit, since they change nothing else.
+ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; ticks: 0..RATED do
   rule "cycle"
     -- source is available
     (source = 0
@@ -401,7 +402,9 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; tick: boolean do
   var p: slot_t;
   var rf: func_t;
   var rlen: len_t;
+  var tick: boolean;
   begin
+    tick := ticks = 1;
 
     -- check tag-context write ports at this edge
     if a2.valid & completion.valid then
