@@ -1,23 +1,22 @@
 Protocol models
 ===============
 
-The ordering, replay and hold rules of admission, and the forwarding in the
-admission pipeline, are checked with two small Murphi models under
-``model/``. They are run with Rumur, an explicit-state model checker, at the
-smallest sizes at which two lists are replayed speculatively at once, a new
-request brings its list's head into its slot (a join read), and a hold on
-the shared credits meets a hold on the shared tags. The models are not part
-of CI.
+The ordering, replay and hold rules of admission and the deferred store,
+and the forwarding in the admission pipeline, are checked with two small
+Murphi models under ``model/``. They are run with Rumur, an explicit-state
+model checker, at the smallest sizes at which two lists are replayed
+speculatively at once, a held head keeps its part at all times, and a held
+head misses on a shared tag. The models are not part of CI.
 
 ``model/rtp_messages.m`` treats each unit as a state machine that exchanges
-messages: request, join read, replay, speculative replay, grant, deferral,
-miss, wake, completion and release. A message that arrives in a state that
-does not expect it is an error.
+messages: request, replay, speculative replay, grant, deferral, miss, wake,
+completion and release. A message that arrives in a state that does not
+expect it is an error.
 
 ``model/rtp_admit_pipe.m`` steps the admission pipeline one clock cycle per
 rule, with its tables and only the stalls and bypasses of the architecture.
-It is run twice, once with the tag reservation that a tag hold needs and
-once with the token bucket (``rtp_admit_bucket``).
+It is run twice, once with the tag reservation that a miss on a shared tag
+needs and once with the token bucket (``rtp_admit_bucket``).
 
 Running the models
 ------------------
@@ -30,50 +29,79 @@ directly:
    make -C model
 
 Rumur writes the C verifier into ``MODEL_BUILD`` (default ``build/model``,
-which you can point elsewhere on the command line), which is compiled with
-``-O2 -mcx16`` and run with two threads. The Makefile first writes each
-model's source there, with the sed edits of its run. A model passes only
-when its verifier reports ``No error found`` within the time limit of 300 s,
-which also needs every cover property to be hit. A missing ``rumur`` or C
-compiler, a counterexample, a cover that is not hit, a crash or the time
-limit fails the target. Each log is kept as ``MODEL_BUILD/NAME.log``.
-
-The rules as written give a counterexample to the record check (see
-`Counterexample on the rules`_), so ``make model`` fails until they change.
-To run every other check past it, you leave the record check out:
-
-.. code-block:: sh
-
-   make model MODEL_RECORD_CHECK=0
+which you can point elsewhere on the command line). The verifier keeps its
+states unpacked, which is faster, and is compiled with ``-O2 -mcx16`` and
+run with two threads. The Makefile first writes each model's source there,
+with the sed edits of its run. A model passes only when its verifier
+reports ``No error found`` within the time limit of 300 s, which also needs
+every cover property to be hit. A missing ``rumur`` or C compiler, a
+counterexample, a cover that is not hit, a crash or the time limit fails
+the target. Each log is kept as ``MODEL_BUILD/NAME.log``.
 
 ``make -C model faults`` seeds each fault of `Seeded faults`_ into a copy of
 its model and fails unless the copy gives a counterexample from the check
-that the fault names. The copies leave out the record check, whose own
-counterexample would otherwise be found first. Use it after you change a
-model, to see that the checks still find each fault.
+that the fault names. Use it after you change a model, to see that the
+checks still find each fault.
+
+Holds
+-----
+
+Both models keep one hold of both shared pools, as the design does. While
+no head holds, a starved head may take the hold, in the pipeline model
+except at the edge of its own decision. The hold keeps two units, the
+largest read, and one shared tag. A miss of the held head on shared
+credits sets the part to the head's shared part, a miss on a shared tag
+sets it to zero, and a miss on its tag bank or on the order leaves it. While
+the held head's replay is in flight, and at all times once the head has
+missed twice while holding, a shared draw of another function passes only
+when it leaves the part free, and a shared tag of another function only
+when it leaves one shared tag free. The held head is replayed alone
+whenever it has no replay in flight, and the stream never wakes it. The
+hold ends at the held head's grant or head failure.
+
+Two rules are modelled more loosely than the design has them, to stay
+inside the time limit:
+
+- There is no pointer. Any starved head may take a free hold at any time,
+  which covers the order of the pointer and every delay before the pointer
+  reaches a head. In the RTL that delay can be 128 cycles, which a pointer
+  over the two slots of a model would never show. With a pointer the
+  message model had about 1.5 times as many states, and the trial of the
+  pipeline model, where the pointer steps every cycle, was stopped before
+  it finished.
+- A head is starved after one miss, not three. Because the hold may be
+  taken at any later time, a head that has missed once can do everything
+  that a head that has missed three times can, so the models cover the
+  count of three. The message model with the count of three and the
+  pointer had 7.7 million states and took 233 s (see `Results`_).
+
+Under the draft rules a head could take only the hold of the pool that its
+record named. Both models then found a head recorded on shared credits, or
+waiting at once, whose replays went on to miss on the shared tags, so it
+never took the tag hold while other functions took each tag as it came
+back. One hold of both pools closes the case. Fault ``hold_credits`` brings
+it back, and its directed test is given under `Seeded faults`_.
 
 Message model
 -------------
 
 The agents are the queue-engine ports, the admission input (one ordered
-queue that carries new requests, join reads and replays), admission with
-the tag allocator and the credit counts, the deferred store with its lists,
-head records, holds and replay streamer, and the completion unit. Every
-channel is in order. Admission reads the holds and the heads in flight from
-the store directly, as the RTL does over wires.
+queue that carries new requests and replays), admission with the tag
+allocator and the credit counts, the deferred store with its lists, head
+records, hold and replay streamer, and the completion unit. Every channel
+is in order. Admission reads the hold and the heads in flight from the
+store directly, as the RTL does over wires.
 
 ================= ======================= ========================================
 Message           From, to                Expected when
 ================= ======================= ========================================
 request           port, admission         the slot of the port was issued
-join read         port and store,         the slot was issued and the list's head
-                  admission               waits for a speculative replay with none
-                                          in flight
 replay            store, admission        the slot is being streamed, and a replay
                                           marked as a restart only after a wake
-speculative       store, admission        the slot is a head that waits on shared
-replay                                    credits, a shared tag, or at once alone,
-                                          and the list is not being woken
+speculative       store, admission        the slot is a head that holds, or waits
+replay                                    on shared credits, a shared tag, or at
+                                          once alone, and the list is not being
+                                          woken
 grant             admission, store        the slot is a new request, or a replay at
                                           the head of its list
 deferral          admission, store        a new request that was issued, or a replay
@@ -88,25 +116,21 @@ release           completion, admission   the tag is outstanding or closing, and
                                           function holds the released credits
 ================= ======================= ========================================
 
-A grant, deferral or miss of a join read also carries the new request,
-which the store links to the tail after the head's outcome. The store
-streams a list whose head waits at once with entries behind it. It may
-replay an eligible head alone at any time, which covers every order of its
-round robin.
+A new request of a function whose list is not empty is deferred without a
+decision and joins the tail. The store streams a list whose head waits at
+once with entries behind it, unless that head holds. It may replay an
+eligible head alone at any time, which covers every order of its round
+robin and the held head's turn ahead of it.
 
 Sizes: two functions, two ports with one deferred-store slot each, two
-tags, a shared pool of two credit units and reads of one or two units. A
-unit stands for 32 credits (2 KB), so two units are a 4 KB read. Function 0
-has a reservation of one unit and a cap of one unit, function 1 no
-reservation and a cap of two units, which are the smallest quotas that the
+tags, a shared pool of two units and reads of one or two units. A unit
+stands for 32 credits (2 KB), so two units are a 4 KB read. Function 0 has
+a reservation of one unit and a cap of one unit, function 1 no reservation
+and a cap of two units, which are the smallest quotas that the
 configuration rules accept. With a pool of three units the shared parts
 that the caps allow (one and two units) always fit, so no head ever waited
 on shared credits. With two units and two tags a head of either function
 can wait on either pool.
-
-A head takes a hold after one miss, not seven. The count only delays the
-hold, and a head can still miss any number of times without one, while the
-other head holds the pool or while join reads replay it.
 
 Checks:
 
@@ -119,22 +143,23 @@ Checks:
 - the reserved part held stays within the reservation, and in-use stays
   within reservation plus cap;
 - a grant finds a free tag, and a tag is released only while outstanding;
-- a head has at most one replay between the store and its outcome;
-- a speculative replay that misses on a shared pool has that pool as its
-  record (the record check);
+- a head has at most one replay between the store and its outcome, and a
+  slot is granted only as an issued request or as the head of its list, so
+  no read is granted twice;
+- a held head misses only on a pool that its hold keeps (the record check);
 - from every reachable state a state is reachable in which every list is
-  empty, admission is open for every function and neither pool is held
-  (Rumur ``liveness``).
+  empty, admission is open for every function and no head holds (Rumur
+  ``liveness``).
 
 Cover properties require two lists with speculative replays in flight at
-once, a join read, a credit hold that keeps its part at all times, and a
-credit hold and a tag hold at once.
+once, a hold that keeps its part at all times, and a held head that misses
+on a shared tag.
 
 The model leaves out the token bucket, cycle timing, tag banks, tag
-reservations, the arbiter's deficits, configuration writes and their
-wakes, the borrow pool and its hold, the stream's budget of 16, the
-scrubber and resets. An error completion is the same as a last completion
-here.
+reservations, the arbiter's deficits, configuration writes and their wakes
+(including a wake that reaches a record on its way to its slot), the borrow
+pool and its hold, the stream's budget of 16, the scrubber and resets. An
+error completion is the same as a last completion here.
 
 Pipeline model
 --------------
@@ -143,14 +168,14 @@ Each rule firing is one cycle. Its choices are the A0 source (a bubble, the
 next replay of a woken list, a speculative replay of a head, or a new
 request on a port with a free slot), a completion that enters C2 for any
 outstanding tag (partial while the tag holds more than one unit, or last),
-and a tick. A new request whose list's head waits for a speculative replay
-with none in flight becomes a join read.
+and, in the bucket run, a tick. A second rule lets a starved head take a
+free hold between two cycles, except when its decision is at the next
+edge.
 
 ======== =============================================================
 Register Contents
 ======== =============================================================
-A0       slot, replay, speculative and join flags, the joining
-         request's slot, killed flag
+A0       slot, replay and speculative flags, killed flag
 A1       table values after every write at its edge (in-use, tokens,
          stamp age), and whether a tick fell on that edge
 R        refill result (elapsed ticks), in-use with the relcopy write of
@@ -164,25 +189,27 @@ The tables are the in-use count per function (granted minus relcopy), the
 tokens and stamp age of the bucket, the shared free credits and tags, the
 tag free map and contexts (with the shared-tag bit), one registered
 candidate per bank, the deferred lists with one record and a miss count
-per head, and the two holds with their misses while holding.
+per head, and the hold with its part and its misses while holding.
 
 Sizes of the first run: two functions, two ports with one slot each, three
-tags in two banks (tag t in bank t mod 2), a shared pool of three units,
-reads of one or two units, no rate limit. Function 0 reserves one tag and
-has a cap of two units, function 1 has a cap of three units. A head waits
-on a shared tag only while the shared tags are out and a tag reserved for
-another function is free, so function 1 must hold two tags and still pass
-its cap, which needs the tag reservation and the larger cap.
+tags in two banks (tag t in bank t mod 2), a shared pool of three units, no
+rate limit. Port 0 carries reads of function 0 of one or two units, and
+port 1 reads of either function of one unit. Function 0 reserves one tag
+and has a cap of two units, function 1 has a cap of three units. A head
+misses on a shared tag only while the shared tags are out and a tag
+reserved for another function is free, because otherwise its tag bank
+fails first. Function 1 must therefore hold both shared tags and still pass
+its cap, which needs the tag reservation and the larger cap. With reads of
+two units on port 1 as well, the run had 2.5 million states and took 98 s
+at a load average of 36. That leaves too little margin on a shared machine,
+where the bucket run's 4.0 million states took 298 s.
 
 The bucket run adds a bucket of two units with a rate of one unit per tick
 for function 0, and gives up the tag reservation, function 1's larger cap
-and reads of two units on port 1. With the bucket and the tag reservation
-together the pipeline model had not finished after 15 minutes and 20
-million states, and it still had 6.8 million states with function 1
-limited to one-unit reads. Without a reserved tag no head waits on a shared
-tag, so the bucket run has no tag hold.
-
-Both runs take a hold after one miss, as the message model does.
+and the third tag (see `Results`_ for the trial with three tags). Without a
+reserved tag no tag is free once the shared tags are out, so a head fails
+on its tag bank first and never misses on a shared tag. The bucket run
+therefore passes that cover by its configuration.
 
 Checks:
 
@@ -204,15 +231,12 @@ Checks:
 - the shared free credits plus the units held and in C2 equal the pool, the
   shared free tags plus the shared tags outstanding equal the shared tags,
   and in-use stays within the cap;
-- a speculative replay that misses on a shared pool has that pool as its
-  record (the record check);
+- a held head misses only on a pool that its hold keeps (the record check);
 - once the pipeline, C2 and every tag are idle and the bucket is full,
   every list is empty or can be replayed, and one of the heads would pass
-  its checks against the holds.
+  its checks beside the hold.
 
-Cover properties require the same four scenarios as in the message model.
-Without a tag reservation the two holds cannot meet, so the bucket run
-passes that cover by its configuration.
+Cover properties require the same three scenarios as in the message model.
 
 The model leaves out the following, to stay inside the time limit:
 
@@ -222,66 +246,78 @@ The model leaves out the following, to stay inside the time limit:
 - C0 and C1, and the completion pipeline's own context forwarding;
 - credit reservations (the message model covers the split draw), and the
   forwarding of the tag count, which is taken from the contexts;
-- the 13 stages that a record takes to its slot, and configuration wakes;
-- the speculative register and the order of the round robin. A0 takes any
-  available source, which covers every order that the slot scheduler gives
-  and more. A hold is taken when its head is launched, and a head is in
-  flight from A0 to its decision rather than from the register load to its
-  outcome;
+- the 13 stages that a record takes to its slot, and configuration wakes,
+  including one that reaches a record on its way to its slot;
+- the speculative register, the order of the round robin and the hold
+  pointer. A0 takes any available source, which covers every order that
+  the slot scheduler gives and more. A head is in flight from A0 to its
+  decision rather than from the register load to its outcome;
+- a head that waits at once with entries behind it and is taken by the
+  hold before the round robin wakes its list. The model wakes such a list
+  at the edge at which its condition holds. In the RTL the stream then
+  replays the held head, and its outcome ends the hold;
 - the stream's budget of 16 and the single stream (here both lists can
   stream at once);
 - the borrow pool and its hold, the scrubber, the configuration slot and
   the arbiter;
 - a rate limit on function 1, and requests of function 1 on port 0;
 - the reachability form of deadlock freedom. Rumur's ``liveness`` check did
-  not finish within 5 minutes at the earlier, smaller sizes, so the
-  quiet-state invariant stands in for it. Any state can reach a quiet one,
-  because every source is optional and every outstanding tag can complete.
+  not finish within 5 minutes at earlier, smaller sizes, so the quiet-state
+  invariant stands in for it. Any state can reach a quiet one, because
+  every source is optional and every outstanding tag can complete.
 
-A tick may arrive in any cycle, which is more often than the block sees
-(one in about 51 cycles). Between any two samples of one function this
-covers both no tick and one tick.
+A tick may arrive in any cycle of the bucket run, which is more often than
+the block sees (one in about 51 cycles). Between any two samples of one
+function this covers both no tick and one tick.
 
 Results
 -------
 
-The figures come from ``make -k model`` and ``make model
-MODEL_RECORD_CHECK=0`` with Rumur 2025.02.02 on two threads, on a machine
-shared with other jobs (load average about 10). With the record check, each
-verifier stops at its first counterexample, and the figures are those at
-that point.
+The figures come from ``make model`` and ``make -C model faults`` at
+commit 1f00dd5, with Rumur 2025.02.02 on two threads, on a machine shared
+with other jobs (load average 12 to 27). No check fails on the final rules.
 
-==================== ============ ========== ============ ======== ===================
-Model                Record check States     Rules fired  Time     Result
-==================== ============ ========== ============ ======== ===================
-``rtp_messages``     on           20,907     49,483       0.3 s    counterexample
-``rtp_admit_pipe``   on           77,609     413,326      5 s      counterexample
-``rtp_admit_bucket`` on           506,791    2,769,960    33 s     counterexample
-``rtp_messages``     off          2,272,571  6,928,816    74 s     No error found
-``rtp_admit_pipe``   off          1,280,794  10,178,020   119 s    No error found
-``rtp_admit_bucket`` off          2,049,484  14,468,792   187 s    No error found
-==================== ============ ========== ============ ======== ===================
+==================== ========== ============ ======== ===============
+Model                States     Rules fired  Time     Result
+==================== ========== ============ ======== ===============
+``rtp_messages``     3,708,243  11,706,416   103 s    No error found
+``rtp_admit_pipe``   1,010,655  3,910,837    40 s     No error found
+``rtp_admit_bucket`` 1,289,277  7,554,100    72 s     No error found
+==================== ========== ============ ======== ===============
 
-The message model's time includes its ``liveness`` proof. Peak memory was
-144 MB, 66 MB and 110 MB without the record check. Every cover was hit in
-the runs without it. ``make -C model faults`` took about 2 minutes for the
-eight seeded copies, most of it in the C compiler.
+The message model's time includes its ``liveness`` proof, which took 42 s
+after 61 s of search. Peak memory was 303 MB, 75 MB and 90 MB. Every cover
+was hit, and each seeded copy gave its counterexample, in 79 s for the
+seven.
 
-Rules for the specification
----------------------------
+The sizes and rules above were chosen from these trials of the same
+models, on the same machine at load averages between 5 and 90. The message
+model's trials kept packed states, which took about 10% longer.
 
-The models assume the following rules, which the architecture leaves open
-and the specification must state.
+==================== ========================================= ========== ========
+Model                Trial                                     States     Time
+==================== ========================================= ========== ========
+``rtp_messages``     pointer, starved after three misses       7,723,254  233 s
+``rtp_messages``     pointer, starved after one miss           5,351,166  183 s
+``rtp_messages``     free take, starved after three misses     5,094,919  189 s
+``rtp_admit_pipe``   reads of two units on port 1              2,464,990  98 s
+``rtp_admit_bucket`` three tags                                3,994,384  298 s
+==================== ========================================= ========== ========
+
+The pipeline model with the pointer and the count of three had passed 2.4
+million states, with 74,000 still queued, when it was stopped after 220 s.
+
+Rules the models assume
+-----------------------
+
+The models assume the following rules, which the specification states
+under *Admission* and *Deferred store*.
 
 #. A function's grant order is the order in which its requests enter A0,
    whichever port they came from.
 #. A new request of a function whose list is not empty fails without a
-   decision and joins the tail. When the list's head waits for a
-   speculative replay with none in flight and the list is not being
-   streamed, the request carries the head in its slot, the head is decided,
-   and the request joins the tail after the head's outcome, in the same
-   list update. A new request still writes back its tokens and stamp, as
-   every pass does.
+   decision and joins the tail. It still writes back its tokens and stamp,
+   as every pass does.
 #. A head failure is a failing stream replay that was not already failed,
    a failing new request of a function with an empty list, or a
    speculative replay that fails on its own credits or tokens. It records
@@ -296,20 +332,21 @@ and the specification must state.
    entry becomes the head with a wake at once.
 #. A head has at most one replay in flight. The streamer never issues an
    entry whose previous replay is still in the pipeline, and no speculative
-   replay or join read takes a head with one in flight. After a wake the
-   streamer restarts at the head and waits on such an entry.
+   replay takes a head with one in flight. After a wake the streamer
+   restarts at the head and waits on such an entry.
 #. An own-credit or token wake is evaluated on the tables after each edge
    and never reaches the streamer before the deferral that it answers. The
    first replay after a wake is marked as a restart, and admission fails
    every replay of the function from a head failure until that marked
    replay arrives. A speculative replay reopens admission for its function,
    because every older replay of the function was decided before it.
-#. A head takes the hold of the pool of its record when it is replayed
-   after its misses and no other head holds that pool. While the held
-   head's replay is in flight, and at all times once it has missed twice
-   while holding, a shared draw of another function passes only when it
-   leaves the held part free (one tag for the tag hold), counted with the
-   releases of its edge. The hold ends at the head's grant or head failure.
+#. One head at a time holds both shared pools, and only a starved head
+   takes the hold (see `Holds`_). While the held head's replay is in
+   flight, and at all times once it has missed twice while holding, a
+   shared draw of another function passes only when it leaves the held
+   part free, and a shared tag of another function only when it leaves one
+   shared tag free, both counted with the releases of its edge. The hold
+   ends at the head's grant or head failure.
 #. The allocation writes the tag context at the edge after the decision.
    The decision therefore excludes the bank that the completion pipeline
    writes back at that next edge, and the completion pipeline must give
@@ -344,63 +381,6 @@ and the specification must state.
    function's reserved tags are out, and a tag freed at C3 counts in the
    shared tags at C3.
 
-Counterexample on the rules
----------------------------
-
-Both models find a head whose misses count toward a hold that cannot help
-it. A head keeps the record of its first failure while its speculative
-replays miss, and the round robin gives it only the hold of the pool that
-its record names. A head whose record is shared credits but whose replays
-miss on the shared tags (or a head that waits at once and misses on a
-pool) therefore never takes the hold of the pool that stops it. Other
-functions can take that pool as it comes back for as long as they keep
-reading, which is the starvation that the holds are there to prevent.
-
-The pipeline model's shortest trace (one thread, 12 cycles) is as
-follows.
-
-#. A read of one unit of function 1 is granted with a shared tag.
-#. A read of two units of function 0 is granted with its reserved tag. It
-   takes the last shared credits.
-#. A second one-unit read of function 1 fails on shared credits and waits
-   as the head of its list under a shared-credit record.
-#. A one-unit read of function 0 is granted with the credit that a partial
-   completion returns. It takes the second shared tag, because function
-   0's reserved tag is out.
-#. The last completion of function 0's first read frees its reserved tag.
-#. Function 1's head is replayed speculatively. It has its credit and a
-   free tag in an open bank, but no shared tag. It misses on the shared
-   tags and keeps its shared-credit record.
-
-The message model's shortest trace (one thread, 14 steps) is the same
-case, with the head brought in by a join read.
-
-The case is written as a directed test below. It fails on the rules as
-they stand.
-
-#. Configure function 0 with 255 reserved tags and no reserved credits,
-   and function 2 with 255 reserved tags and 1,727 reserved credits, which
-   leaves 2 shared tags and 321 shared credits. Function 2 sends nothing.
-#. Send two 64-byte reads of function 4 (C1 and C2). They take both shared
-   tags.
-#. Send reads of function 0 that take the other 319 shared credits on its
-   reserved tags (four 4 KB reads and one 4,032-byte read).
-#. Send a 64-byte read B of function 1. It fails on shared credits first
-   and waits under a shared-credit record.
-#. Complete function 0's reads. The shared credits come back, but the
-   shared tags stay out, so B's replays miss on the shared tags.
-#. Keep function 4 busy: complete C1 and C2 after about 100 cycles each
-   and keep four 64-byte reads of function 4 queued on its port for 5,000
-   cycles.
-
-Expected, as the holds intend: B takes the tag hold after seven misses on
-the shared tags. After its ninth miss no other function is granted a
-shared tag that leaves none free, so B is granted at the next shared tag
-that is freed. With the rules as written B keeps its shared-credit record
-and is never given the tag hold, while function 4's head, recorded on the
-shared tag, takes it, so each freed shared tag can go to function 4 for as
-long as its reads stay queued.
-
 Seeded faults
 -------------
 
@@ -411,6 +391,12 @@ scale, one model unit being 2 KB. Where a test needs the shared pools to
 run short, first reserve 1,727 credits for an idle function (2 here),
 which leaves the smallest shared capacity of 321 credits, and 255 tags
 each for two idle functions (2 and 3), which leaves two shared tags.
+
+A hold that ends at the held head's miss was tried as a fault and gives no
+counterexample in either model. It only leaves the two hold covers unhit,
+because the checks are of safety and of a reachable drained state, not of
+a bound on a head's wait, so it is not among the faults. The slow-host run
+of the testbench measures that bound.
 
 Out-of-order grant past a deferred head
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -432,26 +418,6 @@ out of order within a function``.
 Expected: function 0 is granted 2 KB, 4 KB, 2 KB in that order. The 4 KB
 read is granted only after the completion, and the second 2 KB read only
 after it.
-
-Join read linked ahead of an older request
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Seeded fault ``join_early``: the request of a join read is linked into the
-list when the head is read, not at the head's outcome (message model, with
-three ports, since the case needs three requests of one function). The
-model reported ``grant out of order within a function``.
-
-#. Hold both shared tags outstanding with 64-byte reads of function 1.
-#. Send a 64-byte read A of function 0. It fails on the shared tags and
-   waits as the head.
-#. Send a 64-byte read B of function 0 while A's speculative replay is in
-   flight, so that B joins the tail without a join read.
-#. Send a 64-byte read C of function 0 just after A's replay misses and
-   while B is still between A0 and its outcome, so that C carries A as a
-   join read.
-#. Complete function 1's reads.
-
-Expected: function 0 is granted A, B, C in that order.
 
 Lost wake of the next head
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,36 +495,54 @@ in-use returns to zero after the last completion. The model merges the
 SRAM stage E3 into A1, so it places the last offset that passes one cycle
 later than the RTL and the interface do.
 
-Second replay of a head in flight
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Second replay of a held head in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Seeded fault ``spec_twice``: a head can be replayed speculatively, or read
-by a join read, while its previous replay is still in flight (pipeline
-model). The model reported ``one replay in flight a head`` when the round
-robin launched a head that a join read had taken a cycle earlier.
+Seeded fault ``spec_twice``: the held head is replayed again while its
+previous replay is still in flight (pipeline model). The model reported
+``one replay in flight a head`` when a head that took the hold while its
+replay was in flight was launched again in the next cycle.
 
 #. Hold all but 32 shared credits with reads of function 1, so that a
    4 KB read A of function 0 fails on shared credits and waits.
-#. Send a 2 KB read B of function 0, which carries A as a join read, and
-   keep replays waiting so that the round robin reaches A in the next
+#. Keep the shared credits short for at least 1,000 cycles, so that A
+   misses three times, takes the hold and is replayed again after each
+   outcome, and keep new requests of other functions arriving so that
+   the replay share alternates with them.
+#. Complete function 1's reads.
+
+Expected: A is granted once, with one tag. The scoreboard must see no read
+granted twice.
+
+Hold that keeps the shared credits only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seeded fault ``hold_credits``: the hold keeps its credit part but no
+shared tag (pipeline model). The model reported ``held head misses on a
+pool that its hold does not keep`` when a head of function 1 that waited at
+once, alone in its list, took the hold while its replay was in flight, and
+that replay missed on the shared tags. This is the counterexample of the
+draft rules.
+
+#. Configure function 0 with 255 reserved tags and no reserved credits,
+   and function 2 with 255 reserved tags and 1,727 reserved credits, which
+   leaves 2 shared tags and 321 shared credits. Function 2 sends nothing.
+#. Send two 64-byte reads of function 4 (C1 and C2). They take both shared
+   tags.
+#. Send reads of function 0 that take the other 319 shared credits on its
+   reserved tags (four 4 KB reads and one 4,032-byte read).
+#. Send a 64-byte read B of function 1. It fails on shared credits first
+   and waits under a shared-credit record.
+#. Complete function 0's reads. The shared credits come back, but the
+   shared tags stay out, so B's replays miss on the shared tags.
+#. Keep function 4 busy: complete C1 and C2 after about 100 cycles each
+   and keep four 64-byte reads of function 4 queued on its port for 5,000
    cycles.
-#. Complete function 1's reads while B's join read is in flight.
 
-Expected: A is granted once, with one tag, and B after it. The scoreboard
-must see no read granted twice.
-
-Join read lost at its head's grant
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Seeded fault ``join_lost``: the request of a join read is linked only when
-its head is not granted (pipeline model). The model reported ``every slot
-is in flight or listed``.
-
-#. Hold all but 32 shared credits with reads of function 1, so that a
-   4 KB read A of function 0 fails on shared credits and waits.
-#. Send a 2 KB read B of function 0, which carries A as a join read, and
-   accept a completion of function 1 that releases 32 credits so that its
-   C3 falls at or before A's decision, and A is granted.
-
-Expected: A is granted, then B, and B's deferred slot is freed at its own
-grant.
+Expected: B misses three times and takes the hold of both pools, after at
+most one hold of function 4's head if the pointer reaches that head first.
+Once B has missed twice while holding, no other function is granted a
+shared tag that leaves none free, so B is granted by its first replay after
+the next shared tag is freed. B must be granted within the starvation bound
+of the specification (*Shared-pool holds*) for the host latency of the
+test.
