@@ -94,7 +94,9 @@ $(MODELS): %: $(MODEL_BUILD)/%.bin | tool-check
 		grep "not hit" $(MODEL_BUILD)/$@.log; echo "model $@: FAIL"; exit 1; fi; \
 	echo "model $@: PASS"
 
-# Seed one fault into a copy and expect its own counterexample
+# Seed one fault into a copy and expect its own counterexample. One thread
+# keeps the search order fixed, so the copy reports the same first error on
+# every run, with its shortest trace.
 faults: $(addprefix fault-,$(FAULTS))
 
 $(addprefix fault-,$(FAULTS)): fault-%: | tool-check
@@ -104,7 +106,7 @@ $(addprefix fault-,$(FAULTS)): fault-%: | tool-check
 	want=$(words $(filter -e,$(EDIT_$*))); \
 	got=$$(diff $$model.m $$copy.m | grep -c '^>'); \
 	[ "$$got" -ge "$$want" ] || { echo "fault $*: $$got lines edited, $$want expected"; exit 1; }; \
-	$(RUMUR) $(RUMUR_FLAGS) --quiet --threads $(MODEL_THREADS) --output $$copy.c $$copy.m && \
+	$(RUMUR) $(RUMUR_FLAGS) --quiet --threads 1 --output $$copy.c $$copy.m && \
 	$(MODEL_CC) -O2 -mcx16 -o $$copy.bin $$copy.c -lpthread || exit 1; \
 	status=0; timeout $(MODEL_TIME_LIMIT) $$copy.bin > $$copy.log 2>&1 || status=$$?; \
 	if [ $$status -eq 124 ] || ! grep -A2 "error trace for the error" $$copy.log | grep -q "$(EXPECT_$*)"; then \
