@@ -1,7 +1,7 @@
 # Protocol models
 
 RUMUR ?= rumur
-# Unpacked states check faster, and each model needs under 400 MB
+# Unpacked states check faster, and each run needs under 700 MB
 RUMUR_FLAGS ?= --pack-state off
 MODEL_CC ?= cc
 MODEL_BUILD ?= $(abspath ../build/model)
@@ -22,6 +22,17 @@ EDIT_rtp_admit_bucket := -e 's/^  RATED: 0;/  RATED: 1;/' \
 	-e 's/^  TAG_RESERVE: 1;/  TAG_RESERVE: 0;/' \
 	-e 's/^  CAP1: 3;/  CAP1: 2;/' \
 	-e 's/^  TAGS: 3;/  TAGS: 2;/'
+
+# The pointer runs take the hold by the design's pointer after three misses,
+# which the free take after one miss covers, at about twice the states.
+POINTER_MODELS := $(addsuffix _pointer,$(MODELS))
+POINTER_EDIT := -e 's/^  POINTER: 0;/  POINTER: 1;/' -e 's/^  MISS_HOLD: 1;/  MISS_HOLD: 3;/'
+SOURCE_rtp_messages_pointer := rtp_messages
+SOURCE_rtp_admit_pipe_pointer := rtp_admit_pipe
+SOURCE_rtp_admit_bucket_pointer := rtp_admit_pipe
+EDIT_rtp_messages_pointer := $(POINTER_EDIT)
+EDIT_rtp_admit_pipe_pointer := $(POINTER_EDIT)
+EDIT_rtp_admit_bucket_pointer := $(EDIT_rtp_admit_bucket) $(POINTER_EDIT)
 
 # Seeded faults: model, sed edits and the error that the copy must report
 MODEL_tail_join := rtp_messages
@@ -54,9 +65,11 @@ EXPECT_hold_credits := held head misses on a pool that its hold does not keep
 
 FAULTS := tail_join next_wake bank_taken forward relcopy spec_twice hold_credits
 
-.PHONY: all faults clean tool-check FORCE $(MODELS) $(addprefix fault-,$(FAULTS))
+.PHONY: all pointer faults clean tool-check FORCE $(MODELS) $(POINTER_MODELS) $(addprefix fault-,$(FAULTS))
 
 all: $(MODELS)
+
+pointer: $(POINTER_MODELS)
 
 .SECONDARY:
 .SECONDEXPANSION:
@@ -67,7 +80,7 @@ tool-check:
 	@mkdir -p $(MODEL_BUILD)
 
 # Write each model's source, keeping the old file when nothing changed
-$(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(MODELS))): $(MODEL_BUILD)/%.m: $$(SOURCE_$$*).m FORCE | tool-check
+$(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(MODELS) $(POINTER_MODELS))): $(MODEL_BUILD)/%.m: $$(SOURCE_$$*).m FORCE | tool-check
 	@sed -e '' $(EDIT_$*) $< > $@.new; \
 	want=$(words $(filter -e,$(EDIT_$*))); \
 	got=$$(diff $< $@.new | grep -c '^>'); \
@@ -82,7 +95,7 @@ $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -O2 -mcx16 -o $@ $< -lpthread
 
 # Run a model, pass only on a clean finish inside the time limit
-$(MODELS): %: $(MODEL_BUILD)/%.bin | tool-check
+$(MODELS) $(POINTER_MODELS): %: $(MODEL_BUILD)/%.bin | tool-check
 	@echo "model $@: running, log in $(MODEL_BUILD)/$@.log"
 	@status=0; timeout $(MODEL_TIME_LIMIT) /usr/bin/time -f "elapsed %e s, peak %M KB" \
 		$(MODEL_BUILD)/$@.bin > $(MODEL_BUILD)/$@.log 2>&1 || status=$$?; \

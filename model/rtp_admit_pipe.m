@@ -10,6 +10,10 @@ const
   -- the hold keeps a shared tag as well as its part
   HOLD_TAGS: 1;
 
+  -- the design's hold pointer and miss count, set by the Makefile's pointer runs
+  POINTER: 0;
+  MISS_HOLD: 1;
+
   FUNCS: 2;
   PORTS: 2;
   PORT1_LEN: 1;
@@ -20,7 +24,6 @@ const
   RATE: 1;
   LAGMAX: 2;
   REFLAGMAX: 3;
-  MISS_HOLD: 1;
   STRICT: 2;
   SHARED_TAGS: TAGS - TAG_RESERVE;
   SOURCES: 1 + 2 * FUNCS + PORTS * FUNCS * MAXLEN;
@@ -126,6 +129,7 @@ var
   holder: holder_t;
   hold_part: 0..MAXLEN;
   hold_misses: 0..STRICT;
+  hold_pointer: slot_t;
 
   -- reference bucket, in sample order
   reference_tokens: array [func_t] of token_t;
@@ -338,6 +342,7 @@ begin
   holder := FUNCS;
   hold_part := 0;
   hold_misses := 0;
+  hold_pointer := 0;
   clear_stage(a0);
   clear_stage(a1);
   clear_stage(refill);
@@ -403,8 +408,17 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; ticks: 0..RATED do
   var rf: func_t;
   var rlen: len_t;
   var tick: boolean;
+  var stepping: boolean;
+  var take: boolean;
   begin
     tick := ticks = 1;
+
+    -- the pointer meets a starved head, unless its outcome is at this edge
+    stepping := POINTER = 1 & holder = FUNCS;
+    take := stepping & starved(hold_pointer);
+    if refill.valid then
+      if refill.slot = hold_pointer then take := false; endif;
+    endif;
 
     -- check tag-context write ports at this edge
     if a2.valid & completion.valid then
@@ -777,6 +791,16 @@ ruleset source: 0..SOURCES-1; arrival: 0..COMPLETIONS; ticks: 0..RATED do
     endif;
     completion := fresh;
 
+    -- edge: the pointer takes the hold or steps on
+    if take then
+      holder := request[hold_pointer].func;
+      hold_part := MAXLEN;
+      hold_misses := 0;
+    endif;
+    if stepping then
+      hold_pointer := (hold_pointer + 1) % PORTS;
+    endif;
+
     -- edge: wake lists whose recorded check now passes
     for g: func_t do
       if list_state[g] = LIST_WAITING then
@@ -795,7 +819,7 @@ endruleset;
 -- outcome, when it may be leaving its slot.
 ruleset f: func_t do
   rule "take the hold"
-    holder = FUNCS & list_count[f] > 0 & starved(list_slot[f][0])
+    POINTER = 0 & holder = FUNCS & list_count[f] > 0 & starved(list_slot[f][0])
     & !(refill.valid & refill.slot = list_slot[f][0])
   ==>
   begin

@@ -4,6 +4,10 @@ const
   -- the hold keeps a shared tag as well as its part
   HOLD_TAGS: 1;
 
+  -- the design's hold pointer and miss count, set by the Makefile's pointer runs
+  POINTER: 0;
+  MISS_HOLD: 1;
+
   FUNCS: 2;
   PORTS: 2;
   TAGS: 2;
@@ -12,7 +16,6 @@ const
   QUEUE: 2;
   DSQUEUE: 4;
   RELQUEUE: 2;
-  MISS_HOLD: 1;
   STRICT: 2;
 
 type
@@ -113,6 +116,7 @@ var
   holder: holder_t;
   hold_part: part_t;
   hold_misses: 0..STRICT;
+  hold_pointer: slot_t;
 
 -- configuration (values that the configuration rules accept)
 function reserved(f: func_t): credit_t;
@@ -360,6 +364,7 @@ begin
   holder := FUNCS;
   hold_part := 0;
   hold_misses := 0;
+  hold_pointer := 0;
   undefine admit_queue;
   admit_count := 0;
   undefine store_queue;
@@ -627,7 +632,7 @@ endruleset;
 -- any starved head may take a free hold with the largest part
 ruleset f: func_t do
   rule "take the hold"
-    holder = FUNCS & list_count[f] > 0 & starved(list_slot[f][0])
+    POINTER = 0 & holder = FUNCS & list_count[f] > 0 & starved(list_slot[f][0])
   ==>
   begin
     holder := f;
@@ -635,6 +640,19 @@ ruleset f: func_t do
     hold_misses := 0;
   end;
 endruleset;
+
+-- the pointer steps through the slots, and the first starved head takes the hold
+rule "step the hold pointer"
+  POINTER = 1 & holder = FUNCS & exists s: slot_t do starved(s) endexists
+==>
+begin
+  if starved(hold_pointer) then
+    holder := request[hold_pointer].func;
+    hold_part := MAXLEN;
+    hold_misses := 0;
+  endif;
+  hold_pointer := (hold_pointer + 1) % PORTS;
+end;
 
 -- host returns a completion
 ruleset t: tag_t; last: boolean do
