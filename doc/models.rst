@@ -40,8 +40,11 @@ the target. Each log is kept as ``MODEL_BUILD/NAME.log``.
 
 ``make -C model faults`` seeds each fault of `Seeded faults`_ into a copy of
 its model and fails unless the copy gives a counterexample from the check
-that the fault names. Use it after you change a model, to see that the
-checks still find each fault.
+that the fault names. Each copy is searched on one thread, so that its
+first error is the same on every run and its trace is the shortest. Use it
+after you change a model, to see that the checks still find each fault.
+``make -C model pointer`` runs the three models in the design's form of the
+hold (see `Holds`_).
 
 Holds
 -----
@@ -59,21 +62,27 @@ when it leaves one shared tag free. The held head is replayed alone
 whenever it has no replay in flight, and the stream never wakes it. The
 hold ends at the held head's grant or head failure.
 
-Two rules are modelled more loosely than the design has them, to stay
-inside the time limit:
+Two rules are modelled more loosely than the design has them, so that
+``make model`` stays well inside the time limit:
 
-- There is no pointer. Any starved head may take a free hold at any time,
-  which covers the order of the pointer and every delay before the pointer
-  reaches a head. In the RTL that delay can be 128 cycles, which a pointer
-  over the two slots of a model would never show. With a pointer the
-  message model had about 1.5 times as many states, and the trial of the
-  pipeline model, where the pointer steps every cycle, was stopped before
-  it finished.
+- The standard runs have no pointer. Any starved head may take a free hold
+  at any time, which covers the order of the pointer and every delay before
+  the pointer reaches a head. In the RTL that delay can be 128 cycles, which
+  a pointer over the two slots of a model would never show.
 - A head is starved after one miss, not three. Because the hold may be
   taken at any later time, a head that has missed once can do everything
   that a head that has missed three times can, so the models cover the
-  count of three. The message model with the count of three and the
-  pointer had 7.7 million states and took 233 s (see `Results`_).
+  count of three.
+
+The pointer runs check the design's form, in which a pointer steps through
+the slots while no head holds (one slot a cycle in the pipeline model) and
+gives the hold to the first starved head that it meets, after three
+misses. They have about twice the states of the standard runs (see
+`Results`_), so you give them a longer time limit on a loaded machine:
+
+.. code-block:: sh
+
+   make -C model pointer MODEL_TIME_LIMIT=900
 
 Under the draft rules a head could take only the hold of the pool that its
 record named. Both models then found a head recorded on shared credits, or
@@ -273,39 +282,40 @@ function this covers both no tick and one tick.
 Results
 -------
 
-The figures come from ``make model`` and ``make -C model faults`` at
-commit 1f00dd5, with Rumur 2025.02.02 on two threads, on a machine shared
-with other jobs (load average 12 to 27). No check fails on the final rules.
+The figures come from ``make model``, ``make -C model pointer
+MODEL_TIME_LIMIT=900`` and ``make -C model faults`` at commit 133e6c0, with
+Rumur 2025.02.02 on two threads, on a machine shared with other jobs (load
+average 34 to 48). No check fails on the final rules.
 
-==================== ========== ============ ======== ===============
-Model                States     Rules fired  Time     Result
-==================== ========== ============ ======== ===============
-``rtp_messages``     3,708,243  11,706,416   103 s    No error found
-``rtp_admit_pipe``   1,010,655  3,910,837    40 s     No error found
-``rtp_admit_bucket`` 1,289,277  7,554,100    72 s     No error found
-==================== ========== ============ ======== ===============
+============================ ========= =========== ===== ==============
+Run                          States    Rules fired Time  Result
+============================ ========= =========== ===== ==============
+``rtp_messages``             3,708,243 11,706,416  98 s  No error found
+``rtp_admit_pipe``           1,010,655 3,910,837   40 s  No error found
+``rtp_admit_bucket``         1,289,277 7,554,100   82 s  No error found
+``rtp_messages_pointer``     7,723,254 24,317,326  215 s No error found
+``rtp_admit_pipe_pointer``   2,080,984 7,878,989   92 s  No error found
+``rtp_admit_bucket_pointer`` 2,761,019 15,987,196  155 s No error found
+============================ ========= =========== ===== ==============
 
-The message model's time includes its ``liveness`` proof, which took 42 s
-after 61 s of search. Peak memory was 303 MB, 75 MB and 90 MB. Every cover
-was hit, and each seeded copy gave its counterexample, in 79 s for the
-seven.
+The message model's times include its ``liveness`` proof, which took 41 s
+after 57 s of search in the standard run. Peak memory was 302 MB, 74 MB and
+90 MB in the standard runs and 621 MB, 150 MB and 188 MB in the pointer
+runs. Every cover was hit. Each seeded copy gave its counterexample, in
+72 s for the seven.
 
-The sizes and rules above were chosen from these trials of the same
-models, on the same machine at load averages between 5 and 90. The message
-model's trials kept packed states, which took about 10% longer.
+The sizes were chosen from these trials of the same models, on the same
+machine at load averages between 5 and 90. The message model's trials kept
+packed states, which took about 10% longer. Every trial found no error.
 
 ==================== ========================================= ========== ========
 Model                Trial                                     States     Time
 ==================== ========================================= ========== ========
-``rtp_messages``     pointer, starved after three misses       7,723,254  233 s
 ``rtp_messages``     pointer, starved after one miss           5,351,166  183 s
 ``rtp_messages``     free take, starved after three misses     5,094,919  189 s
 ``rtp_admit_pipe``   reads of two units on port 1              2,464,990  98 s
 ``rtp_admit_bucket`` three tags                                3,994,384  298 s
 ==================== ========================================= ========== ========
-
-The pipeline model with the pointer and the count of three had passed 2.4
-million states, with 74,000 still queued, when it was stopped after 220 s.
 
 Rules the models assume
 -----------------------
@@ -519,10 +529,13 @@ Hold that keeps the shared credits only
 
 Seeded fault ``hold_credits``: the hold keeps its credit part but no
 shared tag (pipeline model). The model reported ``held head misses on a
-pool that its hold does not keep`` when a head of function 1 that waited at
-once, alone in its list, took the hold while its replay was in flight, and
-that replay missed on the shared tags. This is the counterexample of the
-draft rules.
+pool that its hold does not keep``. In its trace (16 cycles) a head of
+function 1 waits under a shared-credit record, misses once, and takes the
+hold while its second replay is in flight. By then a read of function 0
+has taken the second shared tag with a credit that a partial completion
+returned, and function 0's reserved tag has been freed, so the replay has
+its credit and an open bank but no shared tag. This is the counterexample
+of the draft rules.
 
 #. Configure function 0 with 255 reserved tags and no reserved credits,
    and function 2 with 255 reserved tags and 1,727 reserved credits, which
