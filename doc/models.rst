@@ -74,6 +74,16 @@ Two rules are modelled more loosely than the design has them, so that
   that a head that has missed three times can, so the models cover the
   count of three.
 
+Two rules of the design are not modelled. The RTL keeps the held part
+after a miss on a shared tag, where the models set it to zero, so the
+models let other functions take credits that the RTL keeps for the held
+head. And the RTL replays a head that waits on a shared pool only while
+the pool is live (see the plan's Replay), where the models may replay it
+at any time. Both make the models' behaviour wider than the RTL's for the
+order, single-grant and conservation checks, but not for deadlock, which
+the live-pool rule could in principle add. The plan argues why it does
+not, and the slowhost run and the review's cases exercise it.
+
 The pointer runs check the design's form, in which a pointer steps through
 the slots while no head holds (one slot a cycle in the pipeline model) and
 gives the hold to the first starved head that it meets, after three
