@@ -30,6 +30,8 @@ hold-1       00b7081    RTL bench          \-        \-      \-     \-        \-
 signoff-4    4547711    release sign-off   +25.3     0       +6.4   0         0     die 29,919 um2
 eco-3        4547711    change orders      \-        \-      \-     \-        \-    \-
 rc-1         e15610d    GDS, two checks    +35.0     0       +12.2  0         0     die 29,919 um2
+replay-1     eb4c307    RTL bench          \-        \-      \-     \-        \-    \-
+closure-2    b7f5798    GDS, 14 checks     +24.4     0       +12.3  0         0     77,759 cells, die 29,919 um2
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -79,3 +81,9 @@ Records:
 - `rc-1 <rc-1.rst>`_: the flow's layer and wire values fitted to
   sign-off's extraction; the placement estimate now meets sign-off's slack
   within 4 ps, and the rebuilt clock tree has 52 ps more insertion.
+- `replay-1 <replay-1.rst>`_: trials of the replay and hold rules for
+  E15 on a scratch bench, and the slowhost run on the chosen rules, 0.997
+  to 1.000 of every bound on the three revisions.
+- `closure-2 <closure-2.rst>`_: the base re-closed with the new rules on
+  the locked outline; 14 sign-off checks pass, setup +24.4 ps, hold +12.3 ps
+  at FF, both loops above their 60 ps reserve.
