@@ -165,6 +165,7 @@ module rtp_tb;
   bit large_watch;
   longint large_grants;
   longint large_wait_max;
+  longint large_from;
   int watch_free [$];
   int watch_func;
   int watch_lens [$];
@@ -381,8 +382,13 @@ module rtp_tb;
         func_bytes[gnt_data[16:9]] += gnt_data[93:81];
         if (large_watch && gnt_data[93:81] == 4096) begin
           large_grants++;
-          if (cycle - model.pending[gnt_data[80:17]].accepted - 1 > large_wait_max)
-            large_wait_max = cycle - model.pending[gnt_data[80:17]].accepted - 1;
+
+          // count from the later of acceptance and the function's previous grant
+          large_from = model.pending[gnt_data[80:17]].accepted + 1;
+          if (func_granted[gnt_data[16:9]] > large_from)
+            large_from = func_granted[gnt_data[16:9]];
+          if (cycle - large_from > large_wait_max)
+            large_wait_max = cycle - large_from;
         end
       end
       credit_count += (gnt_data[93:81] + 63) / 64;

@@ -152,14 +152,21 @@ task automatic slow_phase(string name, int len, int latency);
                                                name, rate, reads, bound));
 endtask
 
+// Bound on the wait of a read that heads its list on the shared pool: three
+// scanner rounds of 256 cycles to be starved, then one hold of each slot
+// that can hold a waiting head, each after at most 128 cycles of the pointer
+// and lasting one round trip and 24 cycles. At 64 cycles and 128 slots it is
+// 29,184.
+function automatic int starve_cycles(int latency, int holds = 128);
+  return 3 * 256 + holds * (128 + latency + RELEASE_DELAY + 24);
+endfunction
+
 // Ports 0 to 3 stream 256-byte reads and ports 4 to 7 4 KB reads. At equal
 // weights the arbiter gives each port 4,096 bytes a round, so a round is 68
 // grants carrying 512 credits. Every 4 KB read must be granted within
-// STARVE_CYCLES of its acceptance.
+// starve_cycles of the later of its acceptance and the previous grant of its
+// function.
 task automatic slow_mix(string name, int latency);
-  // The specification has not fixed the starvation bound yet, so 2,000
-  // cycles stands in for it.
-  localparam int STARVE_CYCLES = 2000;
   int lens [8] = '{256, 256, 256, 256, 4096, 4096, 4096, 4096};
   int round_grants;
   int round_credits;
@@ -202,7 +209,8 @@ task automatic slow_mix(string name, int latency);
   $display("    %0.3f credits and %0.4f grants a cycle over %0d cycles", credit_rate, rate, window);
   drain_slow();
   large_watch = 0;
-  $display("    %0d reads of 4 KB granted at most %0d cycles after acceptance", large_grants, large_wait_max);
+  $display("    %0d reads of 4 KB granted at most %0d cycles after acceptance or the grant before, the bound is %0d",
+           large_grants, large_wait_max, starve_cycles(latency));
 
   $display("FIGURE slowhost_%s_credit_rate %0.3f", name, credit_rate);
   $display("FIGURE slowhost_%s_bound %0.3f", name, bound);
@@ -210,8 +218,8 @@ task automatic slow_mix(string name, int latency);
   expect_true(credit_rate >= 0.98 * bound, $sformatf("%s: %0.3f credits a cycle, the bound is %0.3f",
                                                       name, credit_rate, bound));
   expect_true(large_grants > 0, $sformatf("%s: no 4 KB read granted", name));
-  expect_true(large_wait_max <= STARVE_CYCLES, $sformatf("%s: a 4 KB read waited %0d cycles, above %0d",
-                                                          name, large_wait_max, STARVE_CYCLES));
+  expect_true(large_wait_max <= starve_cycles(latency), $sformatf("%s: a 4 KB read waited %0d cycles, above %0d",
+                                                                  name, large_wait_max, starve_cycles(latency)));
 endtask
 
 // Latency without contention
