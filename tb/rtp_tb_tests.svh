@@ -1589,6 +1589,7 @@ task automatic test_shared();
   wait_idle(5000);
   crossed_holds();
   reservation_at_replay();
+  credit_head_on_tags();
 endtask
 
 // Shared pool holds
@@ -1780,6 +1781,81 @@ task automatic reservation_at_replay();
   release_held();
   wait_idle(3000);
   cfg_write(0, 180, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Head B (func 1) fails on shared credits and, once they are back, misses on
+// shared tags while func 4 keeps reads queued for each tag that is freed.
+// Funcs 0 and 2 reserve all but two tags, and func 2 all but 321 credits.
+// Func 4 holds both shared tags and func 0 the shared credits, on tags of
+// its own. B must take the hold of both pools although its record names
+// credits, or func 4 could take every freed tag.
+//
+// From the release of func 0's reads every read is answered within 64
+// cycles. Only B's slot and the 16 slots of port 4 can hold a waiting head,
+// so by starve_cycles B is granted within 3 x 256 + 17 x (128 + 64 + 6 + 24)
+// = 4,542 cycles of that release.
+task automatic credit_head_on_tags();
+  localparam int LATENCY = 64;
+  int bound;
+  held_t h;
+  int credits;
+  int take;
+  longint start;
+  longint func4_before;
+
+  bound = starve_cycles(LATENCY, 17);
+  $display("  head recorded on shared credits that then misses on shared tags");
+  cfg_write(0, 0, quota_word(255, 0, 2048));
+  cfg_write(0, 2, quota_word(255, 1727, 2048));
+  cfg_wait();
+  host_latency = LATENCY;
+  host_hold[0] = 1;
+  host_hold[4] = 1;
+
+  // func 4 takes both shared tags, func 0 the shared credits
+  send(4, 4, 64);
+  send(4, 4, 64);
+  wait_granted(4, 200);
+  credits = shared_free();
+  while (credits > 0) begin
+    take = credits > 64 ? 64 : credits;
+    send(0, 0, 64 * take);
+    credits -= take;
+  end
+  wait_granted(0, 500);
+  wait_cycles(20);
+  send(1, 1, 64);
+  wait_cycles(40);
+  expect_true(queued(1) == 1, $sformatf("func 1 drew a shared credit with %0d free", shared_free()));
+
+  // Func 4 keeps its port full, and its two held reads end 20 cycles apart.
+  host_hold[4] = 0;
+  feed(4, 4, 1, 1, 64, 64, 0);
+  h = take_held(4);
+  schedule_cpl(h.tag, 64, 0, cycle + 20);
+  h = take_held(4);
+  schedule_cpl(h.tag, 64, 0, cycle + 40);
+
+  // credits come back on reserved tags, the shared tags stay out
+  host_hold[0] = 0;
+  release_held(0);
+  start = cycle;
+  func4_before = func_bytes[4];
+  while (queued(1) > 0 && cycle - start < bound)
+    @(posedge clk);
+  expect_true(queued(1) == 0, $sformatf("func 1 not granted within %0d cycles while func 4 took %0d shared tags",
+                                        bound, (func_bytes[4] - func4_before) / 64));
+  if (queued(1) == 0)
+    $display("    func 1 granted %0d cycles after the credits came back, func 4 granted %0d reads meanwhile",
+             func_granted[1] - start, (func_bytes[4] - func4_before) / 64);
+
+  // give everything back
+  stop_feeds();
+  wait_idle(5000);
+  host_latency = 10;
+  cfg_write(0, 0, quota_word(0, 0, 2048));
+  cfg_write(0, 2, quota_word(0, 0, 2048));
   cfg_wait();
 endtask
 
