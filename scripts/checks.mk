@@ -12,7 +12,8 @@ SRAM_MODEL = macros/fakeregfile_128x64.sv
 ICG_MODEL = tb/unit/icg_model.sv
 
 .PHONY: cell-models check-scan-shift check-scan-shift-fails check-reset-x check-reset-x-fails \
-	check-placed-figures check-placed-figures-fails project-checks project-checks-fails
+	check-placed-figures check-placed-figures-fails project-checks project-checks-fails \
+	replay-mutants replay-mutants-fails
 
 project-checks: check-scan-shift check-reset-x check-placed-figures
 
@@ -108,4 +109,33 @@ check-placed-figures-fails:
 		echo "check-placed-figures-fails: a 40% target was refused, as it must be"; \
 	else \
 		echo "check-placed-figures-fails: a 40% target was not refused"; exit 1; \
+	fi
+
+# Mutants of the replay and hold logic, each run through the whole bench
+REPLAY_MUTANT_RUNS ?= tools/bench_runs.sh
+REPLAY_MUTANT_DIR ?= $(CHECK_DIR)/replay_mutants
+REPLAY_MUTANT_JOBS ?= 6
+REPLAY_MUTANTS = python3 scripts/replay_mutants.py --runner "$(REPLAY_MUTANT_RUNS)" --design design.json \
+	--jobs $(REPLAY_MUTANT_JOBS)
+replay-mutants:
+	$(REPLAY_MUTANTS) --out $(REPLAY_MUTANT_DIR)
+
+# A mutation whose text is missing must stop the script, and one that
+# changes nothing must survive.
+REPLAY_MUTANT_CASES = tests/cases/replay_mutants_bad
+replay-mutants-fails:
+	@mkdir -p $(REPLAY_MUTANT_DIR)_bad
+	@$(REPLAY_MUTANTS) --out $(REPLAY_MUTANT_DIR)_bad --list $(REPLAY_MUTANT_CASES)/missing.json \
+		> $(REPLAY_MUTANT_DIR)_bad/missing.log 2>&1; status=$$?; tail -1 $(REPLAY_MUTANT_DIR)_bad/missing.log; \
+	if [ $$status -eq 2 ] && grep -q "^ERROR replay_mutants: mutant .* not found" $(REPLAY_MUTANT_DIR)_bad/missing.log; then \
+		echo "replay-mutants-fails: the missing text stopped the script, as it must"; \
+	else \
+		echo "replay-mutants-fails: the missing text did not stop the script"; exit 1; \
+	fi
+	@$(REPLAY_MUTANTS) --out $(REPLAY_MUTANT_DIR)_bad --list $(REPLAY_MUTANT_CASES)/no_change.json \
+		> $(REPLAY_MUTANT_DIR)_bad/no_change.log 2>&1; status=$$?; tail -1 $(REPLAY_MUTANT_DIR)_bad/no_change.log; \
+	if [ $$status -eq 1 ] && grep -q "^replay_mutants: 1/1 .*: SURVIVED" $(REPLAY_MUTANT_DIR)_bad/no_change.log; then \
+		echo "replay-mutants-fails: the mutant that changes nothing survived, as it must"; \
+	else \
+		echo "replay-mutants-fails: the mutant that changes nothing was not reported as a survivor"; exit 1; \
 	fi
