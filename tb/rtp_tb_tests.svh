@@ -1590,6 +1590,7 @@ task automatic test_shared();
   crossed_holds();
   reservation_at_replay();
   credit_head_on_tags();
+  hold_probes();
 endtask
 
 // Shared pool holds
@@ -1799,8 +1800,6 @@ task automatic credit_head_on_tags();
   localparam int LATENCY = 64;
   int bound;
   held_t h;
-  int credits;
-  int take;
   longint start;
   longint func4_before;
 
@@ -1817,13 +1816,7 @@ task automatic credit_head_on_tags();
   send(4, 4, 64);
   send(4, 4, 64);
   wait_granted(4, 200);
-  credits = shared_free();
-  while (credits > 0) begin
-    take = credits > 64 ? 64 : credits;
-    send(0, 0, 64 * take);
-    credits -= take;
-  end
-  wait_granted(0, 500);
+  draw_shared(0, 0, shared_free());
   wait_cycles(20);
   send(1, 1, 64);
   wait_cycles(40);
@@ -1856,6 +1849,206 @@ task automatic credit_head_on_tags();
   host_latency = 10;
   cfg_write(0, 0, quota_word(0, 0, 2048));
   cfg_write(0, 2, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Draw credits from the shared pool with held reads of func, 64 at most a read
+task automatic draw_shared(int port, int func, int credits);
+  int take;
+  while (credits > 0) begin
+    take = credits > 64 ? 64 : credits;
+    send(port, func, 64 * take);
+    credits -= take;
+  end
+  wait_granted(func, 500);
+endtask
+
+// Wait until one of the funcs is granted, and give its index
+task automatic wait_first_granted(int funcs [8], int limit, output int index);
+  int waited;
+  waited = 0;
+  index = -1;
+  while (index < 0 && waited < limit) begin
+    @(posedge clk);
+    waited++;
+    foreach (funcs[i])
+      if (index < 0 && funcs[i] >= 0 && queued(funcs[i]) == 0)
+        index = i;
+  end
+endtask
+
+// Draws of other functions beside a held head, with the pools at known
+// levels. Funcs 40 and 42 reserve all tags but two and, with the reserved
+// credits of funcs 48, 50 and 52, all credits but 321. Func 40 draws shared
+// credits on its own tags, and every read is held until the test ends it.
+//
+// First func 44 holds on credits with a part of 64. A lone head misses at
+// least every 10 cycles, takes the hold within 128 cycles of its third miss
+// and keeps its part at all times after two more, so 300 cycles leave it
+// holding. Then one waiter on each port but port 1 must not pass, a draw
+// within a reservation must pass beside the held tag, the own-credit list
+// of func 52 must still be streamed, and func 44 must pass once its part is
+// free. The waiters then hold a shared tag in turn, which must go round the
+// ports in order, because the pointer steps from the last holder's slot.
+task automatic hold_probes();
+  localparam int FILLER = 40;
+  localparam int SILENT = 42;
+  localparam int HEAD = 44;
+  localparam int BESIDE = 48;
+  localparam int SPLIT = 50;
+  localparam int STREAM = 52;
+  localparam int WAITERS = 54;
+  localparam int HOLD_WAIT = 300;
+  localparam int GRANT_BOUND = 30;
+  localparam int STREAM_BOUND = 80;
+  localparam int ROUND = 100;
+  int waiter [8];
+  int order [$];
+  held_t head_read;
+  held_t beside_read;
+  held_t stream_read;
+  held_t tag_reads [$];
+  held_t h;
+  longint start;
+  int next;
+  bit round_ok;
+  string ports;
+
+  $display("  draws beside a held head");
+  cfg_write(0, FILLER, quota_word(255, 0, 2048));
+  cfg_write(0, SILENT, quota_word(245, 1567, 2048));
+  cfg_write(0, BESIDE, quota_word(0, 64, 0));
+  cfg_write(0, SPLIT, quota_word(1, 32, 2048));
+  cfg_write(0, STREAM, quota_word(9, 64, 0));
+  cfg_wait();
+  for (int f = FILLER; f < WAITERS + 8; f++)
+    host_hold[f] = 1;
+  for (int p = 0; p < 8; p++)
+    waiter[p] = p == 1 ? HEAD : WAITERS + p;
+
+  // func 52 holds its reservation, func 40 leaves 63 shared credits
+  send(6, STREAM, 4096);
+  wait_granted(STREAM, 200);
+  stream_read = take_held(STREAM);
+  draw_shared(0, FILLER, shared_free() - 63);
+
+  // the head needs 64, and its second read waits behind it
+  send(1, HEAD, 4096);
+  send(1, HEAD, 64);
+  wait_cycles(HOLD_WAIT);
+  expect_true(queued(HEAD) == 2, $sformatf("func %0d passed with %0d shared credits free", HEAD, shared_free()));
+
+  // one credit each would leave less than the held part
+  for (int p = 0; p < 8; p++)
+    if (p != 1)
+      send(p, waiter[p], 64);
+  for (int i = 0; i < 8; i++)
+    send(6, STREAM, 64);
+  wait_cycles(40);
+  for (int p = 0; p < 8; p++)
+    if (p != 1)
+      expect_true(queued(waiter[p]) == 1,
+                  $sformatf("func %0d drew a credit beside a held part of 64 with %0d free", waiter[p], shared_free()));
+  expect_true(queued(STREAM) == 8, $sformatf("func %0d has %0d reads waiting, expected 8", STREAM, queued(STREAM)));
+
+  // a reserved credit on a shared tag leaves one of the two free
+  send(7, BESIDE, 64);
+  wait_cycles(GRANT_BOUND);
+  expect_true(queued(BESIDE) == 0, $sformatf("func %0d not granted a shared tag with two free beside the hold", BESIDE));
+  if (queued(BESIDE) == 0)
+    beside_read = take_held(BESIDE);
+
+  // Its own credits back, func 52's list is streamed in turn with the
+  // waiters' replays.
+  schedule_cpl(stream_read.tag, 4096, 0, cycle);
+  start = cycle;
+  wait_granted(STREAM, STREAM_BOUND);
+  if (queued(STREAM) == 0)
+    $display("    func %0d streamed 8 reads within %0d cycles of its release", STREAM, func_granted[STREAM] - start);
+
+  // Bucket writes wake the held head's record, which names the read behind
+  // it, and one more credit then covers its part exactly.
+  for (int i = 0; i < 3; i++)
+    cfg_write(1, HEAD, bucket_word(16'hffff, 511, 0));
+  cfg_wait();
+  wait_cycles(40);
+  expect_true(queued(HEAD) == 2, $sformatf("func %0d passed after a bucket write with %0d shared credits free", HEAD, shared_free()));
+  give_back(FILLER, FILLER, 1, cycle);
+  start = cycle;
+  while (queued(HEAD) == 2 && cycle - start < GRANT_BOUND)
+    @(posedge clk);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d not granted within %0d cycles of its part coming free", HEAD, GRANT_BOUND));
+  for (int p = 0; p < 8; p++)
+    if (p != 1)
+      expect_true(queued(waiter[p]) == 1, $sformatf("func %0d passed with the held part taken", waiter[p]));
+  if (queued(HEAD) == 1)
+    head_read = take_held(HEAD);
+
+  // With the credits back, every waiter misses on the shared tags.
+  release_held(FILLER);
+  wait_cycles(HOLD_WAIT);
+
+  // A split draw beside a head held on tags may leave the pool empty.
+  draw_shared(0, FILLER, shared_free() - 32);
+  send(2, SPLIT, 4096);
+  wait_cycles(GRANT_BOUND);
+  expect_true(queued(SPLIT) == 0,
+              $sformatf("func %0d not granted 32 shared credits with 32 free beside a head held on tags", SPLIT));
+
+  // The pool is now empty, so the holder misses on one credit. Two credits
+  // back at the decision of a one-credit read of func 40 leave that one free.
+  wait_cycles(30);
+  @(negedge clk);
+  #(period_ns * clk_scale / 4.0);
+  start = cycle;
+  schedule_cpl(head_read.tag, 128, 0, start + 5);
+  repeat (2) @(negedge clk);
+  #(period_ns * clk_scale / 4.0);
+  send(0, FILLER, 64);
+  wait_cycles(GRANT_BOUND);
+  expect_true(queued(FILLER) == 0, $sformatf("func %0d not granted a credit that left the held credit free", FILLER));
+  release_held(FILLER);
+  release_held(SPLIT);
+  wait_cycles(40);
+
+  // free the shared tags one at a time, each going to a waiter's read
+  tag_reads.push_back(beside_read);
+  tag_reads.push_back(head_read);
+  for (int i = 0; i < 8; i++) begin
+    h = tag_reads.pop_front();
+    schedule_cpl(h.tag, h.len, 0, cycle);
+    wait_first_granted(waiter, ROUND, next);
+    if (next < 0) begin
+      model.fail($sformatf("no waiter granted within %0d cycles of a free shared tag", ROUND));
+      break;
+    end
+    order.push_back(next);
+    tag_reads.push_back(take_held(waiter[next]));
+    waiter[next] = -1;
+    wait_cycles(ROUND);
+  end
+  foreach (tag_reads[i])
+    held_q.push_back(tag_reads[i]);
+  round_ok = order.size() == 8;
+  ports = "";
+  foreach (order[i]) begin
+    if (order[i] != (order[0] + i) % 8)
+      round_ok = 0;
+    ports = $sformatf("%s %0d", ports, order[i]);
+  end
+  $display("    shared tags taken by the waiters of ports%s", ports);
+  expect_true(round_ok, $sformatf("waiters of ports%s took the shared tags out of port order", ports));
+
+  // give everything back
+  for (int f = FILLER; f < WAITERS + 8; f++)
+    host_hold[f] = 0;
+  release_held();
+  wait_idle(5000);
+  cfg_write(0, FILLER, quota_word(0, 0, 2048));
+  cfg_write(0, SILENT, quota_word(0, 0, 2048));
+  cfg_write(0, BESIDE, quota_word(0, 0, 2048));
+  cfg_write(0, SPLIT, quota_word(0, 0, 2048));
+  cfg_write(0, STREAM, quota_word(0, 0, 2048));
   cfg_wait();
 endtask
 
