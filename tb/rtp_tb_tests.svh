@@ -1404,6 +1404,7 @@ task automatic test_tags();
               $sformatf("reads for bank 0 granted at cycles %p, the second needs a retry", watch_cycles));
   watch_func = -1;
   wait_cycles(100);
+  bank_blocked();
 
   // keep the block at exhaustion from here on
   for (int p = 0; p < 8; p++)
@@ -1454,6 +1455,59 @@ task automatic test_tags();
       held_q.push_back(h);
     end
   hold_all(0);
+endtask
+
+// With one free tag, in bank 0, 1-byte completions of a read in bank 0
+// write the bank back at every edge, so a 64-byte read of a new function
+// misses on its bank at each replay. A head that misses keeps its record and
+// is replayed within one scanner round of the decision, 7 cycles and the
+// round's two apart, so once the writes stop it is granted within
+// 4 + 10 + 2 = 16 cycles of the last write-back's acceptance. Eight trials
+// end the writes at different points of the replays.
+task automatic bank_blocked();
+  localparam int TRIALS = 8;
+  localparam int GAP = 16;
+  held_t writer;
+  held_t h;
+  longint base;
+  longint last_write;
+  longint worst;
+  int func;
+
+  $display("  reads missing on their tag bank while the bank is written back");
+  send(2, 2, 64);
+  wait_granted(2, 200);
+  worst = 0;
+  for (int trial = 0; trial < TRIALS; trial++) begin
+    func = 3 + trial;
+    writer.tag = -1;
+    foreach (held_q[i])
+      if (writer.tag < 0 && held_q[i].tag % 4 == 0 && model.t_bytes[held_q[i].tag] == 128)
+        writer = held_q[i];
+    @(negedge clk);
+    #(period_ns * clk_scale / 4.0);
+    base = cycle;
+    for (int k = 0; k < 20 + 3 * trial; k++)
+      schedule_cpl(writer.tag, 1, 0, base + k);
+    repeat (2) @(negedge clk);
+    #(period_ns * clk_scale / 4.0);
+    send(0, func, 64);
+    wait_granted(func, 400);
+    last_write = last_cpl_cycle;
+    expect_true(queued(func) == 0 && func_granted[func] > last_write + 4,
+                $sformatf("func %0d granted at cycle %0d while its bank was written back until %0d",
+                          func, func_granted[func], last_write + 4));
+    if (queued(func) == 0 && func_granted[func] - last_write > worst)
+      worst = func_granted[func] - last_write;
+
+    // free the tag again
+    h = take_held(func);
+    schedule_cpl(h.tag, 64, 0, cycle);
+    wait_cycles(20);
+  end
+  $display("    granted at most %0d cycles after the last write-back was accepted", worst);
+  expect_true(worst <= GAP, $sformatf("a read was granted %0d cycles after the last write-back of its bank, the bound is %0d",
+                                      worst, GAP));
 endtask
 
 // Shared pool rules
