@@ -696,6 +696,42 @@ task automatic test_config();
 
   $display("  bucket writes beside a head in the last slot of port 5");
   last_slot_wake();
+  record_wake_sweep();
+endtask
+
+// A bucket write must also wake a head whose record is still on its way to
+// the slot, 13 stages after the head's outcome. In each trial a 4 KB read
+// empties a bucket of one byte a tick and a 64-byte read behind it fails as
+// a head, and a full bucket is written. The write moves by one cycle a
+// trial, over 25 cycles from 12 before the reads to 12 after them, so that
+// it meets the record at each stage. The head must pass within 300 cycles
+// of the write's response, long before its own wake tick 64 ticks on.
+task automatic record_wake_sweep();
+  localparam int FIRST = 130;
+  localparam int TRIALS = 25;
+  int func;
+
+  $display("  bucket writes along the way of a head's record");
+  for (int i = 0; i < TRIALS; i++)
+    cfg_write(1, FIRST + i, bucket_word(16, 64, 0));
+  cfg_wait();
+  for (int i = 0; i < TRIALS; i++) begin
+    func = FIRST + i;
+    @(negedge clk);
+    for (int k = 0; k < TRIALS; k++) begin
+      if (k == 12) begin
+        send(3, func, 4096);
+        send(3, func, 64);
+      end
+      if (k == i)
+        cfg_write(1, func, bucket_word(16'hffff, 511, 0));
+      @(negedge clk);
+    end
+    cfg_wait();
+    wait_granted(func, 300);
+    if (queued(func) > 0)
+      $display("    write %0d cycles from the reads did not wake the head", i - 12);
+  end
 endtask
 
 // VF 230 fills slots 0 to 14 of port 5, VF 232 waits on its bucket in slot
