@@ -1681,6 +1681,7 @@ task automatic test_shared();
   reservation_at_replay();
   credit_head_on_tags();
   hold_probes();
+  hold_take();
 endtask
 
 // Shared pool holds
@@ -2139,6 +2140,58 @@ task automatic hold_probes();
   cfg_write(0, BESIDE, quota_word(0, 0, 2048));
   cfg_write(0, SPLIT, quota_word(0, 0, 2048));
   cfg_write(0, STREAM, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// A head that takes the hold keeps 64 credits until its first replay under
+// the hold misses, here on a shared tag, which sets its part to none. Func
+// 46 holds both shared tags and func 47 waits for one, while func 40
+// streams 64-byte reads on its own tags with 60 shared credits free, so
+// every such read leaves less than 64. The reads decided while that first
+// replay is in flight must be held back, and one of them must therefore
+// wait far longer than the 8 cycles of a read that passes.
+task automatic hold_take();
+  localparam int STREAM_CYCLES = 400;
+  localparam int PASS_LATENCY = 16;
+  longint worst;
+
+  $display("  credits held from the take of a hold to the first miss");
+  cfg_write(0, 40, quota_word(255, 0, 2048));
+  cfg_write(0, 42, quota_word(255, 1727, 2048));
+  cfg_wait();
+  host_hold[40] = 1;
+  host_hold[46] = 1;
+  host_hold[47] = 1;
+  send(4, 46, 64);
+  send(4, 46, 64);
+  wait_granted(46, 200);
+  draw_shared(0, 40, shared_free() - 60);
+
+  // the head waits on a tag, then the reads stream past it
+  host_hold[40] = 0;
+  host_latency = 8;
+  send(1, 47, 64);
+  wait_cycles(20);
+  expect_true(queued(47) == 1, "func 47 drew a shared tag with none free");
+  model.latency_max = 0;
+  feed(0, 40, 1, 1, 64, 64, 0);
+  wait_cycles(STREAM_CYCLES);
+  stop_feeds();
+  wait_granted(40, 500);
+  worst = model.latency_max - 1;
+  $display("    func 40 waited at most %0d cycles for a grant beside the hold", worst);
+  expect_true(worst > PASS_LATENCY,
+              $sformatf("no read of func 40 held back while func 47 took the hold, the longest waited %0d cycles", worst));
+
+  // give everything back
+  host_hold[40] = 0;
+  host_hold[46] = 0;
+  host_hold[47] = 0;
+  host_latency = 10;
+  release_held();
+  wait_idle(3000);
+  cfg_write(0, 40, quota_word(0, 0, 2048));
+  cfg_write(0, 42, quota_word(0, 0, 2048));
   cfg_wait();
 endtask
 
