@@ -1970,7 +1970,8 @@ endtask
 
 // Draws of other functions beside a held head, with the pools at known
 // levels. Funcs 40 and 42 reserve all tags but two and, with the reserved
-// credits of funcs 48, 50 and 52, all credits but 321. Func 40 draws shared
+// credits of funcs 48, 50 and 52, all credits but 578, which leaves room
+// for func 44's 64 above change 1's floor of 257. Func 40 draws shared
 // credits on its own tags, and every read is held until the test ends it.
 //
 // First func 44 holds on credits with a part of 64. A lone head misses at
@@ -2007,7 +2008,7 @@ task automatic hold_probes();
 
   $display("  draws beside a held head");
   cfg_write(0, FILLER, quota_word(255, 0, 2048));
-  cfg_write(0, SILENT, quota_word(245, 1567, 2048));
+  cfg_write(0, SILENT, quota_word(245, 1310, 2048));
   cfg_write(0, BESIDE, quota_word(0, 64, 0));
   cfg_write(0, SPLIT, quota_word(1, 32, 2048));
   cfg_write(0, STREAM, quota_word(9, 64, 0));
