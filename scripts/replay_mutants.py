@@ -352,23 +352,29 @@ runner = shlex.split(args.runner)
 root = os.getcwd()
 os.makedirs(args.out, exist_ok=True)
 
+# Take the sources once, so that edits to the work tree during the run
+# reach no mutant.
+snapshot = os.path.abspath(os.path.join(args.out, "sources"))
+shutil.rmtree(snapshot, ignore_errors=True)
+for path in design["files"] + design["bench"]["files"]:
+    os.makedirs(os.path.dirname(os.path.join(snapshot, path)), exist_ok=True)
+    shutil.copy(path, os.path.join(snapshot, path))
+for inc in design["bench"]["inc"]:
+    shutil.copytree(inc, os.path.join(snapshot, inc), dirs_exist_ok=True)
+for m in mutants:
+    if not os.path.exists(os.path.join(snapshot, m["file"])):
+        fail(f"mutant {m['name']}: {m['file']} is not a source of the bench")
 
-# Copy the design's sources and bench into out/NAME/src, apply the edit,
-# and run every run of the bench on the copy.
+
+# Copy the sources into out/NAME/src, apply the edit, and run every run of
+# the bench on the copy.
 def run_bench(name, mutant):
     folder = os.path.abspath(os.path.join(args.out, name))
     src = os.path.join(folder, "src")
     shutil.rmtree(folder, ignore_errors=True)
-    paths = design["files"] + design["bench"]["files"]
-    for path in paths:
-        os.makedirs(os.path.dirname(os.path.join(src, path)), exist_ok=True)
-        shutil.copy(path, os.path.join(src, path))
-    for inc in design["bench"]["inc"]:
-        shutil.copytree(inc, os.path.join(src, inc), dirs_exist_ok=True)
+    shutil.copytree(snapshot, src)
     if mutant:
         target = os.path.join(src, mutant["file"])
-        if not os.path.exists(target):
-            fail(f"mutant {name}: {mutant['file']} is not a source of the bench")
         text = open(target).read()
         open(target, "w").write(text.replace(mutant["find"], mutant["replace"], 1))
     copy = dict(design)
