@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 5cfddae..33d9a40 100644
+index c2f4527..ef9ada1 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,6 +26,13 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
@@ -25,7 +25,7 @@ index 5cfddae..33d9a40 100644
  - No function is granted more tokens than its bucket could hold, with a
    slack of two ticks of its rate. The model refills every bucket at every
    tick, never later than the block's lazy refill does. A function with
-@@ -175,7 +184,9 @@ Run             What it does
+@@ -188,7 +197,9 @@ Run             What it does
  ``shared``      Split draw, a read of a function holding its one reserved tag decided
                  at the edge of a partial completion (it takes a shared tag, and the pool
                  read shows it), reservation against total in-use, the ``R + S`` bound,
@@ -33,10 +33,10 @@ index 5cfddae..33d9a40 100644
 +                and a 64-credit read behind small reads on an exhausted shared pool
 +                (31 reads fill the pool first, 27 with the floor). The floor cases
 +                come before that read (see `Change orders`_).
-                 Then two heads that each fail on a hold of the other (E2), and a
+                 Then two heads that each fail on a hold of the other (E2), a
                  reservation raised by 8 credits around the release that wakes a
-                 64-credit head (E9), see `Review findings`_.
-@@ -301,6 +312,51 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
+                 64-credit head (E9), see `Review findings`_, and a head recorded on
+@@ -365,6 +376,55 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
                          and VF 58 only after the pool fills again
  ======= =============== ===================================================================
  
@@ -74,6 +74,10 @@ index 5cfddae..33d9a40 100644
 +                                                     take the pool to 257. The 4 KB read waits and is
 +                                                     granted within three releases of 64 credits.
 +floor at every grant                    every run    the model's check above
++hold cases at the floor                 ``shared``   The credit head that misses on tags and the draws
++                                                     beside a hold set every level of free shared
++                                                     credits 257 higher, so that each draw meets the
++                                                     floor where it met an empty pool.
 +slow host at the floor                  ``slowhost`` The reads in flight hold at most 1,791 credits, 27
 +                                                     reads of 4 KB or 447 of 256 bytes, so the bounds
 +                                                     fall to 0.900, 0.711, 0.386 and 0.131 for 4 KB
@@ -178,10 +182,10 @@ index e096aa4..53a9e38 100644
          fail($sformatf("func %0d granted %0d credits with %0d in use, above reservation %0d plus cap %0d",
                         func, need, use_cred[func], rcred[func], cap[func]));
 diff --git a/tb/rtp_tb.sv b/tb/rtp_tb.sv
-index 9242ad3..5d7d061 100644
+index b84347f..644a173 100644
 --- a/tb/rtp_tb.sv
 +++ b/tb/rtp_tb.sv
-@@ -797,6 +797,8 @@ module rtp_tb;
+@@ -803,6 +803,8 @@ module rtp_tb;
        watchdog_ns = 1200000.0;
      #1;
      $display("rtp_tb: test %s", test_name);
@@ -191,7 +195,7 @@ index 9242ad3..5d7d061 100644
        "workload": test_workload();
        "latency": test_latency();
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index 0dca333..c6f7e93 100644
+index 965aa99..0f95ef8 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
 @@ -59,9 +59,10 @@ task automatic test_slowhost();
@@ -233,7 +237,7 @@ index 0dca333..c6f7e93 100644
    expect_true(rate >= 0.98 * bound, $sformatf("%s: %0.4f grants a cycle, %0d reads in flight allow %0.4f",
                                                 name, rate, reads, bound));
  endtask
-@@ -172,6 +178,7 @@ task automatic slow_mix(string name, int latency);
+@@ -179,6 +185,7 @@ task automatic slow_mix(string name, int latency);
    real credit_rate;
    real rate;
    real cpl_rate;
@@ -241,7 +245,7 @@ index 0dca333..c6f7e93 100644
  
    // credits a cycle that the pool and one grant a cycle allow
    round_grants = 0;
-@@ -197,9 +204,12 @@ task automatic slow_mix(string name, int latency);
+@@ -204,9 +211,12 @@ task automatic slow_mix(string name, int latency);
      feed(p, p, 32, 8, lens[p], lens[p], 0);
    warm_up(name, trip);
    credits_before = credit_count;
@@ -253,8 +257,8 @@ index 0dca333..c6f7e93 100644
 +  $display("    %0d shared credits free at the least after a draw", free_min);
    drain_slow();
    large_watch = 0;
-   $display("    %0d reads of 4 KB granted at most %0d cycles after acceptance", large_grants, large_wait_max);
-@@ -207,6 +217,7 @@ task automatic slow_mix(string name, int latency);
+   $display("    %0d reads of 4 KB granted at most %0d cycles after acceptance or the grant before, the bound is %0d",
+@@ -215,6 +225,7 @@ task automatic slow_mix(string name, int latency);
    $display("FIGURE slowhost_%s_credit_rate %0.3f", name, credit_rate);
    $display("FIGURE slowhost_%s_bound %0.3f", name, bound);
    $display("FIGURE slowhost_%s_large_wait %0d", name, large_wait_max);
@@ -262,7 +266,7 @@ index 0dca333..c6f7e93 100644
    expect_true(credit_rate >= 0.98 * bound, $sformatf("%s: %0.3f credits a cycle, the bound is %0.3f",
                                                        name, credit_rate, bound));
    expect_true(large_grants > 0, $sformatf("%s: no 4 KB read granted", name));
-@@ -1548,10 +1559,14 @@ task automatic test_shared();
+@@ -1646,10 +1657,14 @@ task automatic test_shared();
    cfg_write(0, 82, quota_word(0, 0, 2048));
    cfg_wait();
  
@@ -279,7 +283,65 @@ index 0dca333..c6f7e93 100644
      send(0, 84, 4096);
    wait_granted(84, 4000);
    for (int p = 1; p < 5; p++) begin
-@@ -1918,3 +1933,196 @@ task automatic test_order();
+@@ -1686,6 +1701,11 @@ endtask
+ 
+ // Shared pool holds
+ 
++// Shared credits that a draw with a shared part must leave free
++function automatic int floor_credits();
++  return ECO >= 1 ? SHARED_FLOOR + 1 : 0;
++endfunction
++
+ function automatic int shared_free();
+   return model.shared_cred_capacity() - model.shared_cred_held;
+ endfunction
+@@ -1903,11 +1923,11 @@ task automatic credit_head_on_tags();
+   host_hold[0] = 1;
+   host_hold[4] = 1;
+ 
+-  // func 4 takes both shared tags, func 0 the shared credits
++  // func 4 takes both shared tags, func 0 the shared credits above the floor
+   send(4, 4, 64);
+   send(4, 4, 64);
+   wait_granted(4, 200);
+-  draw_shared(0, 0, shared_free());
++  draw_shared(0, 0, shared_free() - floor_credits());
+   wait_cycles(20);
+   send(1, 1, 64);
+   wait_cycles(40);
+@@ -2018,11 +2038,11 @@ task automatic hold_probes();
+   for (int p = 0; p < 8; p++)
+     waiter[p] = p == 1 ? HEAD : WAITERS + p;
+ 
+-  // func 52 holds its reservation, func 40 leaves 63 shared credits
++  // func 52 holds its reservation, func 40 leaves 63 shared credits above the floor
+   send(6, STREAM, 4096);
+   wait_granted(STREAM, 200);
+   stream_read = take_held(STREAM);
+-  draw_shared(0, FILLER, shared_free() - 63);
++  draw_shared(0, FILLER, shared_free() - 63 - floor_credits());
+ 
+   // the head needs 64, and its second read waits behind it
+   send(1, HEAD, 4096);
+@@ -2081,7 +2101,7 @@ task automatic hold_probes();
+   wait_cycles(HOLD_WAIT);
+ 
+   // A split draw beside a head held on tags may leave the pool empty.
+-  draw_shared(0, FILLER, shared_free() - 32);
++  draw_shared(0, FILLER, shared_free() - 32 - floor_credits());
+   send(2, SPLIT, 4096);
+   wait_cycles(GRANT_BOUND);
+   expect_true(queued(SPLIT) == 0,
+@@ -2166,7 +2186,7 @@ task automatic hold_take();
+   send(4, 46, 64);
+   send(4, 46, 64);
+   wait_granted(46, 200);
+-  draw_shared(0, 40, shared_free() - 60);
++  draw_shared(0, 40, shared_free() - 60 - floor_credits());
+ 
+   // the head waits on a tag, then the reads stream past it
+   host_hold[40] = 0;
+@@ -2339,3 +2359,196 @@ task automatic test_order();
    stop_feeds();
    rsp_random = 0;
  endtask

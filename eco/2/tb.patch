@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 33d9a40..e2aa8ec 100644
+index ef9ada1..ac9fb81 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -27,11 +27,11 @@ watchdog ends every run. The bench runs in two-state and in four-state
@@ -19,17 +19,17 @@ index 33d9a40..e2aa8ec 100644
  
  What every run checks
  ---------------------
-@@ -190,7 +190,8 @@ Run             What it does
-                 Then two heads that each fail on a hold of the other (E2), and a
-                 reservation raised by 8 credits around the release that wakes a
-                 64-credit head (E9), see `Review findings`_.
+@@ -206,7 +206,8 @@ Run             What it does
+                 shared credits that then misses on shared tags (see `Protocol model
+                 counterexamples`_). Last, the draws beside a held head, described
+                 below.
 -``order``       Back-to-back requests after idle against an 8 KB burst, one function
 +``order``       The arbiter's order of grants (see `Change orders`_), then
 +                back-to-back requests after idle against an 8 KB burst, one function
                  issuing every cycle while its own read returns in 16 completions, the
                  protocol models' counterexamples, rate-limited functions with mixed
                  lengths on all ports, and random traffic with split completions and
-@@ -355,6 +356,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
+@@ -423,6 +424,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
                                                       ``FIGURE slowhost_<phase>_shared_free_min``, the
                                                       fewest shared credits that a draw left free in its
                                                       window.
@@ -135,10 +135,10 @@ index 53a9e38..08b751b 100644
        int tag;
        int func;
 diff --git a/tb/rtp_tb.sv b/tb/rtp_tb.sv
-index 5d7d061..51836f5 100644
+index 644a173..f3be5ad 100644
 --- a/tb/rtp_tb.sv
 +++ b/tb/rtp_tb.sv
-@@ -169,6 +169,8 @@ module rtp_tb;
+@@ -170,6 +170,8 @@ module rtp_tb;
    int watch_func;
    int watch_lens [$];
    longint watch_cycles [$];
@@ -147,7 +147,7 @@ index 5d7d061..51836f5 100644
  
    // configuration response checks
    logic last_rsp_valid;
-@@ -241,6 +243,7 @@ module rtp_tb;
+@@ -242,6 +244,7 @@ module rtp_tb;
        func_granted[f] = 0;
      end
      watch_func = -1;
@@ -155,7 +155,7 @@ index 5d7d061..51836f5 100644
    end
  
    // Ticks, none while ref_rst_n is low
-@@ -379,6 +382,8 @@ module rtp_tb;
+@@ -380,6 +383,8 @@ module rtp_tb;
        if (model.pending.exists(gnt_data[80:17])) begin
          port_grants[model.pending[gnt_data[80:17]].port]++;
          func_bytes[gnt_data[16:9]] += gnt_data[93:81];
@@ -163,12 +163,12 @@ index 5d7d061..51836f5 100644
 +          order_ports.push_back(model.pending[gnt_data[80:17]].port);
          if (large_watch && gnt_data[93:81] == 4096) begin
            large_grants++;
-           if (cycle - model.pending[gnt_data[80:17]].accepted - 1 > large_wait_max)
+ 
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index c6f7e93..665c27e 100644
+index 0f95ef8..6137371 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
-@@ -1798,6 +1798,7 @@ task automatic test_order();
+@@ -2224,6 +2224,7 @@ task automatic test_order();
  
    start_run();
    first_grant();
@@ -176,7 +176,7 @@ index c6f7e93..665c27e 100644
    host_latency = 10;
  
    // back-to-back requests after idle take the refill once
-@@ -2126,3 +2127,84 @@ task automatic shared_floor();
+@@ -2552,3 +2553,84 @@ task automatic shared_floor();
    cfg_write(0, SPLIT, quota_word(0, 0, 2048));
    cfg_wait();
  endtask
