@@ -30,6 +30,7 @@ hold-1       00b7081    RTL bench          \-        \-      \-     \-        \-
 signoff-4    4547711    release sign-off   +25.3     0       +6.4   0         0     die 29,919 um2
 eco-3        4547711    change orders      \-        \-      \-     \-        \-    \-
 rc-1         e15610d    GDS, two checks    +35.0     0       +12.2  0         0     die 29,919 um2
+replay-1     0b74fb3    RTL mutants        \-        \-      \-     \-        \-    \-
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -79,3 +80,6 @@ Records:
 - `rc-1 <rc-1.rst>`_: the flow's layer and wire values fitted to
   sign-off's extraction; the placement estimate now meets sign-off's slack
   within 4 ps, and the rebuilt clock tree has 52 ps more insertion.
+- `replay-1 <replay-1.rst>`_: 45 mutants of the replay and hold logic
+  through the whole testbench; new cases in three runs take the catch from
+  24 to 40, and five survive.
