@@ -2051,7 +2051,8 @@ task automatic hold_probes();
     beside_read = take_held(BESIDE);
 
   // Its own credits back, func 52's list is streamed in turn with the
-  // waiters' replays.
+  // waiters' replays. One scanner round, 16 replay slots for its 8 reads
+  // and the pipeline come to about 50 cycles, and 80 leaves margin.
   schedule_cpl(stream_read.tag, 4096, 0, cycle);
   start = cycle;
   wait_granted(STREAM, STREAM_BOUND);
