@@ -31,6 +31,7 @@ signoff-4    4547711    release sign-off   +25.3     0       +6.4   0         0 
 eco-3        4547711    change orders      \-        \-      \-     \-        \-    \-
 rc-1         e15610d    GDS, two checks    +35.0     0       +12.2  0         0     die 29,919 um2
 replay-1     eb4c307    RTL bench          \-        \-      \-     \-        \-    \-
+mutants-5    0b74fb3    RTL mutants        \-        \-      \-     \-        \-    \-
 closure-2    b7f5798    GDS, 14 checks     +24.4     0       +12.3  0         0     77,759 cells, die 29,919 um2
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
 
@@ -84,6 +85,9 @@ Records:
 - `replay-1 <replay-1.rst>`_: trials of the replay and hold rules for
   E15 on a scratch bench, and the slowhost run on the chosen rules, 0.997
   to 1.000 of every bound on the three revisions.
+- `mutants-5 <mutants-5.rst>`_: 45 mutants of the replay and hold logic
+  through the whole testbench; new cases in three runs take the catch from
+  24 to 40, and five survive.
 - `closure-2 <closure-2.rst>`_: the base re-closed with the new rules on
   the locked outline; 14 sign-off checks pass, setup +24.4 ps, hold +12.3 ps
   at FF, both loops above their 60 ps reserve.

@@ -152,14 +152,21 @@ task automatic slow_phase(string name, int len, int latency);
                                                name, rate, reads, bound));
 endtask
 
+// Bound on the wait of a read that heads its list on the shared pool: three
+// scanner rounds of 256 cycles to be starved, then one hold of each slot
+// that can hold a waiting head, each after at most 128 cycles of the pointer
+// and lasting one round trip and 24 cycles. At 64 cycles and 128 slots it is
+// 29,184.
+function automatic int starve_cycles(int latency, int holds = 128);
+  return 3 * 256 + holds * (128 + latency + RELEASE_DELAY + 24);
+endfunction
+
 // Ports 0 to 3 stream 256-byte reads and ports 4 to 7 4 KB reads. At equal
 // weights the arbiter gives each port 4,096 bytes a round, so a round is 68
 // grants carrying 512 credits. Every 4 KB read must be granted within
-// STARVE_CYCLES of its acceptance.
+// starve_cycles of the later of its acceptance and the previous grant of its
+// function.
 task automatic slow_mix(string name, int latency);
-  // The specification has not fixed the starvation bound yet, so 2,000
-  // cycles stands in for it.
-  localparam int STARVE_CYCLES = 2000;
   int lens [8] = '{256, 256, 256, 256, 4096, 4096, 4096, 4096};
   int round_grants;
   int round_credits;
@@ -202,7 +209,8 @@ task automatic slow_mix(string name, int latency);
   $display("    %0.3f credits and %0.4f grants a cycle over %0d cycles", credit_rate, rate, window);
   drain_slow();
   large_watch = 0;
-  $display("    %0d reads of 4 KB granted at most %0d cycles after acceptance", large_grants, large_wait_max);
+  $display("    %0d reads of 4 KB granted at most %0d cycles after acceptance or the grant before, the bound is %0d",
+           large_grants, large_wait_max, starve_cycles(latency));
 
   $display("FIGURE slowhost_%s_credit_rate %0.3f", name, credit_rate);
   $display("FIGURE slowhost_%s_bound %0.3f", name, bound);
@@ -210,8 +218,8 @@ task automatic slow_mix(string name, int latency);
   expect_true(credit_rate >= 0.98 * bound, $sformatf("%s: %0.3f credits a cycle, the bound is %0.3f",
                                                       name, credit_rate, bound));
   expect_true(large_grants > 0, $sformatf("%s: no 4 KB read granted", name));
-  expect_true(large_wait_max <= STARVE_CYCLES, $sformatf("%s: a 4 KB read waited %0d cycles, above %0d",
-                                                          name, large_wait_max, STARVE_CYCLES));
+  expect_true(large_wait_max <= starve_cycles(latency), $sformatf("%s: a 4 KB read waited %0d cycles, above %0d",
+                                                                  name, large_wait_max, starve_cycles(latency)));
 endtask
 
 // Latency without contention
@@ -688,6 +696,42 @@ task automatic test_config();
 
   $display("  bucket writes beside a head in the last slot of port 5");
   last_slot_wake();
+  record_wake_sweep();
+endtask
+
+// A bucket write must also wake a head whose record is still on its way to
+// the slot, 13 stages after the head's outcome. In each trial a 4 KB read
+// empties a bucket of one byte a tick and a 64-byte read behind it fails as
+// a head, and a full bucket is written. The write moves by one cycle a
+// trial, over 25 cycles from 12 before the reads to 12 after them, so that
+// it meets the record at each stage. The head must pass within 300 cycles
+// of the write's response, long before its own wake tick 64 ticks on.
+task automatic record_wake_sweep();
+  localparam int FIRST = 130;
+  localparam int TRIALS = 25;
+  int func;
+
+  $display("  bucket writes along the way of a head's record");
+  for (int i = 0; i < TRIALS; i++)
+    cfg_write(1, FIRST + i, bucket_word(16, 64, 0));
+  cfg_wait();
+  for (int i = 0; i < TRIALS; i++) begin
+    func = FIRST + i;
+    @(negedge clk);
+    for (int k = 0; k < TRIALS; k++) begin
+      if (k == 12) begin
+        send(3, func, 4096);
+        send(3, func, 64);
+      end
+      if (k == i)
+        cfg_write(1, func, bucket_word(16'hffff, 511, 0));
+      @(negedge clk);
+    end
+    cfg_wait();
+    wait_granted(func, 300);
+    if (queued(func) > 0)
+      $display("    write %0d cycles from the reads did not wake the head", i - 12);
+  end
 endtask
 
 // VF 230 fills slots 0 to 14 of port 5, VF 232 waits on its bucket in slot
@@ -1396,6 +1440,7 @@ task automatic test_tags();
               $sformatf("reads for bank 0 granted at cycles %p, the second needs a retry", watch_cycles));
   watch_func = -1;
   wait_cycles(100);
+  bank_blocked();
 
   // keep the block at exhaustion from here on
   for (int p = 0; p < 8; p++)
@@ -1446,6 +1491,59 @@ task automatic test_tags();
       held_q.push_back(h);
     end
   hold_all(0);
+endtask
+
+// With one free tag, in bank 0, 1-byte completions of a read in bank 0
+// write the bank back at every edge, so a 64-byte read of a new function
+// misses on its bank at each replay. A head that misses keeps its record and
+// is replayed within one scanner round of the decision, 7 cycles and the
+// round's two apart, so once the writes stop it is granted within
+// 4 + 10 + 2 = 16 cycles of the last write-back's acceptance. Eight trials
+// end the writes at different points of the replays.
+task automatic bank_blocked();
+  localparam int TRIALS = 8;
+  localparam int GAP = 16;
+  held_t writer;
+  held_t h;
+  longint base;
+  longint last_write;
+  longint worst;
+  int func;
+
+  $display("  reads missing on their tag bank while the bank is written back");
+  send(2, 2, 64);
+  wait_granted(2, 200);
+  worst = 0;
+  for (int trial = 0; trial < TRIALS; trial++) begin
+    func = 3 + trial;
+    writer.tag = -1;
+    foreach (held_q[i])
+      if (writer.tag < 0 && held_q[i].tag % 4 == 0 && model.t_bytes[held_q[i].tag] == 128)
+        writer = held_q[i];
+    @(negedge clk);
+    #(period_ns * clk_scale / 4.0);
+    base = cycle;
+    for (int k = 0; k < 20 + 3 * trial; k++)
+      schedule_cpl(writer.tag, 1, 0, base + k);
+    repeat (2) @(negedge clk);
+    #(period_ns * clk_scale / 4.0);
+    send(0, func, 64);
+    wait_granted(func, 400);
+    last_write = last_cpl_cycle;
+    expect_true(queued(func) == 0 && func_granted[func] > last_write + 4,
+                $sformatf("func %0d granted at cycle %0d while its bank was written back until %0d",
+                          func, func_granted[func], last_write + 4));
+    if (queued(func) == 0 && func_granted[func] - last_write > worst)
+      worst = func_granted[func] - last_write;
+
+    // free the tag again
+    h = take_held(func);
+    schedule_cpl(h.tag, 64, 0, cycle);
+    wait_cycles(20);
+  end
+  $display("    granted at most %0d cycles after the last write-back was accepted", worst);
+  expect_true(worst <= GAP, $sformatf("a read was granted %0d cycles after the last write-back of its bank, the bound is %0d",
+                                      worst, GAP));
 endtask
 
 // Shared pool rules
@@ -1581,6 +1679,9 @@ task automatic test_shared();
   wait_idle(5000);
   crossed_holds();
   reservation_at_replay();
+  credit_head_on_tags();
+  hold_probes();
+  hold_take();
 endtask
 
 // Shared pool holds
@@ -1772,6 +1873,327 @@ task automatic reservation_at_replay();
   release_held();
   wait_idle(3000);
   cfg_write(0, 180, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Head B (func 1) fails on shared credits and, once they are back, misses on
+// shared tags while func 4 keeps reads queued for each tag that is freed.
+// Funcs 0 and 2 reserve all but two tags, and func 2 all but 321 credits.
+// Func 4 holds both shared tags and func 0 the shared credits, on tags of
+// its own. B must take the hold of both pools although its record names
+// credits, or func 4 could take every freed tag.
+//
+// From the release of func 0's reads every read is answered within 64
+// cycles. Only B's slot and the 16 slots of port 4 can hold a waiting head,
+// so by starve_cycles B is granted within 3 x 256 + 17 x (128 + 64 + 6 + 24)
+// = 4,542 cycles of that release.
+task automatic credit_head_on_tags();
+  localparam int LATENCY = 64;
+  int bound;
+  held_t h;
+  longint start;
+  longint func4_before;
+
+  bound = starve_cycles(LATENCY, 17);
+  $display("  head recorded on shared credits that then misses on shared tags");
+  cfg_write(0, 0, quota_word(255, 0, 2048));
+  cfg_write(0, 2, quota_word(255, 1727, 2048));
+  cfg_wait();
+  host_latency = LATENCY;
+  host_hold[0] = 1;
+  host_hold[4] = 1;
+
+  // func 4 takes both shared tags, func 0 the shared credits
+  send(4, 4, 64);
+  send(4, 4, 64);
+  wait_granted(4, 200);
+  draw_shared(0, 0, shared_free());
+  wait_cycles(20);
+  send(1, 1, 64);
+  wait_cycles(40);
+  expect_true(queued(1) == 1, $sformatf("func 1 drew a shared credit with %0d free", shared_free()));
+
+  // Func 4 keeps its port full, and its two held reads end 20 cycles apart.
+  host_hold[4] = 0;
+  feed(4, 4, 1, 1, 64, 64, 0);
+  h = take_held(4);
+  schedule_cpl(h.tag, 64, 0, cycle + 20);
+  h = take_held(4);
+  schedule_cpl(h.tag, 64, 0, cycle + 40);
+
+  // credits come back on reserved tags, the shared tags stay out
+  host_hold[0] = 0;
+  release_held(0);
+  start = cycle;
+  func4_before = func_bytes[4];
+  while (queued(1) > 0 && cycle - start < bound)
+    @(posedge clk);
+  expect_true(queued(1) == 0, $sformatf("func 1 not granted within %0d cycles while func 4 took %0d shared tags",
+                                        bound, (func_bytes[4] - func4_before) / 64));
+  if (queued(1) == 0)
+    $display("    func 1 granted %0d cycles after the credits came back, func 4 granted %0d reads meanwhile",
+             func_granted[1] - start, (func_bytes[4] - func4_before) / 64);
+
+  // give everything back
+  stop_feeds();
+  wait_idle(5000);
+  host_latency = 10;
+  cfg_write(0, 0, quota_word(0, 0, 2048));
+  cfg_write(0, 2, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Draw credits from the shared pool with held reads of func, 64 at most a read
+task automatic draw_shared(int port, int func, int credits);
+  int take;
+  while (credits > 0) begin
+    take = credits > 64 ? 64 : credits;
+    send(port, func, 64 * take);
+    credits -= take;
+  end
+  wait_granted(func, 500);
+endtask
+
+// Wait until one of the funcs is granted, and give its index
+task automatic wait_first_granted(int funcs [8], int limit, output int index);
+  int waited;
+  waited = 0;
+  index = -1;
+  while (index < 0 && waited < limit) begin
+    @(posedge clk);
+    waited++;
+    foreach (funcs[i])
+      if (index < 0 && funcs[i] >= 0 && queued(funcs[i]) == 0)
+        index = i;
+  end
+endtask
+
+// Draws of other functions beside a held head, with the pools at known
+// levels. Funcs 40 and 42 reserve all tags but two and, with the reserved
+// credits of funcs 48, 50 and 52, all credits but 578, which leaves room
+// for func 44's 64 above change 1's floor of 257. Func 40 draws shared
+// credits on its own tags, and every read is held until the test ends it.
+//
+// First func 44 holds on credits with a part of 64. A lone head misses at
+// least every 10 cycles, takes the hold within 128 cycles of its third miss
+// and keeps its part at all times after two more, so 300 cycles leave it
+// holding. Then one waiter on each port but port 1 must not pass, a draw
+// within a reservation must pass beside the held tag, the own-credit list
+// of func 52 must still be streamed, and func 44 must pass once its part is
+// free. The waiters then hold a shared tag in turn, which must go round the
+// ports in order, because the pointer steps from the last holder's slot.
+task automatic hold_probes();
+  localparam int FILLER = 40;
+  localparam int SILENT = 42;
+  localparam int HEAD = 44;
+  localparam int BESIDE = 48;
+  localparam int SPLIT = 50;
+  localparam int STREAM = 52;
+  localparam int WAITERS = 54;
+  localparam int HOLD_WAIT = 300;
+  localparam int GRANT_BOUND = 30;
+  localparam int STREAM_BOUND = 80;
+  localparam int ROUND = 100;
+  int waiter [8];
+  int order [$];
+  held_t head_read;
+  held_t beside_read;
+  held_t stream_read;
+  held_t tag_reads [$];
+  held_t h;
+  longint start;
+  int next;
+  bit round_ok;
+  string ports;
+
+  $display("  draws beside a held head");
+  cfg_write(0, FILLER, quota_word(255, 0, 2048));
+  cfg_write(0, SILENT, quota_word(245, 1310, 2048));
+  cfg_write(0, BESIDE, quota_word(0, 64, 0));
+  cfg_write(0, SPLIT, quota_word(1, 32, 2048));
+  cfg_write(0, STREAM, quota_word(9, 64, 0));
+  cfg_wait();
+  for (int f = FILLER; f < WAITERS + 8; f++)
+    host_hold[f] = 1;
+  for (int p = 0; p < 8; p++)
+    waiter[p] = p == 1 ? HEAD : WAITERS + p;
+
+  // func 52 holds its reservation, func 40 leaves 63 shared credits
+  send(6, STREAM, 4096);
+  wait_granted(STREAM, 200);
+  stream_read = take_held(STREAM);
+  draw_shared(0, FILLER, shared_free() - 63);
+
+  // the head needs 64, and its second read waits behind it
+  send(1, HEAD, 4096);
+  send(1, HEAD, 64);
+  wait_cycles(HOLD_WAIT);
+  expect_true(queued(HEAD) == 2, $sformatf("func %0d passed with %0d shared credits free", HEAD, shared_free()));
+
+  // one credit each would leave less than the held part
+  for (int p = 0; p < 8; p++)
+    if (p != 1)
+      send(p, waiter[p], 64);
+  for (int i = 0; i < 8; i++)
+    send(6, STREAM, 64);
+  wait_cycles(40);
+  for (int p = 0; p < 8; p++)
+    if (p != 1)
+      expect_true(queued(waiter[p]) == 1,
+                  $sformatf("func %0d drew a credit beside a held part of 64 with %0d free", waiter[p], shared_free()));
+  expect_true(queued(STREAM) == 8, $sformatf("func %0d has %0d reads waiting, expected 8", STREAM, queued(STREAM)));
+
+  // a reserved credit on a shared tag leaves one of the two free
+  send(7, BESIDE, 64);
+  wait_cycles(GRANT_BOUND);
+  expect_true(queued(BESIDE) == 0, $sformatf("func %0d not granted a shared tag with two free beside the hold", BESIDE));
+  if (queued(BESIDE) == 0)
+    beside_read = take_held(BESIDE);
+
+  // Its own credits back, func 52's list is streamed in turn with the
+  // waiters' replays. One scanner round, 16 replay slots for its 8 reads
+  // and the pipeline come to about 50 cycles, and 80 leaves margin.
+  schedule_cpl(stream_read.tag, 4096, 0, cycle);
+  start = cycle;
+  wait_granted(STREAM, STREAM_BOUND);
+  if (queued(STREAM) == 0)
+    $display("    func %0d streamed 8 reads within %0d cycles of its release", STREAM, func_granted[STREAM] - start);
+
+  // Bucket writes wake the held head's record, which names the read behind
+  // it, and one more credit then covers its part exactly.
+  for (int i = 0; i < 3; i++)
+    cfg_write(1, HEAD, bucket_word(16'hffff, 511, 0));
+  cfg_wait();
+  wait_cycles(40);
+  expect_true(queued(HEAD) == 2, $sformatf("func %0d passed after a bucket write with %0d shared credits free", HEAD, shared_free()));
+  give_back(FILLER, FILLER, 1, cycle);
+  start = cycle;
+  while (queued(HEAD) == 2 && cycle - start < GRANT_BOUND)
+    @(posedge clk);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d not granted within %0d cycles of its part coming free", HEAD, GRANT_BOUND));
+  for (int p = 0; p < 8; p++)
+    if (p != 1)
+      expect_true(queued(waiter[p]) == 1, $sformatf("func %0d passed with the held part taken", waiter[p]));
+  if (queued(HEAD) == 1)
+    head_read = take_held(HEAD);
+
+  // With the credits back, every waiter misses on the shared tags.
+  release_held(FILLER);
+  wait_cycles(HOLD_WAIT);
+
+  // A split draw beside a head held on tags may leave the pool empty.
+  draw_shared(0, FILLER, shared_free() - 32);
+  send(2, SPLIT, 4096);
+  wait_cycles(GRANT_BOUND);
+  expect_true(queued(SPLIT) == 0,
+              $sformatf("func %0d not granted 32 shared credits with 32 free beside a head held on tags", SPLIT));
+
+  // The pool is now empty, so the holder misses on one credit. Two credits
+  // back at the decision of a one-credit read of func 40 leave that one free.
+  wait_cycles(30);
+  @(negedge clk);
+  #(period_ns * clk_scale / 4.0);
+  start = cycle;
+  schedule_cpl(head_read.tag, 128, 0, start + 5);
+  repeat (2) @(negedge clk);
+  #(period_ns * clk_scale / 4.0);
+  send(0, FILLER, 64);
+  wait_cycles(GRANT_BOUND);
+  expect_true(queued(FILLER) == 0, $sformatf("func %0d not granted a credit that left the held credit free", FILLER));
+  release_held(FILLER);
+  release_held(SPLIT);
+  wait_cycles(40);
+
+  // free the shared tags one at a time, each going to a waiter's read
+  tag_reads.push_back(beside_read);
+  tag_reads.push_back(head_read);
+  for (int i = 0; i < 8; i++) begin
+    h = tag_reads.pop_front();
+    schedule_cpl(h.tag, h.len, 0, cycle);
+    wait_first_granted(waiter, ROUND, next);
+    if (next < 0) begin
+      model.fail($sformatf("no waiter granted within %0d cycles of a free shared tag", ROUND));
+      break;
+    end
+    order.push_back(next);
+    tag_reads.push_back(take_held(waiter[next]));
+    waiter[next] = -1;
+    wait_cycles(ROUND);
+  end
+  foreach (tag_reads[i])
+    held_q.push_back(tag_reads[i]);
+  round_ok = order.size() == 8;
+  ports = "";
+  foreach (order[i]) begin
+    if (order[i] != (order[0] + i) % 8)
+      round_ok = 0;
+    ports = $sformatf("%s %0d", ports, order[i]);
+  end
+  $display("    shared tags taken by the waiters of ports%s", ports);
+  expect_true(round_ok, $sformatf("waiters of ports%s took the shared tags out of port order", ports));
+
+  // give everything back
+  for (int f = FILLER; f < WAITERS + 8; f++)
+    host_hold[f] = 0;
+  release_held();
+  wait_idle(5000);
+  cfg_write(0, FILLER, quota_word(0, 0, 2048));
+  cfg_write(0, SILENT, quota_word(0, 0, 2048));
+  cfg_write(0, BESIDE, quota_word(0, 0, 2048));
+  cfg_write(0, SPLIT, quota_word(0, 0, 2048));
+  cfg_write(0, STREAM, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// A head that takes the hold keeps 64 credits until its first replay under
+// the hold misses, here on a shared tag, which sets its part to none. Func
+// 46 holds both shared tags and func 47 waits for one, while func 40
+// streams 64-byte reads on its own tags with 60 shared credits free, so
+// every such read leaves less than 64. The reads decided while that first
+// replay is in flight must be held back, and one of them must therefore
+// wait far longer than the 8 cycles of a read that passes.
+task automatic hold_take();
+  localparam int STREAM_CYCLES = 400;
+  localparam int PASS_LATENCY = 16;
+  longint worst;
+
+  $display("  credits held from the take of a hold to the first miss");
+  cfg_write(0, 40, quota_word(255, 0, 2048));
+  cfg_write(0, 42, quota_word(255, 1727, 2048));
+  cfg_wait();
+  host_hold[40] = 1;
+  host_hold[46] = 1;
+  host_hold[47] = 1;
+  send(4, 46, 64);
+  send(4, 46, 64);
+  wait_granted(46, 200);
+  draw_shared(0, 40, shared_free() - 60);
+
+  // the head waits on a tag, then the reads stream past it
+  host_hold[40] = 0;
+  host_latency = 8;
+  send(1, 47, 64);
+  wait_cycles(20);
+  expect_true(queued(47) == 1, "func 47 drew a shared tag with none free");
+  model.latency_max = 0;
+  feed(0, 40, 1, 1, 64, 64, 0);
+  wait_cycles(STREAM_CYCLES);
+  stop_feeds();
+  wait_granted(40, 500);
+  worst = model.latency_max - 1;
+  $display("    func 40 waited at most %0d cycles for a grant beside the hold", worst);
+  expect_true(worst > PASS_LATENCY,
+              $sformatf("no read of func 40 held back while func 47 took the hold, the longest waited %0d cycles", worst));
+
+  // give everything back
+  host_hold[40] = 0;
+  host_hold[46] = 0;
+  host_hold[47] = 0;
+  host_latency = 10;
+  release_held();
+  wait_idle(3000);
+  cfg_write(0, 40, quota_word(0, 0, 2048));
+  cfg_write(0, 42, quota_word(0, 0, 2048));
   cfg_wait();
 endtask
 
