@@ -180,10 +180,11 @@ MUTANTS = [
         "replace": "token_amount[k] <= 13'(MAX_PART);",
     },
     {
-        "name": "amount_kept_after_tag_miss",
+        "name": "amount_zeroed_after_tag_miss",
         "file": "rtl/rtp_defer.sv",
-        "find": "        end else if (oc_wake == WAKE_TAG) begin\n          token_amount[k] <= '0;",
-        "replace": "        end else if (oc_wake == WAKE_TAG) begin\n          token_amount[k] <= token_amount[k];",
+        "find": "          token_amount[k] <= 13'(oc_count);\n        end\n",
+        "replace": "          token_amount[k] <= 13'(oc_count);\n        end else if (oc_wake == WAKE_TAG) begin\n"
+                   "          token_amount[k] <= '0;\n        end\n",
     },
     {
         "name": "hold_ends_at_miss",
@@ -196,8 +197,94 @@ MUTANTS = [
     {
         "name": "held_head_not_first",
         "file": "rtl/rtp_defer.sv",
-        "find": "token_spec = spec_free && token_ready[TOKEN_SHARED];",
-        "replace": "token_spec = spec_free && token_ready[TOKEN_SHARED] && !scan_live;",
+        "find": "token_spec = spec_free && token_ready[TOKEN_SHARED] && token_covered;",
+        "replace": "token_spec = spec_free && token_ready[TOKEN_SHARED] && token_covered && !scan_live;",
+    },
+
+    # replays of a shared-pool wait only while its pool is live
+    {
+        "name": "credit_window_never_reloaded",
+        "file": "rtl/rtp_defer.sv",
+        "find": "if (rst_q || rel_shared_credit) begin",
+        "replace": "if (rst_q) begin",
+    },
+    {
+        "name": "tag_window_never_reloaded",
+        "file": "rtl/rtp_defer.sv",
+        "find": "if (rst_q || rel_shared_tag) begin",
+        "replace": "if (rst_q) begin",
+    },
+    {
+        "name": "credit_window_always_open",
+        "file": "rtl/rtp_defer.sv",
+        "find": "credit_window <= credit_window - 8'd1;",
+        "replace": "credit_window <= credit_window;",
+    },
+    {
+        "name": "tag_window_always_open",
+        "file": "rtl/rtp_defer.sv",
+        "find": "tag_window <= tag_window - 8'd1;",
+        "replace": "tag_window <= tag_window;",
+    },
+    {
+        "name": "credit_window_on_tag_release",
+        "file": "rtl/rtp_defer.sv",
+        "find": "if (rst_q || rel_shared_credit) begin",
+        "replace": "if (rst_q || rel_shared_tag) begin",
+    },
+    {
+        "name": "credit_window_on_any_release",
+        "file": "rtl/rtp_admit.sv",
+        "find": ".rel_shared_credit (rel_valid && (rel_shared_credits != '0)),",
+        "replace": ".rel_shared_credit (rel_valid),",
+    },
+    {
+        "name": "credit_live_strict_compare",
+        "file": "rtl/rtp_defer.sv",
+        "find": "(13'(sc_free) >= scan_a);",
+        "replace": "(13'(sc_free) > scan_a);",
+    },
+    {
+        "name": "credit_live_window_only",
+        "file": "rtl/rtp_defer.sv",
+        "find": "assign credit_live = (credit_window != '0) || (13'(sc_free) >= scan_a);",
+        "replace": "assign credit_live = (credit_window != '0);",
+    },
+    {
+        "name": "tag_live_window_only",
+        "file": "rtl/rtp_defer.sv",
+        "find": "assign tag_live = (tag_window != '0) || (st_free != '0);",
+        "replace": "assign tag_live = (tag_window != '0);",
+    },
+    {
+        "name": "scan_covered_inverted",
+        "file": "rtl/rtp_defer.sv",
+        "find": "scan_spec = spec_free && !token_spec && scan_covered;",
+        "replace": "scan_spec = spec_free && !token_spec && !scan_covered;",
+    },
+    {
+        "name": "scan_stalls_when_uncovered",
+        "file": "rtl/rtp_defer.sv",
+        "find": "scan_consume = scan_spec || !scan_covered;",
+        "replace": "scan_consume = scan_spec;",
+    },
+    {
+        "name": "held_head_without_live_test",
+        "file": "rtl/rtp_defer.sv",
+        "find": "token_spec = spec_free && token_ready[TOKEN_SHARED] && token_covered;",
+        "replace": "token_spec = spec_free && token_ready[TOKEN_SHARED];",
+    },
+    {
+        "name": "token_covered_strict_compare",
+        "file": "rtl/rtp_defer.sv",
+        "find": "(13'(sc_free) >= token_amount[TOKEN_SHARED])",
+        "replace": "(13'(sc_free) > token_amount[TOKEN_SHARED])",
+    },
+    {
+        "name": "token_covered_no_tag_live",
+        "file": "rtl/rtp_defer.sv",
+        "find": "(13'(sc_free) >= token_amount[TOKEN_SHARED])) && tag_live;",
+        "replace": "(13'(sc_free) >= token_amount[TOKEN_SHARED]));",
     },
 
     # configuration wake of a record on its way
