@@ -153,12 +153,13 @@ task automatic slow_phase(string name, int len, int latency);
 endtask
 
 // Bound on the wait of a read that heads its list on the shared pool: three
-// scanner rounds of 256 cycles to be starved, then one hold of each slot
-// that can hold a waiting head, each after at most 128 cycles of the pointer
-// and lasting one round trip and 24 cycles. At 64 cycles and 128 slots it is
-// 29,184.
-function automatic int starve_cycles(int latency, int holds = 128);
-  return 3 * 256 + holds * (128 + latency + RELEASE_DELAY + 24);
+// scanner rounds to be starved, then one hold of each slot that can hold a
+// waiting head, each after at most 128 cycles of the pointer and lasting one
+// round trip and 24 cycles. A round takes 40 cycles a slot whose list is
+// streamed, 5,120 for 128 slots, so at 64 cycles the bound is 43,776. A case
+// in which no list is streamed can give a round of two cycles a slot.
+function automatic int starve_cycles(int latency, int holds = 128, int round = 128 * 40);
+  return 3 * round + holds * (128 + latency + RELEASE_DELAY + 24);
 endfunction
 
 // Ports 0 to 3 stream 256-byte reads and ports 4 to 7 4 KB reads. At equal
@@ -1885,8 +1886,9 @@ endtask
 //
 // From the release of func 0's reads every read is answered within 64
 // cycles. Only B's slot and the 16 slots of port 4 can hold a waiting head,
-// so by starve_cycles B is granted within 3 x 256 + 17 x (128 + 64 + 6 + 24)
-// = 4,542 cycles of that release.
+// and every one of them waits on a shared pool, so no list is streamed and a
+// round is 256 cycles. By starve_cycles B is granted within 3 x 256 + 17 x
+// (128 + 64 + 6 + 24) = 4,542 cycles of that release.
 task automatic credit_head_on_tags();
   localparam int LATENCY = 64;
   int bound;
@@ -1894,7 +1896,7 @@ task automatic credit_head_on_tags();
   longint start;
   longint func4_before;
 
-  bound = starve_cycles(LATENCY, 17);
+  bound = starve_cycles(LATENCY, 17, 256);
   $display("  head recorded on shared credits that then misses on shared tags");
   cfg_write(0, 0, quota_word(255, 0, 2048));
   cfg_write(0, 2, quota_word(255, 1727, 2048));
