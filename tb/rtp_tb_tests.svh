@@ -1683,6 +1683,7 @@ task automatic test_shared();
   credit_head_on_tags();
   hold_probes();
   hold_take();
+  drained_pool();
 endtask
 
 // Shared pool holds
@@ -2196,6 +2197,77 @@ task automatic hold_take();
   wait_idle(3000);
   cfg_write(0, 40, quota_word(0, 0, 2048));
   cfg_write(0, 42, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Funcs 10 to 16 reserve 64 credits each, and 25 held 4 KB reads of func 84
+// take the other 1,600. A 4 KB read of func 90 then waits on a pool that
+// nothing gives back, while ports 0 to 6 stream reads within their
+// reservations, which return no shared credits. Replays of that read would
+// take the admission slots of the stream. Func 16 then gives up its
+// reservation, which frees exactly 64 shared credits with no release, and a
+// waiting 4 KB read must be replayed and granted.
+task automatic drained_pool();
+  localparam int WINDOW = 4000;
+  localparam int BOUND = 300;
+  real rate;
+  real cpl_rate;
+  int waiting;
+  longint start;
+
+  $display("  4 KB read on a drained pool beside reads within their reservations");
+  for (int f = 10; f <= 16; f++)
+    cfg_write(0, f, quota_word(0, 64, 64));
+  cfg_wait();
+  host_latency = 12;
+
+  // drain the shared pool with held reads
+  host_hold[84] = 1;
+  for (int i = 0; i < 25; i++)
+    send(7, 84, 4096);
+  start = cycle;
+  while (queued(84) > 0 && cycle - start < 2000)
+    @(posedge clk);
+  wait_cycles(100);
+  $display("    %0d reads of func 84 granted, %0d shared credits free", 25 - queued(84), shared_free());
+
+  // stream within the reservations, then add the large read
+  for (int p = 0; p < 7; p++)
+    feed(p, 10 + p, 1, 1, 64, 64, 0);
+  wait_cycles(300);
+  send(7, 90, 4096);
+  wait_cycles(300);
+  expect_true(queued(90) == 1, "func 90 granted with the shared pool drained");
+
+  // grant rate while the read waits
+  measure(WINDOW, rate, cpl_rate);
+  $display("    %0.4f grants a cycle over %0d cycles with func 90 waiting", rate, WINDOW);
+  expect_true(queued(90) == 1, "func 90 granted with the shared pool drained");
+  expect_true(rate >= 0.998, $sformatf("%0.4f grants a cycle beside a read waiting on a drained pool, below 0.998", rate));
+
+  // free 64 shared credits by a reservation write
+  feed_on[6] = 0;
+  wait_granted(16, 200);
+  wait_cycles(100);
+  waiting = queued(84) + queued(90);
+  cfg_write(0, 16, quota_word(0, 0, 64));
+  cfg_wait();
+  start = cycle;
+  while (queued(84) + queued(90) == waiting && cycle - start < BOUND)
+    @(posedge clk);
+  expect_true(queued(84) + queued(90) < waiting,
+              $sformatf("no waiting 4 KB read granted within %0d cycles of 64 shared credits freed by a write", BOUND));
+  if (queued(84) + queued(90) < waiting)
+    $display("    a waiting 4 KB read granted %0d cycles after the write", cycle - start);
+
+  // give everything back
+  stop_feeds();
+  host_hold[84] = 0;
+  release_held();
+  wait_idle(5000);
+  host_latency = 10;
+  for (int f = 10; f <= 16; f++)
+    cfg_write(0, f, quota_word(0, 0, 2048));
   cfg_wait();
 endtask
 
