@@ -2021,15 +2021,19 @@ task automatic hold_probes();
   for (int p = 0; p < 8; p++)
     waiter[p] = p == 1 ? HEAD : WAITERS + p;
 
-  // func 52 holds its reservation, func 40 leaves 63 shared credits
+  // func 52 holds its reservation, func 40 leaves 62 shared credits
   send(6, STREAM, 4096);
   wait_granted(STREAM, 200);
   stream_read = take_held(STREAM);
-  draw_shared(0, FILLER, shared_free() - 63);
+  draw_shared(0, FILLER, shared_free() - 62);
 
-  // the head needs 64, and its second read waits behind it
+  // The head needs 64, and its second read waits behind it. One credit
+  // back leaves 63 free and keeps the pool live long enough for the head
+  // to miss its way to the hold.
   send(1, HEAD, 4096);
   send(1, HEAD, 64);
+  wait_cycles(20);
+  give_back(FILLER, FILLER, 1, cycle);
   wait_cycles(HOLD_WAIT);
   expect_true(queued(HEAD) == 2, $sformatf("func %0d passed with %0d shared credits free", HEAD, shared_free()));
 
