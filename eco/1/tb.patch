@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index c2f4527..ef9ada1 100644
+index 4f92ab3..2c06776 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,6 +26,13 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
@@ -195,7 +195,7 @@ index b84347f..644a173 100644
        "workload": test_workload();
        "latency": test_latency();
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index 965aa99..0f95ef8 100644
+index 3604c63..236ca54 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
 @@ -59,9 +59,10 @@ task automatic test_slowhost();
@@ -237,7 +237,7 @@ index 965aa99..0f95ef8 100644
    expect_true(rate >= 0.98 * bound, $sformatf("%s: %0.4f grants a cycle, %0d reads in flight allow %0.4f",
                                                 name, rate, reads, bound));
  endtask
-@@ -179,6 +185,7 @@ task automatic slow_mix(string name, int latency);
+@@ -180,6 +186,7 @@ task automatic slow_mix(string name, int latency);
    real credit_rate;
    real rate;
    real cpl_rate;
@@ -245,7 +245,7 @@ index 965aa99..0f95ef8 100644
  
    // credits a cycle that the pool and one grant a cycle allow
    round_grants = 0;
-@@ -204,9 +211,12 @@ task automatic slow_mix(string name, int latency);
+@@ -205,9 +212,12 @@ task automatic slow_mix(string name, int latency);
      feed(p, p, 32, 8, lens[p], lens[p], 0);
    warm_up(name, trip);
    credits_before = credit_count;
@@ -258,7 +258,7 @@ index 965aa99..0f95ef8 100644
    drain_slow();
    large_watch = 0;
    $display("    %0d reads of 4 KB granted at most %0d cycles after acceptance or the grant before, the bound is %0d",
-@@ -215,6 +225,7 @@ task automatic slow_mix(string name, int latency);
+@@ -216,6 +226,7 @@ task automatic slow_mix(string name, int latency);
    $display("FIGURE slowhost_%s_credit_rate %0.3f", name, credit_rate);
    $display("FIGURE slowhost_%s_bound %0.3f", name, bound);
    $display("FIGURE slowhost_%s_large_wait %0d", name, large_wait_max);
@@ -266,7 +266,7 @@ index 965aa99..0f95ef8 100644
    expect_true(credit_rate >= 0.98 * bound, $sformatf("%s: %0.3f credits a cycle, the bound is %0.3f",
                                                        name, credit_rate, bound));
    expect_true(large_grants > 0, $sformatf("%s: no 4 KB read granted", name));
-@@ -1646,10 +1657,14 @@ task automatic test_shared();
+@@ -1647,10 +1658,14 @@ task automatic test_shared();
    cfg_write(0, 82, quota_word(0, 0, 2048));
    cfg_wait();
  
@@ -283,7 +283,7 @@ index 965aa99..0f95ef8 100644
      send(0, 84, 4096);
    wait_granted(84, 4000);
    for (int p = 1; p < 5; p++) begin
-@@ -1686,6 +1701,11 @@ endtask
+@@ -1688,6 +1703,11 @@ endtask
  
  // Shared pool holds
  
@@ -295,7 +295,7 @@ index 965aa99..0f95ef8 100644
  function automatic int shared_free();
    return model.shared_cred_capacity() - model.shared_cred_held;
  endfunction
-@@ -1903,11 +1923,11 @@ task automatic credit_head_on_tags();
+@@ -1906,11 +1926,11 @@ task automatic credit_head_on_tags();
    host_hold[0] = 1;
    host_hold[4] = 1;
  
@@ -309,21 +309,21 @@ index 965aa99..0f95ef8 100644
    wait_cycles(20);
    send(1, 1, 64);
    wait_cycles(40);
-@@ -2018,11 +2038,11 @@ task automatic hold_probes();
+@@ -2021,11 +2041,11 @@ task automatic hold_probes();
    for (int p = 0; p < 8; p++)
      waiter[p] = p == 1 ? HEAD : WAITERS + p;
  
--  // func 52 holds its reservation, func 40 leaves 63 shared credits
-+  // func 52 holds its reservation, func 40 leaves 63 shared credits above the floor
+-  // func 52 holds its reservation, func 40 leaves 62 shared credits
++  // func 52 holds its reservation, func 40 leaves 62 shared credits above the floor
    send(6, STREAM, 4096);
    wait_granted(STREAM, 200);
    stream_read = take_held(STREAM);
--  draw_shared(0, FILLER, shared_free() - 63);
-+  draw_shared(0, FILLER, shared_free() - 63 - floor_credits());
+-  draw_shared(0, FILLER, shared_free() - 62);
++  draw_shared(0, FILLER, shared_free() - 62 - floor_credits());
  
-   // the head needs 64, and its second read waits behind it
-   send(1, HEAD, 4096);
-@@ -2081,7 +2101,7 @@ task automatic hold_probes();
+   // The head needs 64, and its second read waits behind it. One credit
+   // back leaves 63 free and keeps the pool live long enough for the head
+@@ -2089,7 +2109,7 @@ task automatic hold_probes();
    wait_cycles(HOLD_WAIT);
  
    // A split draw beside a head held on tags may leave the pool empty.
@@ -332,7 +332,7 @@ index 965aa99..0f95ef8 100644
    send(2, SPLIT, 4096);
    wait_cycles(GRANT_BOUND);
    expect_true(queued(SPLIT) == 0,
-@@ -2166,7 +2186,7 @@ task automatic hold_take();
+@@ -2174,7 +2194,7 @@ task automatic hold_take();
    send(4, 46, 64);
    send(4, 46, 64);
    wait_granted(46, 200);
@@ -341,7 +341,7 @@ index 965aa99..0f95ef8 100644
  
    // the head waits on a tag, then the reads stream past it
    host_hold[40] = 0;
-@@ -2339,3 +2359,196 @@ task automatic test_order();
+@@ -2418,3 +2438,196 @@ task automatic test_order();
    stop_feeds();
    rsp_random = 0;
  endtask
