@@ -119,3 +119,44 @@ reason and the target still fails.
 Sign-off's bench check then ran on commit 80618dc and measured 32.2 s of
 RTL simulation (``rtl_simulation_s``) with the machine lightly loaded.
 Each of the 12 runs passes on the base and on both change revisions.
+
+Against the live-pool rule
+--------------------------
+
+Commits fa9afcd and eb4c307 launch a speculative replay of a shared-pool
+wait only while its pool is live, and keep the held part after a tag miss.
+The list was brought to that RTL at commit 68b38b7. ``held_head_not_first``
+now edits the relaunch that carries the live test, and
+``amount_kept_after_tag_miss``, which the RTL now matches, became
+``amount_zeroed_after_tag_miss``. Fourteen mutants of the credit and tag
+windows, the covered tests and the ``sc_free`` compares were added, 59 in
+all.
+
+No table could be taken. ``make replay-mutants`` first runs the unmutated
+copy, and on the current RTL the ``shared`` run fails, because its hold
+cases were written for heads that are replayed on a drained pool::
+
+    ERROR replay_mutants: the unmutated copy fails shared, see .../unmutated/runs
+
+The hold probes' head now gets one credit back after it fails, which keeps
+its pool live while it misses its way to the hold, and those probes pass.
+Two checks still fail on the base and on both change revisions:
+
+- the shared tags freed one at a time reach the waiters of ports 5 2 3 4 6
+  7 0 1 (7 2 3 4 5 6 0 1 with the changes), so the first tag goes to a
+  waiter ahead of the pointer's holder;
+- no one-credit read of func 40 is held back while func 47 takes the hold
+  on a tag (longest wait 8 cycles).
+
+The survivors of the earlier runs are therefore still open, and so are the
+new mutants. A new case in ``shared`` (a 4 KB read on a drained pool beside
+reads within their reservations) gives 0.9988 grants a cycle on the base,
+and 0.7775 on both change revisions, whose live test compares the free
+credits without the floor of 257.
+
+============== ======== =========== ===========
+Run            Base     Change 1    Change 2
+============== ======== =========== ===========
+``shared``     fails    fails       fails
+other 11 runs  pass     pass        pass
+============== ======== =========== ===========
