@@ -161,6 +161,6 @@ Run            Base     Change 1    Change 2
 other 11 runs  pass     pass        pass
 ============== ======== =========== ===========
 
-Sign-off's bench check on commit d4d66f6 measured 40.6 s of RTL simulation
+Sign-off's bench check on commit 2d1e39f measured 40.6 s of RTL simulation
 (``rtl_simulation_s``) on a loaded machine, above the 40 s target, and
 failed on ``shared`` as above.
