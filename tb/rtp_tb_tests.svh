@@ -153,12 +153,13 @@ task automatic slow_phase(string name, int len, int latency);
 endtask
 
 // Bound on the wait of a read that heads its list on the shared pool: three
-// scanner rounds of 256 cycles to be starved, then one hold of each slot
-// that can hold a waiting head, each after at most 128 cycles of the pointer
-// and lasting one round trip and 24 cycles. At 64 cycles and 128 slots it is
-// 29,184.
-function automatic int starve_cycles(int latency, int holds = 128);
-  return 3 * 256 + holds * (128 + latency + RELEASE_DELAY + 24);
+// scanner rounds to be starved, then one hold of each slot that can hold a
+// waiting head, each after at most 128 cycles of the pointer and lasting one
+// round trip and 24 cycles. A round takes 40 cycles a slot whose list is
+// streamed, 5,120 for 128 slots, so at 64 cycles the bound is 43,776. A case
+// in which no list is streamed can give a round of two cycles a slot.
+function automatic int starve_cycles(int latency, int holds = 128, int round = 128 * 40);
+  return 3 * round + holds * (128 + latency + RELEASE_DELAY + 24);
 endfunction
 
 // Ports 0 to 3 stream 256-byte reads and ports 4 to 7 4 KB reads. At equal
@@ -1682,6 +1683,7 @@ task automatic test_shared();
   credit_head_on_tags();
   hold_probes();
   hold_take();
+  drained_pool();
 endtask
 
 // Shared pool holds
@@ -1885,8 +1887,9 @@ endtask
 //
 // From the release of func 0's reads every read is answered within 64
 // cycles. Only B's slot and the 16 slots of port 4 can hold a waiting head,
-// so by starve_cycles B is granted within 3 x 256 + 17 x (128 + 64 + 6 + 24)
-// = 4,542 cycles of that release.
+// and every one of them waits on a shared pool, so no list is streamed and a
+// round is 256 cycles. By starve_cycles B is granted within 3 x 256 + 17 x
+// (128 + 64 + 6 + 24) = 4,542 cycles of that release.
 task automatic credit_head_on_tags();
   localparam int LATENCY = 64;
   int bound;
@@ -1894,7 +1897,7 @@ task automatic credit_head_on_tags();
   longint start;
   longint func4_before;
 
-  bound = starve_cycles(LATENCY, 17);
+  bound = starve_cycles(LATENCY, 17, 256);
   $display("  head recorded on shared credits that then misses on shared tags");
   cfg_write(0, 0, quota_word(255, 0, 2048));
   cfg_write(0, 2, quota_word(255, 1727, 2048));
@@ -2018,15 +2021,19 @@ task automatic hold_probes();
   for (int p = 0; p < 8; p++)
     waiter[p] = p == 1 ? HEAD : WAITERS + p;
 
-  // func 52 holds its reservation, func 40 leaves 63 shared credits
+  // func 52 holds its reservation, func 40 leaves 62 shared credits
   send(6, STREAM, 4096);
   wait_granted(STREAM, 200);
   stream_read = take_held(STREAM);
-  draw_shared(0, FILLER, shared_free() - 63);
+  draw_shared(0, FILLER, shared_free() - 62);
 
-  // the head needs 64, and its second read waits behind it
+  // The head needs 64, and its second read waits behind it. One credit
+  // back leaves 63 free and keeps the pool live long enough for the head
+  // to miss its way to the hold.
   send(1, HEAD, 4096);
   send(1, HEAD, 64);
+  wait_cycles(20);
+  give_back(FILLER, FILLER, 1, cycle);
   wait_cycles(HOLD_WAIT);
   expect_true(queued(HEAD) == 2, $sformatf("func %0d passed with %0d shared credits free", HEAD, shared_free()));
 
@@ -2194,6 +2201,77 @@ task automatic hold_take();
   wait_idle(3000);
   cfg_write(0, 40, quota_word(0, 0, 2048));
   cfg_write(0, 42, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Funcs 10 to 16 reserve 64 credits each, and 25 held 4 KB reads of func 84
+// take the other 1,600. A 4 KB read of func 90 then waits on a pool that
+// nothing gives back, while ports 0 to 6 stream reads within their
+// reservations, which return no shared credits. Replays of that read would
+// take the admission slots of the stream. Func 16 then gives up its
+// reservation, which frees exactly 64 shared credits with no release, and a
+// waiting 4 KB read must be replayed and granted.
+task automatic drained_pool();
+  localparam int WINDOW = 4000;
+  localparam int BOUND = 300;
+  real rate;
+  real cpl_rate;
+  int waiting;
+  longint start;
+
+  $display("  4 KB read on a drained pool beside reads within their reservations");
+  for (int f = 10; f <= 16; f++)
+    cfg_write(0, f, quota_word(0, 64, 64));
+  cfg_wait();
+  host_latency = 12;
+
+  // drain the shared pool with held reads
+  host_hold[84] = 1;
+  for (int i = 0; i < 25; i++)
+    send(7, 84, 4096);
+  start = cycle;
+  while (queued(84) > 0 && cycle - start < 2000)
+    @(posedge clk);
+  wait_cycles(100);
+  $display("    %0d reads of func 84 granted, %0d shared credits free", 25 - queued(84), shared_free());
+
+  // stream within the reservations, then add the large read
+  for (int p = 0; p < 7; p++)
+    feed(p, 10 + p, 1, 1, 64, 64, 0);
+  wait_cycles(300);
+  send(7, 90, 4096);
+  wait_cycles(300);
+  expect_true(queued(90) == 1, "func 90 granted with the shared pool drained");
+
+  // grant rate while the read waits
+  measure(WINDOW, rate, cpl_rate);
+  $display("    %0.4f grants a cycle over %0d cycles with func 90 waiting", rate, WINDOW);
+  expect_true(queued(90) == 1, "func 90 granted with the shared pool drained");
+  expect_true(rate >= 0.998, $sformatf("%0.4f grants a cycle beside a read waiting on a drained pool, below 0.998", rate));
+
+  // free 64 shared credits by a reservation write
+  feed_on[6] = 0;
+  wait_granted(16, 200);
+  wait_cycles(100);
+  waiting = queued(84) + queued(90);
+  cfg_write(0, 16, quota_word(0, 0, 64));
+  cfg_wait();
+  start = cycle;
+  while (queued(84) + queued(90) == waiting && cycle - start < BOUND)
+    @(posedge clk);
+  expect_true(queued(84) + queued(90) < waiting,
+              $sformatf("no waiting 4 KB read granted within %0d cycles of 64 shared credits freed by a write", BOUND));
+  if (queued(84) + queued(90) < waiting)
+    $display("    a waiting 4 KB read granted %0d cycles after the write", cycle - start);
+
+  // give everything back
+  stop_feeds();
+  host_hold[84] = 0;
+  release_held();
+  wait_idle(5000);
+  host_latency = 10;
+  for (int f = 10; f <= 16; f++)
+    cfg_write(0, f, quota_word(0, 0, 2048));
   cfg_wait();
 endtask
 
