@@ -1,5 +1,5 @@
 diff --git a/rtl/rtp_admit.sv b/rtl/rtp_admit.sv
-index 92ba2fd..fbb72f7 100644
+index aaad342..7589506 100644
 --- a/rtl/rtp_admit.sv
 +++ b/rtl/rtp_admit.sv
 @@ -682,21 +682,25 @@ module rtp_admit
@@ -35,6 +35,25 @@ index 92ba2fd..fbb72f7 100644
    assign tag_beside = (st_avail > 10'd1);
    assign credit_blocked = blk_credit && (blk_credit_func != func3) && (shared_need != '0) && !credit_beside;
    assign tag_blocked = blk_tag && (blk_tag_func != func3) && shared_tag && !tag_beside;
+diff --git a/rtl/rtp_defer.sv b/rtl/rtp_defer.sv
+index ab603cc..ed50002 100644
+--- a/rtl/rtp_defer.sv
++++ b/rtl/rtp_defer.sv
+@@ -729,10 +729,12 @@ module rtp_defer
+   logic       scan_covered;
+   logic       token_covered;
+ 
+-  assign credit_live = (credit_window != '0) || (13'(sc_free) >= scan_a);
++  // The floor's 257 credits count against the part, as in admission.
++  assign credit_live = (credit_window != '0) || (14'(sc_free) >= (14'(scan_a) + 14'(SHARED_FLOOR + 1)));
+   assign tag_live = (tag_window != '0) || (st_free != '0);
+   assign scan_covered = (scan_kind == WAKE_CREDIT) ? credit_live : ((scan_kind == WAKE_TAG) ? tag_live : 1'b1);
+-  assign token_covered = ((credit_window != '0) || (13'(sc_free) >= token_amount[TOKEN_SHARED])) && tag_live;
++  assign token_covered = ((credit_window != '0)
++                          || (14'(sc_free) >= (14'(token_amount[TOKEN_SHARED]) + 14'(SHARED_FLOOR + 1)))) && tag_live;
+ 
+   always_ff @(posedge clk) begin
+     if (rst_q || rel_shared_credit) begin
 diff --git a/rtl/rtp_pkg.sv b/rtl/rtp_pkg.sv
 index 3014d0b..57c3e7e 100644
 --- a/rtl/rtp_pkg.sv

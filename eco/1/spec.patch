@@ -26,7 +26,7 @@ index afcc6aa..afd82b4 100644
       - The request is decided with the old values if it reaches admission
         before the write's slot, and with the new ones otherwise. For a
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 1a779a2..dbed3d7 100644
+index 1a779a2..b032ff8 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -197,16 +197,21 @@ whole block.
@@ -109,7 +109,7 @@ index 1a779a2..dbed3d7 100644
  
  =============================== ===== ====== ==================================
  Port group                      In    Out    Internal budget (derived)
-@@ -954,3 +959,62 @@ mix, in credits a cycle         64        70        7.53      7.53
+@@ -954,3 +959,66 @@ mix, in credits a cycle         64        70        7.53      7.53
  
  The bounds are in grants a cycle except for the mix. The testbench
  measures each case and holds it to 0.98 of its bound.
@@ -154,6 +154,8 @@ index 1a779a2..dbed3d7 100644
 +                   ``excess + 257 <= sc_reach``, or when ``c + 257 <= sc_avail``.
 +                   The compares beside a hold take the same 257 with the held
 +                   part: ``excess + 257 + s`` and ``c + 257 + s``
++``rtp_defer.sv``   a part is covered for a replay when ``SC`` reaches
++                   ``s + 257``, for the scanner's head and the held head
 +================== ============================================================
 +
 +The floor replaces the two compares of ``sc_ok`` rather than adding a
@@ -169,6 +171,8 @@ index 1a779a2..dbed3d7 100644
 +loop thus gains one input on the OR after the compares, less than the
 +compare and AND that the 60 ps reserve was kept for. The compares beside a
 +hold take their 257 on the same registered operands, so they keep their
-+length too. The deferred store's test of a live pool stays as it is: it
-+only gates replays, and a replay that meets the floor misses. No flip-flop
-+is added.
++length too. The deferred store's test of a live pool takes the floor as
++well: a part counts as covered when ``SC`` reaches ``s + 257``, or a
++drained pool held at the floor would keep replays taking admission slots.
++The 257 goes to the recorded part's side of each compare. No flip-flop is
++added.

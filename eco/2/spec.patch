@@ -13,7 +13,7 @@ index afd82b4..b2af613 100644
         above a lowered cap is cut to the cap.
  ====== =====================================================================
 diff --git a/doc/plan.rst b/doc/plan.rst
-index dbed3d7..04a54b6 100644
+index b032ff8..8608a92 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -22,7 +22,8 @@ Data flow
@@ -56,10 +56,10 @@ index dbed3d7..04a54b6 100644
  Admission
  ---------
  
-@@ -1018,3 +1026,27 @@ hold take their 257 on the same registered operands, so they keep their
- length too. The deferred store's test of a live pool stays as it is: it
- only gates replays, and a replay that meets the floor misses. No flip-flop
- is added.
+@@ -1022,3 +1030,27 @@ well: a part counts as covered when ``SC`` reaches ``s + 257``, or a
+ drained pool held at the floor would keep replays taking admission slots.
+ The 257 goes to the recorded part's side of each compare. No flip-flop is
+ added.
 +
 +Rounded byte charge
 +~~~~~~~~~~~~~~~~~~~
