@@ -1985,6 +1985,9 @@ endtask
 // of func 52 must still be streamed, and func 44 must pass once its part is
 // free. The waiters then hold a shared tag in turn, which must go round the
 // ports in order, because the pointer steps from the last holder's slot.
+// Each release reopens the tag pool for 255 cycles, and the next tag is
+// freed 160 cycles after a grant, which covers the pointer's 128 cycles and
+// the next holder's two misses of 8.
 task automatic hold_probes();
   localparam int FILLER = 40;
   localparam int SILENT = 42;
@@ -1996,7 +1999,7 @@ task automatic hold_probes();
   localparam int HOLD_WAIT = 300;
   localparam int GRANT_BOUND = 30;
   localparam int STREAM_BOUND = 80;
-  localparam int ROUND = 100;
+  localparam int ROUND = 160;
   int waiter [8];
   int order [$];
   held_t head_read;
@@ -2111,15 +2114,19 @@ task automatic hold_probes();
   release_held(SPLIT);
   wait_cycles(40);
 
-  // free the shared tags one at a time, each going to a waiter's read
+  // The holder is replayed only while the tag pool is live, and until it
+  // has missed twice under the hold, a waiter's replay in flight can take a
+  // freed tag first. The first freed tag therefore only opens the pool for
+  // 255 cycles and goes to any waiter. The holder then keeps one tag at all
+  // times, and each later tag goes to the holder that the pointer reaches.
   tag_reads.push_back(beside_read);
   tag_reads.push_back(head_read);
   for (int i = 0; i < 8; i++) begin
     h = tag_reads.pop_front();
     schedule_cpl(h.tag, h.len, 0, cycle);
-    wait_first_granted(waiter, ROUND, next);
+    wait_first_granted(waiter, GRANT_BOUND, next);
     if (next < 0) begin
-      model.fail($sformatf("no waiter granted within %0d cycles of a free shared tag", ROUND));
+      model.fail($sformatf("no waiter granted within %0d cycles of a free shared tag", GRANT_BOUND));
       break;
     end
     order.push_back(next);
@@ -2129,15 +2136,24 @@ task automatic hold_probes();
   end
   foreach (tag_reads[i])
     held_q.push_back(tag_reads[i]);
+
+  // the other seven follow the ports round, skipping the first taker
   round_ok = order.size() == 8;
   ports = "";
-  foreach (order[i]) begin
-    if (order[i] != (order[0] + i) % 8)
-      round_ok = 0;
+  foreach (order[i])
     ports = $sformatf("%s %0d", ports, order[i]);
+  if (round_ok) begin
+    next = order[1];
+    for (int i = 1; i < 8; i++) begin
+      if (next == order[0])
+        next = (next + 1) % 8;
+      if (order[i] != next)
+        round_ok = 0;
+      next = (next + 1) % 8;
+    end
   end
   $display("    shared tags taken by the waiters of ports%s", ports);
-  expect_true(round_ok, $sformatf("waiters of ports%s took the shared tags out of port order", ports));
+  expect_true(round_ok, $sformatf("waiters of ports%s took the shared tags after the first out of port order", ports));
 
   // give everything back
   for (int f = FILLER; f < WAITERS + 8; f++)
