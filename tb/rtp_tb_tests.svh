@@ -2168,19 +2168,23 @@ task automatic hold_probes();
   cfg_wait();
 endtask
 
-// A head that takes the hold keeps 64 credits until its first replay under
-// the hold misses, here on a shared tag, which sets its part to none. Func
-// 46 holds both shared tags and func 47 waits for one, while func 40
+// Func 46 holds both shared tags and func 47 waits for one, while func 40
 // streams 64-byte reads on its own tags with 60 shared credits free, so
-// every such read leaves less than 64. The reads decided while that first
-// replay is in flight must be held back, and one of them must therefore
-// wait far longer than the 8 cycles of a read that passes.
+// every such read leaves less than 64. A tag of func 46 is freed and taken
+// again first, which keeps the tag pool live for 255 cycles. Func 47 then
+// misses 3 times, takes the hold with 64 credits, and misses twice more
+// under it, here on the tag, which keeps the part at 64. From then on no
+// read of func 40 may pass until func 47 is granted on a freed tag, and the
+// reads held back must pass after it.
 task automatic hold_take();
-  localparam int STREAM_CYCLES = 400;
-  localparam int PASS_LATENCY = 16;
-  longint worst;
+  localparam int HOLD_WAIT = 220;
+  localparam int STALL = 100;
+  localparam int BOUND = 60;
+  held_t h;
+  longint start;
+  longint last_grant;
 
-  $display("  credits held from the take of a hold to the first miss");
+  $display("  credits held from the take of a hold on a tag");
   cfg_write(0, 40, quota_word(255, 0, 2048));
   cfg_write(0, 42, quota_word(255, 1727, 2048));
   cfg_wait();
@@ -2191,22 +2195,42 @@ task automatic hold_take();
   send(4, 46, 64);
   wait_granted(46, 200);
   draw_shared(0, 40, shared_free() - 60);
-
-  // the head waits on a tag, then the reads stream past it
   host_hold[40] = 0;
   host_latency = 8;
-  send(1, 47, 64);
+
+  // open the tag pool with a read of func 46 that waits and takes its tag back
+  h = take_held(46);
+  send(4, 46, 64);
   wait_cycles(20);
-  expect_true(queued(47) == 1, "func 47 drew a shared tag with none free");
-  model.latency_max = 0;
+  expect_true(queued(46) == 1, "func 46 drew a shared tag with none free");
+  schedule_cpl(h.tag, h.len, 0, cycle);
+  wait_granted(46, 40);
+
+  // The head waits on a tag, and the reads stream past it until it holds.
+  // 3 misses of 8, the pointer's 128 cycles and two held misses of 8 take
+  // 176 cycles of the pool's 255, and 220 leave it holding.
+  send(1, 47, 64);
   feed(0, 40, 1, 1, 64, 64, 0);
-  wait_cycles(STREAM_CYCLES);
+  wait_cycles(HOLD_WAIT);
+  expect_true(queued(47) == 1, "func 47 drew a shared tag with none free");
+
+  // the held part of 64 blocks every shared draw of func 40
+  last_grant = func_granted[40];
+  wait_cycles(STALL);
+  $display("    func 40 has %0d reads waiting, last granted %0d cycles ago", queued(40), cycle - func_granted[40]);
+  expect_true(func_granted[40] == last_grant && queued(40) > 0,
+              $sformatf("func 40 granted a credit beside a hold of 64 with %0d free", shared_free()));
   stop_feeds();
+
+  // a freed tag ends the hold, and func 40 passes after it
+  h = take_held(46);
+  schedule_cpl(h.tag, h.len, 0, cycle);
+  start = cycle;
+  wait_granted(47, BOUND);
   wait_granted(40, 500);
-  worst = model.latency_max - 1;
-  $display("    func 40 waited at most %0d cycles for a grant beside the hold", worst);
-  expect_true(worst > PASS_LATENCY,
-              $sformatf("no read of func 40 held back while func 47 took the hold, the longest waited %0d cycles", worst));
+  if (queued(47) == 0)
+    $display("    func 47 granted %0d cycles after the tag was freed", func_granted[47] - start);
+  expect_true(func_granted[40] > func_granted[47], "func 40 granted ahead of the held head of func 47");
 
   // give everything back
   host_hold[40] = 0;
