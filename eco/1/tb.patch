@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 4f92ab3..2c06776 100644
+index 85dd526..608bd77 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,6 +26,13 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
@@ -36,7 +36,7 @@ index 4f92ab3..2c06776 100644
                  Then two heads that each fail on a hold of the other (E2), a
                  reservation raised by 8 credits around the release that wakes a
                  64-credit head (E9), see `Review findings`_, and a head recorded on
-@@ -365,6 +376,55 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
+@@ -377,6 +388,55 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
                          and VF 58 only after the pool fills again
  ======= =============== ===================================================================
  
@@ -195,7 +195,7 @@ index b84347f..644a173 100644
        "workload": test_workload();
        "latency": test_latency();
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index 3604c63..236ca54 100644
+index d711209..0e19ec6 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
 @@ -59,9 +59,10 @@ task automatic test_slowhost();
@@ -309,7 +309,7 @@ index 3604c63..236ca54 100644
    wait_cycles(20);
    send(1, 1, 64);
    wait_cycles(40);
-@@ -2021,11 +2041,11 @@ task automatic hold_probes();
+@@ -2024,11 +2044,11 @@ task automatic hold_probes();
    for (int p = 0; p < 8; p++)
      waiter[p] = p == 1 ? HEAD : WAITERS + p;
  
@@ -323,7 +323,7 @@ index 3604c63..236ca54 100644
  
    // The head needs 64, and its second read waits behind it. One credit
    // back leaves 63 free and keeps the pool live long enough for the head
-@@ -2089,7 +2109,7 @@ task automatic hold_probes();
+@@ -2092,7 +2112,7 @@ task automatic hold_probes();
    wait_cycles(HOLD_WAIT);
  
    // A split draw beside a head held on tags may leave the pool empty.
@@ -332,16 +332,16 @@ index 3604c63..236ca54 100644
    send(2, SPLIT, 4096);
    wait_cycles(GRANT_BOUND);
    expect_true(queued(SPLIT) == 0,
-@@ -2174,7 +2194,7 @@ task automatic hold_take();
+@@ -2194,7 +2214,7 @@ task automatic hold_take();
    send(4, 46, 64);
    send(4, 46, 64);
    wait_granted(46, 200);
 -  draw_shared(0, 40, shared_free() - 60);
 +  draw_shared(0, 40, shared_free() - 60 - floor_credits());
- 
-   // the head waits on a tag, then the reads stream past it
    host_hold[40] = 0;
-@@ -2418,3 +2438,196 @@ task automatic test_order();
+   host_latency = 8;
+ 
+@@ -2458,3 +2478,196 @@ task automatic test_order();
    stop_feeds();
    rsp_random = 0;
  endtask

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index ef9ada1..ac9fb81 100644
+index 608bd77..889a248 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -27,11 +27,11 @@ watchdog ends every run. The bench runs in two-state and in four-state
@@ -29,7 +29,7 @@ index ef9ada1..ac9fb81 100644
                  issuing every cycle while its own read returns in 16 completions, the
                  protocol models' counterexamples, rate-limited functions with mixed
                  lengths on all ports, and random traffic with split completions and
-@@ -423,6 +424,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
+@@ -435,6 +436,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
                                                       ``FIGURE slowhost_<phase>_shared_free_min``, the
                                                       fewest shared credits that a draw left free in its
                                                       window.
@@ -165,10 +165,10 @@ index 644a173..f3be5ad 100644
            large_grants++;
  
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index 0f95ef8..6137371 100644
+index 0e19ec6..cc566c8 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
-@@ -2224,6 +2224,7 @@ task automatic test_order();
+@@ -2343,6 +2343,7 @@ task automatic test_order();
  
    start_run();
    first_grant();
@@ -176,7 +176,7 @@ index 0f95ef8..6137371 100644
    host_latency = 10;
  
    // back-to-back requests after idle take the refill once
-@@ -2552,3 +2553,84 @@ task automatic shared_floor();
+@@ -2671,3 +2672,84 @@ task automatic shared_floor();
    cfg_write(0, SPLIT, quota_word(0, 0, 2048));
    cfg_wait();
  endtask
