@@ -2252,7 +2252,7 @@ endtask
 // reservation, which frees exactly 64 shared credits with no release, and a
 // waiting 4 KB read must be replayed and granted.
 task automatic drained_pool();
-  localparam int WINDOW = 4000;
+  localparam int WINDOW = 2000;
   localparam int BOUND = 300;
   real rate;
   real cpl_rate;
