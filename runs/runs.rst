@@ -33,6 +33,7 @@ rc-1         e15610d    GDS, two checks    +35.0     0       +12.2  0         0 
 replay-1     eb4c307    RTL bench          \-        \-      \-     \-        \-    \-
 mutants-5    0b74fb3    RTL mutants        \-        \-      \-     \-        \-    \-
 closure-2    b7f5798    GDS, 14 checks     +24.4     0       +12.3  0         0     77,759 cells, die 29,919 um2
+hold-2       e617f59    RTL bench          \-        \-      \-     \-        \-    \-
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -91,3 +92,6 @@ Records:
 - `closure-2 <closure-2.rst>`_: the base re-closed with the new rules on
   the locked outline; 14 sign-off checks pass, setup +24.4 ps, hold +12.3 ps
   at FF, both loops above their 60 ps reserve.
+- `hold-2 <hold-2.rst>`_: the tag cases of the held-head probes brought
+  to the live-pool rule; ``shared`` passes on the base and fails on both
+  change revisions in the drained-pool case only.
