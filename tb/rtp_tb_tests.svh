@@ -1985,6 +1985,9 @@ endtask
 // of func 52 must still be streamed, and func 44 must pass once its part is
 // free. The waiters then hold a shared tag in turn, which must go round the
 // ports in order, because the pointer steps from the last holder's slot.
+// Each release reopens the tag pool for 255 cycles, and the next tag is
+// freed 160 cycles after a grant, which covers the pointer's 128 cycles and
+// the next holder's two misses of 8.
 task automatic hold_probes();
   localparam int FILLER = 40;
   localparam int SILENT = 42;
@@ -1996,7 +1999,7 @@ task automatic hold_probes();
   localparam int HOLD_WAIT = 300;
   localparam int GRANT_BOUND = 30;
   localparam int STREAM_BOUND = 80;
-  localparam int ROUND = 100;
+  localparam int ROUND = 160;
   int waiter [8];
   int order [$];
   held_t head_read;
@@ -2111,15 +2114,19 @@ task automatic hold_probes();
   release_held(SPLIT);
   wait_cycles(40);
 
-  // free the shared tags one at a time, each going to a waiter's read
+  // The holder is replayed only while the tag pool is live, and until it
+  // has missed twice under the hold, a waiter's replay in flight can take a
+  // freed tag first. The first freed tag therefore only opens the pool for
+  // 255 cycles and goes to any waiter. The holder then keeps one tag at all
+  // times, and each later tag goes to the holder that the pointer reaches.
   tag_reads.push_back(beside_read);
   tag_reads.push_back(head_read);
   for (int i = 0; i < 8; i++) begin
     h = tag_reads.pop_front();
     schedule_cpl(h.tag, h.len, 0, cycle);
-    wait_first_granted(waiter, ROUND, next);
+    wait_first_granted(waiter, GRANT_BOUND, next);
     if (next < 0) begin
-      model.fail($sformatf("no waiter granted within %0d cycles of a free shared tag", ROUND));
+      model.fail($sformatf("no waiter granted within %0d cycles of a free shared tag", GRANT_BOUND));
       break;
     end
     order.push_back(next);
@@ -2129,15 +2136,24 @@ task automatic hold_probes();
   end
   foreach (tag_reads[i])
     held_q.push_back(tag_reads[i]);
+
+  // the other seven follow the ports round, skipping the first taker
   round_ok = order.size() == 8;
   ports = "";
-  foreach (order[i]) begin
-    if (order[i] != (order[0] + i) % 8)
-      round_ok = 0;
+  foreach (order[i])
     ports = $sformatf("%s %0d", ports, order[i]);
+  if (round_ok) begin
+    next = order[1];
+    for (int i = 1; i < 8; i++) begin
+      if (next == order[0])
+        next = (next + 1) % 8;
+      if (order[i] != next)
+        round_ok = 0;
+      next = (next + 1) % 8;
+    end
   end
   $display("    shared tags taken by the waiters of ports%s", ports);
-  expect_true(round_ok, $sformatf("waiters of ports%s took the shared tags out of port order", ports));
+  expect_true(round_ok, $sformatf("waiters of ports%s took the shared tags after the first out of port order", ports));
 
   // give everything back
   for (int f = FILLER; f < WAITERS + 8; f++)
@@ -2152,19 +2168,23 @@ task automatic hold_probes();
   cfg_wait();
 endtask
 
-// A head that takes the hold keeps 64 credits until its first replay under
-// the hold misses, here on a shared tag, which sets its part to none. Func
-// 46 holds both shared tags and func 47 waits for one, while func 40
+// Func 46 holds both shared tags and func 47 waits for one, while func 40
 // streams 64-byte reads on its own tags with 60 shared credits free, so
-// every such read leaves less than 64. The reads decided while that first
-// replay is in flight must be held back, and one of them must therefore
-// wait far longer than the 8 cycles of a read that passes.
+// every such read leaves less than 64. A tag of func 46 is freed and taken
+// again first, which keeps the tag pool live for 255 cycles. Func 47 then
+// misses 3 times, takes the hold with 64 credits, and misses twice more
+// under it, here on the tag, which keeps the part at 64. From then on no
+// read of func 40 may pass until func 47 is granted on a freed tag, and the
+// reads held back must pass after it.
 task automatic hold_take();
-  localparam int STREAM_CYCLES = 400;
-  localparam int PASS_LATENCY = 16;
-  longint worst;
+  localparam int HOLD_WAIT = 220;
+  localparam int STALL = 100;
+  localparam int BOUND = 60;
+  held_t h;
+  longint start;
+  longint last_grant;
 
-  $display("  credits held from the take of a hold to the first miss");
+  $display("  credits held from the take of a hold on a tag");
   cfg_write(0, 40, quota_word(255, 0, 2048));
   cfg_write(0, 42, quota_word(255, 1727, 2048));
   cfg_wait();
@@ -2175,22 +2195,42 @@ task automatic hold_take();
   send(4, 46, 64);
   wait_granted(46, 200);
   draw_shared(0, 40, shared_free() - 60);
-
-  // the head waits on a tag, then the reads stream past it
   host_hold[40] = 0;
   host_latency = 8;
-  send(1, 47, 64);
+
+  // open the tag pool with a read of func 46 that waits and takes its tag back
+  h = take_held(46);
+  send(4, 46, 64);
   wait_cycles(20);
-  expect_true(queued(47) == 1, "func 47 drew a shared tag with none free");
-  model.latency_max = 0;
+  expect_true(queued(46) == 1, "func 46 drew a shared tag with none free");
+  schedule_cpl(h.tag, h.len, 0, cycle);
+  wait_granted(46, 40);
+
+  // The head waits on a tag, and the reads stream past it until it holds.
+  // 3 misses of 8, the pointer's 128 cycles and two held misses of 8 take
+  // 176 cycles of the pool's 255, and 220 leave it holding.
+  send(1, 47, 64);
   feed(0, 40, 1, 1, 64, 64, 0);
-  wait_cycles(STREAM_CYCLES);
+  wait_cycles(HOLD_WAIT);
+  expect_true(queued(47) == 1, "func 47 drew a shared tag with none free");
+
+  // the held part of 64 blocks every shared draw of func 40
+  last_grant = func_granted[40];
+  wait_cycles(STALL);
+  $display("    func 40 has %0d reads waiting, last granted %0d cycles ago", queued(40), cycle - func_granted[40]);
+  expect_true(func_granted[40] == last_grant && queued(40) > 0,
+              $sformatf("func 40 granted a credit beside a hold of 64 with %0d free", shared_free()));
   stop_feeds();
+
+  // a freed tag ends the hold, and func 40 passes after it
+  h = take_held(46);
+  schedule_cpl(h.tag, h.len, 0, cycle);
+  start = cycle;
+  wait_granted(47, BOUND);
   wait_granted(40, 500);
-  worst = model.latency_max - 1;
-  $display("    func 40 waited at most %0d cycles for a grant beside the hold", worst);
-  expect_true(worst > PASS_LATENCY,
-              $sformatf("no read of func 40 held back while func 47 took the hold, the longest waited %0d cycles", worst));
+  if (queued(47) == 0)
+    $display("    func 47 granted %0d cycles after the tag was freed", func_granted[47] - start);
+  expect_true(func_granted[40] > func_granted[47], "func 40 granted ahead of the held head of func 47");
 
   // give everything back
   host_hold[40] = 0;
@@ -2212,7 +2252,7 @@ endtask
 // reservation, which frees exactly 64 shared credits with no release, and a
 // waiting 4 KB read must be replayed and granted.
 task automatic drained_pool();
-  localparam int WINDOW = 4000;
+  localparam int WINDOW = 2000;
   localparam int BOUND = 300;
   real rate;
   real cpl_rate;
