@@ -10,8 +10,12 @@ review of the plan. C1 to C6 come from a review of the changed plan, and
 their fixes are rules that the specification keeps. C7 and C8 come from a
 later review of the plan and the RTL. E1 to E13 come from a review of the
 plan for the two change orders, E14 was found by reading the RTL, and E15
-by the change orders' testbench. The RTL is frozen, so where the plan and the RTL disagreed, the plan was
-brought to the RTL.
+by the change orders' testbench. The RTL was frozen when E1 to E14 were
+found, so where the plan and the RTL disagreed, the plan was brought to the
+RTL. The freeze was lifted for E15, whose fix changed the deferred store's
+replay and hold rules. E16 to E23 were found while that fix was made: by
+the testbench and the protocol models on the new rules, by reasoning, and
+by a fresh review of the rules and the RTL.
 
 A test named ``test=NAME`` is a run of the top-level testbench. Severity
 is High where the block deadlocks, over-commits the buffer, misroutes data
@@ -423,26 +427,110 @@ in some traffic, and Low where only a limit or a record is affected.
      - ``test=defer`` and ``test=shared``, which pass on the RTL
    * - E15
      - Eight ports stream 4 KB reads while the host answers after 24
-       cycles. Change 1's bench measures 0.124 grants a cycle with the
+       cycles. Change 1's bench measured 0.124 grants a cycle with the
        pool mostly free, where the 27 reads in flight that the floor
-       allows would carry 0.9. Once lists are deferred, new requests of
-       their functions join the lists, and the shared-pool hold wakes one
-       list at a time until its replay is decided, so the rate falls to
-       about one grant in eight cycles and stays there. The base has the
-       same fall past 26 cycles of host latency, change 1 past 20.
+       allows would carry 0.9. Once lists were deferred, new requests of
+       their functions joined the lists, and the shared-pool hold woke one
+       list at a time until its replay was decided, so the rate fell to
+       about one grant in eight cycles and stayed there. The base fell the
+       same way past 26 cycles of host latency: 0.110 to 0.127 grants a
+       cycle at 32 to 200 cycles.
      - Medium
-     - Open. The replay and hold rules of the frozen RTL set the rate
-       under overload. Four trial edits on change 1 (``eco/e15``, run
-       ``hold-1``) end the collapse: draws that leave the held part above
-       the floor give 0.860, draws of at least the held part 0.877 but
-       without a bound on a held read's wait, a first turn without a hold
-       0.863, and with it a wake of the next list while a stream waits on
-       its last entry 0.871. Each changes the base's hold or streamer rules
-       and stays under the 0.882 that the check asks for, so none is in
-       either change. At the floor one decision in ten fails and costs a
-       second one at its replay, and the streamer serves one list at a
-       time. The change-1 and change-2 benches keep the failing check, and
-       the revisions list it in ``signoff/pending``. Sign-off's power, IR
-       and gate-level runs use this run, so no change revision can pass a
-       release while it fails.
-     - ``test=workload`` of change 1 and change 2 (slow-host phase), fails
+     - Fixed in the base. Heads that wait on a shared pool, and heads
+       woken at once alone in their list, are replayed speculatively, one
+       replay in flight a head, and a miss keeps the head's record. After
+       3 misses a head may hold both shared pools, one head at a time, and
+       other functions' shared draws then leave its part and one tag free
+       (see the plan's Replay and Shared-pool holds). Three designs were
+       measured on a scratch bench (run ``replay-1``): replays with a hold kept at all times (one read lost to
+       the hold, 0.971 of the bound at 200 cycles), a hold kept only while
+       the held replay is in flight (0.980), and the rules as built, with
+       a join read of the list's head (dropped, under 0.3% for about 2,500
+       cells). The slowhost run gives 0.997 to 1.000 of every bound on the
+       base and both change revisions.
+     - ``test=slowhost``, which fails on the frozen RTL
+   * - E16
+     - A configuration write to a function whose head has just failed
+       finds no waiting record, because the head's new record is still on
+       its way through the 13 stages of the wake-tick divider. The write's
+       wake is lost, and the head waits for the tick of its old record, up
+       to 4,096 ticks. The frozen RTL had the same gap, which its timing
+       never met.
+     - Medium
+     - A configuration wake also turns a record of its function on its
+       way to the slot into a wake at once.
+     - ``test=config`` (bucket writes that wake one function at a time),
+       which failed on the new rules before the fix
+   * - E17
+     - A head that was granted by a speculative replay takes the hold in
+       the same cycle, because the hold pointer reads its record before
+       the grant clears it. The hold then names a freed slot, and the next
+       request in that slot is replayed under the held head's function.
+     - High
+     - No head takes the hold in the cycle in which its outcome arrives.
+     - ``test=slowhost``, whose reference model reported grants with the
+       wrong function before the fix
+   * - E18
+     - A head recorded on shared credits goes on to miss on shared tags
+       while another function takes every shared tag that is freed. With a
+       hold for each pool, chosen by the record, it never holds the tags
+       and is never granted; so also a head woken at once that misses on a
+       pool. The protocol models found it, and a review found three cases
+       at the ports (not granted in 160,000 cycles).
+     - High
+     - One head at a time holds both shared pools, whatever its record
+       names.
+     - the models' record check; a directed test in ``test=shared``
+   * - E19
+     - With one hold for each pool, a tag holder that needs 64 credits and
+       a credit holder whose 64 it must leave free wait on each other
+       under change 1, where a shared capacity of 321 credits cannot give
+       both parts above the floor of 257.
+     - High
+     - Found by reasoning. One head holds both pools, so no two holds
+       meet.
+     - the models' deadlock checks
+   * - E20
+     - Speculative replays with no condition, with the shared pool
+       drained by reads that the host holds, take admission slots from
+       reads within their reservations: 0.874 grants a cycle with one 4 KB
+       read waiting and 0.617 with eight, against 0.9988 and 0.9970 on the
+       frozen RTL.
+     - High
+     - A shared-pool wait is replayed only while its pool covers its part
+       or for 255 cycles after a release of that pool, which keeps the
+       replays going under overload. Under change 1 the part counts as
+       covered only with the floor's 257 credits beside it: without them
+       the testbench's case gave 0.7775 on change 1.
+     - the drained-pool case of ``test=shared`` (0.9988 on the three
+       revisions); ``test=slowhost``
+   * - E21
+     - A miss of the held head on a shared tag set its credit part to
+       zero, so other functions could take the credits, and a hold could
+       need a second round trip of the host. The bound on a head's wait
+       also left out the scanner's wait on a streamed list.
+     - Low
+     - The part stays until a miss on credits gives the head's own, and
+       the bound counts streamed lists in the scanner's round.
+     - the mixed phase of ``test=slowhost`` against the restated bound
+   * - E22
+     - The testbench's reference model refilled the borrow pool at every
+       tick and called it an upper bound of the block's lazy refill. A
+       lazy refill after a draw can hand the pool overflow that the model
+       had lost at the cap, so ``test=borrow`` reported a legal draw as an
+       over-admission once the new rules moved the replay timing.
+     - Medium
+     - The model keeps each function's overflow until its next grant and
+       lets a borrower draw against the pool plus the overflow that other
+       functions still hold.
+     - ``test=borrow``; a seeded over-admission is still reported
+   * - E23
+     - The new logic and the change orders' scripts were laid on a base
+       that the flow sized from its cells. The larger RTL grew the die
+       past the locked 29,920 um2, and ``flow/eco1.py`` edits compares in
+       the deferred store that the new rules removed.
+     - High
+     - The floorplan keeps the locked outline, at 47.7% utilization
+       (listed in ``signoff/pending``). The change-order scripts are to be
+       laid again on the re-closed base.
+     - the floorplan check; the change orders' proofs, open

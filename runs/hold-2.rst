@@ -80,3 +80,7 @@ drained-pool window       4,000      2,000
 
 The 40.6 s was measured on a more heavily loaded machine, so most of the
 gain comes from the load, not from the shorter window.
+
+Change 1's live test then took the floor's 257 credits (commit 6eb133c),
+and at commit a4ef64c every run passes on the base and both change
+revisions, the drained-pool case at 0.9988 on each.

@@ -164,3 +164,43 @@ other 11 runs  pass     pass        pass
 Sign-off's bench check on commit 2d1e39f measured 40.6 s of RTL simulation
 (``rtl_simulation_s``) on a loaded machine, above the 40 s target, and
 failed on ``shared`` as above.
+
+The run on the current rules
+----------------------------
+
+With the hold cases reworked for the live-pool rule (run ``hold-2``), the
+unmutated copy passes and ``make replay-mutants`` ran all 59 mutants at
+commit a4ef64c, five at a time (803 s)::
+
+    replay_mutants: 48 caught, 11 survived, 0 equivalent with a reason, 59 in all (803 s)
+    FAIL replay_mutants: 11 mutants survived without a reason
+
+Every mutant of the live-pool rule but two is caught, most by ``shared``.
+The survivors:
+
+=================================== ==================================================
+Mutant                              What it changes
+=================================== ==================================================
+``launch_spec_after_stream``        the stream always launches ahead of a speculative
+                                    replay
+``launch_spec_before_stream``       a speculative replay always launches ahead of the
+                                    stream
+``spec_turn_inverted``              the turn between the two is kept, not passed on
+``miss_hold_two``                   a head is starved after two misses
+``strict_after_three``              the held part is kept at all times after three
+                                    held misses
+``blk_credit_strict_only``          the held part is kept only once the hold is strict
+``amount_kept_at_largest``          the held part stays 64 credits
+``held_head_not_first``             the held head waits behind the scanner
+``scan_stalls_when_uncovered``      the scanner waits on a head whose pool is not live
+``token_covered_strict_compare``    the held head's pool counts as live only above its
+                                    part
+``credit_beside_strict_compare``    a draw beside a hold must leave more than the part
+=================================== ==================================================
+
+Six of them were caught against the rules of 2cc126e, where a head on a
+drained pool was replayed without pause. Under the live-pool rule the
+held head is replayed less often, so the cases that told the order of
+replays, the part and the strict step apart now meet fewer replays. Each
+survivor is an open miss, to be answered by a better test; none is argued
+equivalent.

@@ -33,6 +33,7 @@ rc-1         e15610d    GDS, two checks    +35.0     0       +12.2  0         0 
 replay-1     eb4c307    RTL bench          \-        \-      \-     \-        \-    \-
 mutants-5    0b74fb3    RTL mutants        \-        \-      \-     \-        \-    \-
 closure-2    b7f5798    GDS, 14 checks     +24.4     0       +12.3  0         0     77,759 cells, die 29,919 um2
+mutants-6    a4ef64c    RTL mutants        \-        \-      \-     \-        \-    \-
 hold-2       e617f59    RTL bench          \-        \-      \-     \-        \-    \-
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
 
@@ -86,12 +87,14 @@ Records:
 - `replay-1 <replay-1.rst>`_: trials of the replay and hold rules for
   E15 on a scratch bench, and the slowhost run on the chosen rules, 0.997
   to 1.000 of every bound on the three revisions.
-- `mutants-5 <mutants-5.rst>`_: 45 mutants of the replay and hold logic
-  through the whole testbench; new cases in three runs take the catch from
-  24 to 40, and five survive.
+- `mutants-5 <mutants-5.rst>`_: mutants of the replay and hold logic
+  through the whole testbench; 40 of 45 caught on the first rules, 48 of
+  59 on the rules as built.
 - `closure-2 <closure-2.rst>`_: the base re-closed with the new rules on
   the locked outline; 14 sign-off checks pass, setup +24.4 ps, hold +12.3 ps
   at FF, both loops above their 60 ps reserve.
 - `hold-2 <hold-2.rst>`_: the tag cases of the held-head probes brought
-  to the live-pool rule; ``shared`` passes on the base and fails on both
-  change revisions in the drained-pool case only.
+  to the live-pool rule; every run passes on the three revisions once
+  change 1's live test takes the floor.
+- `mutants-6 <mutants-6.rst>`_: sign-off's coverage and mutants on the new
+  rules; coverage 99.4% and 99.1%, mutants 29 of 30 and 17 of 20.

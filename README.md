@@ -9,107 +9,109 @@ completion-buffer credits as the completion headers come back. It runs at
 flat. The specification is [doc/plan.rst](doc/plan.rst), the port-level
 behaviour [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of change 2](doc/images/routed-change2.png)
+![Routed layout of the base revision](doc/images/routed.png)
 
-The picture shows the routed change-2 revision (run `eco-2`, made by `make
-readme-picture`): SRAM pairs along the south edge, logic above them, every
-pin on the north edge. It differs from the base revision
-([doc/images/routed.png](doc/images/routed.png), run `signoff-3`) only in
-the cells that the change orders add (297), remove (8) and resize (102).
+The picture shows the routed base revision of run `closure-2` (commit
+b7f5798): SRAM pairs along the south edge, logic above them, every pin on
+the north edge. The change-2 revision of run `eco-2`
+([doc/images/routed-change2.png](doc/images/routed-change2.png)) was laid
+on the base before the replay and hold rules of design review E15.
 
 ## Targets and results
 
-The base revision gave **SIGNOFF PASS** under `--release`, with the locked
-limits judged and nothing of its own pending, in the whole sign-off run
-`signoff-4` (commit 4547711, a clean clone beside the locked limits, `make
-signoff LEVELS=base SIGNOFF_FLAGS=--release`), as it had in `signoff-3` at
-823ed20 on the same layout. Every run that decided something has a record
-in [runs/](runs/runs.rst). Timing and power figures rest on the SRAM's
-typical-only timing view and are estimates where a path touches an SRAM.
+The base revision was re-closed with the replay and hold rules of design
+review E15, on the locked outline (run `closure-2`, commit b7f5798).
+Fourteen sign-off checks pass on it. A whole sign-off run, and with it
+SIGNOFF PASS, is still to come: the clock, SDC, constraint and exception
+checks, crossings and the rtl check were not run on this layout. The
+earlier base, without those rules, gave SIGNOFF PASS under `--release` in
+`signoff-3` (823ed20) and `signoff-4` (4547711). Every run that decided
+something has a record in [runs/](runs/runs.rst). Timing and power figures
+rest on the SRAM's typical-only timing view and are estimates where a path
+touches an SRAM.
 
 | Target | Specification | Measured, base revision | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +25.3 ps (func), sign-off slack passes in both modes at SS, TT and FF | `signoff-4`, 4547711 |
-| Hold at SS and FF, 8 ps | slack >= 0 | +32.4 ps at SS, +21.6 ps at TT, +6.4 ps at FF | `signoff-4`, 4547711 |
-| Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings, sdc, constrained and exceptions pass sign-off | `signoff-4`, 4547711 |
-| Grant rate, sustained workload | >= 0.998 | 0.9988 | `signoff-4`, 4547711 |
-| Completion rate, sustained workload | >= 0.998 | 0.9988 | `signoff-4`, 4547711 |
-| Latency without contention | <= 8 cycles | 7 cycles | `signoff-4`, 4547711 |
-| Size | about 50,000 cells estimated; planned at 60,078 after the first synthesis | 60,078 cells at synthesis (TAGS = 512), 18% above the estimate | `synth-1`, 94243eb |
-| Outline | 2:1, long edge north, 46%; die at most 29,920 um2 | die 244.62 x 122.31 um (29,919 um2), 46.0% at floorplan | `signoff-4`, 4547711 |
-| Pins | north edge, hub's order | all 1,280 on the north edge in order | `signoff-4`, 4547711 |
-| SLVT share | <= 32% of cells | 5.5% of logic cells in the final layout | `signoff-4`, 4547711 |
-| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7; routing, DRC and LVS pass | `signoff-4`, 4547711 |
-| Static IR drop, SRAMs at 2 mW | <= 3% per rail | VDD 1.33%, VSS 1.39% | `signoff-4`, 4547711 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | all within; register clock pins 32.1 ps at TT (sign-off's 60 ps), SRAM clock pins 28 to 34 ps at TT | `signoff-4`, `closure-1`, 4547711 |
-| Change orders' reserve | 60 ps on the two loops | +111.3 ps shared-credit loop, +111.5 ps deficit loop | `closure-1`, 823ed20 |
-| Power, sustained workload at TT | reported | 112.3 mW, 90.2 mW of it the SRAMs (estimate) | `signoff-4`, 4547711 |
-| Testbench | every run passes | 12 of 12, on RTL and netlists | `signoff-4`, 4547711 |
-| Mutants | 85% of 30, 70% of 20 control | 96.7% and 95% (29 of 30, 19 of 20) | `signoff-4`, 4547711 |
-| Coverage | 90% of lines and branches | 99.4% and 99.0% | `signoff-4`, 4547711 |
+| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +24.4 ps (func), sign-off slack passes in both modes at SS, TT and FF | `closure-2`, b7f5798 |
+| Hold at SS and FF, 8 ps | slack >= 0 | +31.9 ps at SS, +20.4 ps at TT, +12.3 ps at FF | `closure-2`, b7f5798 |
+| Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings, sdc, constrained and exceptions passed on the earlier base, not yet run on this one | `signoff-4`, 4547711 |
+| Grant rate, sustained workload | >= 0.998 | 0.9988 | `closure-2`, b7f5798 |
+| Completion rate, sustained workload | >= 0.998 | 0.9988 | `closure-2`, b7f5798 |
+| Latency without contention | <= 8 cycles | 7 cycles | `closure-2`, b7f5798 |
+| Grant rate with a slow host (E15) | >= 0.98 of what the reads in flight allow | 0.997 to 1.000 of every bound on the base and both change revisions | `replay-1`, eb4c307 |
+| Size | about 50,000 cells estimated; planned at 60,078 after the first synthesis | 63,858 cells at synthesis, 28% above the estimate; the replay and hold rules add 4,621 cells to the deferred store | `closure-2`, b7f5798 |
+| Outline | 2:1, long edge north, 46%; die at most 29,920 um2 | die 244.62 x 122.31 um (29,919 um2), locked; 47.7% at the floorplan, listed as open | `closure-2`, b7f5798 |
+| Pins | north edge, hub's order | all 1,280 on the north edge in order | `closure-2`, b7f5798 |
+| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7; routing, DRC and LVS pass | `closure-2`, b7f5798 |
+| Static IR drop, SRAMs at 2 mW | <= 3% per rail | 1.39% on the worse rail | `closure-2`, b7f5798 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | all within; clock pins at most 43.5 ps at SS | `closure-2`, b7f5798 |
+| Change orders' reserve | 60 ps on the two loops | +108.3 ps shared-credit loop, +109.1 ps deficit loop | `closure-2`, b7f5798 |
+| Power, sustained workload at TT | reported | 113.0 mW, 90.2 mW of it the SRAMs (estimate) | `closure-2`, b7f5798 |
+| Testbench | every run passes | 12 of 12, on RTL and netlists | `closure-2`, b7f5798 |
+| Mutants | 85% of 30, 70% of 20 control | 96.7% and 85% (29 of 30, 17 of 20); the release before had 19 of 20 control | `mutants-6`, a4ef64c |
+| Coverage | 90% of lines and branches | 99.4% and 99.1% | `mutants-6`, a4ef64c |
 
-The change-order revisions have partial sign-off figures only (see Status).
+The change-order revisions have not yet been laid on the re-closed base
+(see Status).
 
 ## Status
 
-The RTL is frozen at commit b39085d. From there on, every RTL change needs
-a reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit b39085d. The freeze was lifted for design
+review E15 at commit 41de91a, and every RTL change since names E15 or the
+review finding that it answers. The freeze will be declared again once the
+change orders are laid on the re-closed base.
 
-The base revision is closed. Its layout, built since commit 823ed20,
-sizes each SRAM's clock buffer for its load and holds the change orders'
-loops to their reserve (`closure-1`), and the change orders start from its
-routed database. `signoff-3` gave SIGNOFF PASS under `--release` at
-823ed20, and `signoff-4` again at 4547711 with the later testbench (the
-tick-phase test of `mutants-4` and the tests of review rows E2, E9 and
-E10), on a layout equal to the first. `runs/signoff.csv` still holds
-`signoff-2`'s figures, which both runs met within 2%.
+The base carries the new replay and hold rules of the specification
+([doc/plan.rst](doc/plan.rst), Replay and Shared-pool holds): heads that
+wait on a shared pool are replayed speculatively while the pool is live,
+and after 3 misses a head holds both shared pools, one head at a time. The
+rules were chosen from trials on the slow-host phases (`replay-1`), checked
+by the protocol models (`make model`, [doc/models.rst](doc/models.rst)) and
+by a fresh review, whose findings are rows E16 to E23 of
+[doc/design_review.rst](doc/design_review.rst). The testbench's `slowhost`
+run holds the grant rate to 0.98 of what the reads in flight allow with the
+host at 24 to 2,000 cycles, and it passes on the base and on both change
+revisions. `make replay-mutants` mutates the new logic (`mutants-5`).
 
-The two change orders are specified, reviewed and tested as patches in
-[eco/](eco/README.rst), with their sign-off configurations in `signoff/`.
-Each is a proved netlist edit on the routed database of its start
-(`flow/eco1.py`, `flow/eco2.py`, laid by `flow/eco.tcl`): change 1 adds 154
-cells and removes 8, change 2 adds 143, no cell moves, and each final
-netlist is proved equal to its patched RTL by the equivalence checker (run
-`eco-2`). Sign-off without `--release` passed slack (setup +23.5 ps at
-SS, hold +6.6 ps at FF), equivalence, frozen, routing, DRC and LVS on both
-revisions (`eco-2`), and the clock, SDC, constraint and exception checks
-(`eco-3`). `make signoff` signs off each level (`LEVELS`), and `make
-handoff` builds the views of the base and of change 2.
+The base was re-closed on the outline recorded at the first freeze, with
+the flow's wire values fitted to sign-off's extraction (`rc-1`) and a
+placement density of 0.58 (`closure-2`). Fourteen sign-off checks pass,
+with setup at SS of +24.4 ps, hold at FF of +12.3 ps and both loops of the
+change orders above their 60 ps reserve.
 
-Release 1.0 is not marked, and it waits on design review E15. No change
-revision has had a whole sign-off run, and none can pass a release while
-the slow-host phase of the testbench's workload run fails (listed in
-`signoff/pending`): sign-off's power, IR and gate-level checks take that
-run, and its coverage and mutant checks need every run to pass. Four trial
-edits of the shared-pool hold and the replay streamer on change 1
-(`eco/e15`, run `hold-1`) give 0.860 to 0.877 grants a cycle against the
-0.882 that the run asks for, and 0.871 is the best of those that keep a
-held read from being starved. The base's deferred store limits them: at
-the floor one decision in ten fails, each failure costs a second decision
-at its replay, and the streamer serves one list at a time. Closing E15
-needs a change to the base's deferred store and hold rules, outside the two
-change orders. The base, change 1 and change 2 then each need a whole
-release run at one design commit, and the change revisions a first
-`--record` run for `runs/signoff.csv`.
+Open:
+
+- The change orders are specified, reviewed and tested as patches in
+  [eco/](eco/README.rst) against the new base, and their benches pass, but
+  their netlist edits (`flow/eco1.py`, `flow/eco2.py`) still have to be laid
+  on the re-closed base and proved. Change 1's edit no longer touches the
+  deferred store.
+- No revision has had a whole sign-off run since the new rules. The base,
+  change 1 and change 2 each need a whole release run at one design commit,
+  and `runs/signoff.csv` still holds `signoff-2`'s figures. Release 1.0 is
+  not marked.
+- The floorplan's utilization, 47.7% of the locked core against the
+  statement of work's starting utilization of 46%, stands in
+  `signoff/pending`. The replay and hold rules add 474 um2 of cells at the
+  floorplan, and the outline is a locked goal.
 
 Known weaknesses, none of them failed by sign-off:
 
-- The block is 18% larger than the statement of work's estimate of about
-  50,000 cells (the planned size is now the synthesized count,
-  `runs/synth-1.rst`).
-- Hold at FF has 6.4 ps, on an SRAM write path.
-- The SRAMs are clocked 11 to 34 ps after the registers' mean, by their
-  BUFx24 clock buffers, on purpose (`closure-1`).
-- Under sustained overload with the host answering after more than 26
-  cycles, the grant rate falls to about one in eight cycles while the pool
-  is mostly free, because replays of deferred lists are served one list at
-  a time (design review E15). No workload of the base's sign-off reaches
-  it; change 1 moves the fall to 20 cycles, and the change revisions' bench
-  fails on it at 24. Four trial edits reached at most 0.877 of the 0.882
-  asked (`hold-1`).
-- Change 1 takes 70.3 ps of the shared-credit loop's slack, 10.3 ps more
-  than the 60 ps reserve, and leaves +41.0 ps (`eco-2`).
-- The rtl check rests 42 compare points on random cycles; DRC ran on a
+- The block is 28% larger than the statement of work's estimate of about
+  50,000 cells (63,858 at synthesis, `closure-2`).
+- A mix of 4 KB and 256-byte reads that the pool's credits bind, rather
+  than one grant a cycle, reached only about 0.97 of its credit bound in
+  trials (`replay-1`): one decision a cycle, in arrival order, can't fit the
+  lengths to the credits free. The `slowhost` run's mix is bound by one
+  grant a cycle and is met.
+- Eleven of the 59 mutants of the replay and hold logic survive the
+  testbench (`mutants-5`); they change the order of replays, the step at
+  which a hold starts or turns strict, or a compare beside the hold, by one
+  replay or one decision edge. Sign-off's draw catches 17 of 20 control
+  mutants, two fewer than the release before (`mutants-6`).
+- The protocol models leave out the live-pool rule and keep no held part
+  after a tag miss (see [doc/models.rst](doc/models.rst)).
+- The rtl check rests some compare points on random cycles; DRC ran on a
   sample of the die's windows; LVS traces metal only (the kit has no LVS
   deck).
 
@@ -158,7 +160,11 @@ inputs on its own. `SIGNOFF_FLAGS` is passed to the run of every level.
 release run (`SIGNOFF_FLAGS=--release`) compares its figures with that
 file instead and cannot renew it.
 
-Other targets: `make place` (through detailed placement), `make gds`,
+Other targets: `make synth-units` (the cell count of each unit, from a
+synthesis that keeps the units), `make replay-mutants` (mutants of the
+replay and hold logic through the whole testbench, `make
+replay-mutants-fails` for its bad inputs), `make place` (through detailed
+placement), `make gds`,
 `make handoff` (the hand-off views of the base in `build/rtp_top/handoff/`
 and of change 2 in `build/eco2/rtp_top/handoff/`, each with a timing model
 at SS, TT and FF written from the routed layout one corner a session, the
