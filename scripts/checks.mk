@@ -103,7 +103,8 @@ check-placed-figures-fails:
 	else \
 		echo "check-placed-figures-fails: the SLVT-swapped DEF was not refused"; exit 1; \
 	fi
-	@$(FIGURES_RUN) --placed $(BUILD)/$(PLACED_STAGE).def --target 40 > $(CHECK_DIR)/placed_bad/target.log 2>&1; \
+	@$(FIGURES_RUN) --placed $(BUILD)/$(PLACED_STAGE).def --target 40 --pending /dev/null \
+		> $(CHECK_DIR)/placed_bad/target.log 2>&1; \
 	status=$$?; tail -1 $(CHECK_DIR)/placed_bad/target.log; \
 	if [ $$status -ne 0 ] && grep -q "^FAIL placed_figures: floorplan sized at" $(CHECK_DIR)/placed_bad/target.log; then \
 		echo "check-placed-figures-fails: a 40% target was refused, as it must be"; \

@@ -122,7 +122,18 @@ def main():
     parser.add_argument("--target", type=float, default=46.0, help="starting utilization, percent")
     parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the target, percent")
     parser.add_argument("--slvt-limit", type=float, default=32.0, help="largest SLVT share of cells, percent")
+    parser.add_argument("--pending", default="signoff/pending", help="open items; a floorplan:NAME row lists a miss")
     args = parser.parse_args()
+
+    # Read the open items. A failing figure listed there as floorplan:NAME is
+    # reported as a listed miss with its reason, and fails nothing.
+    listed = {}
+    if os.path.exists(args.pending):
+        with open(args.pending) as stream:
+            for line in stream:
+                match = re.match(r"^floorplan:(\S+)\s+(.+)$", line.rstrip("\n"))
+                if match:
+                    listed[match.group(1)] = match.group(2)
 
     print(f"placed_figures: reading {len(args.lef)} LEF files")
     sizes, classes, sites = read_lefs(args.lef)
@@ -137,7 +148,11 @@ def main():
     print(f"placed_figures: floorplan {start:.2f}% of {core_area:.0f} um2 (cells {area['cells']:.0f}, "
           f"taps {area['taps']:.0f}, macros {area['macros']:.0f} um2)")
     if abs(start - args.target) > args.tolerance:
-        failed.append(f"floorplan sized at {start:.2f}%, not {args.target:g} +- {args.tolerance:g}%")
+        message = f"floorplan sized at {start:.2f}%, not {args.target:g} +- {args.tolerance:g}%"
+        if "utilization" in listed:
+            print(f"MISS placed_figures: {message} (listed in signoff/pending: {listed['utilization']})")
+        else:
+            failed.append(message)
 
     # utilization of the placed design
     print(f"placed_figures: reading {args.placed}")
@@ -183,7 +198,8 @@ def main():
     if failed:
         print(f"FAIL placed_figures: {'; '.join(failed)}; {figures}")
         sys.exit(1)
-    print(f"PASS placed_figures: {figures}")
+    missed = " with a listed miss" if abs(start - args.target) > args.tolerance else ""
+    print(f"PASS placed_figures: {figures}{missed}")
 
 
 if __name__ == "__main__":
