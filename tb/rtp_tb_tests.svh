@@ -695,8 +695,8 @@ task automatic test_config();
   for (int round = 0; round < 4; round++)
     wake_sweep_round(round);
 
-  $display("  bucket writes beside a head in the last slot of port 5");
-  last_slot_wake();
+  slot_wake(5, 15, 230, 232, 234, 6);
+  slot_wake(0, 13, 224, 226, 228, 1);
   record_wake_sweep();
 endtask
 
@@ -735,49 +735,54 @@ task automatic record_wake_sweep();
   end
 endtask
 
-// VF 230 fills slots 0 to 14 of port 5, VF 232 waits on its bucket in slot
-// 15, and VF 234 waits on port 6. Seven ports stream 64-byte reads while
-// VF 234's bucket is rewritten with its old values. Each write costs its
-// five slots and the failed replay of the head that it wakes. A wake of any
-// other head would cost one more slot.
-task automatic last_slot_wake();
+// A filler function takes the slots of a port below a probe's head, and a
+// third function waits on another port. The other ports stream 64-byte
+// reads while the third function's bucket is rewritten with its old values.
+// Each write costs its five slots and the failed replay of the head that it
+// wakes, so a wake of the probe's head would cost one more slot. Last, the
+// probe's own bucket is raised alone. No function of its row has a head
+// waiting, so only the write itself can wake it before its tick.
+task automatic slot_wake(int port, int slot, int filler, int probe, int other, int other_port);
   localparam int WRITES = 4;
   longint start;
   longint grants_before;
   longint window;
   longint lost;
 
+  $display("  bucket writes beside a head in slot %0d of port %0d", slot, port);
+
   // empty three buckets at one byte a tick
   host_latency = 12;
-  for (int f = 230; f <= 234; f += 2)
-    cfg_write(1, f, bucket_word(16, 64, 0));
+  cfg_write(1, filler, bucket_word(16, 64, 0));
+  cfg_write(1, probe, bucket_word(16, 64, 0));
+  cfg_write(1, other, bucket_word(16, 64, 0));
   cfg_wait();
-  send(5, 230, 4096);
-  send(5, 232, 4096);
-  send(6, 234, 4096);
+  send(port, filler, 4096);
+  send(port, probe, 4096);
+  send(other_port, other, 4096);
   wait_idle(3000);
 
-  // hold all 16 slots of port 5 and one slot of port 6
-  for (int i = 0; i < 15; i++)
-    send(5, 230, 4096);
-  send(5, 232, 4096);
-  send(6, 234, 4096);
+  // fill the slots below the probe's head, and one slot of the other port
+  for (int i = 0; i < slot; i++)
+    send(port, filler, 4096);
+  send(port, probe, 4096);
+  send(other_port, other, 4096);
   wait_cycles(60);
-  expect_true(queued(230) == 15 && queued(232) == 1 && queued(234) == 1,
-              $sformatf("VFs 230, 232 and 234 have %0d, %0d and %0d reads waiting, expected 15, 1 and 1",
-                        queued(230), queued(232), queued(234)));
+  expect_true(queued(filler) == slot && queued(probe) == 1 && queued(other) == 1,
+              $sformatf("funcs %0d, %0d and %0d have %0d, %0d and %0d reads waiting, expected %0d, 1 and 1",
+                        filler, probe, other, queued(filler), queued(probe), queued(other), slot));
 
-  // stream on every port but 5
+  // stream on every other port
   for (int p = 0; p < 8; p++)
-    if (p != 5)
+    if (p != port)
       feed(p, 160 + p, 4, 8, 64, 64, 0);
   wait_cycles(30);
 
-  // rewrite the bucket of VF 234 with the values it holds
+  // rewrite the other function's bucket with the values it holds
   start = cycle;
   grants_before = grant_count;
   for (int i = 0; i < WRITES; i++) begin
-    cfg_write(1, 234, bucket_word(16, 64, 0));
+    cfg_write(1, other, bucket_word(16, 64, 0));
     cfg_wait();
     wait_cycles(40);
   end
@@ -786,12 +791,19 @@ task automatic last_slot_wake();
   $display("    %0d bucket writes: %0d cycles, %0d admission slots without a grant", WRITES, window, lost);
   expect_true(lost <= 6 * WRITES + window / 819 + 1,
               $sformatf("%0d admission slots lost to %0d bucket writes in %0d cycles", lost, WRITES, window));
-  expect_true(queued(232) == 1 && queued(234) == 1, "a head passed with an empty bucket");
-
-  // lift the limits so the lists drain
+  expect_true(queued(probe) == 1 && queued(other) == 1, "a head passed with an empty bucket");
   stop_feeds();
-  for (int f = 230; f <= 234; f += 2)
-    cfg_write(1, f, bucket_word(16'hffff, 511, 0));
+
+  // raise the probe's bucket alone
+  cfg_write(1, probe, bucket_word(16'hffff, 511, 0));
+  cfg_wait();
+  wait_granted(probe, 300);
+  if (queued(probe) == 0)
+    $display("    head in slot %0d granted after its own bucket write", slot);
+
+  // lift the other limits so the lists drain
+  cfg_write(1, filler, bucket_word(16'hffff, 511, 0));
+  cfg_write(1, other, bucket_word(16'hffff, 511, 0));
   cfg_wait();
   wait_idle(5000);
 endtask
