@@ -1695,6 +1695,7 @@ task automatic test_shared();
   credit_head_on_tags();
   hold_probes();
   hold_take();
+  hold_next_slot();
   drained_pool();
 endtask
 
@@ -2253,6 +2254,64 @@ task automatic hold_take();
   wait_idle(3000);
   cfg_write(0, 40, quota_word(0, 0, 2048));
   cfg_write(0, 42, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Func 62 holds on credits in slot 16, and the hold pointer stops on slot
+// 17, where a 64-byte read of func 63 then waits beside the held part of 64
+// with 63 shared credits free. Func 63 starves there while func 62 holds,
+// but must not take the hold from it. One more credit back must then go to
+// func 62, and func 63 must wait until its own credit is free beside it.
+task automatic hold_next_slot();
+  localparam int FILLER = 40;
+  localparam int SILENT = 42;
+  localparam int HOLDER = 62;
+  localparam int NEXT = 63;
+  localparam int HOLD_WAIT = 300;
+  localparam int STARVE_WAIT = 80;
+  localparam int GRANT_BOUND = 30;
+  longint start;
+
+  $display("  a starved head in the slot after the holder's");
+  cfg_write(0, FILLER, quota_word(255, 0, 2048));
+  cfg_write(0, SILENT, quota_word(255, 1727, 2048));
+  cfg_wait();
+  host_hold[FILLER] = 1;
+  host_hold[HOLDER] = 1;
+  host_hold[NEXT] = 1;
+  draw_shared(0, FILLER, shared_free() - 62);
+
+  // the holder misses its way to the hold on a live pool
+  send(1, HOLDER, 4096);
+  wait_cycles(20);
+  give_back(FILLER, FILLER, 1, cycle);
+  wait_cycles(HOLD_WAIT);
+  expect_true(queued(HOLDER) == 1, $sformatf("func %0d passed with %0d shared credits free", HOLDER, shared_free()));
+
+  // the next head misses on the held part until it starves
+  send(1, NEXT, 64);
+  wait_cycles(STARVE_WAIT);
+  expect_true(queued(NEXT) == 1,
+              $sformatf("func %0d drew a credit beside a held part of 64 with %0d free", NEXT, shared_free()));
+
+  // the credit that completes the part goes to the holder
+  start = cycle;
+  give_back(FILLER, FILLER, 1, cycle);
+  wait_granted(HOLDER, GRANT_BOUND);
+  if (queued(HOLDER) == 0)
+    $display("    func %0d granted %0d cycles after its part came back", HOLDER, func_granted[HOLDER] - start);
+  expect_true(queued(NEXT) == 1 || func_granted[NEXT] > func_granted[HOLDER],
+              $sformatf("func %0d took the hold of func %0d and was granted ahead of it", NEXT, HOLDER));
+
+  // give everything back
+  host_hold[FILLER] = 0;
+  host_hold[HOLDER] = 0;
+  host_hold[NEXT] = 0;
+  release_held();
+  wait_granted(NEXT, 500);
+  wait_idle(3000);
+  cfg_write(0, FILLER, quota_word(0, 0, 2048));
+  cfg_write(0, SILENT, quota_word(0, 0, 2048));
   cfg_wait();
 endtask
 
