@@ -2259,7 +2259,8 @@ endtask
 
 // Func 62 holds on credits in slot 16, and the hold pointer stops on slot
 // 17, where a 64-byte read of func 63 then waits beside the held part of 64
-// with 63 shared credits free. Func 63 starves there while func 62 holds,
+// with 63 shared credits free. Func 42 leaves 738 shared credits, enough
+// for these levels above the floor of change 1. Func 63 starves there while func 62 holds,
 // but must not take the hold from it. One more credit back must then go to
 // func 62, and func 63 must wait until its own credit is free beside it.
 task automatic hold_next_slot();
@@ -2274,15 +2275,19 @@ task automatic hold_next_slot();
 
   $display("  a starved head in the slot after the holder's");
   cfg_write(0, FILLER, quota_word(255, 0, 2048));
-  cfg_write(0, SILENT, quota_word(255, 1727, 2048));
+  cfg_write(0, SILENT, quota_word(255, 1310, 2048));
   cfg_wait();
   host_hold[FILLER] = 1;
   host_hold[HOLDER] = 1;
   host_hold[NEXT] = 1;
   draw_shared(0, FILLER, shared_free() - 62);
 
-  // the holder misses its way to the hold on a live pool
+  // The holder misses its way to the hold while func 42 streams within its
+  // reservation. Its reads space the holder's replays unevenly, because at
+  // a steady 8 cycles they can fall on the pointer's visit of the slot in
+  // every round until the pool is no longer live.
   send(1, HOLDER, 4096);
+  feed(3, SILENT, 1, 1, 64, 64, 13);
   wait_cycles(20);
   give_back(FILLER, FILLER, 1, cycle);
   wait_cycles(HOLD_WAIT);
@@ -2304,6 +2309,7 @@ task automatic hold_next_slot();
               $sformatf("func %0d took the hold of func %0d and was granted ahead of it", NEXT, HOLDER));
 
   // give everything back
+  stop_feeds();
   host_hold[FILLER] = 0;
   host_hold[HOLDER] = 0;
   host_hold[NEXT] = 0;
