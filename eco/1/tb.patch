@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 6b359e3..e1b3ed6 100644
+index f5aa142..ee28186 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,6 +26,13 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
