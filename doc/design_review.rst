@@ -13,7 +13,7 @@ plan for the two change orders, E14 was found by reading the RTL, and E15
 by the change orders' testbench. The RTL was frozen when E1 to E14 were
 found, so where the plan and the RTL disagreed, the plan was brought to the
 RTL. The freeze was lifted for E15, whose fix changed the deferred store's
-replay and hold rules. E16 to E23 were found while that fix was made: by
+replay and hold rules. E16 to E24 were found while that fix was made: by
 the testbench and the protocol models on the new rules, by reasoning, and
 by a fresh review of the rules and the RTL.
 
@@ -534,3 +534,13 @@ in some traffic, and Low where only a limit or a record is affected.
        (listed in ``signoff/pending``). The change-order scripts are to be
        laid again on the re-closed base.
      - the floorplan check; the change orders' proofs, open
+   * - E24
+     - A lone starved head that misses every 8 cycles is passed over by
+       the hold pointer, which skips a head in the cycle of its outcome and
+       comes round every 128 cycles, a multiple of 8: every visit met an
+       outcome, and the hold was taken only after about 530 cycles.
+     - Medium
+     - The pointer waits a cycle on such a head instead of passing it.
+     - the testbench's hold case beside a second starved head
+       (``test=shared``), which needed a stream to space the replays
+       before the fix

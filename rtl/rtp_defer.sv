@@ -818,15 +818,20 @@ module rtp_defer
   logic       hold_take;
   logic [7:0] hold_func;
 
-  // A head whose outcome arrives in this cycle may be leaving its slot.
-  assign hold_take = !token_active[TOKEN_SHARED] && wait_valid[hold_ptr] && wait_miss_full[hold_ptr]
-                     && !(oc_valid && (oc_slot == hold_ptr));
+  // A head whose outcome arrives in this cycle may be leaving its slot, so
+  // the pointer waits a cycle on it rather than pass it by. Passing it by
+  // would, for a head missing every 8 cycles, meet its outcome on every
+  // round of 128.
+  logic hold_wait;
+
+  assign hold_wait = wait_valid[hold_ptr] && wait_miss_full[hold_ptr] && oc_valid && (oc_slot == hold_ptr);
+  assign hold_take = !token_active[TOKEN_SHARED] && wait_valid[hold_ptr] && wait_miss_full[hold_ptr] && !hold_wait;
   assign hold_func = slot_func[hold_ptr];
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       hold_ptr <= '0;
-    end else if (!token_active[TOKEN_SHARED]) begin
+    end else if (!token_active[TOKEN_SHARED] && !hold_wait) begin
       hold_ptr <= hold_ptr + 7'd1;
     end
   end
