@@ -41,3 +41,19 @@ The control score is two below that of the release before, which the
 project holds as its floor. Mutants 27, 92 and 100 need better tests; until
 then the shortfall is open. The coverage check's uncovered lines are all in
 ``rtp_cfg``, as before.
+
+Tests for the survivors
+-----------------------
+
+Two cases were added: a configuration wake of a head in slot 13 of port 0
+(``config``), which catches 100, and a starved head in the slot after a
+holder's, which must leave the hold to the holder (``shared``), which
+catches 27. Sign-off's mutant check at commit 958b1a9 then caught 30 of 30
+(one replaced as proved equivalent) and 18 of 20 control mutants, with
+``rtl_simulation_s`` of 36.2 s. Mutant 92 (``scan_found`` stuck at 1) makes
+the scanner's pointer jump back to slot 1 after a cycle in which every
+waiting head has a replay in flight. From any slot the round robin still
+visits each waiting head once a round, so it only reorders replays within
+a round, which the plan leaves open; no test was found for it. Mutant 103
+stays as argued in ``mutants-2``. The control score is one below the
+release before, and that shortfall stays open.

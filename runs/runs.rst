@@ -97,4 +97,5 @@ Records:
   to the live-pool rule; every run passes on the three revisions once
   change 1's live test takes the floor.
 - `mutants-6 <mutants-6.rst>`_: sign-off's coverage and mutants on the new
-  rules; coverage 99.4% and 99.1%, mutants 29 of 30 and 17 of 20.
+  rules; coverage 99.4% and 99.1%, mutants 29 of 30 and 17 of 20, then 30
+  of 30 and 18 of 20 with tests for two survivors.

@@ -48,7 +48,7 @@ touches an SRAM.
 | Change orders' reserve | 60 ps on the two loops | +108.3 ps shared-credit loop, +109.1 ps deficit loop | `closure-2`, b7f5798 |
 | Power, sustained workload at TT | reported | 113.0 mW, 90.2 mW of it the SRAMs (estimate) | `closure-2`, b7f5798 |
 | Testbench | every run passes | 12 of 12, on RTL and netlists | `closure-2`, b7f5798 |
-| Mutants | 85% of 30, 70% of 20 control | 96.7% and 85% (29 of 30, 17 of 20); the release before had 19 of 20 control | `mutants-6`, a4ef64c |
+| Mutants | 85% of 30, 70% of 20 control | 100% and 90% (30 of 30, 18 of 20); the release before had 19 of 20 control | `mutants-6`, 958b1a9 |
 | Coverage | 90% of lines and branches | 99.4% and 99.1% | `mutants-6`, a4ef64c |
 
 The change-order revisions have not yet been laid on the re-closed base
@@ -73,7 +73,11 @@ run holds the grant rate to 0.98 of what the reads in flight allow with the
 host at 24 to 2,000 cycles, and it passes on the base and on both change
 revisions. `make replay-mutants` mutates the new logic (`mutants-5`).
 
-The base was re-closed on the outline recorded at the first freeze, with
+The layout of `closure-2` was built from the RTL of commit b7f5798. One
+later RTL commit (f0801bc, design review E24) lets the hold pointer wait a
+cycle on a head whose outcome arrives, a few gates; the next build of the
+base takes it in. The base was re-closed on the outline recorded at the
+first freeze, with
 the flow's wire values fitted to sign-off's extraction (`rc-1`) and a
 placement density of 0.58 (`closure-2`). Fourteen sign-off checks pass,
 with setup at SS of +24.4 ps, hold at FF of +12.3 ps and both loops of the
@@ -107,8 +111,9 @@ Known weaknesses, none of them failed by sign-off:
 - Eleven of the 59 mutants of the replay and hold logic survive the
   testbench (`mutants-5`); they change the order of replays, the step at
   which a hold starts or turns strict, or a compare beside the hold, by one
-  replay or one decision edge. Sign-off's draw catches 17 of 20 control
-  mutants, two fewer than the release before (`mutants-6`).
+  replay or one decision edge. Sign-off's draw catches 18 of 20 control
+  mutants, one fewer than the release before (`mutants-6`): 92 is argued to
+  reorder replays within a round only, and 103 equivalent as before.
 - The protocol models leave out the live-pool rule and keep no held part
   after a tag miss (see [doc/models.rst](doc/models.rst)).
 - The rtl check rests some compare points on random cycles; DRC ran on a
