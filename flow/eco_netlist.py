@@ -787,6 +787,11 @@ class Builder:
         self.cells[name] = (f"{master}_ASAP7_75t_{self.flavour}", pins)
         return out
 
+    def cell(self, master, pins):
+        name = f"{self.prefix}_cell_{len(self.cells)}"
+        self.cells[name] = (master, dict(pins))
+        return name
+
     def tie(self, level):
         out = self.net()
         name = f"{self.prefix}_cell_{len(self.cells)}"
@@ -882,6 +887,146 @@ class Edit:
             for inst, pin, net in self.reconnect:
                 stream.write(f"    {{{tcl_word(inst)} {tcl_word(pin)} {tcl_word(net)}}}\n")
             stream.write("}\nset eco_remove {\n" + "".join(f"    {tcl_word(inst)}\n" for inst in self.removed) + "}\n")
+
+
+def fan_out(circuit, nets):
+    # nets that depend on some nets through logic
+    reached = set()
+    stack = list(nets)
+    insts = circuit.netlist.insts
+    while stack:
+        net = stack.pop()
+        if net in reached:
+            continue
+        reached.add(net)
+        for inst, pin in circuit.loads.get(net, ()):
+            if inst is PORT:
+                continue
+            master, pins = insts[inst]
+            if circuit.library[master].kind == "logic":
+                stack.extend(pins[name] for name in circuit.library[master].outputs if name in pins)
+    return reached
+
+
+def same_source(start, new, net):
+    # the start's literal for a register, SRAM or port output of the new netlist
+    source = new.driver.get(net)
+    if source is None:
+        fail(f"{net} of the new netlist has no driver")
+    inst, pin = source
+    if inst is PORT:
+        if start.netlist.port_dir.get(pin) != "input":
+            fail(f"the start has no input port {pin}")
+        return pin
+    found = start.netlist.insts.get(inst)
+    if found is None or pin not in found[1]:
+        fail(f"the start has no {inst}/{pin}, which the new netlist reads")
+    return found[1][pin]
+
+
+def copy_cone(start, new, roots, builder, folder, prover, limit, patterns, exclude):
+    # The new netlist's logic behind some nets, copied into the start down to
+    # nets that the start already computes. A start net stands in for a new
+    # one only once a miter proves the two equal, and nets in exclude never do.
+    draw = random_draw(3, patterns)
+    mask = (1 << patterns) - 1
+    start_values = start.simulate(draw, patterns)
+    new_values = new.simulate(draw, patterns)
+    by_value = defaultdict(list)
+    for net, value in start_values.items():
+        if net.startswith("1'b") or net in exclude:
+            continue
+        by_value[value].append((net, 0))
+        by_value[value ^ mask].append((net, 1))
+
+    def rank(hit):
+        driver = start.driver.get(hit[0])
+        master = start.netlist.insts[driver[0]][0] if driver and driver[0] is not PORT else ""
+        return (hit[1], master.startswith(("INV", "BUF")), hit[0])
+
+    library = new.library
+    insts = new.netlist.insts
+    mapped = {}
+    refused = set()
+    copied = set()
+    roots = list(roots)
+    proofs = 0
+    while True:
+        # walk back from the roots to nets with a candidate in the start
+        pending = []
+        stack = list(roots)
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen or net in mapped or net.startswith("1'b"):
+                continue
+            seen.add(net)
+            source = new.driver.get(net)
+            if source is None:
+                fail(f"{net} of the new netlist has no driver")
+            if source[0] is PORT or library[insts[source[0]][0]].kind != "logic":
+                mapped[net] = (same_source(start, new, net), 0)
+                continue
+            if net not in roots and net not in refused and by_value.get(new_values[net]):
+                pending.append(net)
+                continue
+            copied.add(source[0])
+            master, pins = insts[source[0]]
+            stack.extend(pins[pin] for pin in library[master].inputs if pin in pins)
+        if not pending:
+            break
+
+        # prove the first candidates together, then up to six each one by one
+        first = [(sorted(by_value[new_values[net]], key=rank)[0], net) for net in pending]
+        pairs = [(literal[0], net, literal[1]) for literal, net in first]
+        proofs += 1
+        if prove_equal(folder, "cone", start, new, pairs, prover, limit) == "equal":
+            mapped.update((net, literal) for literal, net in first)
+            continue
+        for net in pending:
+            for literal in sorted(by_value[new_values[net]], key=rank)[:6]:
+                proofs += 1
+                if prove_equal(folder, "cone", start, new, [(literal[0], net, literal[1])], prover, limit) == "equal":
+                    mapped[net] = literal
+                    break
+            else:
+                refused.add(net)
+
+    # copy the cells in logic order, with fresh nets for the outputs in use
+    used = set(roots)
+    for inst in copied:
+        master, pins = insts[inst]
+        used.update(pins[pin] for pin in library[master].inputs if pin in pins)
+    names = {}
+    for inst in new.order:
+        if inst not in copied:
+            continue
+        master, pins = insts[inst]
+        for pin in library[master].outputs:
+            if pins.get(pin) in used:
+                names[pins[pin]] = builder.net()
+    for inst in new.order:
+        if inst not in copied:
+            continue
+        master, pins = insts[inst]
+        connected = {}
+        for pin, net in pins.items():
+            if pin in library[master].outputs:
+                if net in names:
+                    connected[pin] = names[net]
+            elif net in names:
+                connected[pin] = names[net]
+            elif net in mapped:
+                connected[pin] = builder.true(mapped[net])
+            elif net.startswith("1'b"):
+                connected[pin] = builder.tie(new.constants[net])
+            else:
+                fail(f"{inst}/{pin} of the new netlist reads {net}, which is neither copied nor found")
+        builder.cell(master, connected)
+    missing = [root for root in roots if root not in names]
+    if missing:
+        fail(f"{missing[0]} of the new netlist is no logic output and cannot be copied")
+    return {root: names[root] for root in roots}, len(copied), len(mapped), proofs
 
 
 def tcl_word(text):
