@@ -43,12 +43,13 @@ define eco_synth
 		> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; false; })
 endef
 
-# Lay the start's RTL with the probe registers of a change around a copy of
+# Lay an RTL folder with the probe registers of a change around a copy of
 # the repository, for the netlist edit's search by function.
 define eco_probe
 	@rm -rf $(1)
 	@mkdir -p $(1)/repo
-	cp -R $(ECO_REPO_FILES) rtl $(1)/repo/
+	cp -R $(ECO_REPO_FILES) $(1)/repo/
+	cp -R $(3) $(1)/repo/rtl
 	@cd $(1)/repo && GIT_CEILING_DIRECTORIES="$$(cd .. && pwd -P)" git apply --verbose $(CURDIR)/$(2)
 	touch $@
 endef
@@ -60,7 +61,7 @@ define eco_edit
 	$(call timed,netlist edit,python3 flow/$(1).py --start $(3)/6_final.v --new $(2)/1_synth.v $(4) \
 		--out $@ --report $(2)/reports/eco_edit.txt --work $(2)/eco_work > $(2)/logs/eco_edit.log 2>&1 \
 		|| { tail -20 $(2)/logs/eco_edit.log; false; })
-	@grep -E "^eco: .*(found|moved|added|proof)" $(2)/logs/eco_edit.log
+	@grep -E "^eco: .*(found|copied|moved|added|proof)" $(2)/logs/eco_edit.log
 endef
 
 # Apply the edit on the start's routed database.
@@ -105,12 +106,17 @@ $(ECO1)/repo/.copied: $(ECO1_FILES)
 $(ECO1)/$(TOP)/1_synth.v: $(ECO1)/repo/.copied
 	$(call eco_synth,$(ECO1))
 $(ECO1)/probe/repo/.copied: $(RTL_FILES) eco/1/probe.patch
-	$(call eco_probe,$(ECO1)/probe,eco/1/probe.patch)
+	$(call eco_probe,$(ECO1)/probe,eco/1/probe.patch,rtl)
 $(ECO1)/probe/$(TOP)/1_synth.v: $(ECO1)/probe/repo/.copied
 	$(call eco_synth,$(ECO1)/probe)
-$(ECO1)/$(TOP)/eco_edit.tcl: $(ECO1)/$(TOP)/1_synth.v $(ECO1)/probe/$(TOP)/1_synth.v $(ECO_BASE)/6_final.v \
-		flow/eco1.py flow/eco_netlist.py
-	$(call eco_edit,eco1,$(ECO1)/$(TOP),$(ECO_BASE),--probe $(ECO1)/probe/$(TOP)/1_synth.v)
+$(ECO1)/probe_change/repo/.copied: $(ECO1)/repo/.copied eco/1/probe.patch
+	$(call eco_probe,$(ECO1)/probe_change,eco/1/probe.patch,$(ECO1)/src/rtl)
+$(ECO1)/probe_change/$(TOP)/1_synth.v: $(ECO1)/probe_change/repo/.copied
+	$(call eco_synth,$(ECO1)/probe_change)
+$(ECO1)/$(TOP)/eco_edit.tcl: $(ECO1)/$(TOP)/1_synth.v $(ECO1)/probe/$(TOP)/1_synth.v \
+		$(ECO1)/probe_change/$(TOP)/1_synth.v $(ECO_BASE)/6_final.v flow/eco1.py flow/eco_netlist.py
+	$(call eco_edit,eco1,$(ECO1)/$(TOP),$(ECO_BASE),--probe $(ECO1)/probe/$(TOP)/1_synth.v \
+		--probe-change $(ECO1)/probe_change/$(TOP)/1_synth.v)
 $(ECO1)/$(TOP)/6_final.odb: $(ECO1)/$(TOP)/eco_edit.tcl $(ECO_BASE)/6_final.odb $(ECO_LAYOUT_FILES)
 	$(call eco_layout,eco1,$(ECO1)/$(TOP),$(ECO_BASE))
 $(ECO1)/$(TOP)/6_final.def $(ECO1)/$(TOP)/6_final.v: $(ECO1)/$(TOP)/6_final.odb
