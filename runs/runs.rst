@@ -30,6 +30,7 @@ hold-1       00b7081    RTL bench          \-        \-      \-     \-        \-
 signoff-4    4547711    release sign-off   +25.3     0       +6.4   0         0     die 29,919 um2
 eco-3        4547711    change orders      \-        \-      \-     \-        \-    \-
 rc-1         e15610d    GDS, two checks    +35.0     0       +12.2  0         0     die 29,919 um2
+eco-4        19ea86f    change orders      +22.3     0       +3.8   0         0     214 and 148 cells added
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -79,3 +80,6 @@ Records:
 - `rc-1 <rc-1.rst>`_: the flow's layer and wire values fitted to
   sign-off's extraction; the placement estimate now meets sign-off's slack
   within 4 ps, and the rebuilt clock tree has 52 ps more insertion.
+- `eco-4 <eco-4.rst>`_: both change orders laid again on the base after
+  design review E15; change 1 copies the patched synthesis's credit
+  decision and takes 33.5 ps of its loop's reserve.
