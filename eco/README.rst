@@ -18,7 +18,8 @@ tb.patch     the reference model's change and the testbench's new cases
 Change 1 (``eco/1``) lets a grant with a shared part ``s`` of at least one
 credit pass only when ``SC - s >= 257``, with ``SC`` counted after the
 releases of the decision edge. It changes the shared-credit compare of
-``rtp_admit`` and the two shared-credit wakes of ``rtp_defer``. Change 2
+``rtp_admit`` and the compare beside a hold, where another function's
+shared draw must leave the held part free above the floor. Change 2
 (``eco/2``) charges the deficit arbiter ``64 x ceil(len / 64)`` bytes. It
 changes the charge of each port in ``rtp_arbiter``.
 
@@ -27,26 +28,32 @@ Gate-level edit
 
 Each change is made on the routed database of its start (the base for
 change 1, change 1's for change 2) by ``make -f flow/eco.mk eco1`` or
-``eco2``. The edit is written by hand at the point of change, in the
-change's own script, and proved against the patched RTL's synthesis.
+``eco2``. The edit is made at the point of change, in the change's own
+script, and proved against the patched RTL's synthesis.
 
 #. The patched copy is synthesized with the base's synthesis stage.
 #. The change's script (``flow/eco1.py`` or ``flow/eco2.py``) finds the nets
    it edits in the start's routed netlist. Registers keep their RTL names,
    so register outputs are found by name. Combinational signals are found
-   by function: for change 1, ``eco/1/probe.patch`` adds registers that
-   sample them to a copy of the start's RTL, and the net of the start that
-   matches each probe on random patterns is taken and then proved equal to
-   it by an AIG miter (ABC). The pins where a signal enters the changed
-   logic are found by what the cell's other inputs depend on, or by the
-   registers that the cell reaches.
-#. New cells are added at those pins. Change 1 adds 257 to both registered
-   excesses ahead of their select, builds the credits term and the
-   reservation's case in place of the start's credits compare, adds 257 to
-   the held token's amount and feeds the scanner's compare with the free
-   count less 257, held at zero below. Change 2 feeds each port's charge
-   pins with the length rounded up to whole credits, and ties the bits
-   below one credit low. Cells left without a load are removed.
+   by function: for change 1, ``eco/1/probe.patch`` adds a register that
+   samples the credit decision (``sc_ok && !credit_blocked``) to a copy of
+   the start's RTL and to a copy of the changed RTL. The nets of the start
+   and of the new netlist that match the probe on random patterns are taken
+   once an AIG miter (ABC) proves each equal to it. The pins where a signal
+   enters the changed logic are found by what the cell's other inputs
+   depend on, or by the registers that the cell reaches.
+#. New cells are added at those pins. On the routed base, synthesis has
+   merged the pool compare, the compare beside a hold, their ORs and the
+   select of the two registered excesses into one structure, in which
+   neither compare has a net of its own. Change 1 therefore copies the new
+   netlist's credit decision, the floor on both registered excesses
+   included, down to the nets that the start already computes, and moves
+   the loads of the start's decision to the copy. A start net stands in for a
+   net of the new netlist only once a miter proves the two equal, and no
+   net behind the start's decision is taken, so that no loop can form.
+   Change 2 feeds each port's charge pins with the length rounded up to
+   whole credits, and ties the bits below one credit low. Cells left
+   without a load are removed.
 #. The edited netlist is compared with the new one at every sink on random
    patterns (``scan_en`` and ``test_mode`` held low), and every sink behind
    the edit is proved equal by an AIG miter. An edit without a proof stops
@@ -56,41 +63,49 @@ change's own script, and proved against the patched RTL's synthesis.
    legalizes with every other cell held. Where a path through the touched
    nets misses 5 ps of setup slack on placement wires, it repairs setup by
    sizing and buffering only the new cells, the drivers of touched nets and
-   the cells that read a new net, with no cell moves and no change to the
-   clock tree. It then reroutes the touched nets incrementally, fills, and
-   writes the database, DEF, netlist and a report of the cells added,
+   the cells that read a new net, with no change to the clock tree. A
+   resized cell that no longer fits its place is moved by the legalizer and
+   counts as moved. It then reroutes the touched nets incrementally, fills,
+   and writes the database, DEF, netlist and a report of the cells added,
    removed, resized and moved and the nets rerouted. The GDS is merged as
    for the base.
 
 Macros, pins and their order, the outline, the clock tree and the placement
-of the start stay as they are. At most 300 cells are added or moved for
-each change. Neither change adds a flip-flop, so no clock leaf or scan
-chain changes. The first trials are recorded in ``runs/eco-1.rst``.
+of the start stay as they are, but for the cells that a change removes or
+that a resize moves. Sign-off's ``frozen`` check lists those cells in each
+configuration. At most 300 cells are added or moved for each change.
+Neither change adds a flip-flop, so no clock leaf or scan chain changes.
+The first trials are recorded in ``runs/eco-1.rst``, and the edits on the
+base after design review E15 in ``runs/eco-4.rst``.
 
 Reserve
 -------
 
 The plan keeps 60 ps of setup slack on the two loops that the changes
-extend, and the flow holds them to it. On the routed base (run
-``closure-1``, sign-off's parasitics at SS) the shared-credit loop into
-``u_admit.sc_free`` has +111.3 ps and the arbiter's deficit loop into
-``u_arbiter.deficit`` +111.5 ps. The rest of the block has +24.6 ps at
-its worst setup endpoint. Change 1 also reaches other endpoints through
-the grant decision (``grant4``, ``count4``, the wake registers and the
+extend, and the flow holds them to it. On the routed base after design
+review E15 (run ``eco-4``, sign-off's parasitics at SS) the shared-credit
+loop into ``u_admit.sc_free`` has +108.3 ps and the arbiter's deficit loop
+into ``u_arbiter.deficit`` +109.1 ps. The rest of the block has +24.4 ps
+at its worst setup endpoint. Change 1 also reaches other endpoints through
+the grant decision (``grant4``, ``tokens4``, the wake registers and the
 bucket pool), which hold no reserve of their own.
 
-After the changes (run ``eco-2``, sign-off's parasitics at SS of each
-revision), the shared-credit loop has +41.0 ps, so change 1 took 70.3 ps,
-10.3 ps more than the reserve. The arbiter's loop keeps +111.6 ps after
-change 2, because the rounded length joins the charge well before the
-loop's worst paths. Setup at SS is +23.5 ps on both revisions, and hold at
-FF +6.6 ps.
+After the changes (run ``eco-4``, sign-off's parasitics at SS of each
+revision), the shared-credit loop has +74.8 ps, so change 1 took 33.5 ps
+of its reserve. That loop's worst path, from ``u_cpl.p3_ok`` through the
+pool's update adder into ``sc_free[11]``, passes no new cell: it slowed
+because setup repair gave five of the adder's full adders a slower
+threshold voltage. The arbiter's loop keeps +109.1 ps after change 2,
+because the rounded length joins the charge well before the loop's worst
+paths. Setup at SS is +22.3 ps on both revisions. Hold at FF is +12.3 ps
+after change 1 and +3.8 ps after change 2, on scan shift paths that leave
+port 3's length registers, whose nets change 2 rerouted.
 
 ============================== =========== =========== ===========
 Loop, worst setup at SS        Base        Change 1    Change 2
 ============================== =========== =========== ===========
-shared credits (``sc_free``)   +111.3 ps   +41.0 ps    +41.0 ps
-arbiter (``deficit``)          +111.5 ps   +111.5 ps   +111.6 ps
+shared credits (``sc_free``)   +108.3 ps   +74.8 ps    +74.8 ps
+arbiter (``deficit``)          +109.1 ps   +109.1 ps   +109.1 ps
 ============================== =========== =========== ===========
 
 Shared-pool hold trials
