@@ -533,7 +533,9 @@ in some traffic, and Low where only a limit or a record is affected.
      - The floorplan keeps the locked outline, at 47.7% utilization
        (listed in ``signoff/pending``). The change-order scripts are to be
        laid again on the re-closed base.
-     - the floorplan check; the change orders' proofs, open
+     - the floorplan check; run ``eco-4`` laid and proved both change
+       orders on the re-closed base, to be laid again for change 1's
+       live-pool floor
    * - E24
      - A lone starved head that misses every 8 cycles is passed over by
        the hold pointer, which skips a head in the cycle of its outcome and

@@ -35,6 +35,7 @@ mutants-5    0b74fb3    RTL mutants        \-        \-      \-     \-        \-
 closure-2    b7f5798    GDS, 14 checks     +24.4     0       +12.3  0         0     77,759 cells, die 29,919 um2
 mutants-6    a4ef64c    RTL mutants        \-        \-      \-     \-        \-    \-
 hold-2       e617f59    RTL bench          \-        \-      \-     \-        \-    \-
+eco-4        19ea86f    change orders      +22.3     0       +3.8   0         0     214 and 148 cells added
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -99,3 +100,6 @@ Records:
 - `mutants-6 <mutants-6.rst>`_: sign-off's coverage and mutants on the new
   rules; coverage 99.4% and 99.1%, mutants 29 of 30 and 17 of 20, then 30
   of 30 and 18 of 20 with tests for two survivors.
+- `eco-4 <eco-4.rst>`_: both change orders laid again on the base after
+  design review E15; change 1 copies the patched synthesis's credit
+  decision and takes 33.5 ps of its loop's reserve.

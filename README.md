@@ -86,10 +86,15 @@ change orders above their 60 ps reserve.
 Open:
 
 - The change orders are specified, reviewed and tested as patches in
-  [eco/](eco/README.rst) against the new base, and their benches pass, but
-  their netlist edits (`flow/eco1.py`, `flow/eco2.py`) still have to be laid
-  on the re-closed base and proved. Change 1's edit no longer touches the
-  deferred store.
+  [eco/](eco/README.rst) against the new base, and every bench run passes
+  on both revisions. Run `eco-4` laid both on the base of `closure-2` with
+  the patches of that time: 218 and 148 cells added and moved, each final
+  netlist proved equal to its RTL, eleven sign-off checks passing on each,
+  and the shared-credit loop at +74.8 ps (33.5 ps of its 60 ps reserve).
+  Change 1's patch has since put the floor into the deferred store's
+  live-pool test (6eb133c), which `flow/eco1.py` does not yet copy, and the
+  base's hold pointer changed (f0801bc), so both have to be laid again on
+  a base built from the final RTL.
 - No revision has had a whole sign-off run since the new rules. The base,
   change 1 and change 2 each need a whole release run at one design commit,
   and `runs/signoff.csv` still holds `signoff-2`'s figures. Release 1.0 is
