@@ -40,8 +40,11 @@ $(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/finish.tcl
 endif
 $(BUILD)/6_final.def: $(BUILD)/6_final.odb
 
+# The GDS follows the database too: the DEF's rule has no recipe, so make
+# does not see the DEF change in the make that writes the database, and an
+# earlier layout's GDS would stay.
 gds: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/6_final.def scripts/merge_gds.py
 	@echo "flow: gds"
 	@start=$$(date +%s); \
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py $(BUILD)/6_final.def $@ > $(BUILD)/logs/6_gds.log 2>&1 \
