@@ -42,7 +42,7 @@ report_corners 5_1_global_route
 # buffers spans the die and its slew was last repaired on placement
 # estimates.
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length 100
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
