@@ -132,13 +132,13 @@ MUTANTS = [
     {
         "name": "hold_ptr_runs_during_hold",
         "file": "rtl/rtp_defer.sv",
-        "find": "    end else if (!token_active[TOKEN_SHARED]) begin\n      hold_ptr <= hold_ptr + 7'd1;",
+        "find": "    end else if (!token_active[TOKEN_SHARED] && !hold_wait) begin\n      hold_ptr <= hold_ptr + 7'd1;",
         "replace": "    end else begin\n      hold_ptr <= hold_ptr + 7'd1;",
     },
     {
         "name": "hold_take_beside_outcome",
         "file": "rtl/rtp_defer.sv",
-        "find": "wait_miss_full[hold_ptr]\n                     && !(oc_valid && (oc_slot == hold_ptr));",
+        "find": "wait_miss_full[hold_ptr] && !hold_wait;",
         "replace": "wait_miss_full[hold_ptr];",
     },
 
