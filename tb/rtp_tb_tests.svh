@@ -1697,6 +1697,8 @@ task automatic test_shared();
   hold_take();
   hold_next_slot();
   drained_pool();
+  replay_share();
+  part_at_release();
 endtask
 
 // Shared pool holds
@@ -2390,6 +2392,290 @@ task automatic drained_pool();
   for (int f = 10; f <= 16; f++)
     cfg_write(0, f, quota_word(0, 0, 2048));
   cfg_wait();
+endtask
+
+// Funcs 100 to 120 each wait with a 4 KB read for 64 shared credits, three
+// on every port but port 6, while func 52 waits on port 6 for its own
+// credits with eight 64-byte reads. While the pool is live, the waiters'
+// replays alone would take every replay slot, and the stream must still get
+// every other one. Its release is accepted at the next edge and reaches the
+// count at C0 + 4, a scanner round takes at most two cycles a head, each
+// launch waits for at most one replay, and the last read is granted 8
+// cycles after its launch.
+//
+// Five trials then bring the free credits from 63 to 64. The holder's part
+// is kept at all times, so only the holder can pass, and it is replayed
+// ahead of the scanner in the cycle after its last decision, or one cycle
+// later when the speculative register still holds a waiter. The credit is
+// accepted at the next edge and counts at C0 + 4, the replay after it may
+// wait one more cycle for the scrubber, and the bench sees a grant two edges
+// after its decision. Three more trials give the credit 10, 18 and 26
+// cycles after func 52 gets back the credits of a list of 40 reads, which is
+// streamed in bursts of 16. The stream takes the replay slots in turn with
+// the register, so each of the two launches may wait one cycle more.
+//
+// Then, with the pool no longer live, the scanner must pass the waiters
+// over and wake a list of eight within the first bound. Last, a reservation
+// write frees exactly the held part without a release. The pool covers the
+// part, so it is live, and the holder must be granted.
+task automatic replay_share();
+  localparam int FILLER = 40;
+  localparam int SILENT = 42;
+  localparam int STREAM = 52;
+  localparam int FIRST_WAITER = 100;
+  localparam int WAITERS = 21;
+  localparam int READS = 8;
+  localparam int STREAM_BOUND = 1 + 4 + 2 * (WAITERS + 1) + 2 * READS + 8;
+  localparam int HELD_BOUND = 1 + 4 + 7 + 1 + 1 + 2;
+  localparam int HELD_TRIALS = 5;
+  localparam int STREAM_TRIALS = 3;
+  localparam int STREAM_LEAD = 10;
+  localparam int LONG_LIST = 40;
+  localparam int HOLD_WAIT = 200;
+  localparam int POOL_WINDOW = 255;
+  localparam int WRITE_BOUND = 100;
+  held_t stream_read;
+  longint opened;
+  int left;
+  int granted;
+  int bound;
+
+  $display("  stream beside %0d speculative replays", WAITERS);
+  cfg_write(0, SILENT, quota_word(0, 1400, 2048));
+  cfg_write(0, STREAM, quota_word(9, 64, 0));
+  cfg_wait();
+  host_hold[FILLER] = 1;
+  host_hold[STREAM] = 1;
+  for (int i = 0; i < WAITERS; i++)
+    host_hold[FIRST_WAITER + i] = 1;
+
+  // leave 584 shared credits with func 42's reservation, fill func 52's
+  // own, and draw all but 61 with func 40
+  send(6, STREAM, 4096);
+  wait_granted(STREAM, 200);
+  stream_read = take_held(STREAM);
+  draw_shared(0, FILLER, shared_free() - 61);
+
+  // queue the stream's reads on own credits and the waiters on the pool
+  for (int i = 0; i < READS; i++)
+    send(6, STREAM, 64);
+  for (int i = 0; i < WAITERS; i++)
+    send(i % 7 == 6 ? 7 : i % 7, FIRST_WAITER + i, 4096);
+  wait_cycles(60);
+  expect_true(queued(STREAM) == READS, $sformatf("func %0d has %0d reads waiting, expected %0d", STREAM, queued(STREAM), READS));
+  expect_true(waiters_left(FIRST_WAITER, WAITERS) == WAITERS, $sformatf("a waiter passed with %0d shared credits free", shared_free()));
+
+  // open the pool with one credit back, then release the stream's credits
+  give_back(FILLER, FILLER, 1, cycle);
+  opened = cycle;
+  wait_cycles(40);
+  schedule_cpl(stream_read.tag, 4096, 0, cycle);
+  stream_within(STREAM, STREAM_BOUND, "with the pool live");
+
+  // Reopen the pool before it closes, so that the holder keeps being
+  // replayed, and leave it time to miss twice under the hold.
+  while (cycle < opened + POOL_WINDOW - 40)
+    @(posedge clk);
+  give_back(FILLER, FILLER, 1, cycle);
+  wait_cycles(HOLD_WAIT);
+  expect_true(waiters_left(FIRST_WAITER, WAITERS) == WAITERS, $sformatf("a waiter passed with %0d shared credits free", shared_free()));
+
+  // complete the held part, then give 63 back for the next holder
+  for (int trial = 0; trial < HELD_TRIALS + STREAM_TRIALS; trial++) begin
+    bound = trial < HELD_TRIALS ? HELD_BOUND : HELD_BOUND + 2;
+    left = waiters_left(FIRST_WAITER, WAITERS);
+    if (trial >= HELD_TRIALS) begin
+      schedule_cpl(stream_read.tag, 4096, 0, cycle);
+      wait_cycles(STREAM_LEAD + 8 * (trial - HELD_TRIALS));
+    end
+    give_back(FILLER, FILLER, 1, cycle);
+    opened = cycle;
+    while (waiters_left(FIRST_WAITER, WAITERS) == left && cycle - opened < bound)
+      @(posedge clk);
+    granted = left - waiters_left(FIRST_WAITER, WAITERS);
+    expect_true(granted == 1, $sformatf("%0d waiters granted within %0d cycles of 64 shared credits free%s, expected 1",
+                                        granted, bound, trial < HELD_TRIALS ? "" : " beside a stream"));
+    if (granted == 1)
+      $display("    a waiter granted %0d cycles after the credit that completed its part%s", cycle - opened,
+               trial < HELD_TRIALS ? "" : " beside a stream");
+    if (trial == HELD_TRIALS + STREAM_TRIALS - 1)
+      break;
+    wait_cycles(10);
+    give_back(FILLER, FILLER, 63, cycle);
+
+    // queue a long list of func 52 behind its full reservation
+    if (trial >= HELD_TRIALS - 1) begin
+      wait_granted(STREAM, 1000);
+      release_held(STREAM);
+      wait_cycles(40);
+      send(6, STREAM, 4096);
+      wait_granted(STREAM, 200);
+      stream_read = take_held(STREAM);
+      for (int i = 0; i < LONG_LIST; i++)
+        send(i % 8, STREAM, 64);
+    end
+    wait_cycles(HOLD_WAIT);
+  end
+  wait_granted(STREAM, 1000);
+
+  // fill the reservation again, and let the pool close
+  release_held(STREAM);
+  wait_cycles(40);
+  send(6, STREAM, 4096);
+  wait_granted(STREAM, 200);
+  stream_read = take_held(STREAM);
+  for (int i = 0; i < READS; i++)
+    send(6, STREAM, 64);
+  while (cycle < opened + POOL_WINDOW + 20)
+    @(posedge clk);
+  schedule_cpl(stream_read.tag, 4096, 0, cycle);
+  stream_within(STREAM, STREAM_BOUND, "with the pool closed");
+
+  // free exactly the held part by a reservation write, with no release
+  left = waiters_left(FIRST_WAITER, WAITERS);
+  cfg_write(0, SILENT, quota_word(0, 1400 - 64, 2048));
+  cfg_wait();
+  opened = cycle;
+  while (waiters_left(FIRST_WAITER, WAITERS) == left && cycle - opened < WRITE_BOUND)
+    @(posedge clk);
+  granted = left - waiters_left(FIRST_WAITER, WAITERS);
+  expect_true(granted == 1, $sformatf("%0d waiters granted within %0d cycles of a write that freed 64 shared credits, expected 1",
+                                      granted, WRITE_BOUND));
+  if (granted == 1)
+    $display("    a waiter granted %0d cycles after the write that freed its part", cycle - opened);
+
+  // give everything back
+  host_hold[FILLER] = 0;
+  host_hold[STREAM] = 0;
+  for (int i = 0; i < WAITERS; i++)
+    host_hold[FIRST_WAITER + i] = 0;
+  release_held();
+  wait_idle(5000);
+  cfg_write(0, SILENT, quota_word(0, 0, 2048));
+  cfg_write(0, STREAM, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Heads of funcs 130 to 134 each wait with a 640-byte read for 10 shared
+// credits with 9 free, on port 2. A starved one takes the hold, and its
+// first miss under it sets the held part to its own 10. In each trial two
+// credits come back on a read of func 40 while a 128-byte read of one of
+// funcs 124 to 128 arrives. These reserve one credit each, so the read needs
+// one shared credit. Decided at the release edge (C0 + 4) or later, it
+// leaves exactly the held part, so it must pass at its first decision, 8
+// cycles after acceptance at the bench and one more for each slot that a
+// replay or the scrubber takes first. The holder passes next, and another
+// head holds before the next trial. The trials move the read by one cycle
+// each, from a decision at the release edge to four edges after it.
+task automatic part_at_release();
+  localparam int FILLER = 40;
+  localparam int SILENT = 42;
+  localparam int FIRST_DRAW = 124;
+  localparam int FIRST_HEAD = 130;
+  localparam int TRIALS = 5;
+  localparam int HOLD_WAIT = 220;
+  localparam int FIRST_DECISION = 8 + 2;
+  localparam int GRANT_WAIT = 100;
+  int draw;
+  int lead;
+  longint release_edge;
+  longint latency;
+
+  $display("  draws at the release edge beside a held part of 10");
+  cfg_write(0, SILENT, quota_word(0, 1520, 2048));
+  for (int i = 0; i < TRIALS; i++)
+    cfg_write(0, FIRST_DRAW + i, quota_word(0, 1, 2048));
+  cfg_wait();
+  host_hold[FILLER] = 1;
+  for (int i = 0; i < TRIALS; i++) begin
+    host_hold[FIRST_DRAW + i] = 1;
+    host_hold[FIRST_HEAD + i] = 1;
+  end
+
+  // leave 8 shared credits, queue the heads, and open the pool with one more
+  draw_shared(0, FILLER, shared_free() - 8);
+  for (int i = 0; i < TRIALS; i++)
+    send(2, FIRST_HEAD + i, 640);
+  wait_cycles(40);
+  give_back(FILLER, FILLER, 1, cycle);
+
+  for (int trial = 0; trial < TRIALS; trial++) begin
+    draw = FIRST_DRAW + trial;
+    wait_cycles(HOLD_WAIT);
+    expect_true(shared_free() == 9, $sformatf("%0d shared credits free before trial %0d, expected 9", shared_free(), trial));
+    expect_true(waiters_left(FIRST_HEAD, TRIALS) == TRIALS - trial,
+                $sformatf("%0d heads waiting before trial %0d, expected %0d", waiters_left(FIRST_HEAD, TRIALS), trial, TRIALS - trial));
+
+    // return two credits and send the read around their release
+    @(negedge clk);
+    #(period_ns * clk_scale / 4.0);
+    give_back(FILLER, FILLER, 2, cycle + 4);
+    repeat (trial + 1) @(negedge clk);
+    #(period_ns * clk_scale / 4.0);
+    send(4, draw, 128);
+    wait_cycles(GRANT_WAIT);
+
+    // number the decision from both accepting edges
+    release_edge = last_cpl_cycle + 4;
+    lead = int'(func_accepted[draw] + 6 - release_edge);
+    if (lead < 0) begin
+      model.fail($sformatf("trial %0d placed the read of func %0d %0d edges ahead of the release", trial, draw, -lead));
+      break;
+    end
+    if (queued(draw) > 0) begin
+      model.fail($sformatf("func %0d decided %0d edges after the release not granted within %0d cycles beside a held part of 10",
+                           draw, lead, GRANT_WAIT));
+      break;
+    end
+    latency = func_granted[draw] - func_accepted[draw];
+    $display("    trial %0d: decision %0d edges after the release, granted %0d cycles after acceptance", trial, lead, latency);
+    expect_true(latency <= FIRST_DECISION,
+                $sformatf("func %0d decided %0d edges after the release passed %0d cycles after acceptance, above %0d",
+                          draw, lead, latency, FIRST_DECISION));
+    expect_true(waiters_left(FIRST_HEAD, TRIALS) == TRIALS - trial - 1,
+                $sformatf("%0d heads waiting after trial %0d, expected %0d", waiters_left(FIRST_HEAD, TRIALS), trial, TRIALS - trial - 1));
+
+    // back to 9 free for the next holder
+    if (trial < TRIALS - 1)
+      give_back(FILLER, FILLER, 9, cycle);
+  end
+
+  // give everything back
+  host_hold[FILLER] = 0;
+  for (int i = 0; i < TRIALS; i++) begin
+    host_hold[FIRST_DRAW + i] = 0;
+    host_hold[FIRST_HEAD + i] = 0;
+  end
+  release_held();
+  wait_idle(5000);
+  cfg_write(0, SILENT, quota_word(0, 0, 2048));
+  for (int i = 0; i < TRIALS; i++)
+    cfg_write(0, FIRST_DRAW + i, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Count the funcs from first on that still have a request waiting
+function automatic int waiters_left(int first, int count);
+  int left;
+  left = 0;
+  for (int f = first; f < first + count; f++)
+    if (queued(f) > 0)
+      left++;
+  return left;
+endfunction
+
+// Wait for the reads of a woken list, counted from its release
+task automatic stream_within(int func, int limit, string label);
+  longint start;
+  int count;
+  count = queued(func);
+  start = cycle;
+  while (queued(func) > 0 && cycle - start < limit)
+    @(posedge clk);
+  expect_true(queued(func) == 0, $sformatf("func %0d has %0d of %0d reads waiting %0d cycles after its release %s",
+                                           func, queued(func), count, limit, label));
+  if (queued(func) == 0)
+    $display("    func %0d streamed %0d reads within %0d cycles of its release %s", func, count, cycle - start, label);
 endtask
 
 // Ordering and back-to-back refill
