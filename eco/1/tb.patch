@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index f5aa142..ee28186 100644
+index c5cd388..b048de5 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,6 +26,13 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
@@ -36,7 +36,7 @@ index f5aa142..ee28186 100644
                  Then two heads that each fail on a hold of the other (E2), a
                  reservation raised by 8 credits around the release that wakes a
                  64-credit head (E9), see `Review findings`_, and a head recorded on
-@@ -409,6 +420,55 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
+@@ -432,6 +443,55 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
                          and VF 58 only after the pool fills again
  ======= =============== ===================================================================
  
@@ -195,7 +195,7 @@ index b84347f..644a173 100644
        "workload": test_workload();
        "latency": test_latency();
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index c1c1092..7d38a19 100644
+index 32e3b45..594f1e4 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
 @@ -59,9 +59,10 @@ task automatic test_slowhost();
@@ -283,7 +283,7 @@ index c1c1092..7d38a19 100644
      send(0, 84, 4096);
    wait_granted(84, 4000);
    for (int p = 1; p < 5; p++) begin
-@@ -1701,6 +1716,11 @@ endtask
+@@ -1703,6 +1718,11 @@ endtask
  
  // Shared pool holds
  
@@ -295,7 +295,7 @@ index c1c1092..7d38a19 100644
  function automatic int shared_free();
    return model.shared_cred_capacity() - model.shared_cred_held;
  endfunction
-@@ -1919,11 +1939,11 @@ task automatic credit_head_on_tags();
+@@ -1921,11 +1941,11 @@ task automatic credit_head_on_tags();
    host_hold[0] = 1;
    host_hold[4] = 1;
  
@@ -309,7 +309,7 @@ index c1c1092..7d38a19 100644
    wait_cycles(20);
    send(1, 1, 64);
    wait_cycles(40);
-@@ -2037,11 +2057,11 @@ task automatic hold_probes();
+@@ -2039,11 +2059,11 @@ task automatic hold_probes();
    for (int p = 0; p < 8; p++)
      waiter[p] = p == 1 ? HEAD : WAITERS + p;
  
@@ -323,7 +323,7 @@ index c1c1092..7d38a19 100644
  
    // The head needs 64, and its second read waits behind it. One credit
    // back leaves 63 free and keeps the pool live long enough for the head
-@@ -2105,7 +2125,7 @@ task automatic hold_probes();
+@@ -2107,7 +2127,7 @@ task automatic hold_probes();
    wait_cycles(HOLD_WAIT);
  
    // A split draw beside a head held on tags may leave the pool empty.
@@ -332,7 +332,7 @@ index c1c1092..7d38a19 100644
    send(2, SPLIT, 4096);
    wait_cycles(GRANT_BOUND);
    expect_true(queued(SPLIT) == 0,
-@@ -2207,7 +2227,7 @@ task automatic hold_take();
+@@ -2209,7 +2229,7 @@ task automatic hold_take();
    send(4, 46, 64);
    send(4, 46, 64);
    wait_granted(46, 200);
@@ -341,7 +341,7 @@ index c1c1092..7d38a19 100644
    host_hold[40] = 0;
    host_latency = 8;
  
-@@ -2280,7 +2300,7 @@ task automatic hold_next_slot();
+@@ -2282,7 +2302,7 @@ task automatic hold_next_slot();
    host_hold[FILLER] = 1;
    host_hold[HOLDER] = 1;
    host_hold[NEXT] = 1;
@@ -350,7 +350,7 @@ index c1c1092..7d38a19 100644
  
    // The holder misses its way to the hold while func 42 streams within its
    // reservation. Its reads space the holder's replays unevenly, because at
-@@ -2535,3 +2555,196 @@ task automatic test_order();
+@@ -2821,3 +2841,196 @@ task automatic test_order();
    stop_feeds();
    rsp_random = 0;
  endtask

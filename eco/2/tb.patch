@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 608bd77..889a248 100644
+index b048de5..90f3b35 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -27,11 +27,11 @@ watchdog ends every run. The bench runs in two-state and in four-state
@@ -19,17 +19,17 @@ index 608bd77..889a248 100644
  
  What every run checks
  ---------------------
-@@ -206,7 +206,8 @@ Run             What it does
+@@ -210,7 +210,8 @@ Run             What it does
                  shared credits that then misses on shared tags (see `Protocol model
-                 counterexamples`_). Last, the draws beside a held head, described
-                 below.
+                 counterexamples`_). Last, the draws and replays beside a held head,
+                 described below.
 -``order``       Back-to-back requests after idle against an 8 KB burst, one function
 +``order``       The arbiter's order of grants (see `Change orders`_), then
 +                back-to-back requests after idle against an 8 KB burst, one function
                  issuing every cycle while its own read returns in 16 completions, the
                  protocol models' counterexamples, rate-limited functions with mixed
                  lengths on all ports, and random traffic with split completions and
-@@ -435,6 +436,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
+@@ -490,6 +491,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
                                                       ``FIGURE slowhost_<phase>_shared_free_min``, the
                                                       fewest shared credits that a draw left free in its
                                                       window.
@@ -165,10 +165,10 @@ index 644a173..f3be5ad 100644
            large_grants++;
  
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index 0e19ec6..cc566c8 100644
+index 594f1e4..219cb68 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
-@@ -2343,6 +2343,7 @@ task automatic test_order();
+@@ -2706,6 +2706,7 @@ task automatic test_order();
  
    start_run();
    first_grant();
@@ -176,7 +176,7 @@ index 0e19ec6..cc566c8 100644
    host_latency = 10;
  
    // back-to-back requests after idle take the refill once
-@@ -2671,3 +2672,84 @@ task automatic shared_floor();
+@@ -3034,3 +3035,84 @@ task automatic shared_floor();
    cfg_write(0, SPLIT, quota_word(0, 0, 2048));
    cfg_wait();
  endtask
