@@ -7,12 +7,14 @@ load_stage 3_2_scan_stitch
 # port budgets see one known driver or load.
 buffer_ports -inputs -outputs
 
-# Electrical limits, then setup. The timer here takes a wire's far-end
-# slew from Elmore delays, which on a long resistive wire gives about a
-# third of sign-off's figure (113 against 334 ps on a 149 um net of 24 clock
-# gate enables), so wires longer than 100 um are buffered.
+# Electrical limits, then setup. The timer gives a net that case analysis
+# holds constant no slew from its driver, while sign-off judges the slew of
+# every net. So the test and scan enables' constants are lifted for the
+# electrical repair (337 against 44 ps on one enable net of the base).
 estimate_parasitics -placement
-repair_design -max_wire_length 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 
 report_worst_slack -max

@@ -40,9 +40,11 @@ report_corners 5_1_global_route
 # Repair on the global routes, rerouting only what changed. The slew
 # repair comes first, because the scan enable's trunk to the 16 chain
 # buffers spans the die and its slew was last repaired on placement
-# estimates.
+# estimates. The enables' constants are lifted for it, as at placement.
 global_route -start_incremental
-repair_design -max_wire_length 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
