@@ -41,6 +41,11 @@ proc reserve_loops {} {
 # Read a saved stage with its constraints and wire values.
 proc load_stage {name} {
     read_db $::build/$name.odb
+
+    # Repair sizes, buffers and moves cells but rebuilds no cone of logic,
+    # so that a change order's script finds the RTL's decisions as nets of
+    # the routed database.
+    set_opt_config -keep_logic 1
     read_constraints $::env(FUNC_SDC)
     source $::flow_dir/wire_rc.tcl
 
