@@ -103,3 +103,7 @@ Records:
 - `eco-4 <eco-4.rst>`_: both change orders laid again on the base after
   design review E15; change 1 copies the patched synthesis's credit
   decision and takes 33.5 ps of its loop's reserve.
+- `closure-3 <closure-3.rst>`_: the base closed again at the RTL of
+  f0801bc; the slew repairs lift the enables' case analysis, and 15
+  sign-off checks pass with setup +23.7 ps and hold +11.6 ps at FF, both
+  loops above their 60 ps reserve.
