@@ -100,6 +100,10 @@ ECO1_FILES := $(RTL_FILES) eco/1/rtl.patch eco/eco.mk
 ECO2_FILES := $(ECO1_FILES) eco/2/rtl.patch
 ECO_LAYOUT_FILES := flow/eco.tcl flow/corners.tcl flow/wire_rc.tcl flow/extraction.tcl $(FUNC_SDC)
 
+# Change 1's searches match nets on random patterns before proving them;
+# 16,384 patterns rather than 2,048 leave fewer false matches to prove.
+ECO1_PATTERNS ?= 16384
+
 # lay change 1 on the base
 $(ECO1)/repo/.copied: $(ECO1_FILES)
 	$(call eco_copy,$(ECO1))
@@ -116,7 +120,7 @@ $(ECO1)/probe_change/$(TOP)/1_synth.v: $(ECO1)/probe_change/repo/.copied
 $(ECO1)/$(TOP)/eco_edit.tcl: $(ECO1)/$(TOP)/1_synth.v $(ECO1)/probe/$(TOP)/1_synth.v \
 		$(ECO1)/probe_change/$(TOP)/1_synth.v $(ECO_BASE)/6_final.v flow/eco1.py flow/eco_netlist.py
 	$(call eco_edit,eco1,$(ECO1)/$(TOP),$(ECO_BASE),--probe $(ECO1)/probe/$(TOP)/1_synth.v \
-		--probe-change $(ECO1)/probe_change/$(TOP)/1_synth.v)
+		--probe-change $(ECO1)/probe_change/$(TOP)/1_synth.v --patterns $(ECO1_PATTERNS))
 $(ECO1)/$(TOP)/6_final.odb: $(ECO1)/$(TOP)/eco_edit.tcl $(ECO_BASE)/6_final.odb $(ECO_LAYOUT_FILES)
 	$(call eco_layout,eco1,$(ECO1)/$(TOP),$(ECO_BASE))
 $(ECO1)/$(TOP)/6_final.def $(ECO1)/$(TOP)/6_final.v: $(ECO1)/$(TOP)/6_final.odb

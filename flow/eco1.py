@@ -4,13 +4,25 @@
 import argparse
 import os
 import sys
+from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_netlist import (PORT, Builder, Edit, Miter, compare_sinks, copy_cone, explain, fail, fan_out, functional,
-                         libraries, log, match_probes, output_net, prove_equal, read_verilog, register,
-                         touched_sinks)
+                         libraries, log, match_probes, output_net, prove_equal, random_draw, read_verilog,
+                         register, touched_sinks)
 
 CREDIT_OK = "u_admit.probe_credit_ok"
+POOL_OK = "u_admit.probe_sc_ok"
+BLOCKED = "u_admit.probe_credit_blocked"
+BESIDE = "u_admit.probe_credit_beside"
+NEED_NONE = "u_admit.probe_need_none"
+HOLD_OTHER = "u_admit.probe_hold_other"
+SCAN_HIGH = "u_admit.u_defer.probe_scan_high"
+TOKEN_HIGH = "u_admit.u_defer.probe_token_high"
+POOL = "u_admit.sc_free"
+POOL_PROBE = "u_admit.u_defer.probe_pool"
+POOL_BITS = 12
+SHARED_FLOOR = 256
 
 
 def proved_hits(folder, circuit, probe, name, hits, prover, limit):
@@ -21,6 +33,178 @@ def proved_hits(folder, circuit, probe, name, hits, prover, limit):
     if not proved:
         fail(f"no net that matches {name} on patterns is proved equal to it")
     return proved
+
+def literal_tree(circuit, values, mask, roots):
+    # nets that carry a signal through buffers and inverters, with their sense
+    found = {}
+    queue = deque(roots)
+    insts = circuit.netlist.insts
+    while queue:
+        net, inverted = queue.popleft()
+        if net in found:
+            continue
+        found[net] = inverted
+        for inst, pin in circuit.loads.get(net, ()):
+            if inst is PORT:
+                continue
+            master, pins = insts[inst]
+            cell = circuit.library[master]
+            if cell.kind != "logic" or len(cell.inputs) != 1 or len(cell.outputs) != 1:
+                continue
+            out = pins.get(cell.outputs[0])
+            if out is None:
+                continue
+            if values[out] == values[net]:
+                queue.append((out, inverted))
+            elif values[out] == values[net] ^ mask:
+                queue.append((out, 1 - inverted))
+    return found
+
+
+def literal_root(circuit, values, mask, literal):
+    # the first net of a literal's buffers and inverters
+    net, inverted = literal
+    insts = circuit.netlist.insts
+    while True:
+        source = circuit.driver.get(net)
+        if source is None or source[0] is PORT:
+            return net, inverted
+        master, pins = insts[source[0]]
+        cell = circuit.library[master]
+        if cell.kind != "logic" or len(cell.inputs) != 1 or len(cell.outputs) != 1:
+            return net, inverted
+        before = pins.get(cell.inputs[0])
+        if before is None or before.startswith("1'b"):
+            return net, inverted
+        if values[before] == values[net]:
+            net = before
+        elif values[before] == values[net] ^ mask:
+            net, inverted = before, 1 - inverted
+        else:
+            return net, inverted
+
+
+def fan_in(circuit, nets):
+    # nets that some nets depend on through logic
+    reached = set()
+    stack = list(nets)
+    insts = circuit.netlist.insts
+    while stack:
+        net = stack.pop()
+        if net in reached:
+            continue
+        reached.add(net)
+        source = circuit.driver.get(net)
+        if source is None or source[0] is PORT:
+            continue
+        master, pins = insts[source[0]]
+        if circuit.library[master].kind == "logic":
+            stack.extend(pins[name] for name in circuit.library[master].inputs if name in pins)
+    return reached
+
+
+def pool_floor(start, probe, edit, builder, patterns, work, prover, limit, report):
+    # The deferred store's two live-pool tests compare SC with a part (the
+    # scanned head's and the wake token's). The change compares SC - 257 with
+    # the part instead, and fails below the floor. The start's compare cells
+    # are kept: their pool inputs move to SC - 257, and the part's top bit
+    # is forced high below the floor, which fails any compare there.
+    draw = random_draw(5, patterns)
+    values = start.simulate(draw, patterns)
+    mask = (1 << patterns) - 1
+    insts = start.netlist.insts
+
+    # the pool's bits and the parts' top bits in the start
+    # Synthesis may keep a register inverted, so the pool's bits are found by
+    # their probe, as the parts' top bits are.
+    pool_names = [f"{POOL_PROBE}[{bit}]" for bit in range(POOL_BITS)]
+    hits = match_probes(start, probe, pool_names + [SCAN_HIGH, TOKEN_HIGH], patterns, 5)
+    pool = []
+    for name in pool_names:
+        net, inverted = proved_hits(work, start, probe, name, hits[name], prover, limit)[0]
+        pool.append(literal_tree(start, values, mask, [literal_root(start, values, mask, (net, inverted))]))
+    highs = []
+    for name in (SCAN_HIGH, TOKEN_HIGH):
+        net, inverted = proved_hits(work, start, probe, name, hits[name], prover, limit)[0]
+        highs.append(literal_tree(start, values, mask, [literal_root(start, values, mask, (net, inverted))]))
+    log(f"pool bits found at {sum(len(tree) for tree in pool)} nets, the parts' top bits at "
+        f"{' and '.join(str(len(tree)) for tree in highs)}")
+
+    # Compare cells read both the pool and a part, and reach no register of
+    # the pool: that keeps out admission's own compares and sums.
+    pool_nets = set(net for tree in pool for net in tree)
+    part_sources = [net for prefix in ("u_admit.u_defer.scan_slot", "u_admit.u_defer.token_amount")
+                    for key, literals in start.free.items()
+                    if key.startswith(f"state:{prefix}[")
+                    for net, _ in literals]
+    on_pool = fan_out(start, list(pool_nets))
+    on_part = fan_out(start, part_sources + [net for tree in highs for net in tree])
+    pool_inputs = [output_net(start.netlist, register(start.netlist, f"{POOL}[{bit}]"), "D")
+                   for bit in range(POOL_BITS)]
+    into_pool = fan_in(start, pool_inputs)
+
+    def compare_cell(inst):
+        master, pins = insts[inst]
+        cell = start.library[master]
+        if cell.kind != "logic" or len(cell.outputs) != 1:
+            return False
+        out = pins.get(cell.outputs[0])
+        return out in on_pool and out in on_part and out not in into_pool
+
+    # SC - 257 and the floor test, from the pool's register outputs
+    def sense(bit, inverted):
+        for net, sign in pool[bit].items():
+            if sign == inverted:
+                return net
+        net, sign = next(iter(pool[bit].items()))
+        return builder.true((net, sign ^ inverted))
+
+    high = [sense(bit, 0) for bit in range(POOL_BITS)]
+    low = [sense(bit, 1) for bit in range(POOL_BITS)]
+    borrow = [None, low[0]]
+    for bit in range(1, 8):
+        borrow.append(builder.gate("AND", borrow[bit], low[bit]))
+    beyond = [low[0]] + [builder.gate("XOR", high[bit], borrow[bit]) for bit in range(1, 8)]
+    beyond.append(builder.gate("XNOR", high[8], borrow[8]))
+    carry = builder.gate("OR", borrow[8], low[8])
+    for bit in range(9, POOL_BITS):
+        beyond.append(builder.gate("XOR", high[bit], carry))
+        if bit + 1 < POOL_BITS:
+            carry = builder.gate("AND", carry, low[bit])
+    above = builder.gate("OR", high[11], high[10], high[9],
+                         builder.gate("AND", high[8], builder.gate("INV", borrow[8])))
+
+    # move the compare cells' pool and top-bit pins
+    moved_pool = moved_high = 0
+    compares = set()
+    for bit, tree in enumerate(pool):
+        for net, inverted in tree.items():
+            for inst, pin in list(start.loads.get(net, ())):
+                if inst is not PORT and compare_cell(inst):
+                    edit.move(inst, pin, builder.true((beyond[bit], inverted)))
+                    compares.update(insts[inst][1][name] for name in start.library[insts[inst][0]].outputs)
+                    moved_pool += 1
+    for tree in highs:
+        forced = None
+        for net, inverted in tree.items():
+            for inst, pin in list(start.loads.get(net, ())):
+                if inst is not PORT and compare_cell(inst):
+                    if forced is None:
+                        # the part's top bit, or the pool below the floor
+                        plain = next((n for n, sign in tree.items() if sign == 1), None)
+                        if plain is None:
+                            plain = builder.gate("INV", next(n for n, sign in tree.items() if sign == 0))
+                        part_low = plain
+                        forced = builder.gate("NAND", part_low, above)
+                    edit.move(inst, pin, builder.true((forced, inverted)))
+                    compares.update(insts[inst][1][name] for name in start.library[insts[inst][0]].outputs)
+                    moved_high += 1
+    if not moved_pool or not moved_high:
+        fail(f"the live-pool compares were not found: {moved_pool} pool pins and {moved_high} top-bit pins")
+    report.append(f"deferred store: {moved_pool} pool pins moved to SC - {SHARED_FLOOR + 1}, "
+                  f"{moved_high} top-bit pins to the floor test")
+    log(f"live-pool compares: {moved_pool} pool pins and {moved_high} top-bit pins moved")
+    return compares
 
 
 def main():
@@ -52,41 +236,70 @@ def main():
     log(f"start {len(insts)} cells, probe {len(probe.netlist.insts)}, new {len(new.netlist.insts)}")
 
     # Find the credit decision (the pool compare and the compare beside a
-    # hold, with their ORs) in the start and in the new netlist, and prove it.
-    hits = match_probes(start, probe, [CREDIT_OK], args.patterns, 1)[CREDIT_OK]
-    cut = proved_hits(args.work, start, probe, CREDIT_OK, hits, args.prover, args.prover_time)
-    log(f"credit decision found in the start at {len(cut)} nets, proved")
-    for net, inverted in cut:
-        report.append(f"start  {'~' if inverted else ' '}{net}")
-    hits = match_probes(new, probe_change, [CREDIT_OK], args.patterns, 1)[CREDIT_OK]
-    target, target_inverted = proved_hits(args.work, new, probe_change, CREDIT_OK, hits, args.prover,
-                                          args.prover_time)[0]
-    log(f"credit decision of the change found in the new netlist at {'~' if target_inverted else ''}{target}, proved")
+    # hold, with their ORs) and the grant that reads it in the start, and
+    # the changed RTL's probes. Synthesis gives the bucket's draw from its
+    # borrow pool logic of its own, which the new netlist has no net for, so
+    # the copies come from the changed RTL's probe registers.
+    decisions = [(CREDIT_OK, "credit decision"), (POOL_OK, "pool compare"), (BLOCKED, "hold compare")]
+    terms = [(HOLD_OTHER, "hold of another function")]
+    start_hits = match_probes(start, probe, [name for name, _ in decisions + terms], args.patterns, 1)
+    cuts = {}
+    for name, what in decisions + terms:
+        cuts[name] = proved_hits(args.work, start, probe, name, start_hits[name], args.prover, args.prover_time)
+        log(f"{what} found in the start at {len(cuts[name])} nets, proved")
+        for net, inverted in cuts[name]:
+            report.append(f"start {what} {'~' if inverted else ' '}{net}")
 
-    # The start computes the pool compare and the compare beside a hold,
-    # with both ORs and the excesses' select, as one structure, so the
-    # change's decision is copied from the new netlist down to the nets that
-    # the start already computes, and takes the loads of the start's
-    # decision. Nets behind the start's decision are left out, so that no
-    # loop can form.
+    # The floor in the deferred store's live-pool tests goes in first, so
+    # that the copy below reads none of the compare cells whose inputs move.
     builder = Builder("eco1")
     edit = Edit(start_netlist, start, library, builder)
-    cut_nets = [net for net, _ in cut]
-    copies, cells, found, proofs = copy_cone(start, new, [target], builder, args.work, args.prover,
-                                             args.prover_time, args.patterns, fan_out(start, cut_nets))
-    decision = copies[target]
-    log(f"credit decision of the change copied: {cells} cells over {found} nets of the start, {proofs} proofs")
-    for net, inverted in cut:
-        driven = set(cut_nets) - {net}
-        for inst, pin in list(start.loads.get(net, ())):
-            if inst is PORT:
-                fail(f"the credit decision {net} drives a port")
-            master, pins = insts[inst]
-            if any(pins.get(output) in driven for output in library[master].outputs):
-                continue
-            edit.move(inst, pin, builder.true((decision, inverted ^ target_inverted)))
-    report.append(f"admission: {len(edit.reconnect)} pins of the credit decision moved to the change's, "
-                  f"{len(builder.cells)} cells, {cells} of them copied over {found} nets of the start")
+    compares = pool_floor(start, probe, edit, builder, args.patterns, args.work, args.prover, args.prover_time,
+                          report)
+    floor_cells = len(builder.cells)
+    log(f"live-pool floor: {floor_cells} cells")
+
+    # The change's pool compare, compare beside a hold and no-need test
+    # are copied from the changed RTL's probes down to the nets that the
+    # start already computes. Nets behind the start's decisions are left
+    # out, so that no loop can form. The hold of another function arrives
+    # late through the deferred store's tokens, so it enters the decisions
+    # last:
+    #   blocked  = hold_other && !(need_none || beside)
+    #   credit   = pool_ok && !blocked
+    # with the hold term taken from the start, whose function the change
+    # keeps. Synthesis leaves the no-need test no net of its own.
+    cut_nets = [net for name, _ in decisions for net, _ in cuts[name]]
+    moved = len(edit.reconnect)
+    roots = [output_net(probe_change.netlist, register(probe_change.netlist, name), "D")
+             for name in (POOL_OK, BESIDE, NEED_NONE)]
+    copies, cells, found, proofs = copy_cone(start, probe_change, roots, builder, args.work, args.prover,
+                                             args.prover_time, args.patterns,
+                                             fan_out(start, cut_nets) | fan_out(start, list(compares)))
+    log(f"pool compare, compare beside a hold and no-need test copied: {cells} cells over {found} nets of the "
+        f"start, {proofs} proofs")
+    pool_ok, beside, need_none = (copies[root] for root in roots)
+    hold_other = builder.true(cuts[HOLD_OTHER][0])
+    free = builder.gate("NOR", need_none, beside)
+    not_blocked = builder.gate("NAND", hold_other, free)
+    targets = {
+        CREDIT_OK: (builder.gate("AND", pool_ok, not_blocked), 0),
+        POOL_OK: (pool_ok, 0),
+        BLOCKED: (not_blocked, 1),
+    }
+    for name, what in decisions:
+        for net, inverted in cuts[name]:
+            for inst, pin in list(start.loads.get(net, ())):
+                if inst is PORT:
+                    fail(f"the {what} {net} drives a port")
+                master, pins = insts[inst]
+                if any(pins.get(output) in cut_nets for output in library[master].outputs):
+                    continue
+                target, target_inverted = targets[name]
+                edit.move(inst, pin, builder.true((target, inverted ^ target_inverted)))
+    report.append(f"admission: {len(edit.reconnect) - moved} pins of the credit decision and the grant moved to "
+                  f"the change's, {len(builder.cells) - floor_cells} cells, {cells} of them copied over {found} "
+                  f"nets of the start")
     if len(builder.cells) > args.max_cells:
         fail(f"the edit adds {len(builder.cells)} cells, more than the {args.max_cells} allowed")
 

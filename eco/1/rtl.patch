@@ -36,21 +36,28 @@ index aaad342..7589506 100644
    assign credit_blocked = blk_credit && (blk_credit_func != func3) && (shared_need != '0) && !credit_beside;
    assign tag_blocked = blk_tag && (blk_tag_func != func3) && shared_tag && !tag_beside;
 diff --git a/rtl/rtp_defer.sv b/rtl/rtp_defer.sv
-index ab603cc..ed50002 100644
+index fbc43c2..59217ed 100644
 --- a/rtl/rtp_defer.sv
 +++ b/rtl/rtp_defer.sv
-@@ -729,10 +729,12 @@ module rtp_defer
+@@ -729,10 +729,19 @@ module rtp_defer
    logic       scan_covered;
    logic       token_covered;
  
 -  assign credit_live = (credit_window != '0) || (13'(sc_free) >= scan_a);
-+  // The floor's 257 credits count against the part, as in admission.
-+  assign credit_live = (credit_window != '0) || (14'(sc_free) >= (14'(scan_a) + 14'(SHARED_FLOOR + 1)));
++  // The floor's 257 credits count against the part, as in admission. They
++  // come off the pool's register rather than onto the part, which arrives
++  // late through the record read.
++  logic        sc_above_floor;
++  logic [11:0] sc_beyond_floor;
++
++  assign sc_above_floor = (sc_free > 12'(SHARED_FLOOR));
++  assign sc_beyond_floor = sc_free - 12'(SHARED_FLOOR + 1);
++  assign credit_live = (credit_window != '0) || (sc_above_floor && (13'(sc_beyond_floor) >= scan_a));
    assign tag_live = (tag_window != '0) || (st_free != '0);
    assign scan_covered = (scan_kind == WAKE_CREDIT) ? credit_live : ((scan_kind == WAKE_TAG) ? tag_live : 1'b1);
 -  assign token_covered = ((credit_window != '0) || (13'(sc_free) >= token_amount[TOKEN_SHARED])) && tag_live;
 +  assign token_covered = ((credit_window != '0)
-+                          || (14'(sc_free) >= (14'(token_amount[TOKEN_SHARED]) + 14'(SHARED_FLOOR + 1)))) && tag_live;
++                          || (sc_above_floor && (13'(sc_beyond_floor) >= token_amount[TOKEN_SHARED]))) && tag_live;
  
    always_ff @(posedge clk) begin
      if (rst_q || rel_shared_credit) begin
