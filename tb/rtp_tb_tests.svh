@@ -2556,55 +2556,81 @@ task automatic replay_share();
   cfg_wait();
 endtask
 
-// Heads of funcs 130 to 134 each wait with a 640-byte read for 10 shared
+// Heads of funcs 140 to 149 each wait with a 640-byte read for 10 shared
 // credits with 9 free, on port 2. A starved one takes the hold, and its
 // first miss under it sets the held part to its own 10. In each trial two
 // credits come back on a read of func 40 while a 128-byte read of one of
-// funcs 124 to 128 arrives. These reserve one credit each, so the read needs
+// funcs 124 to 132 arrives. These reserve one credit each, so the read needs
 // one shared credit. Decided at the release edge (C0 + 4) or later, it
 // leaves exactly the held part, so it must pass at its first decision, 8
 // cycles after acceptance at the bench and one more for each slot that a
 // replay or the scrubber takes first. The holder passes next, and another
 // head holds before the next trial. The trials move the read by one cycle
 // each, from a decision at the release edge to four edges after it.
+//
+// The holder is replayed every few cycles, and the two credits cover its
+// part as well. When its replay is decided between the release edge and
+// the read's decision, the holder passes first, and the read then rightly
+// waits beside the next holder's part. The ports do not show the replays,
+// so such a trial is told by the holder's grant, which comes before the
+// read's grant could. A second reserved credit, written from the one shared
+// credit left, then lets the read pass, and the trial is repeated with the
+// next read, one cycle later against the holder's replays, at most REPEATS
+// times in all.
 task automatic part_at_release();
   localparam int FILLER = 40;
   localparam int SILENT = 42;
   localparam int FIRST_DRAW = 124;
-  localparam int FIRST_HEAD = 130;
   localparam int TRIALS = 5;
+  localparam int REPEATS = 4;
+  localparam int DRAWS = TRIALS + REPEATS;
+  localparam int FIRST_HEAD = 140;
+  localparam int HEADS = 10;
   localparam int HOLD_WAIT = 220;
   localparam int FIRST_DECISION = 8 + 2;
   localparam int GRANT_WAIT = 100;
   int draw;
+  int draws;
+  int repeats;
   int lead;
+  int left;
   longint release_edge;
   longint latency;
+  longint head_grant;
+  longint trial_start;
 
   $display("  draws at the release edge beside a held part of 10");
   cfg_write(0, SILENT, quota_word(0, 1520, 2048));
-  for (int i = 0; i < TRIALS; i++)
+  for (int i = 0; i < DRAWS; i++)
     cfg_write(0, FIRST_DRAW + i, quota_word(0, 1, 2048));
   cfg_wait();
   host_hold[FILLER] = 1;
-  for (int i = 0; i < TRIALS; i++) begin
+  for (int i = 0; i < DRAWS; i++)
     host_hold[FIRST_DRAW + i] = 1;
+  for (int i = 0; i < HEADS; i++)
     host_hold[FIRST_HEAD + i] = 1;
-  end
 
   // leave 8 shared credits, queue the heads, and open the pool with one more
   draw_shared(0, FILLER, shared_free() - 8);
-  for (int i = 0; i < TRIALS; i++)
+  for (int i = 0; i < HEADS; i++)
     send(2, FIRST_HEAD + i, 640);
   wait_cycles(40);
   give_back(FILLER, FILLER, 1, cycle);
 
-  for (int trial = 0; trial < TRIALS; trial++) begin
-    draw = FIRST_DRAW + trial;
-    wait_cycles(HOLD_WAIT);
+  draws = 0;
+  repeats = 0;
+  for (int trial = 0; trial < TRIALS;) begin
+    if (draws == DRAWS) begin
+      model.fail($sformatf("no read left for trial %0d after %0d repeats", trial, repeats));
+      break;
+    end
+    draw = FIRST_DRAW + draws;
+    draws++;
+    wait_cycles(HOLD_WAIT + repeats);
+    left = waiters_left(FIRST_HEAD, HEADS);
+    trial_start = cycle;
     expect_true(shared_free() == 9, $sformatf("%0d shared credits free before trial %0d, expected 9", shared_free(), trial));
-    expect_true(waiters_left(FIRST_HEAD, TRIALS) == TRIALS - trial,
-                $sformatf("%0d heads waiting before trial %0d, expected %0d", waiters_left(FIRST_HEAD, TRIALS), trial, TRIALS - trial));
+    expect_true(left > 0, $sformatf("no head waiting before trial %0d", trial));
 
     // return two credits and send the read around their release
     @(negedge clk);
@@ -2622,6 +2648,39 @@ task automatic part_at_release();
       model.fail($sformatf("trial %0d placed the read of func %0d %0d edges ahead of the release", trial, draw, -lead));
       break;
     end
+
+    // The first grant of a head in this trial, if any. Seen before the
+    // read's grant would be seen from its first decision, it was decided
+    // ahead of that decision.
+    head_grant = 0;
+    for (int f = FIRST_HEAD; f < FIRST_HEAD + HEADS; f++)
+      if (func_granted[f] >= trial_start && (head_grant == 0 || func_granted[f] < head_grant))
+        head_grant = func_granted[f];
+    if (head_grant != 0 && head_grant <= func_accepted[draw] + FIRST_DECISION
+        && (queued(draw) > 0 || head_grant < func_granted[draw])) begin
+      repeats++;
+      $display("    trial %0d: a holder granted %0d cycles after the release, ahead of the read; repeated",
+               trial, head_grant - release_edge);
+      if (repeats > REPEATS) begin
+        model.fail($sformatf("trial %0d repeated more than %0d times", trial, REPEATS));
+        break;
+      end
+
+      // The read passes on a second reserved credit, which the write takes
+      // from the one shared credit left, and 9 come back for the next trial.
+      cfg_write(0, draw, quota_word(0, 2, 2048));
+      cfg_wait();
+      wait_cycles(GRANT_WAIT);
+      expect_true(queued(draw) == 0, $sformatf("func %0d not granted on a reservation of its whole read", draw));
+      expect_true(shared_free() == 0, $sformatf("%0d shared credits free after a repeated trial %0d, expected 0",
+                                                shared_free(), trial));
+      expect_true(waiters_left(FIRST_HEAD, HEADS) == left - 1,
+                  $sformatf("%0d heads waiting after a repeated trial %0d, expected %0d",
+                            waiters_left(FIRST_HEAD, HEADS), trial, left - 1));
+      give_back(FILLER, FILLER, 9, cycle);
+      continue;
+    end
+
     if (queued(draw) > 0) begin
       model.fail($sformatf("func %0d decided %0d edges after the release not granted within %0d cycles beside a held part of 10",
                            draw, lead, GRANT_WAIT));
@@ -2632,24 +2691,26 @@ task automatic part_at_release();
     expect_true(latency <= FIRST_DECISION,
                 $sformatf("func %0d decided %0d edges after the release passed %0d cycles after acceptance, above %0d",
                           draw, lead, latency, FIRST_DECISION));
-    expect_true(waiters_left(FIRST_HEAD, TRIALS) == TRIALS - trial - 1,
-                $sformatf("%0d heads waiting after trial %0d, expected %0d", waiters_left(FIRST_HEAD, TRIALS), trial, TRIALS - trial - 1));
+    expect_true(waiters_left(FIRST_HEAD, HEADS) == left - 1,
+                $sformatf("%0d heads waiting after trial %0d, expected %0d", waiters_left(FIRST_HEAD, HEADS), trial, left - 1));
 
     // back to 9 free for the next holder
-    if (trial < TRIALS - 1)
+    trial++;
+    if (trial < TRIALS)
       give_back(FILLER, FILLER, 9, cycle);
   end
+  $display("    %0d trials repeated", repeats);
 
   // give everything back
   host_hold[FILLER] = 0;
-  for (int i = 0; i < TRIALS; i++) begin
+  for (int i = 0; i < DRAWS; i++)
     host_hold[FIRST_DRAW + i] = 0;
+  for (int i = 0; i < HEADS; i++)
     host_hold[FIRST_HEAD + i] = 0;
-  end
   release_held();
   wait_idle(5000);
   cfg_write(0, SILENT, quota_word(0, 0, 2048));
-  for (int i = 0; i < TRIALS; i++)
+  for (int i = 0; i < DRAWS; i++)
     cfg_write(0, FIRST_DRAW + i, quota_word(0, 0, 2048));
   cfg_wait();
 endtask
