@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index c5cd388..b048de5 100644
+index dc546d6..01d219c 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,6 +26,13 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
@@ -36,7 +36,7 @@ index c5cd388..b048de5 100644
                  Then two heads that each fail on a hold of the other (E2), a
                  reservation raised by 8 credits around the release that wakes a
                  64-credit head (E9), see `Review findings`_, and a head recorded on
-@@ -432,6 +443,55 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
+@@ -435,6 +446,57 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
                          and VF 58 only after the pool fills again
  ======= =============== ===================================================================
  
@@ -74,10 +74,12 @@ index c5cd388..b048de5 100644
 +                                                     take the pool to 257. The 4 KB read waits and is
 +                                                     granted within three releases of 64 credits.
 +floor at every grant                    every run    the model's check above
-+hold cases at the floor                 ``shared``   The credit head that misses on tags and the draws
-+                                                     beside a hold set every level of free shared
-+                                                     credits 257 higher, so that each draw meets the
-+                                                     floor where it met an empty pool.
++hold cases at the floor                 ``shared``   The credit head that misses on tags, the draws
++                                                     beside a hold, the stream beside speculative
++                                                     replays and the draws at the release edge set
++                                                     every level of free shared credits 257 higher, so
++                                                     that each draw meets the floor where it met an
++                                                     empty pool.
 +slow host at the floor                  ``slowhost`` The reads in flight hold at most 1,791 credits, 27
 +                                                     reads of 4 KB or 447 of 256 bytes, so the bounds
 +                                                     fall to 0.900, 0.711, 0.386 and 0.131 for 4 KB
@@ -195,7 +197,7 @@ index b84347f..644a173 100644
        "workload": test_workload();
        "latency": test_latency();
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index 32e3b45..594f1e4 100644
+index d614f15..66a89d1 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
 @@ -59,9 +59,10 @@ task automatic test_slowhost();
@@ -350,7 +352,74 @@ index 32e3b45..594f1e4 100644
  
    // The holder misses its way to the hold while func 42 streams within its
    // reservation. Its reads space the holder's replays unevenly, because at
-@@ -2821,3 +2841,196 @@ task automatic test_order();
+@@ -2441,7 +2461,7 @@ task automatic replay_share();
+   int bound;
+ 
+   $display("  stream beside %0d speculative replays", WAITERS);
+-  cfg_write(0, SILENT, quota_word(0, 1400, 2048));
++  cfg_write(0, SILENT, quota_word(0, 1400 - floor_credits(), 2048));
+   cfg_write(0, STREAM, quota_word(9, 64, 0));
+   cfg_wait();
+   host_hold[FILLER] = 1;
+@@ -2449,12 +2469,12 @@ task automatic replay_share();
+   for (int i = 0; i < WAITERS; i++)
+     host_hold[FIRST_WAITER + i] = 1;
+ 
+-  // leave 584 shared credits with func 42's reservation, fill func 52's
+-  // own, and draw all but 61 with func 40
++  // leave 584 shared credits above the floor with func 42's reservation,
++  // fill func 52's own, and draw all but 61 above the floor with func 40
+   send(6, STREAM, 4096);
+   wait_granted(STREAM, 200);
+   stream_read = take_held(STREAM);
+-  draw_shared(0, FILLER, shared_free() - 61);
++  draw_shared(0, FILLER, shared_free() - 61 - floor_credits());
+ 
+   // queue the stream's reads on own credits and the waiters on the pool
+   for (int i = 0; i < READS; i++)
+@@ -2533,7 +2553,7 @@ task automatic replay_share();
+ 
+   // free exactly the held part by a reservation write, with no release
+   left = waiters_left(FIRST_WAITER, WAITERS);
+-  cfg_write(0, SILENT, quota_word(0, 1400 - 64, 2048));
++  cfg_write(0, SILENT, quota_word(0, 1400 - floor_credits() - 64, 2048));
+   cfg_wait();
+   opened = cycle;
+   while (waiters_left(FIRST_WAITER, WAITERS) == left && cycle - opened < WRITE_BOUND)
+@@ -2610,8 +2630,9 @@ task automatic part_at_release();
+   for (int i = 0; i < HEADS; i++)
+     host_hold[FIRST_HEAD + i] = 1;
+ 
+-  // leave 8 shared credits, queue the heads, and open the pool with one more
+-  draw_shared(0, FILLER, shared_free() - 8);
++  // leave 8 shared credits above the floor, queue the heads, and open the
++  // pool with one more
++  draw_shared(0, FILLER, shared_free() - 8 - floor_credits());
+   for (int i = 0; i < HEADS; i++)
+     send(2, FIRST_HEAD + i, 640);
+   wait_cycles(40);
+@@ -2629,7 +2650,8 @@ task automatic part_at_release();
+     wait_cycles(HOLD_WAIT + repeats);
+     left = waiters_left(FIRST_HEAD, HEADS);
+     trial_start = cycle;
+-    expect_true(shared_free() == 9, $sformatf("%0d shared credits free before trial %0d, expected 9", shared_free(), trial));
++    expect_true(shared_free() == 9 + floor_credits(),
++                $sformatf("%0d shared credits free before trial %0d, expected %0d", shared_free(), trial, 9 + floor_credits()));
+     expect_true(left > 0, $sformatf("no head waiting before trial %0d", trial));
+ 
+     // return two credits and send the read around their release
+@@ -2672,8 +2694,8 @@ task automatic part_at_release();
+       cfg_wait();
+       wait_cycles(GRANT_WAIT);
+       expect_true(queued(draw) == 0, $sformatf("func %0d not granted on a reservation of its whole read", draw));
+-      expect_true(shared_free() == 0, $sformatf("%0d shared credits free after a repeated trial %0d, expected 0",
+-                                                shared_free(), trial));
++      expect_true(shared_free() == floor_credits(), $sformatf("%0d shared credits free after a repeated trial %0d, expected %0d",
++                                                              shared_free(), trial, floor_credits()));
+       expect_true(waiters_left(FIRST_HEAD, HEADS) == left - 1,
+                   $sformatf("%0d heads waiting after a repeated trial %0d, expected %0d",
+                             waiters_left(FIRST_HEAD, HEADS), trial, left - 1));
+@@ -2882,3 +2904,196 @@ task automatic test_order();
    stop_feeds();
    rsp_random = 0;
  endtask

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index b048de5..90f3b35 100644
+index 01d219c..313812c 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -27,11 +27,11 @@ watchdog ends every run. The bench runs in two-state and in four-state
@@ -29,7 +29,7 @@ index b048de5..90f3b35 100644
                  issuing every cycle while its own read returns in 16 completions, the
                  protocol models' counterexamples, rate-limited functions with mixed
                  lengths on all ports, and random traffic with split completions and
-@@ -490,6 +491,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
+@@ -495,6 +496,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
                                                       ``FIGURE slowhost_<phase>_shared_free_min``, the
                                                       fewest shared credits that a draw left free in its
                                                       window.
@@ -165,10 +165,10 @@ index 644a173..f3be5ad 100644
            large_grants++;
  
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index 594f1e4..219cb68 100644
+index 66a89d1..bc9eb3c 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
-@@ -2706,6 +2706,7 @@ task automatic test_order();
+@@ -2769,6 +2769,7 @@ task automatic test_order();
  
    start_run();
    first_grant();
@@ -176,7 +176,7 @@ index 594f1e4..219cb68 100644
    host_latency = 10;
  
    // back-to-back requests after idle take the refill once
-@@ -3034,3 +3035,84 @@ task automatic shared_floor();
+@@ -3097,3 +3098,84 @@ task automatic shared_floor();
    cfg_write(0, SPLIT, quota_word(0, 0, 2048));
    cfg_wait();
  endtask
