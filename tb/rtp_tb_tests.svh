@@ -2573,10 +2573,10 @@ endtask
 // the read's decision, the holder passes first, and the read then rightly
 // waits beside the next holder's part. The ports do not show the replays,
 // so such a trial is told by the holder's grant, which comes before the
-// read's grant could. A second reserved credit, written from the one shared
-// credit left, then lets the read pass, and the trial is repeated with the
-// next read, one cycle later against the holder's replays, at most REPEATS
-// times in all.
+// read's grant could. The read then passes on the one shared credit left,
+// or on a second reserved credit written from it, and the trial is repeated
+// with the next read, one cycle later against the holder's replays, at most
+// REPEATS times in all.
 task automatic part_at_release();
   localparam int FILLER = 40;
   localparam int SILENT = 42;
@@ -2666,11 +2666,15 @@ task automatic part_at_release();
         break;
       end
 
-      // The read passes on a second reserved credit, which the write takes
-      // from the one shared credit left, and 9 come back for the next trial.
-      cfg_write(0, draw, quota_word(0, 2, 2048));
-      cfg_wait();
-      wait_cycles(GRANT_WAIT);
+      // Until the next head holds, the read may take the one shared credit
+      // left. Otherwise it passes on a second reserved credit, which the
+      // write takes from that credit. Either way 9 come back for the next
+      // trial.
+      if (queued(draw) > 0) begin
+        cfg_write(0, draw, quota_word(0, 2, 2048));
+        cfg_wait();
+        wait_cycles(GRANT_WAIT);
+      end
       expect_true(queued(draw) == 0, $sformatf("func %0d not granted on a reservation of its whole read", draw));
       expect_true(shared_free() == 0, $sformatf("%0d shared credits free after a repeated trial %0d, expected 0",
                                                 shared_free(), trial));

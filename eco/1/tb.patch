@@ -197,7 +197,7 @@ index b84347f..644a173 100644
        "workload": test_workload();
        "latency": test_latency();
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index d614f15..66a89d1 100644
+index 390582c..ddfb543 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
 @@ -59,9 +59,10 @@ task automatic test_slowhost();
@@ -408,9 +408,9 @@ index d614f15..66a89d1 100644
      expect_true(left > 0, $sformatf("no head waiting before trial %0d", trial));
  
      // return two credits and send the read around their release
-@@ -2672,8 +2694,8 @@ task automatic part_at_release();
-       cfg_wait();
-       wait_cycles(GRANT_WAIT);
+@@ -2676,8 +2698,8 @@ task automatic part_at_release();
+         wait_cycles(GRANT_WAIT);
+       end
        expect_true(queued(draw) == 0, $sformatf("func %0d not granted on a reservation of its whole read", draw));
 -      expect_true(shared_free() == 0, $sformatf("%0d shared credits free after a repeated trial %0d, expected 0",
 -                                                shared_free(), trial));
@@ -419,7 +419,7 @@ index d614f15..66a89d1 100644
        expect_true(waiters_left(FIRST_HEAD, HEADS) == left - 1,
                    $sformatf("%0d heads waiting after a repeated trial %0d, expected %0d",
                              waiters_left(FIRST_HEAD, HEADS), trial, left - 1));
-@@ -2882,3 +2904,196 @@ task automatic test_order();
+@@ -2886,3 +2908,196 @@ task automatic test_order();
    stop_feeds();
    rsp_random = 0;
  endtask

@@ -165,10 +165,10 @@ index 644a173..f3be5ad 100644
            large_grants++;
  
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index 66a89d1..bc9eb3c 100644
+index ddfb543..70a53d9 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
-@@ -2769,6 +2769,7 @@ task automatic test_order();
+@@ -2773,6 +2773,7 @@ task automatic test_order();
  
    start_run();
    first_grant();
@@ -176,7 +176,7 @@ index 66a89d1..bc9eb3c 100644
    host_latency = 10;
  
    // back-to-back requests after idle take the refill once
-@@ -3097,3 +3098,84 @@ task automatic shared_floor();
+@@ -3101,3 +3102,84 @@ task automatic shared_floor();
    cfg_write(0, SPLIT, quota_word(0, 0, 2048));
    cfg_wait();
  endtask
