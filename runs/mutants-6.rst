@@ -51,7 +51,7 @@ holder's, which must leave the hold to the holder (``shared``), which
 catches 27. Sign-off's mutant check at commit 958b1a9 then caught 30 of 30
 (one replaced as proved equivalent) and 18 of 20 control mutants, with
 ``rtl_simulation_s`` of 36.2 s. Mutant 92 (``scan_found`` stuck at 1) makes
-the scanner's pointer jump back to slot 1 after a cycle in which every
+the scanner's pointer jump back to slot 0 after a cycle in which every
 waiting head has a replay in flight. From any slot the round robin still
 visits each waiting head once a round, so it only reorders replays within
 a round, which the plan leaves open; no test was found for it. Mutant 103

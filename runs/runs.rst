@@ -107,3 +107,6 @@ Records:
   f0801bc; the slew repairs lift the enables' case analysis, and 15
   sign-off checks pass with setup +23.7 ps and hold +11.6 ps at FF, both
   loops above their 60 ps reserve.
+- `mutants-7 <mutants-7.rst>`_: the replay mutants through the final
+  testbench; 55 of 59 caught, one of them only through the repeat limit
+  of the draws at the release edge.
