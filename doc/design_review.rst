@@ -275,8 +275,9 @@ in some traffic, and Low where only a limit or a record is affected.
        draw would leave only 256 credits free.
      - Low
      - The wake is stated as ``s + 257 <= SC``, so no head is woken at
-       ``SC = s + 256``. The RTL compares ``SC - 257 >= s`` for the
-       scanner and ``SC >= s + 257`` for the held token.
+       ``SC = s + 256``. Change 1's RTL compares ``SC > 256`` and
+       ``SC - 257 >= s``, with ``SC - 257`` taken off the pool's register,
+       for the scanner and for the held token alike.
      - ``test=shared`` with change 1 (floor at 256 and 255 left, the read
        waits one credit short and passes at the release). It checks the
        grant, not the wake itself.

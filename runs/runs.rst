@@ -110,3 +110,7 @@ Records:
 - `mutants-7 <mutants-7.rst>`_: the replay mutants through the final
   testbench; 55 of 59 caught, one of them only through the repeat limit
   of the draws at the release edge.
+- `eco-5 <eco-5.rst>`_: both change orders laid on the closure-3 base;
+  change 1 adds and moves 262 cells with setup met, change 2 adds 144,
+  both proved equal, 13 sign-off checks pass on each, and change 1 takes
+  28.4 ps of its loop's 60 ps reserve.

@@ -11,55 +11,55 @@ behaviour [doc/interface.rst](doc/interface.rst).
 
 ![Routed layout of the base revision](doc/images/routed.png)
 
-The picture shows the routed base revision of run `closure-2` (commit
-b7f5798): SRAM pairs along the south edge, logic above them, every pin on
-the north edge. The change-2 revision of run `eco-2`
-([doc/images/routed-change2.png](doc/images/routed-change2.png)) was laid
-on the base before the replay and hold rules of design review E15.
+The picture shows the routed base revision of run `closure-3` (layout at
+commit 686b7db from the RTL of f0801bc): SRAM pairs along the south edge,
+logic above them, every pin on the north edge. The change-2 revision of run
+`eco-5` is [doc/images/routed-change2.png](doc/images/routed-change2.png).
 
 ## Targets and results
 
-The base revision was re-closed with the replay and hold rules of design
-review E15, on the locked outline (run `closure-2`, commit b7f5798).
-Fourteen sign-off checks pass on it. A whole sign-off run, and with it
-SIGNOFF PASS, is still to come: the clock, SDC, constraint and exception
-checks, crossings and the rtl check were not run on this layout. The
-earlier base, without those rules, gave SIGNOFF PASS under `--release` in
+The base revision carries the replay and hold rules of design review E15
+and was closed again on the locked outline (run `closure-3`). Fifteen
+sign-off checks pass on it. Both change orders were laid on it by script
+(run `eco-5`), each within the statement of work's 300 cells and proved
+equal to its RTL. A whole sign-off run, and with it SIGNOFF PASS, is still
+to come for all three revisions: the clock, SDC, constraint and exception
+checks, crossings and the rtl check were not run on these layouts. The
+earlier base, without the new rules, gave SIGNOFF PASS under `--release` in
 `signoff-3` (823ed20) and `signoff-4` (4547711). Every run that decided
 something has a record in [runs/](runs/runs.rst). Timing and power figures
 rest on the SRAM's typical-only timing view and are estimates where a path
 touches an SRAM.
 
-| Target | Specification | Measured, base revision | Run, commit |
-|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +24.4 ps (func), sign-off slack passes in both modes at SS, TT and FF | `closure-2`, b7f5798 |
-| Hold at SS and FF, 8 ps | slack >= 0 | +31.9 ps at SS, +20.4 ps at TT, +12.3 ps at FF | `closure-2`, b7f5798 |
-| Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings, sdc, constrained and exceptions passed on the earlier base, not yet run on this one | `signoff-4`, 4547711 |
-| Grant rate, sustained workload | >= 0.998 | 0.9988 | `closure-2`, b7f5798 |
-| Completion rate, sustained workload | >= 0.998 | 0.9988 | `closure-2`, b7f5798 |
-| Latency without contention | <= 8 cycles | 7 cycles | `closure-2`, b7f5798 |
-| Grant rate with a slow host (E15) | >= 0.98 of what the reads in flight allow | 0.997 to 1.000 of every bound on the base and both change revisions | `replay-1`, eb4c307 |
-| Size | about 50,000 cells estimated; planned at 60,078 after the first synthesis | 63,858 cells at synthesis, 28% above the estimate; the replay and hold rules add 4,621 cells to the deferred store | `closure-2`, b7f5798 |
-| Outline | 2:1, long edge north, 46%; die at most 29,920 um2 | die 244.62 x 122.31 um (29,919 um2), locked; 47.7% at the floorplan, listed as open | `closure-2`, b7f5798 |
-| Pins | north edge, hub's order | all 1,280 on the north edge in order | `closure-2`, b7f5798 |
-| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7; routing, DRC and LVS pass | `closure-2`, b7f5798 |
-| Static IR drop, SRAMs at 2 mW | <= 3% per rail | 1.39% on the worse rail | `closure-2`, b7f5798 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | all within; clock pins at most 43.5 ps at SS | `closure-2`, b7f5798 |
-| Change orders' reserve | 60 ps on the two loops | +108.3 ps shared-credit loop, +109.1 ps deficit loop | `closure-2`, b7f5798 |
-| Power, sustained workload at TT | reported | 113.0 mW, 90.2 mW of it the SRAMs (estimate) | `closure-2`, b7f5798 |
-| Testbench | every run passes | 12 of 12, on RTL and netlists | `closure-2`, b7f5798 |
-| Mutants | 85% of 30, 70% of 20 control | 100% and 90% (30 of 30, 18 of 20); the release before had 19 of 20 control | `mutants-6`, 958b1a9 |
-| Coverage | 90% of lines and branches | 99.4% and 99.1% | `mutants-6`, a4ef64c |
-
-The change-order revisions have not yet been laid on the re-closed base
-(see Status).
+| Target | Specification | Base revision | Change 2 revision | Run, commit |
+|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +23.7 ps (func), passing in both modes at SS, TT and FF | +22.4 ps (func) | `closure-3`, 686b7db; `eco-5`, fd2648f |
+| Hold at SS and FF, 8 ps | slack >= 0 | +33.5 ps at SS, +21.2 ps at TT, +11.6 ps at FF | +33.5 ps at SS, +21.2 ps at TT, +11.6 ps at FF | `closure-3`; `eco-5` |
+| Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings, sdc, constrained and exceptions passed on the earlier base, not yet run on these layouts | as the base | `signoff-4`, 4547711 |
+| Grant rate, sustained workload | >= 0.998 | 0.9988 | 0.9988 | `closure-3`; `eco-5` |
+| Completion rate, sustained workload | >= 0.998 | 0.9988 | 0.9988 | `closure-3`; `eco-5` |
+| Latency without contention | <= 8 cycles | 7 cycles | 7 cycles | `closure-3`; `eco-5` |
+| Grant rate with a slow host (E15) | >= 0.98 of what the reads in flight allow | 0.997 to 1.000 of every bound | 0.997 to 1.000 of every bound | `closure-3`; `eco-5` |
+| Change orders | at most 300 cells added plus moved each | change 1: 262 (249 added, 13 moved), proved equal | change 2: 144 added, proved equal | `eco-5`, fd2648f |
+| Size | about 50,000 cells estimated; planned at 60,078 after the first synthesis | 63,753 cells at synthesis, 28% above the estimate; the replay and hold rules add about 4,600 cells to the deferred store | 78,203 placed cells, against 77,951 on the base | `closure-3`; `eco-5` |
+| Outline | 2:1, long edge north, 46%; die at most 29,920 um2 | die 244.62 x 122.31 um (29,919 um2), locked; 47.6% at the floorplan, listed as open | same outline | `closure-3` |
+| Pins | north edge, hub's order | all 1,280 on the north edge in order | unchanged, checked by `frozen` | `closure-3`; `eco-5` |
+| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7; routing, DRC and LVS pass | routing, DRC and LVS pass | `closure-3`; `eco-5` |
+| Static IR drop, SRAMs at 2 mW | <= 3% per rail | 1.39% on the worse rail | 1.39% on the worse rail | `closure-3`; `eco-5` |
+| Slew, capacitance, fanout | Liberty's and the SDC's | all within; clock pins at most 43.7 ps at SS | all within | `closure-3`; `eco-5` |
+| Change orders' reserve | 60 ps on the two loops | +96.4 ps shared-credit loop, +100.6 ps deficit loop | +68.0 ps shared-credit loop (change 1 takes 28.4 ps), +116.5 ps deficit loop | `closure-3`; `eco-5` |
+| Power, sustained workload at TT | reported | 115.3 mW, 90.2 mW of it the SRAMs (estimate) | 115.3 mW | `closure-3`; `eco-5` |
+| Testbench | every run passes | 12 of 12, on RTL and netlists | 12 of 12, on RTL and netlists | `eco-5` |
+| Mutants | 85% of 30, 70% of 20 control | 100% and 90% (30 of 30, 18 of 20); the release before had 19 of 20 control | not run | `mutants-6`, 958b1a9 |
+| Coverage | 90% of lines and branches | 99.4% and 99.1% | not run | `mutants-6`, a4ef64c |
 
 ## Status
 
 The RTL was frozen at commit b39085d. The freeze was lifted for design
 review E15 at commit 41de91a, and every RTL change since names E15 or the
-review finding that it answers. The freeze will be declared again once the
-change orders are laid on the re-closed base.
+review finding that it answers. The freeze is declared again at commit
+fd2648f, which ends that work. The base's RTL is that of f0801bc, and
+the change orders' patches are those of fd2648f.
 
 The base carries the new replay and hold rules of the specification
 ([doc/plan.rst](doc/plan.rst), Replay and Shared-pool holds): heads that
@@ -67,58 +67,53 @@ wait on a shared pool are replayed speculatively while the pool is live,
 and after 3 misses a head holds both shared pools, one head at a time. The
 rules were chosen from trials on the slow-host phases (`replay-1`), checked
 by the protocol models (`make model`, [doc/models.rst](doc/models.rst)) and
-by a fresh review, whose findings are rows E16 to E23 of
+by a fresh review, whose findings are rows E16 to E24 of
 [doc/design_review.rst](doc/design_review.rst). The testbench's `slowhost`
 run holds the grant rate to 0.98 of what the reads in flight allow with the
 host at 24 to 2,000 cycles, and it passes on the base and on both change
-revisions. `make replay-mutants` mutates the new logic (`mutants-5`).
+revisions.
 
-The layout of `closure-2` was built from the RTL of commit b7f5798. One
-later RTL commit (f0801bc, design review E24) lets the hold pointer wait a
-cycle on a head whose outcome arrives, a few gates; the next build of the
-base takes it in. The base was re-closed on the outline recorded at the
-first freeze, with
-the flow's wire values fitted to sign-off's extraction (`rc-1`) and a
-placement density of 0.58 (`closure-2`). Fourteen sign-off checks pass,
-with setup at SS of +24.4 ps, hold at FF of +12.3 ps and both loops of the
-change orders above their 60 ps reserve.
+The base was closed again from the final RTL on the outline recorded at the
+first freeze, with the flow's wire values fitted to sign-off's extraction
+(`rc-1`), slew repairs that see the scan and test enables, and repairs that
+keep the synthesized logic (`closure-3`). Both change orders were then laid
+on it by `flow/eco1.py` and `flow/eco2.py` (`eco-5`). Change 1 takes
+28.4 ps of the shared-credit loop's 60 ps reserve with sign-off's
+parasitics, and 31.4 ps in the flow's timing.
 
 Open:
 
-- The change orders are specified, reviewed and tested as patches in
-  [eco/](eco/README.rst) against the new base, and every bench run passes
-  on both revisions. Run `eco-4` laid both on the base of `closure-2` with
-  the patches of that time: 218 and 148 cells added and moved, each final
-  netlist proved equal to its RTL, eleven sign-off checks passing on each,
-  and the shared-credit loop at +74.8 ps (33.5 ps of its 60 ps reserve).
-  Change 1's patch has since put the floor into the deferred store's
-  live-pool test (6eb133c), which `flow/eco1.py` does not yet copy, and the
-  base's hold pointer changed (f0801bc), so both have to be laid again on
-  a base built from the final RTL.
 - No revision has had a whole sign-off run since the new rules. The base,
   change 1 and change 2 each need a whole release run at one design commit,
-  and `runs/signoff.csv` still holds `signoff-2`'s figures. Release 1.0 is
-  not marked.
-- The floorplan's utilization, 47.7% of the locked core against the
+  and `runs/signoff.csv` still holds `signoff-2`'s figures for the base and
+  none for the change revisions. Release 1.0 is not marked, and the
+  hand-off views have not been built from these layouts.
+- The floorplan's utilization, 47.6% of the locked core against the
   statement of work's starting utilization of 46%, stands in
-  `signoff/pending`. The replay and hold rules add 474 um2 of cells at the
-  floorplan, and the outline is a locked goal.
+  `signoff/pending`. The replay and hold rules add about 474 um2 of cells
+  at the floorplan, and the outline is a locked goal.
 
 Known weaknesses, none of them failed by sign-off:
 
 - The block is 28% larger than the statement of work's estimate of about
-  50,000 cells (63,858 at synthesis, `closure-2`).
+  50,000 cells (63,753 at synthesis, `closure-3`).
 - A mix of 4 KB and 256-byte reads that the pool's credits bind, rather
   than one grant a cycle, reached only about 0.97 of its credit bound in
   trials (`replay-1`): one decision a cycle, in arrival order, can't fit the
   lengths to the credits free. The `slowhost` run's mix is bound by one
   grant a cycle and is met.
-- Eleven of the 59 mutants of the replay and hold logic survive the
-  testbench (`mutants-5`); they change the order of replays, the step at
-  which a hold starts or turns strict, or a compare beside the hold, by one
-  replay or one decision edge. Sign-off's draw catches 18 of 20 control
-  mutants, one fewer than the release before (`mutants-6`): 92 is argued to
-  reorder replays within a round only, and 103 equivalent as before.
+- Five of the 59 mutants of the replay and hold logic survive the
+  testbench (`mutants-7`), and `make replay-mutants` fails while they do:
+  they change the number of misses that starve a head, the clearing of
+  that count, the step at which a hold turns strict, or take a hold in the
+  cycle of the head's outcome, none of which the ports show. Sign-off's
+  draw catches 18 of 20 control mutants, one fewer than the release before
+  (`mutants-6`): 92 only reorders replays within a round, and no test was
+  found for it; 103 is equivalent as before.
+- The shared run's draws at the release edge are decided against the
+  holder's replays, which the ports do not show. A trial in which the
+  holder is decided first is repeated one cycle later, up to four times;
+  the base, change 1 and change 2 each repeat trial 4 twice.
 - The protocol models leave out the live-pool rule and keep no held part
   after a tag miss (see [doc/models.rst](doc/models.rst)).
 - The rtl check rests some compare points on random cycles; DRC ran on a
@@ -190,8 +185,10 @@ fits the layer values of `flow/wire_rc.tcl` to sign-off's nets
 (`RC_SPEF` names another SPEF). `make rc-correlate-fails` shows it
 refusing a missing or cut-off SPEF and a layer without wires. `make -f eco/eco.mk eco1` (or `eco2`) makes a copy of the sources with
 the change orders' patches applied, and `make -f flow/eco.mk eco1` (or
-`eco2`) lays the change on the routed database of its start, in about two
+`eco2`) lays the change on the routed database of its start, in about five
 minutes a change, and proves the revision's netlist equal to its RTL.
+`scripts/frozen_except.py` then writes change 1's removed and moved cells
+into the `[frozen]` exceptions of its sign-off configuration.
 `make -f flow/eco.mk eco-fails` shows both proofs refusing a wrong
 revision (about 20 minutes, most of it the checker's budget).
 
