@@ -260,6 +260,44 @@ little to spare. The worst output setup slack at SS is +161.6 ps
 (``gnt_data[23]``), and the worst output hold slack is +51.1 ps at FF
 (``scan_out[13]``).
 
+Traffic under a slow host
+-------------------------
+
+A granted read holds its tag and its credits until its last completion
+beat is accepted. With the host answering after ``L`` cycles, counted from
+the edge that samples ``gnt_valid`` to the edge that accepts the
+completion, each read is in flight for ``L + 6`` cycles, so the block
+grants at most ``min(1, N / (L + 6))`` reads a cycle, where ``N`` is the
+number of reads that the tags and credits allow at once. Heads that wait on
+the shared pool are replayed while the pool is live, and a head that has
+missed three times holds both shared pools until it passes, so the rate
+stays at that bound with the pool drained. The slow-host run measures it
+on the RTL of each revision:
+
+=============== ========= ============== =============== ============== ===============
+Reads           ``L``     Bound, base    Measured, base  Bound, change  Measured,
+                                                         1 and 2        change 1 and 2
+=============== ========= ============== =============== ============== ===============
+4,096 bytes     24        1.000          0.9972          0.900          0.8974
+4,096 bytes     32        0.842          0.8421          0.711          0.7105
+4,096 bytes     64        0.457          0.4571          0.386          0.3857
+4,096 bytes     200       0.155          0.1553          0.131          0.1311
+256 bytes       2,000     0.255          0.2552          0.223          0.2228
+=============== ========= ============== =============== ============== ===============
+
+The figures are grants a cycle from sign-off's bench runs ``base10``
+(``closure-3``) and ``eco1-s8`` and ``eco2-s8`` (``eco-5``). Under the
+change orders every shared draw leaves more than 256 credits free, so 27
+reads of 4 KB are in flight at most, against 32 on the base. A mix of
+256-byte and 4 KB reads at ``L`` = 64 is granted 7.50 credits a cycle
+against its bound of 7.53 on every revision.
+
+No read waits without bound. A read that heads its function's list and
+waits on shared credits is granted within 43,776 cycles at ``L`` = 64, a
+bound that assumes every other head starves and holds first. The mixed
+phase of the slow-host run checks every 4 KB read against it, and the
+longest wait seen is 142 cycles.
+
 Resets
 ------
 
