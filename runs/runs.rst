@@ -114,3 +114,6 @@ Records:
   change 1 adds and moves 262 cells with setup met, change 2 adds 144,
   both proved equal, 13 sign-off checks pass on each, and change 1 takes
   28.4 ps of its loop's 60 ps reserve.
+- `record-1 <record-1.rst>`_: each revision's figures recorded from its
+  fast checks at the design of fd2648f; the port constraints' audit
+  figures are not renewed.

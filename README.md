@@ -84,10 +84,12 @@ parasitics, and 31.4 ps in the flow's timing.
 Open:
 
 - No revision has had a whole sign-off run since the new rules. The base,
-  change 1 and change 2 each need a whole release run at one design commit,
-  and `runs/signoff.csv` still holds `signoff-2`'s figures for the base and
-  none for the change revisions. Release 1.0 is not marked, and the
-  hand-off views have not been built from these layouts.
+  change 1 and change 2 each need a whole release run at one design commit.
+  `runs/signoff.csv` holds each revision's figures from its fast checks
+  (`record-1`), but the port constraints' audit has not renewed its own
+  figures, so the base keeps `signoff-2`'s there and the change revisions
+  have none. Release 1.0 is not marked, and the hand-off views have not
+  been built from these layouts.
 - The floorplan's utilization, 47.6% of the locked core against the
   statement of work's starting utilization of 46%, stands in
   `signoff/pending`. The replay and hold rules add about 474 um2 of cells
