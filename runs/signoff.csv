@@ -27,7 +27,7 @@ rtp_top,period_ns,1
 rtp_top,power_mw,115.288
 rtp_top,setup_slack_ns,0.023733
 rtp_top,synth_cells,63753
-rtp_top,timed_endpoints,75688
+rtp_top,timed_endpoints,77340
 rtp_top,wire_length_um,640051
 rtp_top_eco1,bench_completion_rate,0.9988
 rtp_top_eco1,bench_grant_latency_cycles,7
@@ -56,10 +56,15 @@ rtp_top_eco1,cell_area_um2,13062.8
 rtp_top_eco1,core_area_um2,28353
 rtp_top_eco1,die_area_um2,29919.5
 rtp_top_eco1,eco_cells,262
+rtp_top_eco1,excepted_endpoints,92
+rtp_top_eco1,exceptions,12
 rtp_top_eco1,hold_slack_ns,0.011573
+rtp_top_eco1,max_delays_ns,1
 rtp_top_eco1,period_ns,1
 rtp_top_eco1,power_mw,115.292
 rtp_top_eco1,setup_slack_ns,0.022403
+rtp_top_eco1,synth_cells,63901
+rtp_top_eco1,timed_endpoints,77340
 rtp_top_eco1,wire_length_um,641570
 rtp_top_eco2,bench_completion_rate,0.9988
 rtp_top_eco2,bench_grant_latency_cycles,7
