@@ -36,6 +36,13 @@ closure-2    b7f5798    GDS, 14 checks     +24.4     0       +12.3  0         0 
 mutants-6    a4ef64c    RTL mutants        \-        \-      \-     \-        \-    \-
 hold-2       e617f59    RTL bench          \-        \-      \-     \-        \-    \-
 eco-4        19ea86f    change orders      +22.3     0       +3.8   0         0     214 and 148 cells added
+closure-3    686b7db    GDS, 15 checks     +23.7     0       +11.6  0         0     77,951 cells, die 29,919 um2
+eco-5        f204a85    change orders      +22.4     0       +11.6  0         0     249 and 144 cells added
+mutants-7    fd2648f    RTL mutants        \-        \-      \-     \-        \-    \-
+record-1     fd2648f    fast checks,       +23.7     0       +11.6  0         0     die 29,919 um2
+                        three revisions
+record-2     314f218    audit, three       \-        \-      \-     \-        \-    die 29,919 um2
+                        revisions
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -117,3 +124,6 @@ Records:
 - `record-1 <record-1.rst>`_: each revision's figures recorded from its
   fast checks at the design of fd2648f; the port constraints' audit
   figures are not renewed.
+- `record-2 <record-2.rst>`_: the port constraints' audit of the three
+  revisions recorded on a new machine, change 1 in a whole run (SIGNOFF
+  PASS, not a release); memory and cores of a whole run.

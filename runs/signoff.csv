@@ -93,8 +93,12 @@ rtp_top_eco2,cell_area_um2,13080.8
 rtp_top_eco2,core_area_um2,28353
 rtp_top_eco2,die_area_um2,29919.5
 rtp_top_eco2,eco_cells,144
+rtp_top_eco2,excepted_endpoints,92
+rtp_top_eco2,exceptions,12
 rtp_top_eco2,hold_slack_ns,0.011573
+rtp_top_eco2,max_delays_ns,1
 rtp_top_eco2,period_ns,1
 rtp_top_eco2,power_mw,115.293
 rtp_top_eco2,setup_slack_ns,0.022401
+rtp_top_eco2,timed_endpoints,77340
 rtp_top_eco2,wire_length_um,641761
