@@ -1,18 +1,20 @@
 Integrating rtp_top
 ===================
 
-``rtp_top`` is delivered as a flat hard block. It holds about 60,000 cells
-and twelve two-port 128x64 SRAMs, runs its core on ``clk`` at 1.0 GHz and
+``rtp_top`` is delivered as a flat hard block. It holds 77,951 placed cells
+(63,753 at synthesis) and twelve two-port 128x64 SRAMs, runs its core on ``clk`` at 1.0 GHz and
 meets the hub through 1,280 signal pins, all on its north edge in the hub's
 order. This guide gives what you need to place the block, connect it and
 time it in the chip. The port-level behaviour is in *Interface of rtp_top*
 and the budgets behind the figures are derived in the specification.
 
-Measured figures come from the whole sign-off run ``signoff-3`` (commit
-823ed20, record in ``runs/signoff-3.rst``) unless a table or sentence names
-another run. The run's build folder holds the files named below, under
-``build/rtp_top/`` for the flow and ``build/signoff/rtp_top/`` for
-sign-off. Figures without a run come from the constraint or flow file
+This guide describes release 1.0: the base revision and the change-2
+revision, whose design files are those of commit fd2648f. Measured figures
+of the base come from its release run ``signoff-5`` (record in
+``runs/signoff-5.rst``) unless a table or sentence names another run. Those
+of change 2 come from the runs that `Revisions`_ names. A run's build folder
+holds the files named below, under ``build/rtp_top/`` for the flow and
+``build/signoff/rtp_top/`` for sign-off. Figures without a run come from the constraint or flow file
 that is named, and they do not move with the layout.
 
 Outline
@@ -26,14 +28,14 @@ hub's order only in that orientation.
 ==================== ========================================= ============================
 Item                 Value                                     Run, file
 ==================== ========================================= ============================
-die                  244.62 x 122.31 um (29,919 um2)           signoff-3, ``report.json``
-core                 (2.16, 2.16) to (242.46, 120.15) um,      signoff-3,
+die                  244.62 x 122.31 um (29,919 um2)           signoff-5, ``report.json``
+core                 (2.16, 2.16) to (242.46, 120.15) um,      signoff-5,
                      240.30 x 117.99 um                        ``logs/2_1_floorplan.log``
-rows                 437 rows of 0.27 um, sites of 0.054 um    signoff-3,
+rows                 437 rows of 0.27 um, sites of 0.054 um    signoff-5,
                                                                ``logs/2_1_floorplan.log``
-SRAMs                12, in six back-to-back pairs along the   signoff-3, ``6_final.def``
+SRAMs                12, in six back-to-back pairs along the   signoff-5, ``6_final.def``
                      south edge
-layers used          M1 to M9, signals on M2 to M7, M8 and M9  signoff-3, ``report.json``
+layers used          M1 to M9, signals on M2 to M7, M8 and M9  signoff-5, ``report.json``
                      for the power grid only
 ==================== ========================================= ============================
 
@@ -57,7 +59,8 @@ east. ``flow/pins.tcl`` spreads the 1,280 pins evenly over the core's width
 and alternates M5 and M7, starting with M5 at the west end, and each pin is
 then snapped to a track of its layer. Within a bus the lowest bit is
 furthest west. The spans below are those of the pin centres in the final
-layout of ``signoff-3`` (``6_final.def``).
+layout of ``signoff-5`` (``6_final.def``). Sign-off's frozen check holds
+every pin of the change revisions to the base's place.
 
 =========================== ===================================================== ===== ==================
 Group                       Ports, from west to east                              Pins  Centres (x, um)
@@ -93,7 +96,7 @@ M7      640    0.032 x 0.070        0.320 or 0.384 um (5 or 6 tracks of 0.064)
 The mean spacing is 0.188 um (``logs/2_2_pins.log``), and neighbouring pins
 stand 0.140 to 0.236 um apart after snapping. Each pin reaches the north
 edge of the die at y = 122.31 um. The shapes and spacings are those of the
-final layout of ``signoff-3``.
+final layout of ``signoff-5``.
 
 Supply pins
 ~~~~~~~~~~~
@@ -102,7 +105,7 @@ Supply pins
 Each strap is 1.6 um wide and runs north to south from y = 2.151 to
 120.159 um. The ``VDD`` straps are centred at x = 9.36 + 10.8k um and the
 ``VSS`` straps at x = 6.16 + 10.8k um, for k = 0 to 21 (``6_final.def``
-of ``signoff-3``). Connect your supply to every strap of both nets, because
+of ``signoff-5``). Connect your supply to every strap of both nets, because
 the IR drop below was computed with all 22 of each held at the
 ideal supply.
 
@@ -163,24 +166,23 @@ figures ``clock_arrival_*`` in ``report.json``) is:
 Clock       SS (ps)    TT (ps)    FF (ps)    Registers on port paths, furthest
                                              from the mean (ps)
 =========== ========== ========== ========== =================================
-``clk``     299.3      215.4      168.0      4.7 at SS, 5.1 at TT, 7.7 at FF
-                                             (2,205 registers)
-``ref_clk`` 74.3       53.7       41.6       under 0.3 (2 registers)
+``clk``     335.6      243.0      190.1      5.7 at SS, 4.4 at TT, 5.4 at FF
+                                             (2,206 registers)
+``ref_clk`` 109.4      79.7       61.9       under 0.4 (2 registers)
 =========== ========== ========== ========== =================================
 
-The worst register clock-pin slew is 32.1 ps at TT (``signoff-3``). Sign-off
+The worst register clock-pin slew is 29.9 ps at TT (``signoff-5``). Sign-off
 holds the registers on port paths to 50 ps of the mean, and they are within
-7.7 ps at every corner.
+5.7 ps at every corner. The change revisions keep the base's clock tree,
+which sign-off's frozen check holds, and change 1's run gives the same
+means within 0.1 ps (``record-2``).
 
 The project's own clock-tree measurement (``make clock-report``) reads
-sign-off's parasitics. On the layout of ``signoff-3`` it gives a mean of
-299.2 ps at SS and 168.0 ps at FF and a register skew of 26.8 ps at SS and
-16.5 ps at FF (``closure-1``). Sign-off's own figures in ``report.json``
-agree within 0.1 ps. They are a mean of 299.3 ps at SS and 168.0 ps at FF
-and a skew of 26.8 ps at SS (``clock_skew_ns``). The clock report in the
-run's own folder (``reports/6_clocks.txt``) was made before the measurement
-was fixed in commit 3eda11a and gives about half these figures, so do not
-use it.
+sign-off's parasitics. On the change-2 layout, with the parasitics of its
+``record-2`` run, it gives a mean ``clk`` arrival of 335.5 ps at SS and
+190.2 ps at FF and a register skew of 30.8 ps at SS and 14.8 ps at FF,
+within 0.1 ps of sign-off's own figures (``reports/6_clocks.txt``). The
+base has the same tree, which the change revisions keep.
 
 Reference of the port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,9 +193,9 @@ sign-off command's ``/opt/signoff/sdc.tcl``, picks the register clock pin
 nearest the mean arrival at every corner and names it as the
 ``-reference_pin`` of every ``set_input_delay`` and ``set_output_delay``.
 Each budget therefore counts from the edge's arrival at the block's
-registers. In ``signoff-3`` the reference pins at SS were
-``g_ingress[5].u_ingress.head_data[49]$_DFFE_PP_/CLK`` for ``clk`` and
-``u_timebase.ref_count[7]$_DFFE_PP_/CLK`` for ``ref_clk``
+registers. In ``signoff-5`` the reference pins at SS were
+``u_admit.cap_b3[13]$_SDFF_PP0_/CLK`` for ``clk`` and
+``u_timebase.ref_count[3]$_DFFE_PP_/CLK`` for ``ref_clk``
 (``timing/func/SS/effective.sdc``). Before the tree exists the same calls
 give the ideal clock at the pin.
 
@@ -251,14 +253,16 @@ What your side must meet:
   must take every grant and completion return in the cycle it is valid.
 
 Every port is registered next to its pins and buffered at the pin. In
-``signoff-3`` the worst setup slack of the whole block, +25.3 ps at SS, is
-on a register-to-register path (``u_admit.u_bucket.s2_tokens[0]`` into
-``u_admit.u_bucket.pool[17]``). The worst input setup slack at SS is
-+78.1 ps, on an ingress input (``req7_data[17]`` into the port's head
-register, ``timing/func/SS/sta.tsv``), so the ingress input budget has
-little to spare. The worst output setup slack at SS is +161.6 ps
-(``gnt_data[23]``), and the worst output hold slack is +51.1 ps at FF
-(``scan_out[13]``).
+``signoff-5`` the worst setup slack of the whole block, +23.7 ps at SS, is
+on a register-to-register path (``u_admit.u_bucket.s2_gain[1]`` into
+``u_admit.u_bucket.pool[1]``). The worst input setup slack at SS is
++47.7 ps, on an ingress input (``req7_data[19]`` into the port's
+``req_ready`` register, ``timing/func/SS/sta.tsv``), so the ingress input
+budget has little to spare. The worst output setup slack at SS is
++149.2 ps (``cfg_rsp_data[36]``). With every minimum delay at 0, the worst
+input hold slack is +11.9 ps at FF (``req7_data[93]`` into its skid
+register), and the worst output hold slack is +57.1 ps at FF
+(``cpl_ret_data[37]``).
 
 Traffic under a slow host
 -------------------------
@@ -285,10 +289,12 @@ Reads           ``L``     Bound, base    Measured, base  Bound, change  Measured
 256 bytes       2,000     0.255          0.2552          0.223          0.2228
 =============== ========= ============== =============== ============== ===============
 
-The figures are grants a cycle from sign-off's bench runs ``base10``
-(``closure-3``) and ``eco1-s8`` and ``eco2-s8`` (``eco-5``). Under the
-change orders every shared draw leaves more than 256 credits free, so 27
-reads of 4 KB are in flight at most, against 32 on the base. A mix of
+The figures are grants a cycle from sign-off's bench runs in
+``signoff-5`` (base), ``record-2`` (change 1) and ``record-1`` (change 2),
+and they equal those of ``closure-3`` and ``eco-5``. Under the change
+orders every shared draw leaves more than 256 credits free: the fewest
+seen after a draw were 320 in the 4 KB phases and 260 in the 256-byte
+phase. So 27 reads of 4 KB are in flight at most, against 32 on the base. A mix of
 256-byte and 4 KB reads at ``L`` = 64 is granted 7.50 credits a cycle
 against its bound of 7.53 on every revision.
 
@@ -329,7 +335,7 @@ What the chip must provide:
 - ``rst_n`` at power-up. ``ref_rst_n`` alone does not clear the tick
   divider or the Gray count.
 - Release at any time. The SDC bounds each reset pin to its synchronizers
-  at 1,000 ps and removes the hold check, and ``signoff-3`` has +977.7 ps
+  at 1,000 ps and removes the hold check, and ``signoff-5`` has +977.5 ps
   of recovery slack at SS, so no timing of the release is asked of you.
 - Every completion of a read granted before ``rst_n`` must reach the
   completion port before the port has been quiet for ``DRAIN_CYCLES``
@@ -345,29 +351,32 @@ chain crosses a domain. The ``clk`` chains are cut into 15 stripes of equal
 count from west to east. The lengths are those of the stitch stage's log
 (``logs/3_2_scan_stitch.log``) and the polarities those of the scan shift check
 on the final netlist (``checks/scan_6_final/chains.json``), both of
-``signoff-3``.
+``signoff-5``. The change revisions keep the chains: change 1 moves 13
+cells and adds no flip-flop, and change 2 adds no flip-flop.
 
 ========== =========== ============================ ======== ================
 Chains     Clock       Ports                        Flops    ``scan_out``
 ========== =========== ============================ ======== ================
-0          ``clk``     ``scan_in[0]``,              1,178    true
-                       ``scan_out[0]``
-1, 2       ``clk``     bits 1 and 2                 1,179    inverted
-3          ``clk``     bit 3                        1,178    true
-4 to 6     ``clk``     bits 4 to 6                  1,179    inverted
-7          ``clk``     bit 7                        1,178    true
-8 to 10    ``clk``     bits 8 to 10                 1,179    inverted
-11         ``clk``     bit 11                       1,178    true
-12 to 14   ``clk``     bits 12 to 14                1,179    inverted
+0 to 2     ``clk``     ``scan_in[0:2]``,            1,206    true
+                       ``scan_out[0:2]``
+3          ``clk``     bit 3                        1,207    inverted
+4 to 6     ``clk``     bits 4 to 6                  1,206    true
+7          ``clk``     bit 7                        1,207    inverted
+8 to 10    ``clk``     bits 8 to 10                 1,206    true
+11         ``clk``     bit 11                       1,207    inverted
+12, 13     ``clk``     bits 12 and 13               1,206    true
+14         ``clk``     bit 14                       1,207    inverted
 15         ``ref_clk`` bit 15                       38       true
 ========== =========== ============================ ======== ================
 
-The chains hold 17,681 flip-flops on ``clk`` and 38 on ``ref_clk``. Each
+The chains hold 18,094 flip-flops on ``clk`` and 38 on ``ref_clk``; the
+40 synchronizer stages stand outside them. Each
 flip-flop passes its inverted output to the next one's scan input, so the
 flops of a chain hold the loaded bits alternately true and inverted, and a
 chain of odd length returns at ``scan_out`` the inverse of what entered at
-``scan_in``. A load of the longest chain takes 1,179 cycles, 11.79 us at
-100 MHz.
+``scan_in``. A load of the longest chain takes 1,207 cycles, 12.07 us at
+100 MHz. ``scan_en`` reaches the flops through 16 chain buffers and 767
+leaf buffers (``logs/3_2_scan_stitch.log``).
 
 ============================= ==================================== ==========================
 Port                          Scan shift                           Functional mode
@@ -390,9 +399,9 @@ low is timed in neither SDC.
 IR drop
 -------
 
-Sign-off's static analysis in ``signoff-3`` took the supply at 0.7 V with
+Sign-off's static analysis in ``signoff-5`` took the supply at 0.7 V with
 every M9 strap of ``VDD`` and ``VSS`` held ideal, and the power of the
-workload run at TT (112.3 mW). Each SRAM drew the power of its
+workload run at TT (115.3 mW). Each SRAM drew the power of its
 typical-only view on that run, 5.5 mW, plus the 2 mW per SRAM that
 ``signoff/rtp_top.limits.toml`` adds, about 7.5 mW in all. The drops are
 therefore on the safe side of the specification's 2 mW per SRAM.
@@ -407,15 +416,20 @@ VSS    9.74 mV     1.39%     ``u_admit.u_quota_grant.u_ram``  11.26 mV (1.61%)
 
 If the chip holds every cell to the specification's 3% per rail (21 mV),
 your grid may drop the rest, 21 mV less the block's own drop, between the
-supply and the block's M9 straps. At 112.3 mW the block draws about
-160 mA on each rail (112.3 mW / 0.7 V).
+supply and the block's M9 straps. At 115.3 mW the block draws about
+165 mA on each rail (115.3 mW / 0.7 V). Change 1's run gives the same drops
+and power to the figures shown (``record-2``), and so does change 2's
+(``record-1``).
 
 Timing views and hand-off
 -------------------------
 
-``make handoff`` writes the views into ``build/rtp_top/handoff/`` from the
-routed database of the final layout. The views of this guide are those of
-``signoff-3``, the first whole run to write them. Its folder holds the
+``make handoff`` writes the views of the base into
+``build/rtp_top/handoff/`` and those of change 2 into
+``build/eco2/rtp_top/handoff/``, each from the routed database of its
+final layout. ``make signoff`` writes them too, before the level's
+sign-off run, so the base's views of this guide are those of
+``signoff-5``. Each folder holds the
 timing models of SS, TT and FF, the abstract LEF, the SPEF, the netlist
 with and without supplies, the GDS, the functional and shift SDC files and
 ``views.sdc``, as listed in the table below.
@@ -423,8 +437,10 @@ with and without supplies, the GDS, the functional and shift SDC files and
 - Each corner's timing model is written in a session of its own that reads
   only that corner's cell libraries (SS, TT or FF). With several corners in
   one session the fast model takes the slow clock-to-output delays, which
-  would hide hold misses at the chip level. The SRAM has a typical view
-  only, and it serves every corner.
+  would hide hold misses at the chip level. In the base's models the
+  delay from ``clk`` to ``gnt_valid`` at the smallest load and slew is
+  500.4 ps at SS, 356.7 ps at TT and 274.2 ps at FF. The SRAM has a typical
+  view only, and it serves every corner.
 - The models are made from the functional SDC without the outside driving
   cell (``views.sdc``), which would otherwise be counted into every arc.
 - Each session extracts and writes its own corner's SPEF. The PDK has one
@@ -441,8 +457,8 @@ File                                     Content
 ``rtp_top_SS.lib``, ``rtp_top_TT.lib``,  timing model of each corner
 ``rtp_top_FF.lib``
 ``rtp_top.lef``                          abstract, see `Abstract LEF`_
-``rtp_top_SS.spef``, ``rtp_top_TT.spef``, parasitics of the routed block, one file
-``rtp_top_FF.spef``                      for each corner
+``rtp_top_SS.spef``,                     parasitics of the routed block, one file
+``rtp_top_TT.spef``, ``rtp_top_FF.spef`` for each corner
 ``rtp_top.v``                            netlist
 ``rtp_top.pg.v``                         netlist with ``VDD`` and ``VSS``
 ``rtp_top.gds``                          layout, with each SRAM an empty cell
@@ -462,9 +478,9 @@ What sign-off did not judge
 ---------------------------
 
 ============================ =====================================================================
-Item                         Extent in ``signoff-3`` unless named
+Item                         Extent in ``signoff-5`` unless named
 ============================ =====================================================================
-DRC                          The deck ran on 65 of the die's 325 windows. 50,625 markers in 17
+DRC                          The deck ran on 65 of the die's 325 windows. 52,100 markers in 16
                              rules that stock blocks break too were not judged.
 LVS                          The PDK has no LVS deck. Metal and vias were traced to the cell
                              pins and no device was extracted. The SRAM is a black box.
@@ -472,10 +488,12 @@ antenna                      Not checked, because the PDK has no antenna rules.
 SRAM timing                  The SRAM has a typical-only view. The SDC derates its own delays by
                              10%, twice the 5% of everything else, and the slack of any path
                              through an SRAM is an estimate.
-SRAM clock pins              Their slew, 38.9 to 43.7 ps at SS and 28.4 to 33.7 ps at TT
-                             (``closure-1``, same layout), is not judged. The SRAMs are clocked
-                             11 to 34 ps after the registers' mean arrival by design. The
-                             SRAM's view is characterized up to 227 ps.
+SRAM clock pins              Their slew, 39.0 to 43.7 ps at SS, 28.5 to 33.7 ps at TT and 23.3
+                             to 28.9 ps at FF, is not judged (``make closure-paths`` on change 2
+                             with the parasitics of its ``record-2`` run; the base has the same
+                             tree). The SRAMs are clocked 12 to 34 ps after the registers' mean
+                             arrival by design, the most at SS. The SRAM's view is
+                             characterized up to 227 ps.
 power and IR drop            Static only, with ideal supplies at the M9 straps. Each SRAM's
                              power is its typical view plus 2 mW, and activity comes from a
                              simulation without cell delays, so glitch power is left out.
@@ -483,57 +501,69 @@ crossings                    Checked for structure only. Gray coding, pulse widt
                              stability are left to the testbench, and shift mode was not
                              searched.
 equivalence                  ``scan_out`` was not compared, and the comparison held ``scan_en``
-                             and ``test_mode`` low. 42 of the 55,251 compare points against the
+                             and ``test_mode`` low. 50 of the 56,490 compare points against the
                              RTL rest on 20,000 random cycles rather than a proof.
 scan                         Shift is timed by sign-off and simulated by the project's scan
                              check. Capture is neither, and no fault coverage was measured.
 hand-off views               Sign-off does not compare the timing models or the LEF with the
                              layout.
+replay and hold rules        Judged only through the testbench at the ports. The speculative
+                             replays and the holds of the shared pools are not visible there,
+                             and four mutants of that logic survive the testbench
+                             (``mutants-7``).
 ============================ =====================================================================
 
 Revisions
 ---------
 
-The base revision is the layout signed off in ``signoff-3``. The statement
-of work adds two change orders:
+The base revision is the layout of ``closure-3`` (RTL of commit f0801bc),
+signed off in ``signoff-5``. The statement of work adds two change orders:
 
 #. A function past its reserved credits draws from the shared pool only
    while more than 256 shared credits remain free after the draw.
 #. The arbiter's byte charge is rounded up to whole 64-byte credits.
 
 Each change is applied as a script on a routed database, change 1 on the
-base revision's and change 2 on change 1's. Pins, outline, SRAM placement
-and clock tree are kept, so the abstract LEF and the pin order of this
-guide serve every revision, and you can place and connect the block once.
-The ports and their protocol stay the same. The base revision already
-refuses any reservation that would leave the shared pool below 321
-credits, so a 64-credit draw stays possible under the first change. The
-netlists, SPEF, timing models and GDS differ between revisions, so take
-the views of the revision that you build.
+base revision's and change 2 on change 1's (``eco-5``). Pins, outline,
+SRAM placement and clock tree are kept, and sign-off's frozen check holds
+them, so the abstract LEF and the pin order of this guide serve every
+revision, and you can place and connect the block once. The ports and
+their protocol stay the same. The base revision already refuses any
+reservation that would leave the shared pool below 321 credits, so a
+64-credit draw stays possible under the first change. Under change 1 the
+deferred store's replays test the pool against the same floor, so a
+replayed head draws only what the change allows; the rates that this
+gives are in `Traffic under a slow host`_. The netlists, SPEF, timing
+models and GDS differ between revisions, so take the views of the
+revision that you build.
 
 Both changes lengthen the one-cycle loops of admission and of the arbiter,
 which is why the specification asks the base revision to keep 60 ps of
 setup slack on them. With sign-off's parasitics at SS the worst paths
-into ``u_admit.sc_free`` and ``u_arbiter.deficit`` have +111.3 ps and
-+111.5 ps on the base, +41.0 ps and +111.5 ps after change 1, and +41.0 ps
-and +111.6 ps after change 2 (``closure-1``, ``eco-2``). Runs ``eco-2`` and
-``eco-3`` judged the change revisions without ``--release``, ``eco-3`` with
-the checks that wait on the audit of the port constraints, so their figures
-are not signed off. The power and IR checks did not run on them, because their
-workload run fails (design review E15).
-
-The hand-off views of change 2 are in ``build/eco2/rtp_top/handoff/``,
-with the same files as the base's.
+into ``u_admit.sc_free`` and ``u_arbiter.deficit`` have +96.4 ps and
++100.6 ps on the base (``closure-3``), +68.0 ps and +100.6 ps after
+change 1, and +68.0 ps and +116.5 ps after change 2 (``make
+closure-paths`` with the parasitics of the ``record-2`` runs, equal to
+``eco-5``'s). Change 1 takes 28.4 ps of the shared-credit loop's reserve,
+so the base keeps the 60 ps that the specification asks of it.
 
 ================================= ================== ================== ==================
-Figure                            Base, signoff-3    Change 1, eco-2    Change 2, eco-2
+Figure                            Base               Change 1           Change 2
 ================================= ================== ================== ==================
-sign-off verdict                  SIGNOFF PASS       partial, not       partial, not
-                                  (release)          signed off         signed off
-setup slack, func, SS             +25.3 ps           +23.5 ps           +23.5 ps
-hold slack, func, FF              +6.4 ps            +6.6 ps            +6.6 ps
-cells added, removed, resized     \-                 154, 8, 102        143, 0, 0
-cells moved                       \-                 0                  0
-IR drop, VDD and VSS              1.33%, 1.39%       not measured       not measured
-power at TT, workload             112.3 mW           not measured       not measured
+run                               ``signoff-5``      ``record-2``       ``record-1`` and
+                                                                        ``record-2``
+sign-off verdict                  SIGNOFF PASS       SIGNOFF PASS, not  every check run
+                                  (release)          a release          passed; release
+                                                                        still to come
+setup slack, func, SS             +23.7 ps           +22.4 ps           +22.4 ps
+hold slack, func, FF              +11.6 ps           +11.6 ps           +11.6 ps
+cells added, removed, resized     \-                 249, 141, 179      144, 0, 0
+cells moved                       \-                 13                 0
+nets rerouted (flow's count)      \-                 710                276
+IR drop, VDD and VSS              1.33%, 1.39%       1.33%, 1.39%       1.33%, 1.39%
+power at TT, workload             115.3 mW           115.3 mW           115.3 mW
 ================================= ================== ================== ==================
+
+The cell and net counts are the change scripts' own (``eco-5``). Change 1
+counts 262 cells against the statement of work's 300 (added plus moved),
+and change 2 counts 144.

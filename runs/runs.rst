@@ -43,6 +43,7 @@ record-1     fd2648f    fast checks,       +23.7     0       +11.6  0         0 
                         three revisions
 record-2     314f218    audit, three       \-        \-      \-     \-        \-    die 29,919 um2
                         revisions
+signoff-5    0dfd32a    release sign-off   +23.7     0       +11.6  0         0     die 29,919 um2
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -127,3 +128,5 @@ Records:
 - `record-2 <record-2.rst>`_: the port constraints' audit of the three
   revisions recorded on a new machine, change 1 in a whole run (SIGNOFF
   PASS, not a release); memory and cores of a whole run.
+- `signoff-5 <signoff-5.rst>`_: release run of the base at the design of
+  fd2648f, SIGNOFF PASS.

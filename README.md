@@ -9,49 +9,56 @@ completion-buffer credits as the completion headers come back. It runs at
 flat. The specification is [doc/plan.rst](doc/plan.rst), the port-level
 behaviour [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of the base revision](doc/images/routed.png)
+![Routed layout of the change-2 revision](doc/images/routed-change2.png)
 
-The picture shows the routed base revision of run `closure-3` (layout at
-commit 686b7db from the RTL of f0801bc): SRAM pairs along the south edge,
-logic above them, every pin on the north edge. The change-2 revision of run
-`eco-5` is [doc/images/routed-change2.png](doc/images/routed-change2.png).
+The picture is the routed change-2 revision of run `eco-5` (`make
+readme-picture`): SRAM pairs along the south edge, logic above them, every
+pin on the north edge. Both change orders were laid by script on the base
+revision of run `closure-3`, whose picture is
+[doc/images/routed.png](doc/images/routed.png). How to place, connect and
+time the block is in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.0
+
+Release 1.0 is the base revision and both change revisions with the design
+files of commit fd2648f (RTL of f0801bc for the base, the change orders'
+patches and scripts of fd2648f). Later commits touch only run records and
+documents. The base revision passed its release run, `signoff-5`, in a
+clean clone of commit 0dfd32a: SIGNOFF PASS with the lock judged and
+nothing pending for it. The release runs of change 1 and change 2 are
+still to come, at the same design files, so release 1.0 is not yet marked.
 
 ## Targets and results
 
-The base revision carries the replay and hold rules of design review E15
-and was closed again on the locked outline (run `closure-3`). Fifteen
-sign-off checks pass on it. Both change orders were laid on it by script
-(run `eco-5`), each within the statement of work's 300 cells and proved
-equal to its RTL. A whole sign-off run, and with it SIGNOFF PASS, is still
-to come for all three revisions: the clock, SDC, constraint and exception
-checks, crossings and the rtl check were not run on these layouts. The
-earlier base, without the new rules, gave SIGNOFF PASS under `--release` in
-`signoff-3` (823ed20) and `signoff-4` (4547711). Every run that decided
-something has a record in [runs/](runs/runs.rst). Timing and power figures
-rest on the SRAM's typical-only timing view and are estimates where a path
-touches an SRAM.
+Each figure names the run that made it and the commit the run checked out.
+`signoff-5` is the base's release run; the change-2 figures come from its
+recorded fast checks (`record-1`) and port-constraint audit (`record-2`),
+since its release run is still to come. Every run that decided something
+has a record in [runs/](runs/runs.rst). Timing and power figures rest on
+the SRAM's typical-only timing view and are estimates where a path touches
+an SRAM.
 
-| Target | Specification | Base revision | Change 2 revision | Run, commit |
-|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +23.7 ps (func), passing in both modes at SS, TT and FF | +22.4 ps (func) | `closure-3`, 686b7db; `eco-5`, fd2648f |
-| Hold at SS and FF, 8 ps | slack >= 0 | +33.5 ps at SS, +21.2 ps at TT, +11.6 ps at FF | +33.5 ps at SS, +21.2 ps at TT, +11.6 ps at FF | `closure-3`; `eco-5` |
-| Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings, sdc, constrained and exceptions passed on the earlier base, not yet run on these layouts | as the base | `signoff-4`, 4547711 |
-| Grant rate, sustained workload | >= 0.998 | 0.9988 | 0.9988 | `closure-3`; `eco-5` |
-| Completion rate, sustained workload | >= 0.998 | 0.9988 | 0.9988 | `closure-3`; `eco-5` |
-| Latency without contention | <= 8 cycles | 7 cycles | 7 cycles | `closure-3`; `eco-5` |
-| Grant rate with a slow host (E15) | >= 0.98 of what the reads in flight allow | 0.997 to 1.000 of every bound | 0.997 to 1.000 of every bound | `closure-3`; `eco-5` |
-| Change orders | at most 300 cells added plus moved each | change 1: 262 (249 added, 13 moved), proved equal | change 2: 144 added, proved equal | `eco-5`, fd2648f |
-| Size | about 50,000 cells estimated; planned at 60,078 after the first synthesis | 63,753 cells at synthesis, 28% above the estimate; the replay and hold rules add about 4,600 cells to the deferred store | 78,203 placed cells, against 77,951 on the base | `closure-3`; `eco-5` |
-| Outline | 2:1, long edge north, 46%; die at most 29,920 um2 | die 244.62 x 122.31 um (29,919 um2), locked; 47.6% at the floorplan, listed as open | same outline | `closure-3` |
-| Pins | north edge, hub's order | all 1,280 on the north edge in order | unchanged, checked by `frozen` | `closure-3`; `eco-5` |
-| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7; routing, DRC and LVS pass | routing, DRC and LVS pass | `closure-3`; `eco-5` |
-| Static IR drop, SRAMs at 2 mW | <= 3% per rail | 1.39% on the worse rail | 1.39% on the worse rail | `closure-3`; `eco-5` |
-| Slew, capacitance, fanout | Liberty's and the SDC's | all within; clock pins at most 43.7 ps at SS | all within | `closure-3`; `eco-5` |
-| Change orders' reserve | 60 ps on the two loops | +96.4 ps shared-credit loop, +100.6 ps deficit loop | +68.0 ps shared-credit loop (change 1 takes 28.4 ps), +116.5 ps deficit loop | `closure-3`; `eco-5` |
-| Power, sustained workload at TT | reported | 115.3 mW, 90.2 mW of it the SRAMs (estimate) | 115.3 mW | `closure-3`; `eco-5` |
-| Testbench | every run passes | 12 of 12, on RTL and netlists | 12 of 12, on RTL and netlists | `eco-5` |
-| Mutants | 85% of 30, 70% of 20 control | 100% and 90% (30 of 30, 18 of 20); the release before had 19 of 20 control | not run | `mutants-6`, 958b1a9 |
-| Coverage | 90% of lines and branches | 99.4% and 99.1% | not run | `mutants-6`, a4ef64c |
+| Target | Specification | Base revision | Change 2 revision |
+|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +23.7 ps, passing in both modes at SS, TT and FF (`signoff-5`, 0dfd32a) | +22.4 ps (`record-1`, 314f218) |
+| Hold at SS, TT and FF, 8 ps | slack >= 0 | +33.5, +21.2 and +11.6 ps (`signoff-5`) | +33.5, +21.2 and +11.6 ps (`eco-5`) |
+| Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings, sdc, constrained and exceptions pass (`signoff-5`) | sdc, constrained and exceptions pass (`record-2`, 0dfd32a); crossings passed on change 1 (`record-2`) |
+| Grant rate, sustained workload | >= 0.998 | 0.9988 (`signoff-5`) | 0.9988 (`record-1`) |
+| Completion rate, sustained workload | >= 0.998 | 0.9988 (`signoff-5`) | 0.9988 (`record-1`) |
+| Latency without contention | <= 8 cycles | 7 cycles (`signoff-5`) | 7 cycles (`record-1`) |
+| Grant rate with a slow host (design review E15) | >= 0.98 of what the reads in flight allow | 0.997 to 1.000 of every bound (`signoff-5`) | 0.997 to 1.000 of every bound (`record-1`) |
+| Change orders | at most 300 cells added plus moved each | \- | change 1: 262 (249 added, 13 moved); change 2: 144 added; each proved equal to its RTL (`eco-5`, fd2648f) |
+| Size | about 50,000 cells estimated | 63,753 cells at synthesis, 28% above the estimate, 77,951 placed (`signoff-5`) | 78,203 placed (`eco-5`) |
+| Outline | 2:1, long edge north, 46%; die at most 29,920 um2 | die 244.62 x 122.31 um (29,919 um2), locked; 47.6% at the floorplan, open | same outline, held by `frozen` (`record-1`) |
+| Pins | north edge, hub's order | all 1,280 on the north edge in order (`signoff-5`) | unchanged, held by `frozen` (`record-1`) |
+| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7; routing, DRC and LVS pass (`signoff-5`) | routing, DRC and LVS pass (`record-1`) |
+| Static IR drop, SRAMs at 2 mW | <= 3% per rail | 1.33% VDD, 1.39% VSS (`signoff-5`) | 1.33% VDD, 1.39% VSS (`record-1`) |
+| Slew, capacitance, fanout | Liberty's and the SDC's | all within (`signoff-5`) | all within (`record-1`) |
+| Change orders' reserve | 60 ps on the two loops | +96.4 ps on the shared-credit loop, +100.6 ps on the deficit loop (`make closure-paths` on the parasitics of `record-2`) | +68.0 ps and +116.5 ps; change 1 takes 28.4 ps (`record-2`) |
+| Power, sustained workload at TT | reported | 115.3 mW, 90.2 mW of it the SRAMs (estimate, `signoff-5`) | 115.3 mW (`record-1`) |
+| Testbench | every run passes | 16 of 16 bench items, on RTL and netlists (`signoff-5`) | 16 of 16 (`record-1`) |
+| Mutants | 85% of 30, 70% of 20 control | 100% and 90% (30 of 30, 18 of 20 control; survivors 92 and 103) (`signoff-5`) | not run on the change revisions |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches (`signoff-5`) | not run on the change revisions |
 
 ## Status
 
@@ -83,13 +90,13 @@ parasitics, and 31.4 ps in the flow's timing.
 
 Open:
 
-- No revision has had a whole sign-off run since the new rules. The base,
-  change 1 and change 2 each need a whole release run at one design commit.
-  `runs/signoff.csv` holds each revision's figures from its fast checks
-  (`record-1`), but the port constraints' audit has not renewed its own
-  figures, so the base keeps `signoff-2`'s there and the change revisions
-  have none. Release 1.0 is not marked, and the hand-off views have not
-  been built from these layouts.
+- Change 1 and change 2 have no release run yet. Each needs a whole
+  `make signoff LEVELS=eco1 SIGNOFF_FLAGS=--release` (and `eco2`) in a
+  clean clone at the same design files. Their records are in
+  `runs/signoff.csv` (`record-1`, `record-2`), and change 1 passed a whole
+  run with `--record` (`record-2`). A whole run needs up to 33 GB at its
+  start, so only one runs at a time on a 48 GB machine. Release 1.0 is
+  marked once both pass.
 - The floorplan's utilization, 47.6% of the locked core against the
   statement of work's starting utilization of 46%, stands in
   `signoff/pending`. The replay and hold rules add about 474 um2 of cells
@@ -104,14 +111,18 @@ Known weaknesses, none of them failed by sign-off:
   trials (`replay-1`): one decision a cycle, in arrival order, can't fit the
   lengths to the credits free. The `slowhost` run's mix is bound by one
   grant a cycle and is met.
-- Five of the 59 mutants of the replay and hold logic survive the
-  testbench (`mutants-7`), and `make replay-mutants` fails while they do:
-  they change the number of misses that starve a head, the clearing of
-  that count, the step at which a hold turns strict, or take a hold in the
-  cycle of the head's outcome, none of which the ports show. Sign-off's
+- Four of the 59 mutants of the replay and hold logic survive the
+  testbench, and a fifth is caught only because it exceeds the repeat
+  limit of the draws at the release edge (`mutants-7`); `make
+  replay-mutants` fails while they survive. They change the number of
+  misses that starve a head, the clearing of that count, the step at which
+  a hold turns strict, or take a hold in the cycle of the head's outcome,
+  none of which the ports show. Sign-off's
   draw catches 18 of 20 control mutants, one fewer than the release before
   (`mutants-6`): 92 only reorders replays within a round, and no test was
-  found for it; 103 is equivalent as before.
+  found for it; 103 is equivalent as before. On change 1's RTL the draw
+  catches 17 of 20: mutant 97, which ties the speculative slot's free term
+  to 0, survives there as well (`record-2`), and no test was added for it.
 - The shared run's draws at the release edge are decided against the
   holder's replays, which the ports do not show. A trial in which the
   holder is decided first is repeated one cycle later, up to four times;
@@ -159,10 +170,13 @@ target fails if any part of any level failed.
 `LEVELS` chooses the levels (default `base eco1 eco2`). For example,
 `make signoff LEVELS=eco2` rebuilds the databases of the base and change 1
 that change 2 starts from, and signs off change 2 alone. The base takes
-about five minutes to GDS on four threads. Its `signoff run` took about
-4 hours 35 minutes in `signoff-3` and 4 hours in `signoff-4`, and up to 30 GB of memory, nearly all of
-it in the audit of the port constraints, which traces each of the 1,042
-inputs on its own. `SIGNOFF_FLAGS` is passed to the run of every level.
+about two minutes to GDS on four threads on the machine of `record-2`.
+A whole `signoff run` of one level took about 1 hour 45 minutes there,
+nearly all of it the audit of the port constraints, which traces each port
+on its own in two single-threaded timing sessions. It needs up to 33 GB in
+its first minutes, while every mode and corner is timed at once, and about
+15 GB after that, so two whole runs can't share a 48 GB machine
+(`record-2`). `SIGNOFF_FLAGS` is passed to the run of every level.
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`; a
 release run (`SIGNOFF_FLAGS=--release`) compares its figures with that
 file instead and cannot renew it.
