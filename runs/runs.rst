@@ -44,6 +44,8 @@ record-1     fd2648f    fast checks,       +23.7     0       +11.6  0         0 
 record-2     314f218    audit, three       \-        \-      \-     \-        \-    die 29,919 um2
                         revisions
 signoff-5    0dfd32a    release sign-off   +23.7     0       +11.6  0         0     die 29,919 um2
+signoff-6    f8b29f6    release sign-off,  +22.4     0       +11.6  0         0     262 cells added and moved
+                        change 1
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -130,3 +132,5 @@ Records:
   PASS, not a release); memory and cores of a whole run.
 - `signoff-5 <signoff-5.rst>`_: release run of the base at the design of
   fd2648f, SIGNOFF PASS.
+- `signoff-6 <signoff-6.rst>`_: release run of change 1 at the design of
+  fd2648f, SIGNOFF PASS, every figure equal to its record.
