@@ -1699,6 +1699,7 @@ task automatic test_shared();
   drained_pool();
   replay_share();
   part_at_release();
+  tags_opened_at_once();
 endtask
 
 // Shared pool holds
@@ -2741,6 +2742,71 @@ task automatic stream_within(int func, int limit, string label);
                                            func, queued(func), count, limit, label));
   if (queued(func) == 0)
     $display("    func %0d streamed %0d reads within %0d cycles of its release %s", func, count, cycle - start, label);
+endtask
+
+// Heads of funcs 192 to 215 wait for a shared tag with a 64-byte read each,
+// three on every port. Funcs 224 and 226 reserve all tags but two, which
+// func 228 holds, and no shared tag has come back for 300 cycles, so the
+// heads are not replayed while they wait. A write that lowers the
+// reservation of func 224 by 24 then frees a tag for every head at once,
+// with no release and no other request waiting. The round robin visits one
+// head a cycle and every admission slot goes to a replay, so the grants
+// must come one a cycle, with two slots to spare for the scrubber.
+task automatic tags_opened_at_once();
+  localparam int FIRST_HEAD = 192;
+  localparam int HEADS = 24;
+  localparam int RESERVE = 224;
+  localparam int OTHER = 226;
+  localparam int FILLER = 228;
+  localparam int SPREAD = HEADS + 2;
+  longint opened;
+  longint first_grant_cycle;
+  longint last_grant_cycle;
+
+  $display("  %0d heads on shared tags opened by one reservation write", HEADS);
+  cfg_write(0, RESERVE, quota_word(255, 0, 2048));
+  cfg_write(0, OTHER, quota_word(255, 0, 2048));
+  cfg_wait();
+  host_hold[FILLER] = 1;
+  send(0, FILLER, 64);
+  send(0, FILLER, 64);
+  wait_granted(FILLER, 200);
+  wait_cycles(300);
+
+  // queue the heads, which must all wait
+  for (int i = 0; i < HEADS; i++)
+    send(i % 8, FIRST_HEAD + i, 64);
+  wait_cycles(100);
+  expect_true(waiters_left(FIRST_HEAD, HEADS) == HEADS,
+              $sformatf("%0d of %0d heads drew a shared tag with none free", HEADS - waiters_left(FIRST_HEAD, HEADS), HEADS));
+
+  // open the pool and time the grants
+  cfg_write(0, RESERVE, quota_word(255 - HEADS, 0, 2048));
+  opened = cycle;
+  while (waiters_left(FIRST_HEAD, HEADS) > 0 && cycle - opened < 400)
+    @(posedge clk);
+  expect_true(waiters_left(FIRST_HEAD, HEADS) == 0,
+              $sformatf("%0d heads still waiting 400 cycles after the write", waiters_left(FIRST_HEAD, HEADS)));
+  first_grant_cycle = func_granted[FIRST_HEAD];
+  last_grant_cycle = func_granted[FIRST_HEAD];
+  for (int i = 1; i < HEADS; i++) begin
+    if (func_granted[FIRST_HEAD + i] < first_grant_cycle)
+      first_grant_cycle = func_granted[FIRST_HEAD + i];
+    if (func_granted[FIRST_HEAD + i] > last_grant_cycle)
+      last_grant_cycle = func_granted[FIRST_HEAD + i];
+  end
+  $display("    %0d heads granted over %0d cycles, the first %0d cycles after the write was sent",
+           HEADS, last_grant_cycle - first_grant_cycle + 1, first_grant_cycle - opened);
+  expect_true(last_grant_cycle - first_grant_cycle + 1 <= SPREAD,
+              $sformatf("%0d heads granted over %0d cycles, more than %0d", HEADS, last_grant_cycle - first_grant_cycle + 1, SPREAD));
+
+  // give everything back
+  host_hold[FILLER] = 0;
+  release_held();
+  wait_idle(3000);
+  cfg_write(0, RESERVE, quota_word(0, 0, 2048));
+  cfg_write(0, OTHER, quota_word(0, 0, 2048));
+  cfg_wait();
 endtask
 
 // Ordering and back-to-back refill
