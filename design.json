@@ -66,7 +66,8 @@
       "+test=slowclk",
       "+test=tags",
       "+test=shared",
-      "+test=order"
+      "+test=order",
+      "+test=hazard"
     ]
   },
   "spec": "doc/plan.rst",

@@ -816,6 +816,7 @@ module rtp_tb;
       "tags": test_tags();
       "shared": test_shared();
       "order": test_order();
+      "hazard": test_hazard();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     if (!finished) begin

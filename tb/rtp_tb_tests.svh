@@ -2809,6 +2809,33 @@ task automatic tags_opened_at_once();
   cfg_wait();
 endtask
 
+// Eight ports cycle 256-byte reads over 16 functions each with the host at
+// 2,000 cycles, so the shared credits run out and starved heads take holds in
+// turn. Started 31 cycles after the first grant, the scanner wakes slot 82 in
+// the cycle in which the hold pointer takes it, the case that replayed one
+// head twice. Other starts pass that cycle by, so the run checks only that
+// one alignment.
+task automatic test_hazard();
+  localparam int START = 31;
+  localparam int LATENCY = 2000;
+  localparam int RUN = 6000;
+
+  start_run();
+  first_grant();
+  wait_cycles(START);
+  $display("  256-byte reads over 16 functions a port, host at %0d cycles, for %0d cycles", LATENCY, RUN);
+  host_latency = LATENCY;
+  for (int p = 0; p < 8; p++)
+    feed(p, p, 16, 8, 256, 256, 0);
+  wait_cycles(RUN);
+
+  // drain with the host back at 12 cycles
+  $display("  draining");
+  stop_feeds();
+  host_latency = 12;
+  wait_idle(40000);
+endtask
+
 // Ordering and back-to-back refill
 
 task automatic test_order();
