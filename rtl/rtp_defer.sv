@@ -825,7 +825,11 @@ module rtp_defer
   logic hold_wait;
 
   assign hold_wait = wait_valid[hold_ptr] && wait_miss_full[hold_ptr] && oc_valid && (oc_slot == hold_ptr);
-  assign hold_take = !token_active[TOKEN_SHARED] && wait_valid[hold_ptr] && wait_miss_full[hold_ptr] && !hold_wait;
+  // A head that the scanner wakes in this cycle is passed by. A hold taken on
+  // it as well would replay it speculatively beside the stream, and both
+  // copies can be granted.
+  assign hold_take = !token_active[TOKEN_SHARED] && wait_valid[hold_ptr] && wait_miss_full[hold_ptr] && !hold_wait
+                     && !(wake_go && (scan_slot == hold_ptr));
   assign hold_func = slot_func[hold_ptr];
 
   always_ff @(posedge clk) begin
