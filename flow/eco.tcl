@@ -313,6 +313,33 @@ if {$worst_touched ne "" && $worst_touched < $setup_margin} {
     unset_dont_touch [get_cells [dict keys $open_cells]]
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_gate_cloning \
         -skip_remap -skip_pin_swap -skip_buffer_removal
+
+    # Open the base's logic cells on the paths through the new cells that
+    # still miss, and repair once more. A path can leave the new cells with
+    # little logic of their own to size, and its slack fell about 10 ps more
+    # from placement wires to the routed ones.
+    set late_paths [find_timing_paths -path_delay max -corner slow -through [outputs_of $added] \
+        -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]
+    set late_cells {}
+    foreach path $late_paths {
+        foreach point [get_property $path points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {![llength $cell]} {
+                continue
+            }
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            dict set late_cells [$inst getName] 1
+        }
+    }
+    if {[dict size $late_cells]} {
+        puts "eco: [llength $late_paths] paths through the new cells still miss, [dict size $late_cells] cells on them opened"
+        unset_dont_touch [get_cells [dict keys $late_cells]]
+        repair_timing -setup -setup_margin [expr {2 * $setup_margin + 10.0}] -skip_cell_moves -skip_last_gasp \
+            -skip_gate_cloning -skip_remap -skip_pin_swap -skip_buffer_removal
+    }
     unset_dont_touch [get_cells *]
     set added [lmap name $added_names {$block findInst $name}]
     foreach inst [$block getInsts] {
