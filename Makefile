@@ -177,6 +177,7 @@ ci-flow: $(BUILD)/3_2_scan_stitch.odb
 # CI: the function checks of sign-off, then the flow through placement
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) hazard-run hazard-run-fails
 	$(MAKE) ci-flow
 
 # Layout and settings of each level
@@ -193,7 +194,7 @@ level_layout = LEVEL=$(1) BUILD=$(LAYOUT_$(1))
 # stage of its own. Its checks take its final layout and patched RTL, the
 # base's floorplan, and the base's placed DEF as the clock report's bad case.
 level_checks = $(level_layout) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG_$(1)) $(if $(filter-out base,$(1)),\
-	RTL_DIR=$(BUILD_ROOT)/$(1)/src/rtl CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) \
+	RTL_DIR=$(BUILD_ROOT)/$(1)/src/rtl HAZARD_DESIGN=$(BUILD_ROOT)/$(1)/design.json CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) \
 	CLOCK_BAD_DEF=$(CLOCK_BAD_DEF) SCAN_STAGE=6_final PLACED_STAGE=6_final)
 
 # Build a level's revision. The change scripts rebuild the databases that

@@ -66,8 +66,7 @@
       "+test=slowclk",
       "+test=tags",
       "+test=shared",
-      "+test=order",
-      "+test=hazard"
+      "+test=order"
     ]
   },
   "spec": "doc/plan.rst",

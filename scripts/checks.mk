@@ -13,9 +13,9 @@ ICG_MODEL = tb/unit/icg_model.sv
 
 .PHONY: cell-models check-scan-shift check-scan-shift-fails check-reset-x check-reset-x-fails \
 	check-placed-figures check-placed-figures-fails project-checks project-checks-fails \
-	replay-mutants replay-mutants-fails
+	replay-mutants replay-mutants-fails hazard-run hazard-run-fails
 
-project-checks: check-scan-shift check-reset-x check-placed-figures
+project-checks: check-scan-shift check-reset-x check-placed-figures hazard-run
 
 project-checks-fails: check-scan-shift-fails check-reset-x-fails check-placed-figures-fails
 
@@ -139,4 +139,29 @@ replay-mutants-fails:
 		echo "replay-mutants-fails: the mutant that changes nothing survived, as it must"; \
 	else \
 		echo "replay-mutants-fails: the mutant that changes nothing was not reported as a survivor"; exit 1; \
+	fi
+
+# The hazard run of the testbench, outside the sign-off bench's twelve. The
+# bad input is the RTL without the term that keeps the hold pointer off a
+# head that the scanner wakes.
+HAZARD_DESIGN ?= design.json
+HAZARD_DIR ?= $(CHECK_DIR)/hazard
+HAZARD_FIX = && !(wake_go && (scan_slot == hold_ptr))
+hazard-run:
+	@mkdir -p $(HAZARD_DIR)
+	python3 scripts/bench_subset.py $(HAZARD_DESIGN) $(HAZARD_DIR)/design.json --run hazard
+	$(REPLAY_MUTANT_RUNS) $(HAZARD_DIR)/design.json $(HAZARD_DIR)/runs 1
+	@cat $(HAZARD_DIR)/runs/verdicts.txt
+	@grep -qx "hazard PASS" $(HAZARD_DIR)/runs/verdicts.txt
+
+hazard-run-fails:
+	@mkdir -p $(HAZARD_DIR)_bad
+	python3 scripts/bench_subset.py $(HAZARD_DESIGN) $(HAZARD_DIR)_bad/design.json --run hazard \
+		--swap $(RTL_DIR)/rtp_defer.sv $(HAZARD_DIR)_bad/rtp_defer.sv --cut "$(HAZARD_FIX)"
+	$(REPLAY_MUTANT_RUNS) $(HAZARD_DIR)_bad/design.json $(HAZARD_DIR)_bad/runs 1
+	@cat $(HAZARD_DIR)_bad/runs/verdicts.txt
+	@if grep -q "^hazard FAIL .*matches no pending request" $(HAZARD_DIR)_bad/runs/verdicts.txt; then \
+		echo "hazard-run-fails: the RTL without the fix granted one request twice, as it must"; \
+	else \
+		echo "hazard-run-fails: the RTL without the fix was not refused"; exit 1; \
 	fi

@@ -2813,8 +2813,8 @@ endtask
 // 2,000 cycles, so the shared credits run out and starved heads take holds in
 // turn. Started 31 cycles after the first grant, the scanner wakes slot 82 in
 // the cycle in which the hold pointer takes it, the case that replayed one
-// head twice. Other starts pass that cycle by, so the run checks only that
-// one alignment.
+// head twice. Other starts pass that cycle by. The sign-off bench takes
+// twelve runs at most, so this one runs from make hazard-run.
 task automatic test_hazard();
   localparam int START = 31;
   localparam int LATENCY = 2000;
