@@ -227,7 +227,9 @@ signoff-base signoff-eco1 signoff-eco2: signoff-%:
 	@echo "signoff: $* done, no part failed"
 
 # Each part is a make of its own. Make runs a line that names $(MAKE) even
-# under -n, and a dry run must not start the sign-off command.
+# under -n, and a dry run must not start the sign-off command. The change
+# scripts' bad cases run without the level's overrides, which would send
+# change 1's rebuild to change 2's RTL.
 signoff-checks: layout-picture $(if $(filter $(LEVEL),$(HANDOFF_LEVELS)),handoff-views)
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
@@ -236,7 +238,7 @@ signoff-checks: layout-picture $(if $(filter $(LEVEL),$(HANDOFF_LEVELS)),handoff
 	$(MAKE) check-final || status=1; \
 	$(MAKE) -k project-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) -k project-checks-fails clock-report-fails closure-paths-fails check-floorplan-fails || status=1; \
-	$(if $(filter eco2,$(LEVEL)),$(MAKE) -f flow/eco.mk eco-fails BUILD=$(BUILD_ROOT)/$(TOP) LEVEL=base || status=1;) \
+	$(if $(filter eco2,$(LEVEL)),MAKEFLAGS= $(MAKE) -f flow/eco.mk eco-fails BUILD=$(BUILD_ROOT)/$(TOP) LEVEL=base || status=1;) \
 	exit $$status
 
 # The folder is named here so that the clock report and the closure figures
