@@ -8,11 +8,14 @@ order. This guide gives what you need to place the block, connect it and
 time it in the chip. The port-level behaviour is in *Interface of rtp_top*
 and the budgets behind the figures are derived in the specification.
 
-This guide describes release 1.0: the base revision and the change-2
-revision, whose design files are those of commit fd2648f. Measured figures
-of the base come from its release run ``signoff-5`` (record in
-``runs/signoff-5.rst``) unless a table or sentence names another run. Those
-of change 2 come from the runs that `Revisions`_ names. A run's build folder
+This guide describes the base revision and the change-2 revision with the
+design files of commit fd2648f. Measured figures of the base come from its
+release run ``signoff-5`` (record in ``runs/signoff-5.rst``) unless a table
+or sentence names another run. Those of change 2 come from the runs that
+`Revisions`_ names. That RTL can grant one request twice (``hazard-1``),
+and the fix of commit cac57bc has not yet been through sign-off, so release
+1.0 is not marked. Ports, pins, outline and budgets stay the same with the
+fix, and the figures will be brought to its release runs. A run's build folder
 holds the files named below, under ``build/rtp_top/`` for the flow and
 ``build/signoff/rtp_top/`` for sign-off. Figures without a run come from the constraint or flow file
 that is named, and they do not move with the layout.
@@ -550,11 +553,10 @@ so the base keeps the 60 ps that the specification asks of it.
 ================================= ================== ================== ==================
 Figure                            Base               Change 1           Change 2
 ================================= ================== ================== ==================
-run                               ``signoff-5``      ``record-2``       ``record-1`` and
-                                                                        ``record-2``
-sign-off verdict                  SIGNOFF PASS       SIGNOFF PASS, not  every check run
-                                  (release)          a release          passed; release
-                                                                        still to come
+run                               ``signoff-5``      ``signoff-6``      ``signoff-7``
+sign-off verdict                  SIGNOFF PASS       SIGNOFF PASS       SIGNOFF FAIL on
+                                  (release)          (release)          the record check
+                                                                        alone
 setup slack, func, SS             +23.7 ps           +22.4 ps           +22.4 ps
 hold slack, func, FF              +11.6 ps           +11.6 ps           +11.6 ps
 cells added, removed, resized     \-                 249, 141, 179      144, 0, 0
@@ -566,4 +568,10 @@ power at TT, workload             115.3 mW           115.3 mW           115.3 mW
 
 The cell and net counts are the change scripts' own (``eco-5``). Change 1
 counts 262 cells against the statement of work's 300 (added plus moved),
-and change 2 counts 144.
+and change 2 counts 144. Change 2's run failed only because its
+``synth_cells`` figure had never been recorded.
+
+On the fixed RTL (``hazard-1``) change 1 adds 268 cells, removes 137,
+resizes 171 and moves 6 (274 against the limit), and change 2 adds 145.
+The change script now also sizes the base's cells on paths through the new
+cells that still miss after its first repair.

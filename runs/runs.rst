@@ -46,6 +46,9 @@ record-2     314f218    audit, three       \-        \-      \-     \-        \-
 signoff-5    0dfd32a    release sign-off   +23.7     0       +11.6  0         0     die 29,919 um2
 signoff-6    f8b29f6    release sign-off,  +22.4     0       +11.6  0         0     262 cells added and moved
                         change 1
+signoff-7    f8b29f6    whole sign-off,    +22.4     0       +11.6  0         0     144 cells added
+                        change 2
+hazard-1     06c6f85    fast checks, base  \-        \-      \-     \-        \-    63,318 cells at synthesis
 ============ ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -134,3 +137,10 @@ Records:
   fd2648f, SIGNOFF PASS.
 - `signoff-6 <signoff-6.rst>`_: release run of change 1 at the design of
   fd2648f, SIGNOFF PASS, every figure equal to its record.
+- `signoff-7 <signoff-7.rst>`_: whole run of change 2 at the design of
+  fd2648f with ``--release``; SIGNOFF FAIL on the record check alone, since
+  ``synth_cells`` had never been recorded for change 2.
+- `hazard-1 <hazard-1.rst>`_: a deferred head woken by the scanner as the
+  hold pointer takes it is replayed twice and granted twice; the fix, the
+  ``hazard`` run, the rebuilt layouts and the fast sign-off checks of the
+  fixed base.

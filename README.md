@@ -20,53 +20,67 @@ time the block is in [doc/integration.rst](doc/integration.rst).
 
 ## Release 1.0
 
-Release 1.0 is the base revision and both change revisions with the design
-files of commit fd2648f (RTL of f0801bc for the base, the change orders'
-patches and scripts of fd2648f). Later commits touch only run records and
-documents. The base revision passed its release run, `signoff-5`, in a
-clean clone of commit 0dfd32a: SIGNOFF PASS with the lock judged and
-nothing pending for it. The release runs of change 1 and change 2 are
-still to come, at the same design files, so release 1.0 is not yet marked.
+Release 1.0 is not marked. The design files of commit fd2648f were signed
+off in three release runs, each in a clean clone with the locked limits
+beside it:
+
+| Revision | Run | Verdict |
+|---|---|---|
+| base | `signoff-5`, clone of 0dfd32a | SIGNOFF PASS, release |
+| change 1 | `signoff-6`, clone of f8b29f6 | SIGNOFF PASS, release |
+| change 2 | `signoff-7`, clone of f8b29f6 | SIGNOFF FAIL on the record check alone: `synth_cells` had never been recorded for change 2 |
+
+While those runs went on, a duplicate grant was found in that RTL
+(`hazard-1`): a deferred head that the scanner wakes in the cycle in which
+the hold pointer takes it is replayed twice, and both copies are granted.
+Random traffic met it on all three revisions. The RTL was fixed at commit
+cac57bc, so the releases above are of a design with a known functional
+fault, and they are kept only as the record of that design. Release 1.0
+will be marked once the fixed design has been recorded and has passed a
+release run on every revision.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit the run checked out.
-`signoff-5` is the base's release run; the change-2 figures come from its
-recorded fast checks (`record-1`) and port-constraint audit (`record-2`),
-since its release run is still to come. Every run that decided something
+Every figure of the table is of the design of fd2648f, which holds the
+duplicate grant of `hazard-1`. `signoff-5` is the base's release run and
+`signoff-7` change 2's whole run. The fixed design has so far only the
+flow's own timing and the fast sign-off checks of `hazard-1`. Every run that decided something
 has a record in [runs/](runs/runs.rst). Timing and power figures rest on
 the SRAM's typical-only timing view and are estimates where a path touches
 an SRAM.
 
 | Target | Specification | Base revision | Change 2 revision |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +23.7 ps, passing in both modes at SS, TT and FF (`signoff-5`, 0dfd32a) | +22.4 ps (`record-1`, 314f218) |
-| Hold at SS, TT and FF, 8 ps | slack >= 0 | +33.5, +21.2 and +11.6 ps (`signoff-5`) | +33.5, +21.2 and +11.6 ps (`eco-5`) |
-| Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings, sdc, constrained and exceptions pass (`signoff-5`) | sdc, constrained and exceptions pass (`record-2`, 0dfd32a); crossings passed on change 1 (`record-2`) |
-| Grant rate, sustained workload | >= 0.998 | 0.9988 (`signoff-5`) | 0.9988 (`record-1`) |
-| Completion rate, sustained workload | >= 0.998 | 0.9988 (`signoff-5`) | 0.9988 (`record-1`) |
-| Latency without contention | <= 8 cycles | 7 cycles (`signoff-5`) | 7 cycles (`record-1`) |
-| Grant rate with a slow host (design review E15) | >= 0.98 of what the reads in flight allow | 0.997 to 1.000 of every bound (`signoff-5`) | 0.997 to 1.000 of every bound (`record-1`) |
+| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +23.7 ps, passing in both modes at SS, TT and FF (`signoff-5`, 0dfd32a) | +22.4 ps (`signoff-7`, f8b29f6) |
+| Hold at SS, TT and FF, 8 ps | slack >= 0 | +33.5, +21.2 and +11.6 ps (`signoff-5`) | +33.5, +21.2 and +11.6 ps (`signoff-7`) |
+| Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings, sdc, constrained and exceptions pass (`signoff-5`) | crossings, sdc, constrained and exceptions pass (`signoff-7`) |
+| Grant rate, sustained workload | >= 0.998 | 0.9988 (`signoff-5`) | 0.9988 (`signoff-7`) |
+| Completion rate, sustained workload | >= 0.998 | 0.9988 (`signoff-5`) | 0.9988 (`signoff-7`) |
+| Latency without contention | <= 8 cycles | 7 cycles (`signoff-5`) | 7 cycles (`signoff-7`) |
+| Grant rate with a slow host (design review E15) | >= 0.98 of what the reads in flight allow | 0.997 to 1.000 of every bound (`signoff-5`) | 0.997 to 1.000 of every bound (`signoff-7`) |
 | Change orders | at most 300 cells added plus moved each | \- | change 1: 262 (249 added, 13 moved); change 2: 144 added; each proved equal to its RTL (`eco-5`, fd2648f) |
-| Size | about 50,000 cells estimated | 63,753 cells at synthesis, 28% above the estimate, 77,951 placed (`signoff-5`) | 78,203 placed (`eco-5`) |
-| Outline | 2:1, long edge north, 46%; die at most 29,920 um2 | die 244.62 x 122.31 um (29,919 um2), locked; 47.6% at the floorplan, open | same outline, held by `frozen` (`record-1`) |
-| Pins | north edge, hub's order | all 1,280 on the north edge in order (`signoff-5`) | unchanged, held by `frozen` (`record-1`) |
-| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7; routing, DRC and LVS pass (`signoff-5`) | routing, DRC and LVS pass (`record-1`) |
-| Static IR drop, SRAMs at 2 mW | <= 3% per rail | 1.33% VDD, 1.39% VSS (`signoff-5`) | 1.33% VDD, 1.39% VSS (`record-1`) |
-| Slew, capacitance, fanout | Liberty's and the SDC's | all within (`signoff-5`) | all within (`record-1`) |
+| Size | about 50,000 cells estimated | 63,753 cells at synthesis, 28% above the estimate, 77,951 placed (`signoff-5`) | 78,203 placed, 62,674 at synthesis (`signoff-7`) |
+| Outline | 2:1, long edge north, 46%; die at most 29,920 um2 | die 244.62 x 122.31 um (29,919 um2), locked; 47.6% at the floorplan, open | same outline, held by `frozen` (`signoff-7`) |
+| Pins | north edge, hub's order | all 1,280 on the north edge in order (`signoff-5`) | unchanged, held by `frozen` (`signoff-7`) |
+| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7; routing, DRC and LVS pass (`signoff-5`) | routing, DRC and LVS pass (`signoff-7`) |
+| Static IR drop, SRAMs at 2 mW | <= 3% per rail | 1.33% VDD, 1.39% VSS (`signoff-5`) | 1.33% VDD, 1.39% VSS (`signoff-7`) |
+| Slew, capacitance, fanout | Liberty's and the SDC's | all within (`signoff-5`) | all within (`signoff-7`) |
 | Change orders' reserve | 60 ps on the two loops | +96.4 ps on the shared-credit loop, +100.6 ps on the deficit loop (`make closure-paths` on the parasitics of `record-2`) | +68.0 ps and +116.5 ps; change 1 takes 28.4 ps (`record-2`) |
-| Power, sustained workload at TT | reported | 115.3 mW, 90.2 mW of it the SRAMs (estimate, `signoff-5`) | 115.3 mW (`record-1`) |
-| Testbench | every run passes | 16 of 16 bench items, on RTL and netlists (`signoff-5`) | 16 of 16 (`record-1`) |
-| Mutants | 85% of 30, 70% of 20 control | 100% and 90% (30 of 30, 18 of 20 control; survivors 92 and 103) (`signoff-5`) | not run on the change revisions |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches (`signoff-5`) | not run on the change revisions |
+| Power, sustained workload at TT | reported | 115.3 mW, 90.2 mW of it the SRAMs (estimate, `signoff-5`) | 115.3 mW (`signoff-7`) |
+| Testbench | every run passes | 16 of 16 bench items, on RTL and netlists (`signoff-5`) | 16 of 16 (`signoff-7`) |
+| Mutants | 85% of 30, 70% of 20 control | 100% and 90% (30 of 30, 18 of 20 control; survivors 92 and 103) (`signoff-5`) | 100% and 85% (30 of 30, 17 of 20 control; survivors 92, 97 and 103) (`signoff-7`) |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches (`signoff-5`) | 99.4% of lines, 99.1% of branches (`signoff-7`) |
 
 ## Status
 
 The RTL was frozen at commit b39085d. The freeze was lifted for design
 review E15 at commit 41de91a, and every RTL change since names E15 or the
 review finding that it answers. The freeze is declared again at commit
-fd2648f, which ends that work. The base's RTL is that of f0801bc, and
-the change orders' patches are those of fd2648f.
+fd2648f, which ends that work. It was lifted once more for the duplicate
+grant of `hazard-1`, whose failing `hazard` run is named by the one RTL
+change, commit cac57bc, and the freeze stands again from that commit. The
+change orders' patches still apply to the fixed RTL unchanged.
 
 The base carries the new replay and hold rules of the specification
 ([doc/plan.rst](doc/plan.rst), Replay and Shared-pool holds): heads that
@@ -90,13 +104,13 @@ parasitics, and 31.4 ps in the flow's timing.
 
 Open:
 
-- Change 1 and change 2 have no release run yet. Each needs a whole
-  `make signoff LEVELS=eco1 SIGNOFF_FLAGS=--release` (and `eco2`) in a
-  clean clone at the same design files. Their records are in
-  `runs/signoff.csv` (`record-1`, `record-2`), and change 1 passed a whole
-  run with `--record` (`record-2`). A whole run needs up to 33 GB at its
-  start, so only one runs at a time on a 48 GB machine. Release 1.0 is
-  marked once both pass.
+- The fixed design has no sign-off run yet. It needs a whole run with
+  `--record` on each revision, so that change 2 also gets its
+  `synth_cells` row, and then `make signoff SIGNOFF_FLAGS=--release` on
+  each revision in a clean clone. A whole run takes about 1 hour 50
+  minutes and needs up to 33 GB at its start, so only one runs at a time
+  on a 48 GB machine. The fast checks of `hazard-1` are all that the fixed
+  design has passed so far.
 - The floorplan's utilization, 47.6% of the locked core against the
   statement of work's starting utilization of 46%, stands in
   `signoff/pending`. The replay and hold rules add about 474 um2 of cells
@@ -118,11 +132,25 @@ Known weaknesses, none of them failed by sign-off:
   misses that starve a head, the clearing of that count, the step at which
   a hold turns strict, or take a hold in the cycle of the head's outcome,
   none of which the ports show. Sign-off's
-  draw catches 18 of 20 control mutants, one fewer than the release before
-  (`mutants-6`): 92 only reorders replays within a round, and no test was
-  found for it; 103 is equivalent as before. On change 1's RTL the draw
-  catches 17 of 20: mutant 97, which ties the speculative slot's free term
-  to 0, survives there as well (`record-2`), and no test was added for it.
+  draw catches 18 of 20 control mutants on the base and 17 of 20 on the
+  change revisions of fd2648f (`signoff-5` to `signoff-7`). Mutant 97,
+  which ties the speculative slot's free term to 0, survived on the
+  changes; the shared run now has a case that catches it (24 heads must be
+  granted within 26 cycles; they take 47 on the mutant), shown in a
+  scratch run of the testbench but not yet through sign-off's draw.
+  Mutant 92 only changes where the round robin resumes after an idle
+  cycle, which can change the order of two heads that become ready in the
+  same cycle. The specification does not fix that order, so no test was
+  written for it. 103 is equivalent as before.
+- The `hazard` run meets the duplicate grant of `hazard-1` only at one
+  alignment of the traffic. On the change revisions' RTL without the fix
+  it passes, so only the base's RTL serves as its bad input. The wait
+  bound of a starved head was not derived again for the fix, which lets
+  the hold pointer pass a head that the scanner wakes.
+- About 30 random runs in each set of `hazard-1` (100 to 504 runs) did
+  not drain within 40,000 cycles, with or without the fix, all with a request on
+  every port every cycle or 4 KB reads every third cycle. They were not
+  examined.
 - The shared run's draws at the release edge are decided against the
   holder's replays, which the ports do not show. A trial in which the
   holder is decided first is repeated one cycle later, up to four times;
@@ -142,7 +170,9 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs sign-off's lock, design, bench, mutant and coverage checks, then synthesis,
+It runs sign-off's lock, design, bench, mutant and coverage checks, the
+`hazard` run on the RTL and on the RTL without its fix (`make hazard-run`
+and `make hazard-run-fails`), then synthesis,
 floorplan, power grid, scan insertion and placement through the stitched
 global placement, proves that netlist equal to the RTL, runs
 `signoff run --early` on the placed DEF and holds the placed design to the
@@ -184,7 +214,9 @@ file instead and cannot renew it.
 Other targets: `make synth-units` (the cell count of each unit, from a
 synthesis that keeps the units), `make replay-mutants` (mutants of the
 replay and hold logic through the whole testbench, `make
-replay-mutants-fails` for its bad inputs), `make place` (through detailed
+replay-mutants-fails` for its bad inputs), `make hazard-run` (the
+testbench's `hazard` run alone, since sign-off's bench takes twelve runs
+at most; `HAZARD_DESIGN` names a revision's design file), `make place` (through detailed
 placement), `make gds`,
 `make handoff` (the hand-off views of the base in `build/rtp_top/handoff/`
 and of change 2 in `build/eco2/rtp_top/handoff/`, each with a timing model
