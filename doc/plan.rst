@@ -497,8 +497,10 @@ head that has missed 3 times is starved. One head at a time holds both
 shared pools, whatever its record names, because a head recorded on one
 pool can go on to miss on the other. While no head holds, a pointer steps
 through the slots, one a cycle from the last holder's, and the first
-starved head that it meets takes the hold. The hold keeps 64 credits, the
-largest part, and one shared tag. A miss of the held head on credits then
+starved head that it meets takes the hold. A starved head that the round
+robin wakes in that cycle is passed by, because the stream replays it, and
+a hold beside the stream would replay it twice. The hold keeps 64 credits,
+the largest part, and one shared tag. A miss of the held head on credits then
 sets the part to its own shared part ``s``. While a head holds:
 
 - the held head is replayed again as soon as its previous replay is
