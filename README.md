@@ -20,8 +20,8 @@ time the block is in [doc/integration.rst](doc/integration.rst).
 
 ## Release 1.0
 
-Release 1.0 is not marked. The design files of commit fd2648f were signed
-off in three release runs, each in a clean clone with the locked limits
+Release 1.0 is not marked. The design files of commit fd2648f went through
+three release runs, each in a clean clone with the locked limits
 beside it:
 
 | Revision | Run | Verdict |
