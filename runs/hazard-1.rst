@@ -141,9 +141,45 @@ parasitics, and both keep the 60 ps reserve of the change orders. The
 worst setup path now runs from ``u_admit.shortfall4[5]`` into
 ``u_admit.u_defer.div_q[0][45]``.
 
+The same checks then ran on both change revisions, laid on the fixed
+base, in the working tree at commit c45788c:
+
+=============================== ============== ==============
+Figure                          change 1       change 2
+=============================== ============== ==============
+checks passed                   25 of 26       25 of 26
+record check                    fails:         fails:
+                                ``eco_cells``  ``synth_cells``
+                                274 against    not recorded
+                                262
+Setup, func SS                  +10.8 ps       +10.8 ps
+Hold, func FF                   +11.4 ps       +11.4 ps
+Shared-credit loop              +57.1 ps       +57.1 ps
+Deficit loop                    +86.5 ps       +39.6 ps
+Cells added, removed            268, 137       145, 0
+Cells resized, moved            171, 6         0, 0
+Nets rerouted (sign-off)        761            322
+Frozen                          passes         passes
+Mutants, all / control          30 / 18        30 / 18
+IR drop, VSS                    1.39%          1.39%
+Power at TT, workload           113.5 mW       113.5 mW
+=============================== ============== ==============
+
+Both record failures are of the rows, not of the design: change 1's
+``eco_cells`` row is of the layout before the fix, and change 2 has no
+``synth_cells`` row (``signoff-7``). The new case of the shared run now
+catches mutant 97 in sign-off's own draw on both changes, so only 92 and
+103 survive. Change 1 takes 52.4 ps of the shared-credit loop's
++109.5 ps, and change 2 takes 46.9 ps of the deficit loop's +86.5 ps, so
+each leaves the base's 60 ps reserve standing. The worst setup path of
+both changes runs from ``u_admit.func3[7]`` into ``u_admit.tokens4[14]``.
+
+``make -f flow/eco.mk eco-fails`` ran on the fixed revisions in 18
+minutes, and both proofs refused the wrong revision.
+
 Not run
 -------
 
 No whole sign-off run, record or release has been made on the fixed
-design. The releases of ``signoff-5``, ``signoff-6`` and ``signoff-7`` are
+design, and the port-constraint audit has not run on it. The releases of ``signoff-5``, ``signoff-6`` and ``signoff-7`` are
 of the RTL of fd2648f, which holds the hazard.

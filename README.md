@@ -110,7 +110,9 @@ Open:
   each revision in a clean clone. A whole run takes about 1 hour 50
   minutes and needs up to 33 GB at its start, so only one runs at a time
   on a 48 GB machine. The fast checks of `hazard-1` are all that the fixed
-  design has passed so far.
+  design has been through so far: every check but the audit passes on all
+  three revisions, and only the record rows of the changes, made before
+  the fix, are missed (`eco_cells` of change 1, `synth_cells` of change 2).
 - The floorplan's utilization, 47.6% of the locked core against the
   statement of work's starting utilization of 46%, stands in
   `signoff/pending`. The replay and hold rules add about 474 um2 of cells
@@ -136,8 +138,8 @@ Known weaknesses, none of them failed by sign-off:
   change revisions of fd2648f (`signoff-5` to `signoff-7`). Mutant 97,
   which ties the speculative slot's free term to 0, survived on the
   changes; the shared run now has a case that catches it (24 heads must be
-  granted within 26 cycles; they take 47 on the mutant), shown in a
-  scratch run of the testbench but not yet through sign-off's draw.
+  granted within 26 cycles; they take 47 on the mutant), and sign-off's
+  draw catches 18 of 20 on both changes of the fixed design (`hazard-1`).
   Mutant 92 only changes where the round robin resumes after an idle
   cycle, which can change the order of two heads that become ready in the
   same cycle. The specification does not fix that order, so no test was
