@@ -80,7 +80,8 @@ Bits      Field   Meaning
 ========= ======= =====================================================
 
 A request with a length of 0 or above 4096 is accepted, discarded and
-counted (counter 2 of the status table). It never reaches admission.
+counted (counter 2 of the status table). It takes no arbiter turn and no
+deficit charge, and it never reaches admission.
 
 A request needs ``(len + 63) / 64`` credits (1 to 64) and ``len * 16``
 tokens.
@@ -138,6 +139,8 @@ A request packet is one header beat, followed by one data beat for a write.
 ``cfg_req_last`` marks the final beat. Each request packet gives exactly one
 response packet, in order: a header beat, followed by one data beat for a
 successful read, with ``cfg_rsp_last`` on the final beat.
+``cfg_req_ready`` stays low from the last beat of a request packet until the
+last beat of its response is taken.
 
 Request header beat:
 
@@ -236,7 +239,8 @@ Order Status Rule
 ===== ====== ===========================================================
 
 Rules 4 and 5 are checked when the write reaches admission, against the
-counts of that cycle. The shared credit capacity is ``CREDITS`` minus the
+counts of that cycle. A packet that rules 1 to 3 refuse takes no admission
+slot. The shared credit capacity is ``CREDITS`` minus the
 sum of reserved credits, and the shared tag capacity is ``TAGS`` minus the
 sum of reserved tags. The floor of 321 credits keeps a 64-credit draw
 possible under the first change order, which lets a function past its
@@ -330,7 +334,9 @@ A tag is outstanding from the rising edge that samples its ``gnt_valid``
 until the rising edge that accepts the completion that ends it. A
 completion ends its tag when its status is unsuccessful, or when its bytes
 reach or exceed the bytes still outstanding on the tag. Its return then
-has ``last`` set, and ``error`` as well for an unsuccessful status.
+has ``last`` set, and ``error`` as well for an unsuccessful status. A
+completion accepted at the edge that samples the grant finds its tag
+outstanding.
 
 A completion whose tag is not outstanding when its header is accepted
 changes no state. This covers a tag at or above ``TAGS``, a tag that was
@@ -338,9 +344,9 @@ never granted, a tag granted but not yet sampled on the grant port, and a
 tag whose ending completion was accepted earlier, even while its release is
 still in the pipeline. Such a completion gives one return with ``last`` and
 ``error`` set, ``bytes`` as in the header and ``func``, ``queue`` and
-``stag`` zero, and it is counted in counter 1. After ``rst_n`` and before
-the first new grant, every completion is handled the same way but counted
-in counter 0 instead.
+``stag`` zero, and it is counted in counter 1. After ``rst_n``, every
+completion accepted at an edge before the one that samples the first new
+grant is handled the same way but counted in counter 0 instead.
 
 Requests that meet
 ------------------
@@ -411,8 +417,10 @@ Reset alone     Effect
                 first rising edge at which ``rst_n`` is high. The request
                 ports stay not ready until the completion port has then been
                 quiet (no header accepted) for ``DRAIN_CYCLES`` consecutive
-                cycles. Completions accepted before the first new grant is
-                sampled are dropped as in `Tag life`_ and counted in counter 0.
+                cycles, and are ready within 4 cycles after that.
+                Completions accepted at an edge before the one that samples
+                the first new grant are dropped as in `Tag life`_ and counted
+                in counter 0. A pulse of any length gives this whole sequence.
 ``ref_rst_n``   Clears only the running flag of the time reference, never its
                 Gray count. No port changes. Token refill and the scrubber
                 pause while the flag is clear, and buckets keep their tokens

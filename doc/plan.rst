@@ -166,7 +166,7 @@ cycle.
   that same cycle, and the choice is made on deficit plus weight. A refill
   therefore never costs a grant.
 - Among eligible ports the choice is round robin, starting after the last
-  winner.
+  winner. After ``rst_n`` it starts at port 0.
 - The chosen port's deficit is decreased by its head's length. The charge
   and the three candidate deficits of each port are computed from its own
   head ahead of the choice.
