@@ -1700,6 +1700,9 @@ task automatic test_shared();
   replay_share();
   part_at_release();
   tags_opened_at_once();
+  write_wakes_holder();
+  holder_at_once();
+  own_release_covers();
 endtask
 
 // Shared pool holds
@@ -2806,6 +2809,228 @@ task automatic tags_opened_at_once();
   wait_idle(3000);
   cfg_write(0, RESERVE, quota_word(0, 0, 2048));
   cfg_write(0, OTHER, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Leave free shared credits, with 384 drawn by filler above change 1's floor
+// and the rest reserved by silent. The draws fit in one bucket's burst and
+// leave room for a reservation of 64 above the capacity floor of 321.
+task automatic leave_shared(int filler, int silent, int silent_tags, int free);
+  localparam int DRAW = 384;
+  localparam int DRAWN_TO = 400;
+
+  cfg_write(0, silent, quota_word(silent_tags, shared_free() - DRAW - DRAWN_TO, 2048));
+  cfg_wait();
+  draw_shared(0, filler, DRAW);
+  cfg_write(0, silent, quota_word(silent_tags, model.rcred[silent] + DRAWN_TO - free, 2048));
+  cfg_wait();
+  expect_true(shared_free() == free, $sformatf("%0d shared credits free, expected %0d", shared_free(), free));
+endtask
+
+// A 4 KB read of func 238 waits for 64 shared credits with 63 free and takes
+// the hold. It draws on its one reserved tag, and func 236 holds the one
+// shared tag, so the tag pool is never live. A quota write that reserves 64
+// credits for func 238 must wake it, and it must be granted within BOUND
+// cycles of the response, while no shared credit or tag comes back.
+task automatic write_wakes_holder();
+  localparam int FILLER = 232;
+  localparam int SILENT = 234;
+  localparam int TAKER = 236;
+  localparam int HEAD = 238;
+  localparam int HOLD_WAIT = 300;
+
+  // The woken head is launched within a few admission slots and granted 8
+  // cycles later. Without the wake it waits for a shared release, and none
+  // comes here, so 100 cycles leave a wide margin both ways.
+  localparam int BOUND = 100;
+  longint answered;
+
+  $display("  quota write to the function of a held head");
+  cfg_write(0, FILLER, quota_word(255, 0, 2048));
+  cfg_write(0, SILENT, quota_word(255, 0, 2048));
+  cfg_write(0, HEAD, quota_word(1, 0, 2048));
+  cfg_wait();
+  host_hold[FILLER] = 1;
+  host_hold[TAKER] = 1;
+  host_hold[HEAD] = 1;
+
+  // func 236 takes the shared tag, func 232 draws on its own tags
+  send(0, TAKER, 64);
+  wait_granted(TAKER, 200);
+  leave_shared(FILLER, SILENT, 255, 62);
+
+  // One credit back keeps the credit pool live while the head misses its
+  // way to the hold. The tag pool stays closed, so the holder is not
+  // replayed after that.
+  send(1, HEAD, 4096);
+  wait_cycles(40);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew 64 shared credits with %0d free", HEAD, shared_free()));
+  give_back(FILLER, FILLER, 1, cycle);
+  wait_cycles(HOLD_WAIT);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew 64 shared credits with %0d free", HEAD, shared_free()));
+
+  // Free a 64th credit with no release, then reserve 64 for the head.
+  // Without change 1's floor the first write already covers the read, so the
+  // head may pass before the second write, which then gets status 3.
+  cfg_write(0, SILENT, quota_word(255, model.rcred[SILENT] - 1, 2048));
+  cfg_write(0, HEAD, quota_word(1, 64, 2048), -1);
+  cfg_wait();
+  answered = cycle;
+  expect_true(queued(HEAD) == 0 || model.rcred[HEAD] == 64,
+              $sformatf("reservation of 64 credits for waiting func %0d refused", HEAD));
+  while (queued(HEAD) > 0 && cycle - answered < BOUND)
+    @(posedge clk);
+  expect_true(queued(HEAD) == 0,
+              $sformatf("held func %0d not granted within %0d cycles of a quota write that reserved its whole read",
+                        HEAD, BOUND));
+  if (queued(HEAD) == 0 && func_granted[HEAD] < answered)
+    $display("    func %0d granted before the write's response", HEAD);
+  else if (queued(HEAD) == 0)
+    $display("    func %0d granted %0d cycles after the write's response", HEAD, func_granted[HEAD] - answered);
+
+  // give everything back
+  host_hold[FILLER] = 0;
+  host_hold[TAKER] = 0;
+  host_hold[HEAD] = 0;
+  release_held();
+  wait_idle(3000);
+  cfg_write(0, FILLER, quota_word(0, 0, 2048));
+  cfg_write(0, SILENT, quota_word(0, 0, 2048));
+  cfg_write(0, HEAD, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Func 240 holds its 2 reserved tags with two 64-byte reads and funcs 242 to
+// 249 hold the other 510, so its third read fails on its tag bank with a
+// wake at once, misses and takes the hold. The completion of its first read
+// frees a reserved tag and no shared one, and the third read must be granted
+// within BOUND cycles of it.
+task automatic holder_at_once();
+  localparam int HEAD = 240;
+  localparam int FIRST_FILLER = 242;
+  localparam int FILLERS = 8;
+  localparam int HOLD_WAIT = 300;
+
+  // The freed tag can be taken 6 edges after the completion, by a replay
+  // granted 8 cycles after its launch. Without a wake the head waits for a
+  // shared tag to come back, and none does here.
+  localparam int BOUND = 100;
+  held_t h;
+  longint freed;
+
+  $display("  held head with a wake at once, covered by its own reserved tag");
+  cfg_write(0, HEAD, quota_word(2, 0, 2048));
+  cfg_wait();
+  host_hold[HEAD] = 1;
+  for (int i = 0; i < FILLERS; i++)
+    host_hold[FIRST_FILLER + i] = 1;
+
+  // the head takes its reserved tags, the fillers all the others
+  send(0, HEAD, 64);
+  send(0, HEAD, 64);
+  wait_granted(HEAD, 200);
+  for (int i = 0; i < TAGS - 2; i++)
+    send(i % FILLERS, FIRST_FILLER + i % FILLERS, 64);
+  for (int i = 0; i < FILLERS; i++)
+    wait_granted(FIRST_FILLER + i, 2000);
+
+  // the third read misses on its tag bank until it holds
+  send(0, HEAD, 64);
+  wait_cycles(HOLD_WAIT);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d granted with every tag outstanding", HEAD));
+
+  // free one of the head's reserved tags
+  h = take_held(HEAD);
+  schedule_cpl(h.tag, h.len, 0, cycle);
+  freed = cycle;
+  while (queued(HEAD) > 0 && cycle - freed < BOUND)
+    @(posedge clk);
+  expect_true(queued(HEAD) == 0,
+              $sformatf("held func %0d not granted within %0d cycles of a completion that freed its reserved tag",
+                        HEAD, BOUND));
+  if (queued(HEAD) == 0)
+    $display("    func %0d granted %0d cycles after its reserved tag was freed", HEAD, func_granted[HEAD] - freed);
+
+  // give everything back
+  host_hold[HEAD] = 0;
+  for (int i = 0; i < FILLERS; i++)
+    host_hold[FIRST_FILLER + i] = 0;
+  release_held();
+  wait_idle(3000);
+  cfg_write(0, HEAD, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Func 250 reserves 128 credits with a cap of 128 and holds two 4 KB reads
+// on them, and its next 4 KB read waits for 64 shared credits with 32 free.
+// The completion of its oldest read gives back 64 reserved credits, which
+// cover the waiting read, and it must be granted within BOUND cycles, while
+// no other function gives back shared credits or tags. The read waits in the
+// scan in the first trial and holds the pools in the second.
+task automatic own_release_covers();
+  localparam int HEAD = 250;
+  localparam int FILLER = 252;
+  localparam int SILENT = 254;
+  localparam int QUIET = 300;
+
+  // The release counts 4 cycles after the completion, and a replay is
+  // granted 8 cycles after its launch. Without a wake the read waits for
+  // shared credits to come back, and none do here.
+  localparam int BOUND = 100;
+  held_t h;
+  longint released;
+
+  $display("  head on the shared pool covered by its own reservation");
+  cfg_write(0, HEAD, quota_word(0, 128, 128));
+  cfg_wait();
+  host_hold[HEAD] = 1;
+  host_hold[FILLER] = 1;
+
+  // fill the reservation, and leave 32 shared credits
+  send(0, HEAD, 4096);
+  send(0, HEAD, 4096);
+  wait_granted(HEAD, 200);
+  leave_shared(FILLER, SILENT, 0, 32);
+
+  for (int trial = 0; trial < 2; trial++) begin
+
+    // send the read once the pool's window has closed
+    wait_cycles(QUIET);
+    send(1, HEAD, 4096);
+    wait_cycles(40);
+    expect_true(queued(HEAD) == 1, $sformatf("func %0d drew 64 shared credits with %0d free", HEAD, shared_free()));
+
+    // One credit back opens the window, and the read misses its way to the
+    // hold before the window closes again.
+    if (trial == 1) begin
+      give_back(FILLER, FILLER, 1, cycle);
+      wait_cycles(QUIET);
+      expect_true(queued(HEAD) == 1, $sformatf("func %0d drew 64 shared credits with %0d free", HEAD, shared_free()));
+    end
+
+    // complete the oldest read
+    h = take_held(HEAD);
+    schedule_cpl(h.tag, h.len, 0, cycle);
+    released = cycle;
+    while (queued(HEAD) > 0 && cycle - released < BOUND)
+      @(posedge clk);
+    expect_true(queued(HEAD) == 0,
+                $sformatf("func %0d %s not granted within %0d cycles of its own release of 64 reserved credits",
+                          HEAD, trial == 0 ? "waiting" : "holding", BOUND));
+    if (queued(HEAD) == 0)
+      $display("    func %0d %s granted %0d cycles after its own release", HEAD, trial == 0 ? "waiting" : "holding",
+               func_granted[HEAD] - released);
+    else
+      break;
+  end
+
+  // give everything back
+  host_hold[HEAD] = 0;
+  host_hold[FILLER] = 0;
+  release_held();
+  wait_idle(3000);
+  cfg_write(0, HEAD, quota_word(0, 0, 2048));
+  cfg_write(0, SILENT, quota_word(0, 0, 2048));
   cfg_wait();
 endtask
 
