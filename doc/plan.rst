@@ -76,7 +76,7 @@ total                                                                       abou
 The deferred store dominates. Its list heads, tails and non-empty flags
 take 256 x 15 = 3,840 flip-flops, the next pointers 128 x 7 = 896, and the
 wake records of the list heads, kept per slot, were estimated at 128 x 46 =
-5,888 (the RTL keeps 31 bits a slot, 3,968 in all). The 256-way read of
+5,888 (the RTL keeps 32 bits a slot, 4,096 in all). The 256-way read of
 head and tail alone costs about 3,800 multiplexer cells.
 
 The planned size is the first synthesis's count (run ``synth-1``, 60,078
@@ -392,7 +392,7 @@ shared credits   the shared part ``s``. The head is replayed speculatively (see
 shared tag       none, replayed speculatively like a shared-credit wait
 ================ ===================================================================
 
-Each slot keeps the record of the head that it holds, 31 bits in all:
+Each slot keeps the record of the head that it holds, 32 bits in all:
 
 ========== ===== ==============================================================
 Field      Bits  Content
@@ -402,10 +402,13 @@ kind       3     own credits, at once, tokens, shared credits or shared tag
 value      13    credits still to be released, wake tick, or shared part ``s``
 bytes      13    token shortfall in whole bytes
 borrow     1     borrowing enabled
+released   1     the function has released since the record was made (see
+                 `Replay`_)
 ========== ===== ==============================================================
 
 A configuration write also wakes the two functions of the row that it
-wrote, by turning the record of a waiting head into a wake at once. The
+wrote, by turning the record of a waiting head into a wake at once, a head
+that holds the shared pools included. The
 record can be on its way to the slot, since it passes 13 stages after the
 head's outcome. A write that finds a record of its function there turns it
 into a wake at once too, or the write's wake would be lost and the head
@@ -441,16 +444,23 @@ shared credits, shared tag  a speculative replay, while its pool is live
 
 A pool is live while it covers the head's part (``SC`` at least the
 recorded ``s``, or ``ST`` at least one), and for 255 cycles after any
-release of shared credits or of a shared tag. A speculative replay that
+release of shared credits or of a shared tag. Any release of the head's
+own function, of credits or of a tag, also makes its wait live until its
+next speculative replay is issued, because it can raise the head's reserved
+part or open a reserved tag. A release that comes while the head's record
+is on its way to the slot is kept in the record's released bit. A
+speculative replay that
 misses still takes an admission slot, and with the pool drained and
 nothing coming back its misses would take the slots of requests that do
 not need the pool, down to 0.874 grants a cycle with one head waiting. 255
 cycles is longer than the gap between the bursts of releases at a host
-latency of 200 cycles, so under overload the pool stays live. The rule
-keeps no head waiting for ever. A part is at most 64 credits, and the
-shared capacity is at least 321 credits and one tag, so while a pool does
-not cover a part, outstanding reads hold its credits or tags, and their
-release makes the pool live again.
+latency of 200 cycles, so under overload the pool stays live. A release of
+the head's own function gives it at most one replay. The rule keeps no
+head waiting for ever. A part is at most 64 credits, and the shared
+capacity is at least 321 credits and one tag, so while a pool does not
+cover a part, outstanding reads hold its credits or tags, and their release
+makes the pool live again. A head that its own reservation covers after a
+release of its function is made live by that release.
 
 The stream replays a woken list one entry a cycle along its next pointers.
 It stays woken after a grant and goes on with entries that join its tail.
@@ -505,7 +515,7 @@ sets the part to its own shared part ``s``. While a head holds:
 
 - the held head is replayed again as soon as its previous replay is
   decided and the speculative register is free, ahead of the round robin,
-  while its pool is live;
+  while its pool is live (see `Replay`_) or its record is a wake at once;
 - while a replay of the held head is in flight, a shared draw of another
   function passes only when it leaves the held part free
   (``SC - s_other >= s`` after the releases of its edge), and a shared tag

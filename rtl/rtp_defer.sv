@@ -388,6 +388,7 @@ module rtp_defer
     logic [15:0] divisor;
     logic [16:0] rem;
     logic [11:0] work;
+    logic        released;
   } record_t;
 
   // Apply a release of the function to an own-credit count in flight.
@@ -400,6 +401,12 @@ module rtp_defer
       result = (count > released) ? (count - released) : '0;
     end
     return result;
+  endfunction
+
+  // A release of the function's own credits or tag can raise the reserved
+  // part of a head that waits on a shared pool.
+  function automatic logic release_opens(logic [7:0] func, logic valid, logic [7:0] released_func);
+    return valid && (released_func == func);
   endfunction
 
   // One step of restoring division a stage. The numerator bits still to come sit at
@@ -445,6 +452,7 @@ module rtp_defer
     push.over = (oc_wake == WAKE_TICK) && ((oc_rate == '0) || ((push_numer >> 12) >= 18'(oc_rate)));
     push.rem = 17'(push_numer[17:12]);
     push.work = push_numer[11:0];
+    push.released = release_opens(oc_func, rel_valid, rel_func);
     if (spec_outcome && oc_grant && oc_next_valid) begin
       push.valid = 1'b1;
       push.slot = oc_next;
@@ -467,6 +475,10 @@ module rtp_defer
       div_d[d] = (d == 0) ? push : divide_steps(div_q[d - 1]);
       div_d[d].count = count_after_release(div_d[d].count, div_d[d].kind, div_d[d].func,
                                            (d == 0) ? 1'b0 : rel_valid, rel_func, rel_credits);
+      if (d != 0) begin
+        div_d[d].released = div_d[d].released
+                            || release_opens(div_d[d].func, rel_valid, rel_func);
+      end
       if (cw_valid && (div_d[d].func == cw_func)) begin
         div_d[d].kind = WAKE_NOW;
       end
@@ -474,6 +486,8 @@ module rtp_defer
     record_d = divide_steps(div_q[DIV_STAGES - 1]);
     record_d.count = count_after_release(record_d.count, record_d.kind, record_d.func,
                                          rel_valid, rel_func, rel_credits);
+    record_d.released = record_d.released
+                        || release_opens(record_d.func, rel_valid, rel_func);
     // a configuration wake also reaches a record on its way to the slot
     if (cw_valid && (record_d.func == cw_func)) begin
       record_d.kind = WAKE_NOW;
@@ -531,6 +545,7 @@ module rtp_defer
   logic [NSLOT-1:0][12:0] wait_a;
   logic [NSLOT-1:0][12:0] wait_b;
   logic [NSLOT-1:0]       wait_borrow;
+  logic [NSLOT-1:0]       wait_released;
 
   // own-credit countdown of the waiting head of the releasing function
   logic [NSLOT-1:0] own_hit;
@@ -719,7 +734,8 @@ module rtp_defer
   end
 
   // A head that waits on a shared pool is replayed only while the pool covers
-  // its part, or for a while after that pool last got credits or a tag back.
+  // its part, for a while after that pool last got credits or a tag back, or
+  // once after each release of its own function.
   // Otherwise, with the pool drained and nothing coming back, its misses
   // would take admission slots from requests that do not need the pool.
   logic [7:0] credit_window;
@@ -752,15 +768,18 @@ module rtp_defer
   logic       scan_spec;
   logic       token_spec;
 
+  // A held head whose record is a wake at once goes again whatever the pools hold.
   always_comb begin
-    token_spec = spec_free && token_ready[TOKEN_SHARED] && token_covered;
+    token_spec = spec_free && token_ready[TOKEN_SHARED]
+                 && (token_covered || (wait_kind[token_slot[TOKEN_SHARED]] == WAKE_NOW)
+                     || wait_released[token_slot[TOKEN_SHARED]]);
     scan_spec = 1'b0;
     wake_go = 1'b0;
     scan_consume = 1'b1;
     if (scan_live) begin
       if (scan_shared) begin
-        scan_spec = spec_free && !token_spec && scan_covered;
-        scan_consume = scan_spec || !scan_covered;
+        scan_spec = spec_free && !token_spec && (scan_covered || wait_released[scan_slot]);
+        scan_consume = scan_spec || !(scan_covered || wait_released[scan_slot]);
       end else if (scan_wake) begin
         wake_go = stream_free;
         scan_consume = stream_free;
@@ -896,6 +915,7 @@ module rtp_defer
     logic        borrow_q;
     logic [1:0]  miss_q;
     logic        drop_hit;
+    logic        released_q;
 
     assign write_hit = record_we && (record_out.slot == 7'(s));
     assign wake_hit = wake_q && (wake_slot_q == 7'(s));
@@ -950,6 +970,22 @@ module rtp_defer
       borrow_q <= record_borrow_d;
     end
 
+    // A release of the head's own function makes a shared-pool wait live
+    // until the head's next speculative replay is loaded, even while the
+    // pool stays short.
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        released_q <= 1'b0;
+      end else if (write_hit) begin
+        released_q <= record_out.released
+                      || release_opens(record_out.func, rel_valid, rel_func);
+      end else if (release_opens(slot_func[s], rel_valid, rel_func)) begin
+        released_q <= 1'b1;
+      end else if (spec_load && (spec_load_slot == 7'(s))) begin
+        released_q <= 1'b0;
+      end
+    end
+
     // count speculative misses of the head
     always_ff @(posedge clk) begin
       if (rst_q || write_hit) begin
@@ -965,6 +1001,7 @@ module rtp_defer
     assign wait_a[s] = {high_q, low_q};
     assign wait_b[s] = b_q;
     assign wait_borrow[s] = borrow_q;
+    assign wait_released[s] = released_q;
   end
 
   // stream registers

@@ -25,10 +25,10 @@ index aaad342..bc2d43d 100644
 +
  endmodule
 diff --git a/rtl/rtp_defer.sv b/rtl/rtp_defer.sv
-index fbc43c2..49d2735 100644
+index 5c58788..f49c31a 100644
 --- a/rtl/rtp_defer.sv
 +++ b/rtl/rtp_defer.sv
-@@ -1014,4 +1014,15 @@ module rtp_defer
+@@ -1055,4 +1055,15 @@ module rtp_defer
      end
    end
  

@@ -36,10 +36,10 @@ index aaad342..7589506 100644
    assign credit_blocked = blk_credit && (blk_credit_func != func3) && (shared_need != '0) && !credit_beside;
    assign tag_blocked = blk_tag && (blk_tag_func != func3) && shared_tag && !tag_beside;
 diff --git a/rtl/rtp_defer.sv b/rtl/rtp_defer.sv
-index fbc43c2..59217ed 100644
+index 5c58788..6205087 100644
 --- a/rtl/rtp_defer.sv
 +++ b/rtl/rtp_defer.sv
-@@ -729,10 +729,19 @@ module rtp_defer
+@@ -745,10 +745,19 @@ module rtp_defer
    logic       scan_covered;
    logic       token_covered;
  

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index afd82b4..b2af613 100644
+index 588bf1c..434e0aa 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -257,7 +257,8 @@ bucket Applied in the write's admission slot. The bucket is first refilled
+@@ -261,7 +261,8 @@ bucket Applied in the write's admission slot. The bucket is first refilled
         values are stored. Tokens above a lowered burst pass to the borrow
         pool at the next refill.
  weight Applied to the arbiter from the next cycle. The port's deficit is
@@ -13,7 +13,7 @@ index afd82b4..b2af613 100644
         above a lowered cap is cut to the cap.
  ====== =====================================================================
 diff --git a/doc/plan.rst b/doc/plan.rst
-index b032ff8..8608a92 100644
+index 7ea50b0..1af2c93 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -22,7 +22,8 @@ Data flow
@@ -29,7 +29,7 @@ index b032ff8..8608a92 100644
 @@ -167,16 +168,23 @@ cycle.
    therefore never costs a grant.
  - Among eligible ports the choice is round robin, starting after the last
-   winner.
+   winner. After ``rst_n`` it starts at port 0.
 -- The chosen port's deficit is decreased by its head's length. The charge
 -  and the three candidate deficits of each port are computed from its own
 -  head ahead of the choice.
@@ -56,7 +56,7 @@ index b032ff8..8608a92 100644
  Admission
  ---------
  
-@@ -1022,3 +1030,27 @@ well: a part counts as covered when ``SC`` reaches ``s + 257``, or a
+@@ -1034,3 +1042,27 @@ well: a part counts as covered when ``SC`` reaches ``s + 257``, or a
  drained pool held at the floor would keep replays taking admission slots.
  The 257 goes to the recorded part's side of each compare. No flip-flop is
  added.
