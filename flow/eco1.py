@@ -9,7 +9,7 @@ from collections import deque
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_netlist import (PORT, Builder, Edit, Miter, compare_sinks, copy_cone, explain, fail, fan_out, functional,
                          libraries, log, match_probes, output_net, prove_equal, random_draw, read_verilog,
-                         register, touched_sinks)
+                         register, reset_samples, touched_sinks)
 
 CREDIT_OK = "u_admit.probe_credit_ok"
 POOL_OK = "u_admit.probe_sc_ok"
@@ -312,7 +312,9 @@ def main():
     moved_nets = set(net for _, _, net in edit.reconnect) | set(builder.nets)
     keys = touched_sinks(edited, moved_nets)
     log(f"{len(keys)} sinks behind the edit; proving them against the new netlist")
-    verdict, examples = Miter(library).check(args.work, edited, new, keys, args.prover, args.prover_time, 4)
+    alias = reset_samples([edited, new])
+    log(f"{len(alias) + 1} reset samples taken as one input")
+    verdict, examples = Miter(library).check(args.work, edited, new, keys, args.prover, args.prover_time, 4, alias)
     log(f"proof of the edit: {verdict}")
     for example in examples:
         log(f"sinks that differ under a counterexample: {explain(edited, new, example)[:8]}")

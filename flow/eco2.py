@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_netlist import (PORT, Builder, Edit, Miter, compare_sinks, explain, fail, functional, libraries, log,
-                         output_net, read_verilog, register, touched_sinks)
+                         output_net, read_verilog, register, reset_samples, touched_sinks)
 
 PORTS = 8
 LENGTH_LSB = 16
@@ -131,7 +131,9 @@ def main():
     moved_nets = set(net for _, _, net in edit.reconnect) | set(builder.nets)
     keys = touched_sinks(edited, moved_nets)
     log(f"{len(keys)} sinks behind the edit; proving them against the new netlist")
-    verdict, examples = Miter(library).check(args.work, edited, new, keys, args.prover, args.prover_time, 4)
+    alias = reset_samples([edited, new])
+    log(f"{len(alias) + 1} reset samples taken as one input")
+    verdict, examples = Miter(library).check(args.work, edited, new, keys, args.prover, args.prover_time, 4, alias)
     log(f"proof of the edit: {verdict}")
     for example in examples:
         log(f"sinks that differ under a counterexample: {explain(edited, new, example)[:8]}")

@@ -546,13 +546,16 @@ class Miter:
         return lines
 
     # verdict and counterexamples
-    def check(self, folder, first, second, keys, prover, limit, groups):
+    def check(self, folder, first, second, keys, prover, limit, groups, alias=None):
         inputs = {key: f"i{index}" for index, key in enumerate(sorted(set(first.free) | set(second.free)))}
+        for key, representative in (alias or {}).items():
+            if key in inputs and representative in inputs:
+                inputs[key] = inputs[representative]
         first_points = first.sink_points()
         second_points = second.sink_points()
         path = os.path.join(folder, "miter.blif")
         with open(path, "w") as stream:
-            stream.write(".model miter\n.inputs " + " ".join(inputs.values()) + "\n.outputs "
+            stream.write(".model miter\n.inputs " + " ".join(sorted(set(inputs.values()))) + "\n.outputs "
                          + " ".join(f"x{index}" for index in range(len(keys))) + "\n")
             for lines in (self.circuit_lines(first, "a", inputs, first_points, keys),
                           self.circuit_lines(second, "b", inputs, second_points, keys)):
@@ -562,7 +565,9 @@ class Miter:
             stream.write(".end\n")
         # Prove the sinks in groups side by side, so that one round can bring
         # a counterexample from each group.
-        names = {value: key for key, value in inputs.items()}
+        names = {}
+        for key, value in inputs.items():
+            names.setdefault(value, key)
         runs = []
         size = -(-len(keys) // groups)
         for group, first_output in enumerate(range(0, len(keys), size)):
@@ -593,12 +598,50 @@ class Miter:
                     found = re.match(r"^(\S+)@0=([01])", line)
                     if found and found.group(1) in names:
                         example[names[found.group(1)]] = int(found.group(2))
+                for key, representative in (alias or {}).items():
+                    if representative in example:
+                        example[key] = example[representative]
                 examples.append(example)
             else:
                 verdicts.append("unknown")
         if examples:
             return "differ", examples
         return ("equal" if all(verdict == "equal" for verdict in verdicts) else "unknown"), []
+
+
+def reset_samples(circuits):
+    # Each unit registers the synchronized core reset in its own rst_q, and
+    # synthesis may read any of them for any unit. They sample one net, so
+    # they hold the same value at every edge after the first, and a proof
+    # takes them as one input. The ref_clk domain's samples are left out.
+    names = None
+    for circuit in circuits:
+        found = {}
+        insts = circuit.netlist.insts
+        for key in circuit.free:
+            inst = key[len("state:"):]
+            if not key.startswith("state:") or not re.search(r"(^|\.)rst_q\$", inst) or "u_timebase.ref" in inst:
+                continue
+            net = insts[inst][1].get("D")
+            while True:
+                source = circuit.driver.get(net)
+                if source is None or source[0] is PORT:
+                    break
+                master, pins = insts[source[0]]
+                cell = circuit.library[master]
+                if cell.kind != "logic" or len(cell.inputs) != 1 or len(cell.outputs) != 1:
+                    break
+                function, used = cell.functions[cell.outputs[0]]
+                if function([0], 1) != 0 or function([1], 1) != 1:
+                    break
+                net = pins.get(cell.inputs[0])
+            found[key] = net
+        roots = set(found.values())
+        if len(roots) != 1:
+            fail(f"the units' reset samples read {len(roots)} nets, not one")
+        names = set(found) if names is None else names & set(found)
+    names = sorted(names)
+    return {key: names[0] for key in names[1:]}
 
 
 # the edit
