@@ -51,6 +51,11 @@ script, and proved against the patched RTL's synthesis.
    the loads of the start's decision to the copy. A start net stands in for a
    net of the new netlist only once a miter proves the two equal, and no
    net behind the start's decision is taken, so that no loop can form.
+   Some sinks can still read a second copy of the start's compares (the
+   bucket's borrow pool does on the routed base). When the proof below
+   finds such sinks, the first net behind that copy that a net of the new
+   netlist matches is copied from the new netlist in the same way, its
+   loads are moved to the copy, and the whole edit is proved again.
    Change 2 feeds each port's charge pins with the length rounded up to
    whole credits, and ties the bits below one credit low. Cells left
    without a load are removed.

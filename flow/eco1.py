@@ -4,7 +4,7 @@
 import argparse
 import os
 import sys
-from collections import deque
+from collections import defaultdict, deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_netlist import (PORT, Builder, Edit, Miter, compare_sinks, copy_cone, explain, fail, fan_out, functional,
@@ -23,6 +23,7 @@ POOL = "u_admit.sc_free"
 POOL_PROBE = "u_admit.u_defer.probe_pool"
 POOL_BITS = 12
 SHARED_FLOOR = 256
+SIDE_ROUNDS = 3
 
 
 def proved_hits(folder, circuit, probe, name, hits, prover, limit):
@@ -103,6 +104,107 @@ def fan_in(circuit, nets):
     return reached
 
 
+def side_loads(edited, sinks, pool_nets, fresh, added):
+    # Kept cells that join a net of the old decision to the edit's logic on
+    # the way to some sinks. Synthesis can give such a sink a second copy of
+    # the start's compares, which the moved decision loads do not reach.
+    points = edited.sink_points()
+    ends = [edited.pin_net(inst, name) for inst, _, _, used in (points[key] for key in sinks) for name in used]
+    cone = fan_in(edited, ends)
+    stale = (fan_out(edited, pool_nets) - fresh) & cone
+    sink_cells = set(points[key][0] for key in sinks)
+    insts = edited.netlist.insts
+    found = {}
+    for net in sorted(stale):
+        for inst, pin in edited.loads.get(net, ()):
+            if inst is PORT or inst in added:
+                continue
+            master, pins = insts[inst]
+            cell = edited.library[master]
+            if cell.kind == "logic":
+                joins = any(pins.get(out) in cone and pins.get(out) in fresh for out in cell.outputs)
+            else:
+                joins = inst in sink_cells
+            if joins:
+                found.setdefault(net, []).append((inst, pin))
+    return found
+
+
+def sinks_with(circuit, values, mask, points, override):
+    # sink values with some input pins read from given values
+    values = dict(values)
+    insts = circuit.netlist.insts
+    for name in circuit.order:
+        master, pins = insts[name]
+        for pin, (function, names) in circuit.library[master].functions.items():
+            net = pins.get(pin)
+            if net is not None:
+                values[net] = function([override[(name, n)] if (name, n) in override
+                                        else values.get(pins.get(n), 0) for n in names], mask)
+    result = {}
+    for key, (inst, pin, function, used) in points.items():
+        result[key] = function([override[(inst, n)] if (inst, n) in override
+                                else values.get(circuit.pin_net(inst, n), 0) for n in used], mask)
+    return result
+
+
+def side_path(edited, new, examples, loads, sinks, patterns):
+    # The nearest net behind the side loads that a net of the new netlist
+    # matches on random patterns and, put in its place, clears every
+    # counterexample. The nearest keeps the copy small.
+    width = len(examples)
+    mask = (1 << width) - 1
+
+    def draw(key):
+        return sum(1 << index for index, example in enumerate(examples) if example.get(key))
+
+    points = edited.sink_points()
+    values = edited.simulate(draw, width)
+    new_values = new.simulate(draw, width)
+    wanted = new.sinks(new_values, mask, new.sink_points())
+    ends = [edited.pin_net(inst, name) for inst, _, _, used in (points[key] for key in sinks) for name in used]
+    cone = fan_in(edited, ends)
+
+    random = random_draw(4, patterns)
+    full = (1 << patterns) - 1
+    random_values = edited.simulate(random, patterns)
+    by_value = defaultdict(list)
+    for net, value in new.simulate(random, patterns).items():
+        if not net.startswith("1'b"):
+            by_value[value].append((net, 0))
+            by_value[value ^ full].append((net, 1))
+
+    # nets behind the side loads, nearest first
+    insts = edited.netlist.insts
+    queue = deque()
+    for pins in loads.values():
+        for inst, _ in pins:
+            master, connected = insts[inst]
+            queue.extend(connected[pin] for pin in edited.library[master].outputs if pin in connected)
+    order = []
+    queued = set()
+    while queue:
+        net = queue.popleft()
+        if net in queued or net not in cone:
+            continue
+        queued.add(net)
+        order.append(net)
+        for inst, _ in edited.loads.get(net, ()):
+            if inst is not PORT and edited.library[insts[inst][0]].kind == "logic":
+                master, connected = insts[inst]
+                queue.extend(connected[pin] for pin in edited.library[master].outputs if pin in connected)
+
+    # try each with its matches
+    for net in order:
+        pins = [(inst, pin) for inst, pin in edited.loads.get(net, ()) if inst is not PORT]
+        for match, inverted in sorted(by_value.get(random_values[net], ()), key=lambda hit: hit[1]):
+            value = new_values[match] ^ (mask if inverted else 0)
+            got = sinks_with(edited, values, mask, points, {pin: value for pin in pins})
+            if all(got[key] == wanted[key] for key in got):
+                return net, pins, (match, inverted)
+    return None
+
+
 def pool_floor(start, probe, edit, builder, patterns, work, prover, limit, report):
     # The deferred store's two live-pool tests compare SC with a part (the
     # scanned head's and the wake token's). The change compares SC - 257 with
@@ -171,8 +273,7 @@ def pool_floor(start, probe, edit, builder, patterns, work, prover, limit, repor
         beyond.append(builder.gate("XOR", high[bit], carry))
         if bit + 1 < POOL_BITS:
             carry = builder.gate("AND", carry, low[bit])
-    above = builder.gate("OR", high[11], high[10], high[9],
-                         builder.gate("AND", high[8], builder.gate("INV", borrow[8])))
+    above = builder.gate("OR", high[11], high[10], high[9], builder.gate("NOR", low[8], borrow[8]))
 
     # move the compare cells' pool and top-bit pins
     moved_pool = moved_high = 0
@@ -300,32 +401,75 @@ def main():
     report.append(f"admission: {len(edit.reconnect) - moved} pins of the credit decision and the grant moved to "
                   f"the change's, {len(builder.cells) - floor_cells} cells, {cells} of them copied over {found} "
                   f"nets of the start")
-    if len(builder.cells) > args.max_cells:
-        fail(f"the edit adds {len(builder.cells)} cells, more than the {args.max_cells} allowed")
-
     # apply and prove
-    edited = edit.apply()
-    log(f"{len(builder.cells)} cells added, {len(edit.removed)} removed, {len(edit.reconnect)} pins moved")
-    differ = compare_sinks(edited, new, args.patterns, 2)
-    if differ:
-        fail(f"{len(differ)} sinks differ from the new netlist on random patterns, such as {differ[:4]}")
-    moved_nets = set(net for _, _, net in edit.reconnect) | set(builder.nets)
-    keys = touched_sinks(edited, moved_nets)
-    log(f"{len(keys)} sinks behind the edit; proving them against the new netlist")
-    alias = reset_samples([edited, new])
-    log(f"{len(alias) + 1} reset samples taken as one input")
-    verdict, examples = Miter(library).check(args.work, edited, new, keys, args.prover, args.prover_time, 4, alias)
-    log(f"proof of the edit: {verdict}")
-    for example in examples:
-        log(f"sinks that differ under a counterexample: {explain(edited, new, example)[:8]}")
-    report.insert(0, f"eco1: {len(builder.cells)} cells added, {len(edit.removed)} removed, "
-                     f"{len(edit.reconnect)} pins moved, {len(keys)} sinks proved: {verdict}")
+    # Sinks that still read the start's own copy of the compares are mended
+    # from the new netlist, and the whole edit is applied to a fresh copy of
+    # the start and proved again.
+    pristine = {name: [master, dict(pins)] for name, (master, pins) in insts.items()}
+    pool_nets = [net for bit in range(POOL_BITS)
+                 for net, _ in start.free[f"state:{register(start_netlist, f'{POOL}[{bit}]')}"]]
+    seen = []
+    for attempt in range(SIDE_ROUNDS + 1):
+        merged = builder.fold(library, edit.reconnect)
+        if merged:
+            log(f"{merged} inverters merged into the gates that they read")
+        start_netlist.insts = {name: [master, dict(pins)] for name, (master, pins) in pristine.items()}
+        applied = Edit(start_netlist, start, library, builder)
+        applied.reconnect = list(edit.reconnect)
+        edited = applied.apply()
+        log(f"{len(builder.cells)} cells added, {len(applied.removed)} removed, {len(applied.reconnect)} pins moved")
+        if len(builder.cells) > args.max_cells:
+            fail(f"the edit adds {len(builder.cells)} cells, more than the {args.max_cells} allowed")
+        differ = compare_sinks(edited, new, args.patterns, 2)
+        if differ:
+            fail(f"{len(differ)} sinks differ from the new netlist on random patterns, such as {differ[:4]}")
+        moved_nets = set(net for _, _, net in applied.reconnect) | set(builder.nets)
+        keys = touched_sinks(edited, moved_nets)
+        log(f"{len(keys)} sinks behind the edit; proving them against the new netlist")
+        alias = reset_samples([edited, new])
+        log(f"{len(alias) + 1} reset samples taken as one input")
+        verdict, examples = Miter(library).check(args.work, edited, new, keys, args.prover, args.prover_time, 4,
+                                                 alias)
+        log(f"proof of the edit: {verdict}")
+        sinks = set()
+        for example in examples:
+            differing = explain(edited, new, example)
+            sinks.update(differing)
+            log(f"sinks that differ under a counterexample: {differing[:8]}")
+        if verdict != "differ" or attempt == SIDE_ROUNDS:
+            break
+
+        # copy the new netlist's logic behind the side loads
+        seen.extend(examples)
+        loads = side_loads(edited, sorted(sinks), pool_nets, fan_out(edited, list(builder.nets)),
+                           set(builder.cells))
+        log(f"side loads of the old decision: {sum(len(pins) for pins in loads.values())} pins on "
+            f"{len(loads)} nets {sorted(loads)[:4]}")
+        path = side_path(edited, new, seen, loads, sorted(sinks), args.patterns) if loads else None
+        if path is None:
+            log(f"no net behind the side loads has a match that clears the {len(seen)} counterexamples")
+            break
+        net, pins, (match, inverted) = path
+        before = len(builder.cells)
+        copies, cells, mapped, proofs = copy_cone(edited, new, [match], builder, args.work, args.prover,
+                                                  args.prover_time, args.patterns, fan_out(edited, [net]))
+        target = builder.true((copies[match], inverted))
+        for inst, pin in pins:
+            edit.move(inst, pin, target)
+        log(f"side path {net} copied from {'~' if inverted else ''}{match} of the new netlist: "
+            f"{len(builder.cells) - before} cells over {mapped} nets of the start, {proofs} proofs, "
+            f"{len(pins)} pins moved")
+        report.append(f"side path {net}: {len(builder.cells) - before} cells copied from "
+                      f"{'~' if inverted else ''}{match} of the new netlist, {len(pins)} pins moved")
+
+    report.insert(0, f"eco1: {len(builder.cells)} cells added, {len(applied.removed)} removed, "
+                     f"{len(applied.reconnect)} pins moved, {len(keys)} sinks proved: {verdict}")
     with open(args.report, "w") as stream:
         stream.write("\n".join(report) + "\n")
-        stream.write("".join(f"removed {name}\n" for name in edit.removed))
+        stream.write("".join(f"removed {name}\n" for name in applied.removed))
     if verdict != "equal":
         fail(f"the edit is not proved equal to the new netlist ({verdict})")
-    edit.write(args.out, f"change order 1 on {args.start}")
+    applied.write(args.out, f"change order 1 on {args.start}")
     log(f"wrote {args.out}")
 
 

@@ -803,6 +803,11 @@ PINS = {
     "AO21": ["A1", "A2", "B"],
     "INV": ["A"],
 }
+COMPLEMENT = {
+    "AND2x2": "NAND2x1", "NAND2x1": "AND2x2", "OR2x2": "NOR2x1", "NOR2x1": "OR2x2",
+    "AND3x1": "NAND3x1", "NAND3x1": "AND3x1", "OR3x1": "NOR3x1", "NOR3x1": "OR3x1",
+    "XOR2x1": "XNOR2x1", "XNOR2x1": "XOR2x1",
+}
 
 
 class Builder:
@@ -812,10 +817,18 @@ class Builder:
         self.cells = {}
         self.nets = []
         self.inverted = {}
+        self.count = 0
+        self.net_count = 0
 
     def net(self):
-        name = f"{self.prefix}_net_{len(self.nets)}"
+        name = f"{self.prefix}_net_{self.net_count}"
+        self.net_count += 1
         self.nets.append(name)
+        return name
+
+    def name(self):
+        name = f"{self.prefix}_cell_{self.count}"
+        self.count += 1
         return name
 
     def gate(self, kind, *inputs):
@@ -824,20 +837,20 @@ class Builder:
             fail(f"no {kind} cell with {len(inputs)} inputs")
         names = PINS.get(kind, "ABCDE"[:len(inputs)])
         out = self.net()
-        name = f"{self.prefix}_cell_{len(self.cells)}"
+        name = self.name()
         pins = dict(zip(names, inputs))
         pins["Y"] = out
         self.cells[name] = (f"{master}_ASAP7_75t_{self.flavour}", pins)
         return out
 
     def cell(self, master, pins):
-        name = f"{self.prefix}_cell_{len(self.cells)}"
+        name = self.name()
         self.cells[name] = (master, dict(pins))
         return name
 
     def tie(self, level):
         out = self.net()
-        name = f"{self.prefix}_cell_{len(self.cells)}"
+        name = self.name()
         master = "TIEHIx1" if level else "TIELOx1"
         self.cells[name] = (f"{master}_ASAP7_75t_{self.flavour}", {"H" if level else "L": out})
         return out
@@ -850,6 +863,41 @@ class Builder:
         if net not in self.inverted:
             self.inverted[net] = self.gate("INV", net)
         return self.inverted[net]
+
+    def fold(self, library, moves):
+        # Merge an inverter that alone reads a new gate into the gate, which
+        # takes its complement cell and drives the inverter's net. The gate's
+        # own net is gone after this, so call it once no step asks for it.
+        readers = defaultdict(int)
+        drivers = {}
+        for name, (master, pins) in self.cells.items():
+            cell = library[master]
+            for pin, net in pins.items():
+                if pin in cell.outputs:
+                    drivers[net] = name
+                else:
+                    readers[net] += 1
+        for _, _, net in moves:
+            readers[net] += 1
+        merged = 0
+        for name, (master, pins) in list(self.cells.items()):
+            if not master.startswith("INVx1_"):
+                continue
+            source = drivers.get(pins["A"])
+            if source is None or readers[pins["A"]] != 1:
+                continue
+            gate, gate_pins = self.cells[source]
+            base, _, flavour = gate.partition("_ASAP7_75t_")
+            if base not in COMPLEMENT:
+                continue
+            complement = f"{COMPLEMENT[base]}_ASAP7_75t_{flavour}"
+            if complement not in library:
+                continue
+            self.nets.remove(gate_pins["Y"])
+            self.cells[source] = (complement, dict(gate_pins, Y=pins["Y"]))
+            del self.cells[name]
+            merged += 1
+        return merged
 
 
 # the edit
