@@ -12,10 +12,12 @@ This guide describes the base revision and the change-2 revision with the
 design files of commit fd2648f. Measured figures of the base come from its
 release run ``signoff-5`` (record in ``runs/signoff-5.rst``) unless a table
 or sentence names another run. Those of change 2 come from the runs that
-`Revisions`_ names. That RTL can grant one request twice (``hazard-1``),
-and the fix of commit cac57bc has not yet been through sign-off, so release
-1.0 is not marked. Ports, pins, outline and budgets stay the same with the
-fix, and the figures will be brought to its release runs. A run's build folder
+`Revisions`_ names. That RTL has two faults of the deferred store, fixed at
+commits cac57bc (``hazard-1``) and 2b5a6de (``own-release-1``). The fixed
+base has had one whole sign-off run (``signoff-8``), and change 1 on it
+does not yet fit its disturbance limit (``eco-6``), so release 1.0 is not
+marked. Ports, pins, outline and budgets stay the same with the fixes, and
+the figures will be brought to their release runs. A run's build folder
 holds the files named below, under ``build/rtp_top/`` for the flow and
 ``build/signoff/rtp_top/`` for sign-off. Figures without a run come from the constraint or flow file
 that is named, and they do not move with the layout.
@@ -574,4 +576,6 @@ and change 2 counts 144. Change 2's run failed only because its
 On the fixed RTL (``hazard-1``) change 1 adds 268 cells, removes 137,
 resizes 171 and moves 6 (274 against the limit), and change 2 adds 145.
 The change script now also sizes the base's cells on paths through the new
-cells that still miss after its first repair.
+cells that still miss after its first repair. On the base of
+``own-release-1`` change 1 adds 374 cells and moves 53 after repair, over
+the limit (``eco-6``).

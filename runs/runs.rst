@@ -7,49 +7,53 @@ use ideal clocks and estimated wire parasitics, and the SRAM's timing rests
 on its typical-only view, so they are estimates. A dash means that the
 stage was not reached.
 
-============ ========== ================== ========= ======= ====== ========= ===== =============================
-Run          Commit     Stage reached      WNS (ps)  TNS     Hold   Overflow  DRC   Area
-============ ========== ================== ========= ======= ====== ========= ===== =============================
-bench-1      a23fe41    RTL bench          \-        \-      \-     \-        \-    \-
-synth-1      94243eb    synthesis          \-        \-      \-     \-        \-    60,078 cells, 12,979 um2
-placed-1     94243eb    detailed placement +49.1     0       \-     0         \-    52% of 28,353 um2 core
-mutants-1    57c6a4e    RTL mutants        \-        \-      \-     \-        \-    \-
-mutants-2    4d8300d    RTL mutants        \-        \-      \-     \-        \-    \-
-route-1      7cb37ac    GDS, sign-off      +35.0     0       +8.7   0         0     60,444 cells placed
-signoff-1    156b54c    whole sign-off     +44.0     0       +9.1   0         0     die 29,919 um2
-grid-2       0314a93    GDS, three checks  +27.2     0       +11.1  0         0     die 29,919 um2
-signoff-2    a34e9ab    whole sign-off     +33.8     0       +11.2  0         0     die 29,919 um2
-mutants-3    f2452cb    RTL mutants        \-        \-      \-     \-        \-    \-
-sram-clock-3 1278f55    GDS, two checks    +26.8     0       +11.4  0         0     die 29,919 um2
-closure-1    823ed20    GDS, two checks    +25.3     0       +6.4   0         0     die 29,919 um2
-signoff-3    823ed20    release sign-off   +25.3     0       +6.4   0         0     die 29,919 um2
-mutants-4    f90c791    RTL mutants        \-        \-      \-     \-        \-    \-
-eco-1        94a965f    change orders      -95.5     -4,867  +7.7   0         0     118 and 314 cells added
-eco-2        ea35a07    change orders      +23.5     0       +6.6   0         0     154 and 143 cells added
-hold-1       00b7081    RTL bench          \-        \-      \-     \-        \-    \-
-signoff-4    4547711    release sign-off   +25.3     0       +6.4   0         0     die 29,919 um2
-eco-3        4547711    change orders      \-        \-      \-     \-        \-    \-
-rc-1         e15610d    GDS, two checks    +35.0     0       +12.2  0         0     die 29,919 um2
-replay-1     eb4c307    RTL bench          \-        \-      \-     \-        \-    \-
-mutants-5    0b74fb3    RTL mutants        \-        \-      \-     \-        \-    \-
-closure-2    b7f5798    GDS, 14 checks     +24.4     0       +12.3  0         0     77,759 cells, die 29,919 um2
-mutants-6    a4ef64c    RTL mutants        \-        \-      \-     \-        \-    \-
-hold-2       e617f59    RTL bench          \-        \-      \-     \-        \-    \-
-eco-4        19ea86f    change orders      +22.3     0       +3.8   0         0     214 and 148 cells added
-closure-3    686b7db    GDS, 15 checks     +23.7     0       +11.6  0         0     77,951 cells, die 29,919 um2
-eco-5        f204a85    change orders      +22.4     0       +11.6  0         0     249 and 144 cells added
-mutants-7    fd2648f    RTL mutants        \-        \-      \-     \-        \-    \-
-record-1     fd2648f    fast checks,       +23.7     0       +11.6  0         0     die 29,919 um2
-                        three revisions
-record-2     314f218    audit, three       \-        \-      \-     \-        \-    die 29,919 um2
-                        revisions
-signoff-5    0dfd32a    release sign-off   +23.7     0       +11.6  0         0     die 29,919 um2
-signoff-6    f8b29f6    release sign-off,  +22.4     0       +11.6  0         0     262 cells added and moved
-                        change 1
-signoff-7    f8b29f6    whole sign-off,    +22.4     0       +11.6  0         0     144 cells added
-                        change 2
-hazard-1     06c6f85    fast checks, base  \-        \-      \-     \-        \-    63,318 cells at synthesis
-============ ========== ================== ========= ======= ====== ========= ===== =============================
+============= ========== ================== ========= ======= ====== ========= ===== =============================
+Run           Commit     Stage reached      WNS (ps)  TNS     Hold   Overflow  DRC   Area
+============= ========== ================== ========= ======= ====== ========= ===== =============================
+bench-1       a23fe41    RTL bench          \-        \-      \-     \-        \-    \-
+synth-1       94243eb    synthesis          \-        \-      \-     \-        \-    60,078 cells, 12,979 um2
+placed-1      94243eb    detailed placement +49.1     0       \-     0         \-    52% of 28,353 um2 core
+mutants-1     57c6a4e    RTL mutants        \-        \-      \-     \-        \-    \-
+mutants-2     4d8300d    RTL mutants        \-        \-      \-     \-        \-    \-
+route-1       7cb37ac    GDS, sign-off      +35.0     0       +8.7   0         0     60,444 cells placed
+signoff-1     156b54c    whole sign-off     +44.0     0       +9.1   0         0     die 29,919 um2
+grid-2        0314a93    GDS, three checks  +27.2     0       +11.1  0         0     die 29,919 um2
+signoff-2     a34e9ab    whole sign-off     +33.8     0       +11.2  0         0     die 29,919 um2
+mutants-3     f2452cb    RTL mutants        \-        \-      \-     \-        \-    \-
+sram-clock-3  1278f55    GDS, two checks    +26.8     0       +11.4  0         0     die 29,919 um2
+closure-1     823ed20    GDS, two checks    +25.3     0       +6.4   0         0     die 29,919 um2
+signoff-3     823ed20    release sign-off   +25.3     0       +6.4   0         0     die 29,919 um2
+mutants-4     f90c791    RTL mutants        \-        \-      \-     \-        \-    \-
+eco-1         94a965f    change orders      -95.5     -4,867  +7.7   0         0     118 and 314 cells added
+eco-2         ea35a07    change orders      +23.5     0       +6.6   0         0     154 and 143 cells added
+hold-1        00b7081    RTL bench          \-        \-      \-     \-        \-    \-
+signoff-4     4547711    release sign-off   +25.3     0       +6.4   0         0     die 29,919 um2
+eco-3         4547711    change orders      \-        \-      \-     \-        \-    \-
+rc-1          e15610d    GDS, two checks    +35.0     0       +12.2  0         0     die 29,919 um2
+replay-1      eb4c307    RTL bench          \-        \-      \-     \-        \-    \-
+mutants-5     0b74fb3    RTL mutants        \-        \-      \-     \-        \-    \-
+closure-2     b7f5798    GDS, 14 checks     +24.4     0       +12.3  0         0     77,759 cells, die 29,919 um2
+mutants-6     a4ef64c    RTL mutants        \-        \-      \-     \-        \-    \-
+hold-2        e617f59    RTL bench          \-        \-      \-     \-        \-    \-
+eco-4         19ea86f    change orders      +22.3     0       +3.8   0         0     214 and 148 cells added
+closure-3     686b7db    GDS, 15 checks     +23.7     0       +11.6  0         0     77,951 cells, die 29,919 um2
+eco-5         f204a85    change orders      +22.4     0       +11.6  0         0     249 and 144 cells added
+mutants-7     fd2648f    RTL mutants        \-        \-      \-     \-        \-    \-
+record-1      fd2648f    fast checks,       +23.7     0       +11.6  0         0     die 29,919 um2
+                         three revisions
+record-2      314f218    audit, three       \-        \-      \-     \-        \-    die 29,919 um2
+                         revisions
+signoff-5     0dfd32a    release sign-off   +23.7     0       +11.6  0         0     die 29,919 um2
+signoff-6     f8b29f6    release sign-off,  +22.4     0       +11.6  0         0     262 cells added and moved
+                         change 1
+signoff-7     f8b29f6    whole sign-off,    +22.4     0       +11.6  0         0     144 cells added
+                         change 2
+hazard-1      06c6f85    fast checks, base  \-        \-      \-     \-        \-    63,318 cells at synthesis
+own-release-1 2b5a6de    GDS, base (flow)   +25.6     0       +11.6  0         \-    62,999 cells at synthesis
+eco-6         dfdad5f    change orders      +23.4     0       +11.6  0         0     427 and 144 cells added, moved
+signoff-8     2b5a6de    whole sign-off,    +33.0     0       +11.3  0         0     die 29,919 um2
+                         not finished
+============= ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
 
@@ -144,3 +148,13 @@ Records:
   hold pointer takes it is replayed twice and granted twice; the fix, the
   ``hazard`` run, the rebuilt layouts and the fast sign-off checks of the
   fixed base.
+- `own-release-1 <own-release-1.rst>`_: a held head left waiting after a
+  wake at once, and a head on a shared pool after its own release; the
+  failing cases, the released bit, the trial layout and a random probe
+  that met a third wait, not mended.
+- `eco-6 <eco-6.rst>`_: both change orders on the fixed base; change 1's
+  proof mended for the reset samples and the bucket's second copy of the
+  credit compares, and its layout over the disturbance limit.
+- `signoff-8 <signoff-8.rst>`_: whole run of the fixed base with
+  ``--record``; 23 checks passed, and the port audit had not finished when
+  the work landed, so it gave no verdict and renewed no record.

@@ -20,46 +20,45 @@ time the block is in [doc/integration.rst](doc/integration.rst).
 
 ## Release 1.0
 
-Release 1.0 is not marked. The design files of commit fd2648f went through
-three release runs, each in a clean clone with the locked limits
-beside it:
+Release 1.0 is not marked. The design files of commit fd2648f passed
+release runs of the base (`signoff-5`) and change 1 (`signoff-6`), and
+change 2's run failed only its record check (`signoff-7`). Two faults of
+the deferred store were then found and fixed, so those runs are kept only
+as the record of that design:
 
-| Revision | Run | Verdict |
+| Fault | Run record | RTL fix |
 |---|---|---|
-| base | `signoff-5`, clone of 0dfd32a | SIGNOFF PASS, release |
-| change 1 | `signoff-6`, clone of f8b29f6 | SIGNOFF PASS, release |
-| change 2 | `signoff-7`, clone of f8b29f6 | SIGNOFF FAIL on the record check alone: `synth_cells` had never been recorded for change 2 |
+| A head that the scanner wakes as the hold pointer takes it is replayed twice and granted twice | `hazard-1` | cac57bc |
+| A held head is not replayed on a wake at once, and a head on a shared pool is not offered again after a release of its own function | `own-release-1` | 2b5a6de |
 
-While those runs went on, a duplicate grant was found in that RTL
-(`hazard-1`): a deferred head that the scanner wakes in the cycle in which
-the hold pointer takes it is replayed twice, and both copies are granted.
-Random traffic met it on all three revisions. The RTL was fixed at commit
-cac57bc, so the releases above are of a design with a known functional
-fault, and they are kept only as the record of that design. Release 1.0
-will be marked once the fixed design has been recorded and has passed a
-release run on every revision.
+A whole sign-off run of the fixed base with `--record` (`signoff-8`)
+passed its first 23 checks, but its port audit had not finished when this
+work landed, so it gave no verdict. Change 1 laid on it is proved equal to its RTL but misses
+the disturbance limit of 300 cells (`eco-6`), so neither change revision
+has been signed off. Release 1.0 will be marked once change 1 fits the
+limit and every revision has passed a release run.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit the run checked out.
-Every figure of the table is of the design of fd2648f, which holds the
-duplicate grant of `hazard-1`. `signoff-5` is the base's release run and
-`signoff-7` change 2's whole run. The fixed design has so far only the
-flow's own timing and the fast sign-off checks of `hazard-1`. Every run that decided something
-has a record in [runs/](runs/runs.rst). Timing and power figures rest on
-the SRAM's typical-only timing view and are estimates where a path touches
-an SRAM.
+Most figures are still of the design of fd2648f, which holds the faults
+of `hazard-1` and `own-release-1`: `signoff-5` is the base's release run
+and `signoff-7` change 2's whole run. Figures of the fixed base from the
+unfinished `signoff-8` (2b5a6de) are marked. Every run that decided
+something has a record in [runs/](runs/runs.rst). Timing and power figures
+rest on the SRAM's typical-only timing view and are estimates where a path
+touches an SRAM.
 
 | Target | Specification | Base revision | Change 2 revision |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +23.7 ps, passing in both modes at SS, TT and FF (`signoff-5`, 0dfd32a) | +22.4 ps (`signoff-7`, f8b29f6) |
-| Hold at SS, TT and FF, 8 ps | slack >= 0 | +33.5, +21.2 and +11.6 ps (`signoff-5`) | +33.5, +21.2 and +11.6 ps (`signoff-7`) |
+| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +23.7 ps, passing in both modes at SS, TT and FF (`signoff-5`, 0dfd32a); fixed base +33.0 ps (`signoff-8`, 2b5a6de) | +22.4 ps (`signoff-7`, f8b29f6) |
+| Hold at SS, TT and FF, 8 ps | slack >= 0 | +33.5, +21.2 and +11.6 ps (`signoff-5`); fixed base +37.6, +24.5 and +11.3 ps (`signoff-8`) | +33.5, +21.2 and +11.6 ps (`signoff-7`) |
 | Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings, sdc, constrained and exceptions pass (`signoff-5`) | crossings, sdc, constrained and exceptions pass (`signoff-7`) |
 | Grant rate, sustained workload | >= 0.998 | 0.9988 (`signoff-5`) | 0.9988 (`signoff-7`) |
 | Completion rate, sustained workload | >= 0.998 | 0.9988 (`signoff-5`) | 0.9988 (`signoff-7`) |
 | Latency without contention | <= 8 cycles | 7 cycles (`signoff-5`) | 7 cycles (`signoff-7`) |
 | Grant rate with a slow host (design review E15) | >= 0.98 of what the reads in flight allow | 0.997 to 1.000 of every bound (`signoff-5`) | 0.997 to 1.000 of every bound (`signoff-7`) |
-| Change orders | at most 300 cells added plus moved each | \- | change 1: 262 (249 added, 13 moved); change 2: 144 added; each proved equal to its RTL (`eco-5`, fd2648f) |
+| Change orders | at most 300 cells added plus moved each | \- | change 1: 262 (249 added, 13 moved); change 2: 144 added; each proved equal to its RTL (`eco-5`, fd2648f). On the fixed base change 1 takes 427 (374 added, 53 moved), over the limit, and change 2 144 (`eco-6`, dfdad5f) |
 | Size | about 50,000 cells estimated | 63,753 cells at synthesis, 28% above the estimate, 77,951 placed (`signoff-5`) | 78,203 placed, 62,674 at synthesis (`signoff-7`) |
 | Outline | 2:1, long edge north, 46%; die at most 29,920 um2 | die 244.62 x 122.31 um (29,919 um2), locked; 47.6% at the floorplan, open | same outline, held by `frozen` (`signoff-7`) |
 | Pins | north edge, hub's order | all 1,280 on the north edge in order (`signoff-5`) | unchanged, held by `frozen` (`signoff-7`) |
@@ -77,10 +76,11 @@ an SRAM.
 The RTL was frozen at commit b39085d. The freeze was lifted for design
 review E15 at commit 41de91a, and every RTL change since names E15 or the
 review finding that it answers. The freeze is declared again at commit
-fd2648f, which ends that work. It was lifted once more for the duplicate
-grant of `hazard-1`, whose failing `hazard` run is named by the one RTL
-change, commit cac57bc, and the freeze stands again from that commit. The
-change orders' patches still apply to the fixed RTL unchanged.
+fd2648f, which ends that work. It was lifted twice since, each time by one
+RTL change that names its failing runs: cac57bc for the `hazard` run
+(`hazard-1`), and 2b5a6de for three cases of the `shared` run
+(`own-release-1`). The freeze stands again from 2b5a6de. The change
+orders' patches were rebased onto it.
 
 The base carries the new replay and hold rules of the specification
 ([doc/plan.rst](doc/plan.rst), Replay and Shared-pool holds): heads that
@@ -104,16 +104,21 @@ parasitics, and 31.4 ps in the flow's timing.
 
 Open:
 
-- The fixed design has no sign-off run yet. It needs a whole run with
-  `--record` on each revision, so that change 2 also gets its
-  `synth_cells` row, and then `make signoff SIGNOFF_FLAGS=--release` on
-  each revision in a clean clone. A whole run takes about 1 hour 50
-  minutes and needs up to 33 GB at its start, so only one runs at a time
-  on a 48 GB machine. The fast checks of `hazard-1` are all that the fixed
-  design has been through so far: every check but the audit passes on all
-  three revisions, and only the record rows of the changes, made before
-  the fix, are missed (`eco_cells` of change 1, `synth_cells` of change 2).
-- The floorplan's utilization, 47.6% of the locked core against the
+- The fixed base's whole run with `--record` (`signoff-8`) must be run
+  again to its end; it stopped in the port audit when this work landed.
+- Change 1 on the fixed base is proved equal to its RTL but takes 374
+  cells added and 53 moved, against the limit of 300 (`eco-6`): setup
+  repair after the edit adds 86 buffers to a path that starts at
+  -532.7 ps through the copied decision. Its shared-credit loop keeps
+  40.4 ps of the 60 ps reserve in the flow's timing. Neither change
+  revision of the fixed design has been through sign-off, and
+  `make signoff` fails at change 1's disturbance goal until this is mended.
+- After that, each revision needs a whole run with `--record` (change 2
+  also gets its `synth_cells` row) and then `make signoff
+  SIGNOFF_FLAGS=--release` in a clean clone. A whole run takes about 2
+  hours and up to 33 GB at its start, so only one runs at a time on a
+  48 GB machine.
+- The floorplan's utilization, 47.82% of the locked core against the
   statement of work's starting utilization of 46%, stands in
   `signoff/pending`. The replay and hold rules add about 474 um2 of cells
   at the floorplan, and the outline is a locked goal.
@@ -144,6 +149,18 @@ Known weaknesses, none of them failed by sign-off:
   cycle, which can change the order of two heads that become ready in the
   same cycle. The specification does not fix that order, so no test was
   written for it. 103 is equivalent as before.
+- A held head is replayed only while both shared pools are covered,
+  whichever pool its record names. A held head on a shared tag whose
+  credits are all reserved therefore waits for another function's shared
+  credit release while tags are free, and a held head on shared credits
+  that draws a reserved tag waits for a shared tag release. A random probe
+  met waits of up to 636 cycles, each ended by the next such release
+  (`own-release-1`). It is not mended, and no test checks it.
+- The reference model keeps a function's refill slack at its current rate
+  and cuts tokens above a lowered burst only at the next grant, so a write
+  that lowers the rate or burst of a streaming function can make it report
+  a correct grant as over the bucket. No bench run does that; the random
+  probe of `own-release-1` met both.
 - The `hazard` run meets the duplicate grant of `hazard-1` only at one
   alignment of the traffic. On the change revisions' RTL without the fix
   it passes, so only the base's RTL serves as its bad input. The wait
