@@ -257,6 +257,18 @@ proc outputs_of {insts} {
     return $pins
 }
 
+# A path's points include its launch clock's buffers, which the repair
+# must not touch: the clock tree stays as the start built it.
+proc on_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return [string match clk* [$inst getName]]
+}
+
 proc worst_through {pins kind corner} {
     set paths [find_timing_paths -path_delay $kind -corner $corner -through $pins -sort_by_slack]
     if {![llength $paths]} {
@@ -310,8 +322,17 @@ if {$worst_touched ne "" && $worst_touched < $setup_margin} {
         }
     }
     set_dont_touch [get_cells *]
+
+    # First size the new cells alone: they are placed already, so a new
+    # size moves no cell of the start and adds none.
+    unset_dont_touch [get_cells $added_names]
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_cell_moves -skip_placing_again -skip_last_gasp \
+        -skip_gate_cloning -skip_remap -skip_pin_swap -skip_buffer_removal
+    set added [lmap name $added_names {$block findInst $name}]
+    set worst_touched [worst_through [get_pins -of_objects [get_nets $touched_nets]] max slow]
+    puts "eco: worst setup slack through the touched nets $worst_touched ps after sizing the new cells"
     unset_dont_touch [get_cells [dict keys $open_cells]]
-    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_gate_cloning \
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_gate_cloning \
         -skip_remap -skip_pin_swap -skip_buffer_removal
 
     # Open the base's logic cells on the paths through the new cells that
@@ -328,7 +349,8 @@ if {$worst_touched ne "" && $worst_touched < $setup_margin} {
                 continue
             }
             set inst [$block findInst [get_full_name $cell]]
-            if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]
+                || [on_clock $inst]} {
                 continue
             }
             dict set late_cells [$inst getName] 1
@@ -337,7 +359,7 @@ if {$worst_touched ne "" && $worst_touched < $setup_margin} {
     if {[dict size $late_cells]} {
         puts "eco: [llength $late_paths] paths through the new cells still miss, [dict size $late_cells] cells on them opened"
         unset_dont_touch [get_cells [dict keys $late_cells]]
-        repair_timing -setup -setup_margin [expr {2 * $setup_margin + 10.0}] -skip_cell_moves -skip_last_gasp \
+        repair_timing -setup -setup_margin [expr {2 * $setup_margin + 10.0}] -skip_cell_moves -skip_placing_again -skip_last_gasp \
             -skip_gate_cloning -skip_remap -skip_pin_swap -skip_buffer_removal
     }
     unset_dont_touch [get_cells *]

@@ -261,19 +261,33 @@ def pool_floor(start, probe, edit, builder, patterns, work, prover, limit, repor
         net, sign = next(iter(pool[bit].items()))
         return builder.true((net, sign ^ inverted))
 
+    # The borrows into each bit are formed side by side rather than in a
+    # ripple, and in the fastest threshold voltage, since the pool's
+    # register starts paths that end in the scanner's slot registers:
+    #   borrow[i] = AND(low[0..i-1]) for i <= 8, borrow[9] = borrow[8] | low[8]
+    # Each output is made in the sense that its loads read, with no inverter.
+    flavour = builder.flavour
+    builder.flavour = "SL"
     high = [sense(bit, 0) for bit in range(POOL_BITS)]
     low = [sense(bit, 1) for bit in range(POOL_BITS)]
-    borrow = [None, low[0]]
-    for bit in range(1, 8):
-        borrow.append(builder.gate("AND", borrow[bit], low[bit]))
-    beyond = [low[0]] + [builder.gate("XOR", high[bit], borrow[bit]) for bit in range(1, 8)]
-    beyond.append(builder.gate("XNOR", high[8], borrow[8]))
-    carry = builder.gate("OR", borrow[8], low[8])
-    for bit in range(9, POOL_BITS):
-        beyond.append(builder.gate("XOR", high[bit], carry))
-        if bit + 1 < POOL_BITS:
-            carry = builder.gate("AND", carry, low[bit])
+    borrow = [None, low[0], builder.gate("AND", *low[0:2]), builder.gate("AND", *low[0:3]),
+              builder.gate("AND", *low[0:4]), builder.gate("AND", *low[0:5])]
+    borrow += [builder.gate("AND", borrow[4], *low[4:bit]) for bit in range(6, 9)]
+    borrow += [builder.gate("OR", borrow[8], low[8]), builder.gate("OA21", borrow[8], low[8], low[9]),
+               builder.gate("OA211", borrow[8], low[8], low[9], low[10])]
+    made = {}
+
+    def beyond(bit, inverted):
+        # bit of SC - 257 in either sense
+        if bit == 0:
+            return low[0] if not inverted else high[0]
+        if (bit, inverted) not in made:
+            odd = inverted ^ (bit == 8)
+            made[bit, inverted] = builder.gate("XNOR" if odd else "XOR", high[bit], borrow[bit])
+        return made[bit, inverted]
+
     above = builder.gate("OR", high[11], high[10], high[9], builder.gate("NOR", low[8], borrow[8]))
+    builder.flavour = flavour
 
     # move the compare cells' pool and top-bit pins
     moved_pool = moved_high = 0
@@ -282,7 +296,7 @@ def pool_floor(start, probe, edit, builder, patterns, work, prover, limit, repor
         for net, inverted in tree.items():
             for inst, pin in list(start.loads.get(net, ())):
                 if inst is not PORT and compare_cell(inst):
-                    edit.move(inst, pin, builder.true((beyond[bit], inverted)))
+                    edit.move(inst, pin, beyond(bit, inverted))
                     compares.update(insts[inst][1][name] for name in start.library[insts[inst][0]].outputs)
                     moved_pool += 1
     for tree in highs:

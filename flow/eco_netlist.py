@@ -798,9 +798,12 @@ GATES = {
     ("OR", 2): "OR2x2", ("OR", 3): "OR3x1", ("OR", 4): "OR4x1", ("OR", 5): "OR5x1",
     ("NAND", 2): "NAND2x1", ("NAND", 3): "NAND3x1", ("NOR", 2): "NOR2x1", ("NOR", 3): "NOR3x1",
     ("XOR", 2): "XOR2x1", ("XNOR", 2): "XNOR2x1", ("INV", 1): "INVx1", ("AO21", 3): "AO21x1",
+    ("OA21", 3): "OA21x2", ("OA211", 4): "OA211x2",
 }
 PINS = {
     "AO21": ["A1", "A2", "B"],
+    "OA21": ["A1", "A2", "B"],
+    "OA211": ["A1", "A2", "B", "C"],
     "INV": ["A"],
 }
 COMPLEMENT = {
@@ -835,6 +838,8 @@ class Builder:
         master = GATES.get((kind, len(inputs)))
         if master is None:
             fail(f"no {kind} cell with {len(inputs)} inputs")
+        if any(net is None for net in inputs):
+            fail(f"a {kind} gate has an input with no net")
         names = PINS.get(kind, "ABCDE"[:len(inputs)])
         out = self.net()
         name = self.name()

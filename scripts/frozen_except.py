@@ -45,7 +45,9 @@ def read_changes(path):
 def block(names):
     lines, line = [], "   "
     for name in names:
-        word = f' "{name}",'
+        # a DEF name keeps its escapes, which a TOML string escapes again
+        quoted = name.replace("\\", "\\\\").replace('"', '\\"')
+        word = f' "{quoted}",'
         if len(line) + len(word) > WIDTH:
             lines.append(line)
             line = "   "
@@ -68,7 +70,7 @@ def main():
     body[-1] = body[-1].rstrip(",")
     if not moved:
         body[-2] = body[-2].rstrip(",")
-    new, count = re.subn(r"(?ms)^except = \[\n.*?^\]\n", "except = [\n" + "\n".join(body) + "\n]\n", text)
+    new, count = re.subn(r"(?ms)^except = \[\n.*?^\]\n", lambda _: "except = [\n" + "\n".join(body) + "\n]\n", text)
     if count != 1:
         fail(f"{sys.argv[2]} has {count} except lists, not one")
     with open(sys.argv[2], "w") as stream:
