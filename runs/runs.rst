@@ -51,6 +51,7 @@ signoff-7     f8b29f6    whole sign-off,    +22.4     0       +11.6  0         0
 hazard-1      06c6f85    fast checks, base  \-        \-      \-     \-        \-    63,318 cells at synthesis
 own-release-1 2b5a6de    GDS, base (flow)   +25.6     0       +11.6  0         \-    62,999 cells at synthesis
 eco-6         dfdad5f    change orders      +23.4     0       +11.6  0         0     427 and 144 cells added, moved
+eco-7         8f02d54    change orders      +27.9     0       +11.6  0         0     371 and 144 cells added, moved
 signoff-8     2b5a6de    whole sign-off,    +33.0     0       +11.3  0         0     die 29,919 um2
                          not finished
 ============= ========== ================== ========= ======= ====== ========= ===== =============================
@@ -155,6 +156,10 @@ Records:
 - `eco-6 <eco-6.rst>`_: both change orders on the fixed base; change 1's
   proof mended for the reset samples and the bucket's second copy of the
   credit compares, and its layout over the disturbance limit.
+- `eco-7 <eco-7.rst>`_: change 1 against the disturbance limit: the floor
+  formed side by side and the new cells sized first (371 cells, kept), the
+  floor on the compares' operands (refused), and the decision built anew
+  (proved, fails setup after repair).
 - `signoff-8 <signoff-8.rst>`_: whole run of the fixed base with
   ``--record``; 23 checks passed, and the port audit had not finished when
   the work landed, so it gave no verdict and renewed no record.
