@@ -66,9 +66,10 @@ script, and proved against the patched RTL's synthesis.
 #. ``flow/eco.tcl`` applies the edit by name, places each new cell at the
    centre of the pins that it connects to, clears the fill near it and
    legalizes with every other cell held. Where a path through the touched
-   nets misses 5 ps of setup slack on placement wires, it repairs setup by
-   sizing and buffering only the new cells, the drivers of touched nets and
-   the cells that read a new net, with no change to the clock tree. A
+   nets misses 5 ps of setup slack on placement wires, it first sizes the
+   new cells alone, which moves no cell of the start, and then repairs setup
+   by sizing and buffering the new cells, the drivers of touched nets and
+   the cells that read a new net, leaving the clock tree's buffers out. A
    resized cell that no longer fits its place is moved by the legalizer and
    counts as moved. It then reroutes the touched nets incrementally, fills,
    and writes the database, DEF, netlist and a report of the cells added,
@@ -82,6 +83,8 @@ configuration. At most 300 cells are added or moved for each change.
 Neither change adds a flip-flop, so no clock leaf or scan chain changes.
 The first trials are recorded in ``runs/eco-1.rst``, and the edits on the
 base after design review E15 in ``runs/eco-4.rst``.
+The forms of change 1 tried on the base of the released-bit fix are in
+``runs/eco-7.rst``.
 
 Reserve
 -------

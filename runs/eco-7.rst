@@ -53,7 +53,30 @@ Change 2 on it adds 144 cells and moves none; setup +27.9 ps, hold at FF
 clock buffer (``clkbuf_leaf_525_clk``) and a flip-flop that neither repair
 nor the legalizer of the layout stage reports moving (the second
 legalization moved no cell); why they moved was not found. Both stand in
-the frozen list, which was not judged by sign-off in this run.
+the frozen list.
+
+Sign-off judged change 1 of 8f02d54 in part (``signoff run
+signoff/rtp_top_eco1.toml --only
+frozen,goals,equiv,slack,parasitics,corners,routing,antenna,electrical``,
+16 minutes)::
+
+    PASS  equiv        6 of 6 items passed, 222 s
+    PASS  frozen       6 of 6 items passed, 282 s
+            note: clock_tree: frozen.except allows 1 changes
+            note: placement: frozen.except allows 192 changes
+    PASS  electrical   13 of 13 items passed, 532 s
+    PASS  parasitics   3 of 3 items passed, 537 s
+    PASS  slack        42 of 42 items passed, 542 s
+    PASS  corners      11 of 11 items passed, 542 s
+    PASS  routing      5 of 5 items passed, 944 s
+    ERROR goals        0 of 5 items passed, 0 s
+            fail eco_cells: 371 (at most 300) [open: ...]
+    figures: ... setup_slack_ns=0.032977 hold_slack_ns=0.011333 eco_cells=371
+
+Setup is +33.0 ps and hold +11.3 ps with sign-off's parasitics. The goals
+check also reported as errors the four figures that only a whole run
+measures (the bench's rates and latency, the die area). The other checks,
+change 2 and a whole run were not run.
 
 Form B, refused: the floor on the compares' operands
 ----------------------------------------------------

@@ -52,6 +52,7 @@ hazard-1      06c6f85    fast checks, base  \-        \-      \-     \-        \
 own-release-1 2b5a6de    GDS, base (flow)   +25.6     0       +11.6  0         \-    62,999 cells at synthesis
 eco-6         dfdad5f    change orders      +23.4     0       +11.6  0         0     427 and 144 cells added, moved
 eco-7         8f02d54    change orders      +27.9     0       +11.6  0         0     371 and 144 cells added, moved
+signoff-9     299d022    whole sign-off     +33.0     0       +11.3  0         0     62,987 cells, die 29,919 um2
 signoff-8     2b5a6de    whole sign-off,    +33.0     0       +11.3  0         0     die 29,919 um2
                          not finished
 ============= ========== ================== ========= ======= ====== ========= ===== =============================
@@ -160,6 +161,8 @@ Records:
   formed side by side and the new cells sized first (371 cells, kept), the
   floor on the compares' operands (refused), and the decision built anew
   (proved, fails setup after repair).
+- `signoff-9 <signoff-9.rst>`_: whole run of the fixed base with
+  ``--record``: SIGNOFF PASS, and the base's record renewed.
 - `signoff-8 <signoff-8.rst>`_: whole run of the fixed base with
   ``--record``; 23 checks passed, and the port audit had not finished when
   the work landed, so it gave no verdict and renewed no record.

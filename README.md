@@ -31,42 +31,44 @@ as the record of that design:
 | A head that the scanner wakes as the hold pointer takes it is replayed twice and granted twice | `hazard-1` | cac57bc |
 | A held head is not replayed on a wake at once, and a head on a shared pool is not offered again after a release of its own function | `own-release-1` | 2b5a6de |
 
-A whole sign-off run of the fixed base with `--record` (`signoff-8`)
-passed its first 23 checks, but its port audit had not finished when this
-work landed, so it gave no verdict. Change 1 laid on it is proved equal to its RTL but misses
-the disturbance limit of 300 cells (`eco-6`), so neither change revision
-has been signed off. Release 1.0 will be marked once change 1 fits the
-limit and every revision has passed a release run.
+The fixed base passed a whole sign-off run with `--record` (`signoff-9`,
+SIGNOFF PASS, design files of 2b5a6de), which renewed its record. Change 1
+laid on it is proved equal to its RTL and meets timing, but takes 371 cells
+(332 added, 39 moved) against the disturbance limit of 300 after four forms
+of the edit (`eco-6`, `eco-7`); the miss stands in `signoff/pending`.
+Neither change revision has had a whole sign-off run. Release 1.0 will be
+marked once change 1 fits the limit and every revision has passed a release
+run.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit the run checked out.
 Most figures are still of the design of fd2648f, which holds the faults
 of `hazard-1` and `own-release-1`: `signoff-5` is the base's release run
-and `signoff-7` change 2's whole run. Figures of the fixed base from the
-unfinished `signoff-8` (2b5a6de) are marked. Every run that decided
+and `signoff-7` change 2's whole run. Figures of the fixed base from
+`signoff-9` (design files of 2b5a6de) are marked. Every run that decided
 something has a record in [runs/](runs/runs.rst). Timing and power figures
 rest on the SRAM's typical-only timing view and are estimates where a path
 touches an SRAM.
 
 | Target | Specification | Base revision | Change 2 revision |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +23.7 ps, passing in both modes at SS, TT and FF (`signoff-5`, 0dfd32a); fixed base +33.0 ps (`signoff-8`, 2b5a6de) | +22.4 ps (`signoff-7`, f8b29f6) |
-| Hold at SS, TT and FF, 8 ps | slack >= 0 | +33.5, +21.2 and +11.6 ps (`signoff-5`); fixed base +37.6, +24.5 and +11.3 ps (`signoff-8`) | +33.5, +21.2 and +11.6 ps (`signoff-7`) |
+| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +23.7 ps, passing in both modes at SS, TT and FF (`signoff-5`, 0dfd32a); fixed base +33.0 ps (`signoff-9`, 299d022) | +22.4 ps (`signoff-7`, f8b29f6) |
+| Hold at SS, TT and FF, 8 ps | slack >= 0 | +33.5, +21.2 and +11.6 ps (`signoff-5`); fixed base +37.6, +24.5 and +11.3 ps (`signoff-9`) | +33.5, +21.2 and +11.6 ps (`signoff-7`) |
 | Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings, sdc, constrained and exceptions pass (`signoff-5`) | crossings, sdc, constrained and exceptions pass (`signoff-7`) |
 | Grant rate, sustained workload | >= 0.998 | 0.9988 (`signoff-5`) | 0.9988 (`signoff-7`) |
 | Completion rate, sustained workload | >= 0.998 | 0.9988 (`signoff-5`) | 0.9988 (`signoff-7`) |
 | Latency without contention | <= 8 cycles | 7 cycles (`signoff-5`) | 7 cycles (`signoff-7`) |
 | Grant rate with a slow host (design review E15) | >= 0.98 of what the reads in flight allow | 0.997 to 1.000 of every bound (`signoff-5`) | 0.997 to 1.000 of every bound (`signoff-7`) |
-| Change orders | at most 300 cells added plus moved each | \- | change 1: 262 (249 added, 13 moved); change 2: 144 added; each proved equal to its RTL (`eco-5`, fd2648f). On the fixed base change 1 takes 427 (374 added, 53 moved), over the limit, and change 2 144 (`eco-6`, dfdad5f) |
-| Size | about 50,000 cells estimated | 63,753 cells at synthesis, 28% above the estimate, 77,951 placed (`signoff-5`) | 78,203 placed, 62,674 at synthesis (`signoff-7`) |
+| Change orders | at most 300 cells added plus moved each | \- | change 1: 262 (249 added, 13 moved); change 2: 144 added; each proved equal to its RTL (`eco-5`, fd2648f). On the fixed base change 1 takes 371 (332 added, 39 moved), over the limit, and change 2 144 (`eco-7`, 8f02d54) |
+| Size | about 50,000 cells estimated | 63,753 cells at synthesis, 28% above the estimate, 77,951 placed (`signoff-5`); fixed base 62,987 and 77,877 (`signoff-9`) | 78,203 placed, 62,674 at synthesis (`signoff-7`) |
 | Outline | 2:1, long edge north, 46%; die at most 29,920 um2 | die 244.62 x 122.31 um (29,919 um2), locked; 47.6% at the floorplan, open | same outline, held by `frozen` (`signoff-7`) |
 | Pins | north edge, hub's order | all 1,280 on the north edge in order (`signoff-5`) | unchanged, held by `frozen` (`signoff-7`) |
 | Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7; routing, DRC and LVS pass (`signoff-5`) | routing, DRC and LVS pass (`signoff-7`) |
 | Static IR drop, SRAMs at 2 mW | <= 3% per rail | 1.33% VDD, 1.39% VSS (`signoff-5`) | 1.33% VDD, 1.39% VSS (`signoff-7`) |
 | Slew, capacitance, fanout | Liberty's and the SDC's | all within (`signoff-5`) | all within (`signoff-7`) |
 | Change orders' reserve | 60 ps on the two loops | +96.4 ps on the shared-credit loop, +100.6 ps on the deficit loop (`make closure-paths` on the parasitics of `record-2`) | +68.0 ps and +116.5 ps; change 1 takes 28.4 ps (`record-2`) |
-| Power, sustained workload at TT | reported | 115.3 mW, 90.2 mW of it the SRAMs (estimate, `signoff-5`) | 115.3 mW (`signoff-7`) |
+| Power, sustained workload at TT | reported | 115.3 mW, 90.2 mW of it the SRAMs (estimate, `signoff-5`); fixed base 114.9 mW (`signoff-9`) | 115.3 mW (`signoff-7`) |
 | Testbench | every run passes | 16 of 16 bench items, on RTL and netlists (`signoff-5`) | 16 of 16 (`signoff-7`) |
 | Mutants | 85% of 30, 70% of 20 control | 100% and 90% (30 of 30, 18 of 20 control; survivors 92 and 103) (`signoff-5`) | 100% and 85% (30 of 30, 17 of 20 control; survivors 92, 97 and 103) (`signoff-7`) |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches (`signoff-5`) | 99.4% of lines, 99.1% of branches (`signoff-7`) |
@@ -104,20 +106,20 @@ parasitics, and 31.4 ps in the flow's timing.
 
 Open:
 
-- The fixed base's whole run with `--record` (`signoff-8`) must be run
-  again to its end; it stopped in the port audit when this work landed.
-- Change 1 on the fixed base is proved equal to its RTL but takes 374
-  cells added and 53 moved, against the limit of 300 (`eco-6`): setup
-  repair after the edit adds 86 buffers to a path that starts at
-  -532.7 ps through the copied decision. Its shared-credit loop keeps
-  40.4 ps of the 60 ps reserve in the flow's timing. Neither change
-  revision of the fixed design has been through sign-off, and
-  `make signoff` fails at change 1's disturbance goal until this is mended.
-- After that, each revision needs a whole run with `--record` (change 2
-  also gets its `synth_cells` row) and then `make signoff
-  SIGNOFF_FLAGS=--release` in a clean clone. A whole run takes about 2
-  hours and up to 33 GB at its start, so only one runs at a time on a
-  48 GB machine.
+- Change 1 on the fixed base is proved equal to its RTL and meets timing
+  (setup +33.0 ps, hold +11.3 ps with sign-off's parasitics in a partial
+  run), but takes 332 cells added and 39 moved, against the limit of 300
+  (`eco-7`, listed in `signoff/pending`). The deferred store's live-pool
+  floor sits at the start of 900 ps paths from the pool register, and the
+  copied credit decision is 216 cells. A decision built anew (169 cells,
+  proved, kept as `runs/eco-7-decision.patch`) with a floor that meets
+  timing is the next form to try. Its shared-credit loop keeps 28.1 ps of
+  the 60 ps reserve in the flow's timing.
+- Each change revision needs a whole run with `--record` (change 2 also
+  gets its `synth_cells` row), and every revision `make signoff
+  SIGNOFF_FLAGS=--release` in a clean clone. The base's whole run took
+  4 hours 25 minutes (`signoff-9`), nearly all of it the port audit, which
+  runs a third as fast while other runs share the machine.
 - The floorplan's utilization, 47.82% of the locked core against the
   statement of work's starting utilization of 46%, stands in
   `signoff/pending`. The replay and hold rules add about 474 um2 of cells
