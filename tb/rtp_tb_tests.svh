@@ -1703,6 +1703,8 @@ task automatic test_shared();
   write_wakes_holder();
   holder_at_once();
   own_release_covers();
+  holder_on_credits();
+  holder_on_tag();
 endtask
 
 // Shared pool holds
@@ -1966,14 +1968,14 @@ task automatic credit_head_on_tags();
 endtask
 
 // Draw credits from the shared pool with held reads of func, 64 at most a read
-task automatic draw_shared(int port, int func, int credits);
+task automatic draw_shared(int port, int func, int credits, int limit = 500);
   int take;
   while (credits > 0) begin
     take = credits > 64 ? 64 : credits;
     send(port, func, 64 * take);
     credits -= take;
   end
-  wait_granted(func, 500);
+  wait_granted(func, limit);
 endtask
 
 // Wait until one of the funcs is granted, and give its index
@@ -3031,6 +3033,164 @@ task automatic own_release_covers();
   wait_idle(3000);
   cfg_write(0, HEAD, quota_word(0, 0, 2048));
   cfg_write(0, SILENT, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// A 4 KB read of func 238 waits for 64 shared credits on its one reserved
+// tag, with 62 free, while func 236 holds the one shared tag. One credit back
+// keeps the credit pool live while the head misses its way to the hold, and
+// then nothing comes back for HOLD_WAIT cycles. The completion of a whole
+// read of func 120 gives back 64 shared credits and no shared tag, which
+// covers the head, and it must be granted within BOUND cycles of it.
+task automatic holder_on_credits();
+  localparam int FILLER = 120;
+  localparam int SILENT = 121;
+  localparam int TAKER = 236;
+  localparam int HEAD = 238;
+  localparam int HOLD_WAIT = 600;
+
+  // The draw is larger than a bucket's burst, and the reads past the burst
+  // wait on the bucket's refill.
+  localparam int DRAW_LIMIT = 4000;
+
+  // The release opens the credit pool for 255 cycles, and a replay is
+  // granted 8 cycles after its launch. The tag pool stays closed until func
+  // 236 gives its tag back, which it does only after the check.
+  localparam int BOUND = 100;
+  held_t whole;
+  longint released;
+
+  $display("  held head on shared credits, drawing a reserved tag, covered by a shared release");
+  cfg_write(0, FILLER, quota_word(255, 0, 2048));
+  cfg_write(0, SILENT, quota_word(TAGS - 257, 0, 2048));
+  cfg_write(0, HEAD, quota_word(1, 0, 2048));
+  cfg_wait();
+  host_hold[FILLER] = 1;
+  host_hold[TAKER] = 1;
+  host_hold[HEAD] = 1;
+
+  // func 236 takes the shared tag, func 120 draws on its own tags
+  send(0, TAKER, 64);
+  wait_granted(TAKER, 200);
+  draw_shared(0, FILLER, shared_free() - 62, DRAW_LIMIT);
+  whole = take_held(FILLER);
+
+  // queue the head, then let it miss its way to the hold
+  send(1, HEAD, 4096);
+  wait_cycles(40);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew 64 shared credits with %0d free", HEAD, shared_free()));
+  give_back(FILLER, FILLER, 1, cycle);
+  wait_cycles(HOLD_WAIT);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew 64 shared credits with %0d free", HEAD, shared_free()));
+
+  // give back 64 shared credits and a reserved tag
+  schedule_cpl(whole.tag, whole.len, 0, cycle);
+  released = cycle;
+  while (queued(HEAD) > 0 && cycle - released < BOUND)
+    @(posedge clk);
+  expect_true(queued(HEAD) == 0,
+              $sformatf("held func %0d not granted within %0d cycles of a release of 64 shared credits, with no shared tag free",
+                        HEAD, BOUND));
+  if (queued(HEAD) == 0)
+    $display("    func %0d granted %0d cycles after the release, %0d shared credits free", HEAD,
+             func_granted[HEAD] - released, shared_free());
+
+  // give everything back
+  host_hold[FILLER] = 0;
+  host_hold[TAKER] = 0;
+  host_hold[HEAD] = 0;
+  release_held();
+  wait_idle(3000);
+  cfg_write(0, FILLER, quota_word(0, 0, 2048));
+  cfg_write(0, SILENT, quota_word(0, 0, 2048));
+  cfg_write(0, HEAD, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Funcs 236 and 239 reserve 64 and 128 credits and no tags, and their 4 KB
+// reads take the two shared tags. A second 4 KB read of func 239 is covered
+// by its reservation and waits for a shared tag. Three 64-byte completions
+// of its first read each give it one replay, which misses on the tag, so it
+// takes the hold. The completion of func 236's read then frees a shared tag
+// and no shared credit, and the head must be granted within BOUND cycles of
+// it.
+task automatic holder_on_tag();
+  localparam int FILLER = 120;
+  localparam int SILENT = 121;
+  localparam int TAKER = 236;
+  localparam int HEAD = 239;
+  localparam int QUIET = 300;
+  localparam int GAP = 60;
+  localparam int HOLD_WAIT = 600;
+  localparam int DRAW_LIMIT = 4000;
+
+  // The freed tag opens the tag pool for 255 cycles, and a replay is granted
+  // 8 cycles after its launch. No shared credit comes back until the check
+  // is over.
+  localparam int BOUND = 100;
+  held_t own;
+  held_t taken;
+  longint freed;
+
+  $display("  held head on a shared tag, with its credits reserved, covered by a freed tag");
+  cfg_write(0, FILLER, quota_word(255, 0, 2048));
+  cfg_write(0, SILENT, quota_word(TAGS - 257, 0, 2048));
+  cfg_write(0, TAKER, quota_word(0, 64, 2048));
+  cfg_write(0, HEAD, quota_word(0, 128, 2048));
+  cfg_wait();
+  host_hold[FILLER] = 1;
+  host_hold[TAKER] = 1;
+  host_hold[HEAD] = 1;
+
+  // Funcs 236 and 239 take the shared tags. Func 120 leaves 63 shared
+  // credits, one short of the 64 that a hold keeps, so that the credit pool
+  // never covers the held part while the head waits.
+  send(0, TAKER, 4096);
+  send(1, HEAD, 4096);
+  wait_granted(TAKER, 200);
+  wait_granted(HEAD, 200);
+  taken = take_held(TAKER);
+  own = take_held(HEAD);
+  draw_shared(0, FILLER, shared_free() - 63, DRAW_LIMIT);
+
+  // send the second read once the tag pool's window has closed
+  wait_cycles(QUIET);
+  send(1, HEAD, 4096);
+  wait_cycles(40);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew a shared tag with none free", HEAD));
+
+  // Each release of one reserved credit of the head's own read makes the
+  // head live for one replay, which misses on the tag.
+  for (int i = 0; i < 3; i++) begin
+    wait_cycles(GAP);
+    schedule_cpl(own.tag, 64, 0, cycle);
+  end
+  wait_cycles(HOLD_WAIT);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew a shared tag with none free", HEAD));
+
+  // free a shared tag with reserved credits
+  schedule_cpl(taken.tag, taken.len, 0, cycle);
+  freed = cycle;
+  while (queued(HEAD) > 0 && cycle - freed < BOUND)
+    @(posedge clk);
+  expect_true(queued(HEAD) == 0,
+              $sformatf("held func %0d not granted within %0d cycles of a completion that freed a shared tag, with its credits reserved",
+                        HEAD, BOUND));
+  if (queued(HEAD) == 0)
+    $display("    func %0d granted %0d cycles after the shared tag was freed, %0d shared credits free", HEAD,
+             func_granted[HEAD] - freed, shared_free());
+
+  // give everything back
+  schedule_cpl(own.tag, own.len - 3 * 64, 0, cycle);
+  host_hold[FILLER] = 0;
+  host_hold[TAKER] = 0;
+  host_hold[HEAD] = 0;
+  release_held();
+  wait_idle(3000);
+  cfg_write(0, FILLER, quota_word(0, 0, 2048));
+  cfg_write(0, SILENT, quota_word(0, 0, 2048));
+  cfg_write(0, TAKER, quota_word(0, 0, 2048));
+  cfg_write(0, HEAD, quota_word(0, 0, 2048));
   cfg_wait();
 endtask
 

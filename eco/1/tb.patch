@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 4fd2476..9fba999 100644
+index 4cde218..b1567f9 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,6 +26,13 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
@@ -36,7 +36,7 @@ index 4fd2476..9fba999 100644
                  Then two heads that each fail on a hold of the other (E2), a
                  reservation raised by 8 credits around the release that wakes a
                  64-credit head (E9), see `Review findings`_, and a head recorded on
-@@ -444,6 +455,57 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
+@@ -489,6 +500,57 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
                          and VF 58 only after the pool fills again
  ======= =============== ===================================================================
  
@@ -197,7 +197,7 @@ index 44da573..9871c25 100644
        "workload": test_workload();
        "latency": test_latency();
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index 9274096..37d9715 100644
+index 18ab03a..48ccb90 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
 @@ -59,9 +59,10 @@ task automatic test_slowhost();
@@ -285,7 +285,7 @@ index 9274096..37d9715 100644
      send(0, 84, 4096);
    wait_granted(84, 4000);
    for (int p = 1; p < 5; p++) begin
-@@ -1707,6 +1722,11 @@ endtask
+@@ -1709,6 +1724,11 @@ endtask
  
  // Shared pool holds
  
@@ -297,7 +297,7 @@ index 9274096..37d9715 100644
  function automatic int shared_free();
    return model.shared_cred_capacity() - model.shared_cred_held;
  endfunction
-@@ -1925,11 +1945,11 @@ task automatic credit_head_on_tags();
+@@ -1927,11 +1947,11 @@ task automatic credit_head_on_tags();
    host_hold[0] = 1;
    host_hold[4] = 1;
  
@@ -311,7 +311,7 @@ index 9274096..37d9715 100644
    wait_cycles(20);
    send(1, 1, 64);
    wait_cycles(40);
-@@ -2043,11 +2063,11 @@ task automatic hold_probes();
+@@ -2045,11 +2065,11 @@ task automatic hold_probes();
    for (int p = 0; p < 8; p++)
      waiter[p] = p == 1 ? HEAD : WAITERS + p;
  
@@ -325,7 +325,7 @@ index 9274096..37d9715 100644
  
    // The head needs 64, and its second read waits behind it. One credit
    // back leaves 63 free and keeps the pool live long enough for the head
-@@ -2111,7 +2131,7 @@ task automatic hold_probes();
+@@ -2113,7 +2133,7 @@ task automatic hold_probes();
    wait_cycles(HOLD_WAIT);
  
    // A split draw beside a head held on tags may leave the pool empty.
@@ -334,7 +334,7 @@ index 9274096..37d9715 100644
    send(2, SPLIT, 4096);
    wait_cycles(GRANT_BOUND);
    expect_true(queued(SPLIT) == 0,
-@@ -2213,7 +2233,7 @@ task automatic hold_take();
+@@ -2215,7 +2235,7 @@ task automatic hold_take();
    send(4, 46, 64);
    send(4, 46, 64);
    wait_granted(46, 200);
@@ -343,7 +343,7 @@ index 9274096..37d9715 100644
    host_hold[40] = 0;
    host_latency = 8;
  
-@@ -2286,7 +2306,7 @@ task automatic hold_next_slot();
+@@ -2288,7 +2308,7 @@ task automatic hold_next_slot();
    host_hold[FILLER] = 1;
    host_hold[HOLDER] = 1;
    host_hold[NEXT] = 1;
@@ -352,7 +352,7 @@ index 9274096..37d9715 100644
  
    // The holder misses its way to the hold while func 42 streams within its
    // reservation. Its reads space the holder's replays unevenly, because at
-@@ -2445,7 +2465,7 @@ task automatic replay_share();
+@@ -2447,7 +2467,7 @@ task automatic replay_share();
    int bound;
  
    $display("  stream beside %0d speculative replays", WAITERS);
@@ -361,7 +361,7 @@ index 9274096..37d9715 100644
    cfg_write(0, STREAM, quota_word(9, 64, 0));
    cfg_wait();
    host_hold[FILLER] = 1;
-@@ -2453,12 +2473,12 @@ task automatic replay_share();
+@@ -2455,12 +2475,12 @@ task automatic replay_share();
    for (int i = 0; i < WAITERS; i++)
      host_hold[FIRST_WAITER + i] = 1;
  
@@ -377,7 +377,7 @@ index 9274096..37d9715 100644
  
    // queue the stream's reads on own credits and the waiters on the pool
    for (int i = 0; i < READS; i++)
-@@ -2537,7 +2557,7 @@ task automatic replay_share();
+@@ -2539,7 +2559,7 @@ task automatic replay_share();
  
    // free exactly the held part by a reservation write, with no release
    left = waiters_left(FIRST_WAITER, WAITERS);
@@ -386,7 +386,7 @@ index 9274096..37d9715 100644
    cfg_wait();
    opened = cycle;
    while (waiters_left(FIRST_WAITER, WAITERS) == left && cycle - opened < WRITE_BOUND)
-@@ -2614,8 +2634,9 @@ task automatic part_at_release();
+@@ -2616,8 +2636,9 @@ task automatic part_at_release();
    for (int i = 0; i < HEADS; i++)
      host_hold[FIRST_HEAD + i] = 1;
  
@@ -398,7 +398,7 @@ index 9274096..37d9715 100644
    for (int i = 0; i < HEADS; i++)
      send(2, FIRST_HEAD + i, 640);
    wait_cycles(40);
-@@ -2633,7 +2654,8 @@ task automatic part_at_release();
+@@ -2635,7 +2656,8 @@ task automatic part_at_release();
      wait_cycles(HOLD_WAIT + repeats);
      left = waiters_left(FIRST_HEAD, HEADS);
      trial_start = cycle;
@@ -408,7 +408,7 @@ index 9274096..37d9715 100644
      expect_true(left > 0, $sformatf("no head waiting before trial %0d", trial));
  
      // return two credits and send the read around their release
-@@ -2680,8 +2702,8 @@ task automatic part_at_release();
+@@ -2682,8 +2704,8 @@ task automatic part_at_release();
          wait_cycles(GRANT_WAIT);
        end
        expect_true(queued(draw) == 0, $sformatf("func %0d not granted on a reservation of its whole read", draw));
@@ -419,7 +419,56 @@ index 9274096..37d9715 100644
        expect_true(waiters_left(FIRST_HEAD, HEADS) == left - 1,
                    $sformatf("%0d heads waiting after a repeated trial %0d, expected %0d",
                              waiters_left(FIRST_HEAD, HEADS), trial, left - 1));
-@@ -3204,3 +3226,196 @@ task automatic test_order();
+@@ -3037,11 +3059,11 @@ task automatic own_release_covers();
+ endtask
+ 
+ // A 4 KB read of func 238 waits for 64 shared credits on its one reserved
+-// tag, with 62 free, while func 236 holds the one shared tag. One credit back
+-// keeps the credit pool live while the head misses its way to the hold, and
+-// then nothing comes back for HOLD_WAIT cycles. The completion of a whole
+-// read of func 120 gives back 64 shared credits and no shared tag, which
+-// covers the head, and it must be granted within BOUND cycles of it.
++// tag, with 62 free above the floor, while func 236 holds the one shared tag.
++// One credit back keeps the credit pool live while the head misses its way to
++// the hold, and then nothing comes back for HOLD_WAIT cycles. The completion
++// of a whole read of func 120 gives back 64 shared credits and no shared tag,
++// which covers the head, and it must be granted within BOUND cycles of it.
+ task automatic holder_on_credits();
+   localparam int FILLER = 120;
+   localparam int SILENT = 121;
+@@ -3069,10 +3091,10 @@ task automatic holder_on_credits();
+   host_hold[TAKER] = 1;
+   host_hold[HEAD] = 1;
+ 
+-  // func 236 takes the shared tag, func 120 draws on its own tags
++  // func 236 takes the shared tag, func 120 draws above the floor on its own tags
+   send(0, TAKER, 64);
+   wait_granted(TAKER, 200);
+-  draw_shared(0, FILLER, shared_free() - 62, DRAW_LIMIT);
++  draw_shared(0, FILLER, shared_free() - 62 - floor_credits(), DRAW_LIMIT);
+   whole = take_held(FILLER);
+ 
+   // queue the head, then let it miss its way to the hold
+@@ -3143,15 +3165,15 @@ task automatic holder_on_tag();
+   host_hold[HEAD] = 1;
+ 
+   // Funcs 236 and 239 take the shared tags. Func 120 leaves 63 shared
+-  // credits, one short of the 64 that a hold keeps, so that the credit pool
+-  // never covers the held part while the head waits.
++  // credits above the floor, one short of the 64 that a hold keeps, so that
++  // the credit pool never covers the held part while the head waits.
+   send(0, TAKER, 4096);
+   send(1, HEAD, 4096);
+   wait_granted(TAKER, 200);
+   wait_granted(HEAD, 200);
+   taken = take_held(TAKER);
+   own = take_held(HEAD);
+-  draw_shared(0, FILLER, shared_free() - 63, DRAW_LIMIT);
++  draw_shared(0, FILLER, shared_free() - 63 - floor_credits(), DRAW_LIMIT);
+ 
+   // send the second read once the tag pool's window has closed
+   wait_cycles(QUIET);
+@@ -3364,3 +3386,196 @@ task automatic test_order();
    stop_feeds();
    rsp_random = 0;
  endtask
