@@ -622,7 +622,11 @@ def reset_samples(circuits):
             inst = key[len("state:"):]
             if not key.startswith("state:") or not re.search(r"(^|\.)rst_q\$", inst) or "u_timebase.ref" in inst:
                 continue
+            # Follow buffers and inverters back to the sampled net, keeping
+            # the polarity, since repair can split a buffer into two
+            # inverters on one branch only.
             net = insts[inst][1].get("D")
+            inverted = False
             while True:
                 source = circuit.driver.get(net)
                 if source is None or source[0] is PORT:
@@ -632,13 +636,17 @@ def reset_samples(circuits):
                 if cell.kind != "logic" or len(cell.inputs) != 1 or len(cell.outputs) != 1:
                     break
                 function, used = cell.functions[cell.outputs[0]]
-                if function([0], 1) != 0 or function([1], 1) != 1:
+                low, high = function([0], 1), function([1], 1)
+                if (low, high) == (1, 0):
+                    inverted = not inverted
+                elif (low, high) != (0, 1):
                     break
                 net = pins.get(cell.inputs[0])
-            found[key] = net
+            found[key] = (net, inverted)
         roots = set(found.values())
         if len(roots) != 1:
-            fail(f"the units' reset samples read {len(roots)} nets, not one")
+            counts = {root: list(found.values()).count(root) for root in roots}
+            fail(f"the units' reset samples read {len(roots)} nets, not one: {counts}")
         names = set(found) if names is None else names & set(found)
     names = sorted(names)
     return {key: names[0] for key in names[1:]}
