@@ -573,12 +573,26 @@ module rtp_defer
   localparam int TOKEN_SHARED = 0;
   localparam int TOKEN_BORROW = 1;
 
+  // shared pools that a held head waits on
+  localparam int POOL_CREDIT = 0;
+  localparam int POOL_TAG = 1;
+  localparam logic [1:0] POOLS_BOTH = 2'b11;
+
+  function automatic logic [1:0] pools_of(logic [2:0] kind);
+    case (kind)
+      WAKE_CREDIT: pools_of = 2'b01;
+      WAKE_TAG: pools_of = 2'b10;
+      default: pools_of = POOLS_BOTH;
+    endcase
+  endfunction
+
   logic [TOKENS-1:0]       token_active;
   logic [TOKENS-1:0][1:0]  token_missed;
   logic [TOKENS-1:0]       token_strict;
   logic [TOKENS-1:0][6:0]  token_slot;
   logic [TOKENS-1:0][7:0]  token_func;
   logic [TOKENS-1:0][12:0] token_amount;
+  logic [1:0]              token_pools;
   logic [TOKENS-1:0]       token_ready;
   logic [TOKENS-1:0]       token_release;
 
@@ -743,12 +757,18 @@ module rtp_defer
   logic       credit_live;
   logic       tag_live;
   logic       scan_covered;
+  logic       token_credit_live;
+  logic [2:0] token_kind;
   logic       token_covered;
 
   assign credit_live = (credit_window != '0) || (13'(sc_free) >= scan_a);
   assign tag_live = (tag_window != '0) || (st_free != '0);
   assign scan_covered = (scan_kind == WAKE_CREDIT) ? credit_live : ((scan_kind == WAKE_TAG) ? tag_live : 1'b1);
-  assign token_covered = ((credit_window != '0) || (13'(sc_free) >= token_amount[TOKEN_SHARED])) && tag_live;
+
+  // the held head against the pool that it waits on
+  assign token_credit_live = (credit_window != '0) || (13'(sc_free) >= token_amount[TOKEN_SHARED]);
+  assign token_kind = wait_kind[token_slot[TOKEN_SHARED]];
+  assign token_covered = (!token_pools[POOL_CREDIT] || token_credit_live) && (!token_pools[POOL_TAG] || tag_live);
 
   always_ff @(posedge clk) begin
     if (rst_q || rel_shared_credit) begin
@@ -771,7 +791,7 @@ module rtp_defer
   // A held head whose record is a wake at once goes again whatever the pools hold.
   always_comb begin
     token_spec = spec_free && token_ready[TOKEN_SHARED]
-                 && (token_covered || (wait_kind[token_slot[TOKEN_SHARED]] == WAKE_NOW)
+                 && (token_covered || (token_kind == WAKE_NOW)
                      || wait_released[token_slot[TOKEN_SHARED]]);
     scan_spec = 1'b0;
     wake_go = 1'b0;
@@ -889,6 +909,18 @@ module rtp_defer
           token_amount[k] <= 13'(oc_count);
         end
       end
+    end
+  end
+
+  // The held head waits on the pool of its last miss, first on the one that
+  // its record names. A miss on its tag bank or its order waits on both.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      token_pools <= POOLS_BOTH;
+    end else if (hold_take) begin
+      token_pools <= pools_of(wait_kind[hold_ptr]);
+    end else if (token_active[TOKEN_SHARED] && spec_soft && (oc_slot == token_slot[TOKEN_SHARED])) begin
+      token_pools <= pools_of(oc_wake);
     end
   end
 

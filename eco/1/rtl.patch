@@ -36,11 +36,11 @@ index aaad342..7589506 100644
    assign credit_blocked = blk_credit && (blk_credit_func != func3) && (shared_need != '0) && !credit_beside;
    assign tag_blocked = blk_tag && (blk_tag_func != func3) && shared_tag && !tag_beside;
 diff --git a/rtl/rtp_defer.sv b/rtl/rtp_defer.sv
-index 5c58788..6205087 100644
+index cde74b8..b6c1fbe 100644
 --- a/rtl/rtp_defer.sv
 +++ b/rtl/rtp_defer.sv
-@@ -745,10 +745,19 @@ module rtp_defer
-   logic       scan_covered;
+@@ -761,12 +761,21 @@ module rtp_defer
+   logic [2:0] token_kind;
    logic       token_covered;
  
 -  assign credit_live = (credit_window != '0) || (13'(sc_free) >= scan_a);
@@ -55,12 +55,14 @@ index 5c58788..6205087 100644
 +  assign credit_live = (credit_window != '0) || (sc_above_floor && (13'(sc_beyond_floor) >= scan_a));
    assign tag_live = (tag_window != '0) || (st_free != '0);
    assign scan_covered = (scan_kind == WAKE_CREDIT) ? credit_live : ((scan_kind == WAKE_TAG) ? tag_live : 1'b1);
--  assign token_covered = ((credit_window != '0) || (13'(sc_free) >= token_amount[TOKEN_SHARED])) && tag_live;
-+  assign token_covered = ((credit_window != '0)
-+                          || (sc_above_floor && (13'(sc_beyond_floor) >= token_amount[TOKEN_SHARED]))) && tag_live;
  
-   always_ff @(posedge clk) begin
-     if (rst_q || rel_shared_credit) begin
+   // the held head against the pool that it waits on
+-  assign token_credit_live = (credit_window != '0) || (13'(sc_free) >= token_amount[TOKEN_SHARED]);
++  assign token_credit_live = (credit_window != '0)
++                             || (sc_above_floor && (13'(sc_beyond_floor) >= token_amount[TOKEN_SHARED]));
+   assign token_kind = wait_kind[token_slot[TOKEN_SHARED]];
+   assign token_covered = (!token_pools[POOL_CREDIT] || token_credit_live) && (!token_pools[POOL_TAG] || tag_live);
+ 
 diff --git a/rtl/rtp_pkg.sv b/rtl/rtp_pkg.sv
 index 3014d0b..57c3e7e 100644
 --- a/rtl/rtp_pkg.sv

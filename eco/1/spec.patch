@@ -26,7 +26,7 @@ index cf7ba85..588bf1c 100644
       - The request is decided with the old values if it reaches admission
         before the write's slot, and with the new ones otherwise. For a
 diff --git a/doc/plan.rst b/doc/plan.rst
-index e3b688d..7ea50b0 100644
+index 1d48a62..803d247 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -197,16 +197,21 @@ whole block.
@@ -60,9 +60,9 @@ index e3b688d..7ea50b0 100644
  - A grant adds ``c`` to ``U`` and one to ``T``, and takes ``s`` from ``SC``
    and a shared tag from ``ST``. The tag context records ``s`` and whether
    the tag was shared.
-@@ -517,9 +522,9 @@ sets the part to its own shared part ``s``. While a head holds:
-   decided and the speculative register is free, ahead of the round robin,
-   while its pool is live (see `Replay`_) or its record is a wake at once;
+@@ -522,9 +527,9 @@ sets the part to its own shared part ``s``. While a head holds:
+   its order. The other pool is not consulted, because the head's own
+   reservation can cover it;
  - while a replay of the held head is in flight, a shared draw of another
 -  function passes only when it leaves the held part free
 -  (``SC - s_other >= s`` after the releases of its edge), and a shared tag
@@ -73,7 +73,7 @@ index e3b688d..7ea50b0 100644
  - once the held head has missed twice while it holds, the held part is
    kept in the same way whether a replay is in flight or not;
  - the hold ends when the held head is granted, or when it fails on its
-@@ -593,10 +598,9 @@ status codes, in the interface specification (*Rules for writes*).
+@@ -598,10 +603,9 @@ status codes, in the interface specification (*Rules for writes*).
     woken by the borrow pool is replayed.
  4. A zero rate is refused, and so is any reservation that leaves the shared
     pools with a capacity below one tag or 321 credits. The floor of 321 is
@@ -87,7 +87,7 @@ index e3b688d..7ea50b0 100644
  5. A completion for a tag that is not outstanding, including frees in
     flight, changes no state and gives one return with last and error set.
  6. A function with borrowing enabled is also woken when the borrow pool
-@@ -889,13 +893,14 @@ ECO reserve on the two loops    -60        kept in the base revision
+@@ -894,13 +898,14 @@ ECO reserve on the two loops    -60        kept in the base revision
  =============================== ========== =================================================
  
  The long paths are the one-cycle loops in A2, the 128-bit search per bank
@@ -109,7 +109,7 @@ index e3b688d..7ea50b0 100644
  
  =============================== ===== ====== ==================================
  Port group                      In    Out    Internal budget (derived)
-@@ -966,3 +971,66 @@ mix, in credits a cycle         64        70        7.53      7.53
+@@ -971,3 +976,66 @@ mix, in credits a cycle         64        70        7.53      7.53
  
  The bounds are in grants a cycle except for the mix. The testbench
  measures each case and holds it to 0.98 of its bound.

@@ -13,7 +13,7 @@ index 588bf1c..434e0aa 100644
         above a lowered cap is cut to the cap.
  ====== =====================================================================
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 7ea50b0..1af2c93 100644
+index 803d247..bba53cf 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -22,7 +22,8 @@ Data flow
@@ -56,7 +56,7 @@ index 7ea50b0..1af2c93 100644
  Admission
  ---------
  
-@@ -1034,3 +1042,27 @@ well: a part counts as covered when ``SC`` reaches ``s + 257``, or a
+@@ -1039,3 +1047,27 @@ well: a part counts as covered when ``SC`` reaches ``s + 257``, or a
  drained pool held at the floor would keep replays taking admission slots.
  The 257 goes to the recorded part's side of each compare. No flip-flop is
  added.

@@ -151,13 +151,6 @@ Known weaknesses, none of them failed by sign-off:
   cycle, which can change the order of two heads that become ready in the
   same cycle. The specification does not fix that order, so no test was
   written for it. 103 is equivalent as before.
-- A held head is replayed only while both shared pools are covered,
-  whichever pool its record names. A held head on a shared tag whose
-  credits are all reserved therefore waits for another function's shared
-  credit release while tags are free, and a held head on shared credits
-  that draws a reserved tag waits for a shared tag release. A random probe
-  met waits of up to 636 cycles, each ended by the next such release
-  (`own-release-1`). It is not mended, and no test checks it.
 - The reference model keeps a function's refill slack at its current rate
   and cuts tokens above a lowered burst only at the next grant, so a write
   that lowers the rate or burst of a streaming function can make it report
