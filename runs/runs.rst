@@ -55,6 +55,8 @@ eco-7         8f02d54    change orders      +27.9     0       +11.6  0         0
 signoff-9     299d022    whole sign-off     +33.0     0       +11.3  0         0     62,987 cells, die 29,919 um2
 signoff-8     2b5a6de    whole sign-off,    +33.0     0       +11.3  0         0     die 29,919 um2
                          not finished
+held-pool-1   406c534    GDS, base (flow)   +19.3     0       +10.6  0         0     63,872 cells at synthesis
+eco-8         406c534    change orders      +14.1     0       +10.6  0         0     292 and 145 cells added, moved
 ============= ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -166,3 +168,9 @@ Records:
 - `signoff-8 <signoff-8.rst>`_: whole run of the fixed base with
   ``--record``; 23 checks passed, and the port audit had not finished when
   the work landed, so it gave no verdict and renewed no record.
+- `held-pool-1 <held-pool-1.rst>`_: a held head replayed only while both
+  shared pools were live; the failing cases, the pools that the hold now
+  keeps, a first form that failed the split draw, and the base laid out
+  again.
+- `eco-8 <eco-8.rst>`_: both change orders on the base of held-pool-1;
+  change 1 within the disturbance limit at 292 cells.
