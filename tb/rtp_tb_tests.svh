@@ -1705,6 +1705,7 @@ task automatic test_shared();
   own_release_covers();
   holder_on_credits();
   holder_on_tag();
+  credit_holder_beside_streams();
 endtask
 
 // Shared pool holds
@@ -3191,6 +3192,82 @@ task automatic holder_on_tag();
   cfg_write(0, SILENT, quota_word(0, 0, 2048));
   cfg_write(0, TAKER, quota_word(0, 0, 2048));
   cfg_write(0, HEAD, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// A 4 KB read of func 152 takes the hold on 64 shared credits with 63 free,
+// while shared tags stay free, and no shared credit comes back after that.
+// Funcs 160 to 167 then stream 64-byte reads within their reservations on
+// every port. A holder on credits alone is not replayed while the credit
+// pool is below its part, so every admission slot but the scrubber's must
+// give a grant. One more credit then covers the part, and the head must be
+// granted.
+task automatic credit_holder_beside_streams();
+  localparam int FILLER = 150;
+  localparam int SILENT = 151;
+  localparam int HEAD = 152;
+  localparam int FIRST_STREAM = 160;
+  localparam int HOLD_WAIT = 300;
+  localparam int SETTLE = 300;
+  localparam int WINDOW = 2000;
+
+  // A replay of the head every 8 cycles would leave about 0.87.
+  localparam real RATE_BOUND = 0.98;
+  localparam int BOUND = 100;
+  real rate;
+  real cpl_rate;
+  longint released;
+
+  $display("  head held on shared credits beside reads within their reservations, shared tags free");
+  for (int p = 0; p < 8; p++)
+    cfg_write(0, FIRST_STREAM + p, quota_word(0, 64, 64));
+  cfg_wait();
+  host_hold[FILLER] = 1;
+  host_hold[HEAD] = 1;
+  host_latency = 12;
+  leave_shared(FILLER, SILENT, 0, 62);
+
+  // One credit back keeps the pool live while the head misses its way to
+  // the hold, and the window has closed at the end of the wait.
+  send(1, HEAD, 4096);
+  wait_cycles(40);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew 64 shared credits with %0d free", HEAD, shared_free()));
+  give_back(FILLER, FILLER, 1, cycle);
+  wait_cycles(HOLD_WAIT);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew 64 shared credits with %0d free", HEAD, shared_free()));
+
+  // grant rate of the streams beside the holder
+  for (int p = 0; p < 8; p++)
+    feed(p, FIRST_STREAM + p, 1, 1, 64, 64, 0);
+  wait_cycles(SETTLE);
+  measure(WINDOW, rate, cpl_rate);
+  $display("    %0.4f grants a cycle over %0d cycles beside func %0d held on credits, %0d shared credits free",
+           rate, WINDOW, HEAD, shared_free());
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew 64 shared credits with %0d free", HEAD, shared_free()));
+  expect_true(rate >= RATE_BOUND,
+              $sformatf("%0.4f grants a cycle beside a head held on shared credits that the pool does not cover, below %0.2f",
+                        rate, RATE_BOUND));
+
+  // the credit that completes the part
+  give_back(FILLER, FILLER, 1, cycle);
+  released = cycle;
+  while (queued(HEAD) > 0 && cycle - released < BOUND)
+    @(posedge clk);
+  expect_true(queued(HEAD) == 0,
+              $sformatf("held func %0d not granted within %0d cycles of the credit that covers its part", HEAD, BOUND));
+  if (queued(HEAD) == 0)
+    $display("    func %0d granted %0d cycles after the credit that covers its part", HEAD, func_granted[HEAD] - released);
+
+  // give everything back
+  stop_feeds();
+  host_hold[FILLER] = 0;
+  host_hold[HEAD] = 0;
+  release_held();
+  wait_idle(3000);
+  host_latency = 10;
+  for (int p = 0; p < 8; p++)
+    cfg_write(0, FIRST_STREAM + p, quota_word(0, 0, 2048));
+  cfg_write(0, SILENT, quota_word(0, 0, 2048));
   cfg_wait();
 endtask
 
