@@ -1706,6 +1706,8 @@ task automatic test_shared();
   holder_on_credits();
   holder_on_tag();
   credit_holder_beside_streams();
+  holder_beside_tag_miss();
+  holder_on_bank();
 endtask
 
 // Shared pool holds
@@ -3268,6 +3270,174 @@ task automatic credit_holder_beside_streams();
   for (int p = 0; p < 8; p++)
     cfg_write(0, FIRST_STREAM + p, quota_word(0, 0, 2048));
   cfg_write(0, SILENT, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Func 132 holds on 64 shared credits with 63 free, drawing its one reserved
+// tag, while funcs 133 and 134 hold the two shared tags. A second read of
+// func 134, covered by its reservation, waits on a shared tag, and one
+// release of its own gives it a replay that misses on the tag while func 132
+// holds. A whole completion of func 130 then gives back 64 shared credits and
+// no tag, and func 132 must be granted within BOUND cycles. Its hold waits
+// on the pool of its own last miss, not on that of the other head.
+task automatic holder_beside_tag_miss();
+  localparam int FILLER = 130;
+  localparam int SILENT = 131;
+  localparam int HEAD = 132;
+  localparam int TAKER = 133;
+  localparam int OTHER = 134;
+  localparam int HOLD_WAIT = 300;
+  localparam int MISS_WAIT = 60;
+  localparam int DRAW_LIMIT = 4000;
+  localparam int BOUND = 100;
+  held_t whole;
+  held_t other_read;
+  longint released;
+
+  $display("  held head on shared credits beside another head's miss on a shared tag");
+  cfg_write(0, FILLER, quota_word(255, 0, 2048));
+  cfg_write(0, SILENT, quota_word(TAGS - 258, 0, 2048));
+  cfg_write(0, HEAD, quota_word(1, 0, 2048));
+  cfg_write(0, TAKER, quota_word(0, 64, 2048));
+  cfg_write(0, OTHER, quota_word(0, 128, 2048));
+  cfg_wait();
+  host_hold[FILLER] = 1;
+  host_hold[TAKER] = 1;
+  host_hold[HEAD] = 1;
+  host_hold[OTHER] = 1;
+
+  // funcs 133 and 134 take the shared tags, func 130 leaves 62 shared credits
+  send(0, TAKER, 4096);
+  send(2, OTHER, 4096);
+  wait_granted(TAKER, 200);
+  wait_granted(OTHER, 200);
+  other_read = take_held(OTHER);
+  draw_shared(0, FILLER, shared_free() - 62, DRAW_LIMIT);
+  whole = take_held(FILLER);
+
+  // the head misses its way to the hold on credits
+  send(1, HEAD, 4096);
+  wait_cycles(40);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew 64 shared credits with %0d free", HEAD, shared_free()));
+  give_back(FILLER, FILLER, 1, cycle);
+  wait_cycles(HOLD_WAIT);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew 64 shared credits with %0d free", HEAD, shared_free()));
+
+  // the other head misses once on the tag
+  send(2, OTHER, 4096);
+  wait_cycles(40);
+  expect_true(queued(OTHER) == 1, $sformatf("func %0d drew a shared tag with none free", OTHER));
+  schedule_cpl(other_read.tag, 64, 0, cycle);
+  wait_cycles(MISS_WAIT);
+  expect_true(queued(OTHER) == 1, $sformatf("func %0d drew a shared tag with none free", OTHER));
+
+  // give back 64 shared credits and a reserved tag
+  schedule_cpl(whole.tag, whole.len, 0, cycle);
+  released = cycle;
+  while (queued(HEAD) > 0 && cycle - released < BOUND)
+    @(posedge clk);
+  expect_true(queued(HEAD) == 0,
+              $sformatf("held func %0d not granted within %0d cycles of a release of 64 shared credits, after func %0d missed on a shared tag",
+                        HEAD, BOUND, OTHER));
+  if (queued(HEAD) == 0)
+    $display("    func %0d granted %0d cycles after the release", HEAD, func_granted[HEAD] - released);
+
+  // give everything back
+  schedule_cpl(other_read.tag, other_read.len - 64, 0, cycle);
+  host_hold[FILLER] = 0;
+  host_hold[TAKER] = 0;
+  host_hold[HEAD] = 0;
+  host_hold[OTHER] = 0;
+  release_held();
+  wait_idle(3000);
+  cfg_write(0, FILLER, quota_word(0, 0, 2048));
+  cfg_write(0, SILENT, quota_word(0, 0, 2048));
+  cfg_write(0, HEAD, quota_word(0, 0, 2048));
+  cfg_write(0, TAKER, quota_word(0, 0, 2048));
+  cfg_write(0, OTHER, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Func 157 reserves one tag, and 128-byte reads of funcs 160 to 167 hold
+// the other 511, so the one free tag is its own. 1-byte completions of reads
+// in that tag's bank write the bank back at every edge for WRITES cycles, so
+// a 64-byte read of func 157 misses on its bank, with a wake at once, and
+// takes the hold. No shared tag comes back and no read of func 157 completes.
+// Once the writes stop the read must be granted within BOUND cycles, because
+// a held head whose record is a wake at once is replayed whatever the pools
+// hold.
+task automatic holder_on_bank();
+  localparam int HEAD = 157;
+  localparam int FIRST_FILLER = 160;
+  localparam int FILLERS = 8;
+  localparam int QUIET = 300;
+  localparam int WRITERS = 3;
+  localparam int WRITES = WRITERS * 127;
+  localparam int BOUND = 100;
+  bit outstanding [TAGS];
+  held_t writer [$];
+  int free_tag;
+  int bank;
+  longint base;
+  longint last_write;
+
+  $display("  held head on its tag bank, with no release");
+  cfg_write(0, HEAD, quota_word(1, 0, 2048));
+  cfg_wait();
+  for (int i = 0; i < FILLERS; i++)
+    host_hold[FIRST_FILLER + i] = 1;
+
+  // the fillers take every tag but the head's
+  for (int i = 0; i < TAGS - 1; i++)
+    send(i % FILLERS, FIRST_FILLER + i % FILLERS, 128);
+  for (int i = 0; i < FILLERS; i++)
+    wait_granted(FIRST_FILLER + i, 2000);
+  foreach (held_q[i])
+    outstanding[held_q[i].tag] = 1;
+  free_tag = -1;
+  foreach (outstanding[t])
+    if (!outstanding[t])
+      free_tag = t;
+  bank = free_tag % 4;
+
+  // pick the writers in the free tag's bank
+  for (int i = 0; i < held_q.size() && writer.size() < WRITERS; i++)
+    if (held_q[i].tag % 4 == bank) begin
+      writer.push_back(held_q[i]);
+      held_q.delete(i);
+      i--;
+    end
+  wait_cycles(QUIET);
+
+  // write the bank back at every edge, and send the head's read
+  base = cycle;
+  for (int k = 0; k < WRITES; k++)
+    schedule_cpl(writer[k / 127].tag, 1, 0, base + k);
+  wait_cycles(2);
+  send(0, HEAD, 64);
+  while (cpl_sched.size() > 0)
+    @(posedge clk);
+  last_write = last_cpl_cycle;
+  expect_true(func_granted[HEAD] <= last_write || queued(HEAD) == 1,
+              $sformatf("func %0d granted while its only tag's bank %0d was written back", HEAD, bank));
+
+  while (queued(HEAD) > 0 && cycle - last_write < BOUND)
+    @(posedge clk);
+  expect_true(queued(HEAD) == 0,
+              $sformatf("held func %0d not granted within %0d cycles of the last write-back of its tag's bank",
+                        HEAD, BOUND));
+  if (queued(HEAD) == 0)
+    $display("    func %0d granted %0d cycles after the last write-back of bank %0d", HEAD,
+             func_granted[HEAD] - last_write, bank);
+
+  // give everything back
+  foreach (writer[i])
+    schedule_cpl(writer[i].tag, model.t_bytes[writer[i].tag], 0, cycle + i);
+  for (int i = 0; i < FILLERS; i++)
+    host_hold[FIRST_FILLER + i] = 0;
+  release_held();
+  wait_idle(5000);
+  cfg_write(0, HEAD, quota_word(0, 0, 2048));
   cfg_wait();
 endtask
 

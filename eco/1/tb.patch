@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index eb0b4ea..de03219 100644
+index f1fb4b5..b3ce022 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,6 +26,13 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
@@ -36,7 +36,7 @@ index eb0b4ea..de03219 100644
                  Then two heads that each fail on a hold of the other (E2), a
                  reservation raised by 8 credits around the release that wakes a
                  64-credit head (E9), see `Review findings`_, and a head recorded on
-@@ -495,6 +506,58 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
+@@ -510,6 +521,59 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
                          and VF 58 only after the pool fills again
  ======= =============== ===================================================================
  
@@ -78,9 +78,10 @@ index eb0b4ea..de03219 100644
 +                                                     beside a hold, the stream beside speculative
 +                                                     replays, the draws at the release edge, the held
 +                                                     heads on shared credits and on a shared tag and
-+                                                     the held head beside full ports set every level
-+                                                     of free shared credits 257 higher, so that each
-+                                                     draw meets the floor where it met an empty pool.
++                                                     the held heads beside full ports and beside a tag
++                                                     miss set every level of free shared credits 257
++                                                     higher, so that each draw meets the floor where it
++                                                     met an empty pool.
 +slow host at the floor                  ``slowhost`` The reads in flight hold at most 1,791 credits, 27
 +                                                     reads of 4 KB or 447 of 256 bytes, so the bounds
 +                                                     fall to 0.900, 0.711, 0.386 and 0.131 for 4 KB
@@ -198,7 +199,7 @@ index 44da573..9871c25 100644
        "workload": test_workload();
        "latency": test_latency();
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index 838ba09..f90e1ec 100644
+index c016d4b..7bf3b6e 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
 @@ -59,9 +59,10 @@ task automatic test_slowhost();
@@ -286,7 +287,7 @@ index 838ba09..f90e1ec 100644
      send(0, 84, 4096);
    wait_granted(84, 4000);
    for (int p = 1; p < 5; p++) begin
-@@ -1710,6 +1725,11 @@ endtask
+@@ -1712,6 +1727,11 @@ endtask
  
  // Shared pool holds
  
@@ -298,7 +299,7 @@ index 838ba09..f90e1ec 100644
  function automatic int shared_free();
    return model.shared_cred_capacity() - model.shared_cred_held;
  endfunction
-@@ -1928,11 +1948,11 @@ task automatic credit_head_on_tags();
+@@ -1930,11 +1950,11 @@ task automatic credit_head_on_tags();
    host_hold[0] = 1;
    host_hold[4] = 1;
  
@@ -312,7 +313,7 @@ index 838ba09..f90e1ec 100644
    wait_cycles(20);
    send(1, 1, 64);
    wait_cycles(40);
-@@ -2046,11 +2066,11 @@ task automatic hold_probes();
+@@ -2048,11 +2068,11 @@ task automatic hold_probes();
    for (int p = 0; p < 8; p++)
      waiter[p] = p == 1 ? HEAD : WAITERS + p;
  
@@ -326,7 +327,7 @@ index 838ba09..f90e1ec 100644
  
    // The head needs 64, and its second read waits behind it. One credit
    // back leaves 63 free and keeps the pool live long enough for the head
-@@ -2114,7 +2134,7 @@ task automatic hold_probes();
+@@ -2116,7 +2136,7 @@ task automatic hold_probes();
    wait_cycles(HOLD_WAIT);
  
    // A split draw beside a head held on tags may leave the pool empty.
@@ -335,7 +336,7 @@ index 838ba09..f90e1ec 100644
    send(2, SPLIT, 4096);
    wait_cycles(GRANT_BOUND);
    expect_true(queued(SPLIT) == 0,
-@@ -2216,7 +2236,7 @@ task automatic hold_take();
+@@ -2218,7 +2238,7 @@ task automatic hold_take();
    send(4, 46, 64);
    send(4, 46, 64);
    wait_granted(46, 200);
@@ -344,7 +345,7 @@ index 838ba09..f90e1ec 100644
    host_hold[40] = 0;
    host_latency = 8;
  
-@@ -2289,7 +2309,7 @@ task automatic hold_next_slot();
+@@ -2291,7 +2311,7 @@ task automatic hold_next_slot();
    host_hold[FILLER] = 1;
    host_hold[HOLDER] = 1;
    host_hold[NEXT] = 1;
@@ -353,7 +354,7 @@ index 838ba09..f90e1ec 100644
  
    // The holder misses its way to the hold while func 42 streams within its
    // reservation. Its reads space the holder's replays unevenly, because at
-@@ -2448,7 +2468,7 @@ task automatic replay_share();
+@@ -2450,7 +2470,7 @@ task automatic replay_share();
    int bound;
  
    $display("  stream beside %0d speculative replays", WAITERS);
@@ -362,7 +363,7 @@ index 838ba09..f90e1ec 100644
    cfg_write(0, STREAM, quota_word(9, 64, 0));
    cfg_wait();
    host_hold[FILLER] = 1;
-@@ -2456,12 +2476,12 @@ task automatic replay_share();
+@@ -2458,12 +2478,12 @@ task automatic replay_share();
    for (int i = 0; i < WAITERS; i++)
      host_hold[FIRST_WAITER + i] = 1;
  
@@ -378,7 +379,7 @@ index 838ba09..f90e1ec 100644
  
    // queue the stream's reads on own credits and the waiters on the pool
    for (int i = 0; i < READS; i++)
-@@ -2540,7 +2560,7 @@ task automatic replay_share();
+@@ -2542,7 +2562,7 @@ task automatic replay_share();
  
    // free exactly the held part by a reservation write, with no release
    left = waiters_left(FIRST_WAITER, WAITERS);
@@ -387,7 +388,7 @@ index 838ba09..f90e1ec 100644
    cfg_wait();
    opened = cycle;
    while (waiters_left(FIRST_WAITER, WAITERS) == left && cycle - opened < WRITE_BOUND)
-@@ -2617,8 +2637,9 @@ task automatic part_at_release();
+@@ -2619,8 +2639,9 @@ task automatic part_at_release();
    for (int i = 0; i < HEADS; i++)
      host_hold[FIRST_HEAD + i] = 1;
  
@@ -399,7 +400,7 @@ index 838ba09..f90e1ec 100644
    for (int i = 0; i < HEADS; i++)
      send(2, FIRST_HEAD + i, 640);
    wait_cycles(40);
-@@ -2636,7 +2657,8 @@ task automatic part_at_release();
+@@ -2638,7 +2659,8 @@ task automatic part_at_release();
      wait_cycles(HOLD_WAIT + repeats);
      left = waiters_left(FIRST_HEAD, HEADS);
      trial_start = cycle;
@@ -409,7 +410,7 @@ index 838ba09..f90e1ec 100644
      expect_true(left > 0, $sformatf("no head waiting before trial %0d", trial));
  
      // return two credits and send the read around their release
-@@ -2683,8 +2705,8 @@ task automatic part_at_release();
+@@ -2685,8 +2707,8 @@ task automatic part_at_release();
          wait_cycles(GRANT_WAIT);
        end
        expect_true(queued(draw) == 0, $sformatf("func %0d not granted on a reservation of its whole read", draw));
@@ -420,7 +421,7 @@ index 838ba09..f90e1ec 100644
        expect_true(waiters_left(FIRST_HEAD, HEADS) == left - 1,
                    $sformatf("%0d heads waiting after a repeated trial %0d, expected %0d",
                              waiters_left(FIRST_HEAD, HEADS), trial, left - 1));
-@@ -3038,11 +3060,11 @@ task automatic own_release_covers();
+@@ -3040,11 +3062,11 @@ task automatic own_release_covers();
  endtask
  
  // A 4 KB read of func 238 waits for 64 shared credits on its one reserved
@@ -437,7 +438,7 @@ index 838ba09..f90e1ec 100644
  task automatic holder_on_credits();
    localparam int FILLER = 120;
    localparam int SILENT = 121;
-@@ -3070,10 +3092,10 @@ task automatic holder_on_credits();
+@@ -3072,10 +3094,10 @@ task automatic holder_on_credits();
    host_hold[TAKER] = 1;
    host_hold[HEAD] = 1;
  
@@ -450,7 +451,7 @@ index 838ba09..f90e1ec 100644
    whole = take_held(FILLER);
  
    // queue the head, then let it miss its way to the hold
-@@ -3144,15 +3166,15 @@ task automatic holder_on_tag();
+@@ -3146,15 +3168,15 @@ task automatic holder_on_tag();
    host_hold[HEAD] = 1;
  
    // Funcs 236 and 239 take the shared tags. Func 120 leaves 63 shared
@@ -469,7 +470,7 @@ index 838ba09..f90e1ec 100644
  
    // send the second read once the tag pool's window has closed
    wait_cycles(QUIET);
-@@ -3195,8 +3217,9 @@ task automatic holder_on_tag();
+@@ -3197,8 +3219,9 @@ task automatic holder_on_tag();
    cfg_wait();
  endtask
  
@@ -481,7 +482,7 @@ index 838ba09..f90e1ec 100644
  // Funcs 160 to 167 then stream 64-byte reads within their reservations on
  // every port. A holder on credits alone is not replayed while the credit
  // pool is below its part, so every admission slot but the scrubber's must
-@@ -3225,7 +3248,7 @@ task automatic credit_holder_beside_streams();
+@@ -3227,7 +3250,7 @@ task automatic credit_holder_beside_streams();
    host_hold[FILLER] = 1;
    host_hold[HEAD] = 1;
    host_latency = 12;
@@ -490,7 +491,46 @@ index 838ba09..f90e1ec 100644
  
    // One credit back keeps the pool live while the head misses its way to
    // the hold, and the window has closed at the end of the wait.
-@@ -3441,3 +3464,196 @@ task automatic test_order();
+@@ -3273,13 +3296,14 @@ task automatic credit_holder_beside_streams();
+   cfg_wait();
+ endtask
+ 
+-// Func 132 holds on 64 shared credits with 63 free, drawing its one reserved
+-// tag, while funcs 133 and 134 hold the two shared tags. A second read of
+-// func 134, covered by its reservation, waits on a shared tag, and one
+-// release of its own gives it a replay that misses on the tag while func 132
+-// holds. A whole completion of func 130 then gives back 64 shared credits and
+-// no tag, and func 132 must be granted within BOUND cycles. Its hold waits
+-// on the pool of its own last miss, not on that of the other head.
++// Func 132 holds on 64 shared credits with 63 free above the floor, drawing
++// its one reserved tag, while funcs 133 and 134 hold the two shared tags. A
++// second read of func 134, covered by its reservation, waits on a shared
++// tag, and one release of its own gives it a replay that misses on the tag
++// while func 132 holds. A whole completion of func 130 then gives back 64
++// shared credits and no tag, and func 132 must be granted within BOUND
++// cycles. Its hold waits on the pool of its own last miss, not on that of
++// the other head.
+ task automatic holder_beside_tag_miss();
+   localparam int FILLER = 130;
+   localparam int SILENT = 131;
+@@ -3306,13 +3330,14 @@ task automatic holder_beside_tag_miss();
+   host_hold[HEAD] = 1;
+   host_hold[OTHER] = 1;
+ 
+-  // funcs 133 and 134 take the shared tags, func 130 leaves 62 shared credits
++  // funcs 133 and 134 take the shared tags, func 130 leaves 62 shared
++  // credits above the floor
+   send(0, TAKER, 4096);
+   send(2, OTHER, 4096);
+   wait_granted(TAKER, 200);
+   wait_granted(OTHER, 200);
+   other_read = take_held(OTHER);
+-  draw_shared(0, FILLER, shared_free() - 62, DRAW_LIMIT);
++  draw_shared(0, FILLER, shared_free() - 62 - floor_credits(), DRAW_LIMIT);
+   whole = take_held(FILLER);
+ 
+   // the head misses its way to the hold on credits
+@@ -3611,3 +3636,196 @@ task automatic test_order();
    stop_feeds();
    rsp_random = 0;
  endtask

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index de03219..4f306b4 100644
+index b3ce022..c0d9119 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -27,11 +27,11 @@ watchdog ends every run. The bench runs in two-state and in four-state
@@ -29,7 +29,7 @@ index de03219..4f306b4 100644
                  issuing every cycle while its own read returns in 16 completions, the
                  protocol models' counterexamples, rate-limited functions with mixed
                  lengths on all ports, and random traffic with split completions and
-@@ -556,6 +557,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
+@@ -572,6 +573,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
                                                       ``FIGURE slowhost_<phase>_shared_free_min``, the
                                                       fewest shared credits that a draw left free in its
                                                       window.
@@ -165,10 +165,10 @@ index 9871c25..69d3fe7 100644
            large_grants++;
  
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index f90e1ec..48893d3 100644
+index 7bf3b6e..37f8583 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
-@@ -3329,6 +3329,7 @@ task automatic test_order();
+@@ -3501,6 +3501,7 @@ task automatic test_order();
  
    start_run();
    first_grant();
@@ -176,7 +176,7 @@ index f90e1ec..48893d3 100644
    host_latency = 10;
  
    // back-to-back requests after idle take the refill once
-@@ -3657,3 +3658,84 @@ task automatic shared_floor();
+@@ -3829,3 +3830,84 @@ task automatic shared_floor();
    cfg_write(0, SPLIT, quota_word(0, 0, 2048));
    cfg_wait();
  endtask
