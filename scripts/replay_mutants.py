@@ -138,8 +138,8 @@ MUTANTS = [
     {
         "name": "hold_take_beside_outcome",
         "file": "rtl/rtp_defer.sv",
-        "find": "wait_miss_full[hold_ptr] && !hold_wait;",
-        "replace": "wait_miss_full[hold_ptr];",
+        "find": "&& wait_miss_full[hold_ptr] && !hold_wait\n",
+        "replace": "&& wait_miss_full[hold_ptr]\n",
     },
 
     # token_strict and token_amount
@@ -197,8 +197,8 @@ MUTANTS = [
     {
         "name": "held_head_not_first",
         "file": "rtl/rtp_defer.sv",
-        "find": "token_spec = spec_free && token_ready[TOKEN_SHARED] && token_covered;",
-        "replace": "token_spec = spec_free && token_ready[TOKEN_SHARED] && token_covered && !scan_live;",
+        "find": "token_spec = spec_free && token_ready[TOKEN_SHARED]\n",
+        "replace": "token_spec = spec_free && token_ready[TOKEN_SHARED] && !scan_live\n",
     },
 
     # replays of a shared-pool wait only while its pool is live
@@ -259,20 +259,20 @@ MUTANTS = [
     {
         "name": "scan_covered_inverted",
         "file": "rtl/rtp_defer.sv",
-        "find": "scan_spec = spec_free && !token_spec && scan_covered;",
-        "replace": "scan_spec = spec_free && !token_spec && !scan_covered;",
+        "find": "scan_spec = spec_free && !token_spec && (scan_covered || wait_released[scan_slot]);",
+        "replace": "scan_spec = spec_free && !token_spec && (!scan_covered || wait_released[scan_slot]);",
     },
     {
         "name": "scan_stalls_when_uncovered",
         "file": "rtl/rtp_defer.sv",
-        "find": "scan_consume = scan_spec || !scan_covered;",
+        "find": "scan_consume = scan_spec || !(scan_covered || wait_released[scan_slot]);",
         "replace": "scan_consume = scan_spec;",
     },
     {
         "name": "held_head_without_live_test",
         "file": "rtl/rtp_defer.sv",
-        "find": "token_spec = spec_free && token_ready[TOKEN_SHARED] && token_covered;",
-        "replace": "token_spec = spec_free && token_ready[TOKEN_SHARED];",
+        "find": "&& (token_covered || (token_kind == WAKE_NOW)",
+        "replace": "&& (1'b1 || (token_kind == WAKE_NOW)",
     },
     {
         "name": "token_covered_strict_compare",
@@ -283,8 +283,77 @@ MUTANTS = [
     {
         "name": "token_covered_no_tag_live",
         "file": "rtl/rtp_defer.sv",
-        "find": "(13'(sc_free) >= token_amount[TOKEN_SHARED])) && tag_live;",
-        "replace": "(13'(sc_free) >= token_amount[TOKEN_SHARED]));",
+        "find": " && (!token_pools[POOL_TAG] || tag_live);",
+        "replace": ";",
+    },
+    {
+        "name": "token_covered_no_credit_live",
+        "file": "rtl/rtp_defer.sv",
+        "find": "(!token_pools[POOL_CREDIT] || token_credit_live)",
+        "replace": "(1'b1 || token_credit_live)",
+    },
+    {
+        "name": "token_covered_either_pool",
+        "file": "rtl/rtp_defer.sv",
+        "find": "token_credit_live) && (!token_pools[POOL_TAG]",
+        "replace": "token_credit_live) || (!token_pools[POOL_TAG]",
+    },
+    {
+        "name": "held_head_no_wake_now",
+        "file": "rtl/rtp_defer.sv",
+        "find": "&& (token_covered || (token_kind == WAKE_NOW)",
+        "replace": "&& (token_covered",
+    },
+    {
+        "name": "held_head_no_own_release",
+        "file": "rtl/rtp_defer.sv",
+        "find": "\n                     || wait_released[token_slot[TOKEN_SHARED]]);",
+        "replace": ");",
+    },
+
+    # pools that the held head waits on
+    {
+        "name": "pools_kept_at_miss",
+        "file": "rtl/rtp_defer.sv",
+        "find": "    end else if (token_active[TOKEN_SHARED] && spec_soft && (oc_slot == token_slot[TOKEN_SHARED])) begin\n"
+                "      token_pools <= pools_of(oc_wake);\n",
+        "replace": "",
+    },
+    {
+        "name": "pools_both_at_take",
+        "file": "rtl/rtp_defer.sv",
+        "find": "token_pools <= pools_of(wait_kind[hold_ptr]);",
+        "replace": "token_pools <= POOLS_BOTH;",
+    },
+    {
+        "name": "pools_of_other_misses",
+        "file": "rtl/rtp_defer.sv",
+        "find": "token_active[TOKEN_SHARED] && spec_soft && (oc_slot == token_slot[TOKEN_SHARED])",
+        "replace": "token_active[TOKEN_SHARED] && spec_soft",
+    },
+    {
+        "name": "pools_credit_as_tag",
+        "file": "rtl/rtp_defer.sv",
+        "find": "WAKE_CREDIT: pools_of = 2'b01;",
+        "replace": "WAKE_CREDIT: pools_of = 2'b10;",
+    },
+    {
+        "name": "pools_tag_as_both",
+        "file": "rtl/rtp_defer.sv",
+        "find": "WAKE_TAG: pools_of = 2'b10;",
+        "replace": "WAKE_TAG: pools_of = POOLS_BOTH;",
+    },
+    {
+        "name": "pools_bank_miss_as_credit",
+        "file": "rtl/rtp_defer.sv",
+        "find": "default: pools_of = POOLS_BOTH;",
+        "replace": "default: pools_of = 2'b01;",
+    },
+    {
+        "name": "pools_bank_miss_as_tag",
+        "file": "rtl/rtp_defer.sv",
+        "find": "default: pools_of = POOLS_BOTH;",
+        "replace": "default: pools_of = 2'b10;",
     },
 
     # configuration wake of a record on its way

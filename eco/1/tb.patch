@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index f1fb4b5..b3ce022 100644
+index 358c117..1044a4b 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,6 +26,13 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index b3ce022..c0d9119 100644
+index 1044a4b..ea33cc6 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -27,11 +27,11 @@ watchdog ends every run. The bench runs in two-state and in four-state

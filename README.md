@@ -134,13 +134,13 @@ Known weaknesses, none of them failed by sign-off:
   trials (`replay-1`): one decision a cycle, in arrival order, can't fit the
   lengths to the credits free. The `slowhost` run's mix is bound by one
   grant a cycle and is met.
-- Four of the 59 mutants of the replay and hold logic survive the
+- Four of the 70 mutants of the replay and hold logic survive the
   testbench, and a fifth is caught only because it exceeds the repeat
-  limit of the draws at the release edge (`mutants-7`); `make
-  replay-mutants` fails while they survive. They change the number of
-  misses that starve a head, the clearing of that count, the step at which
-  a hold turns strict, or take a hold in the cycle of the head's outcome,
-  none of which the ports show. Sign-off's
+  limit of the draws at the release edge; `make replay-mutants` fails
+  while they survive. Two change the number of misses that starve a head
+  or the step at which a hold turns strict, which the ports don't show.
+  Two let a held head that missed on its tag bank wait on one shared pool
+  rather than both, which can only add a replay (see `tb/README.rst`). Sign-off's
   draw catches 18 of 20 control mutants on the base and 17 of 20 on the
   change revisions of fd2648f (`signoff-5` to `signoff-7`). Mutant 97,
   which ties the speculative slot's free term to 0, survived on the
