@@ -57,6 +57,8 @@ signoff-8     2b5a6de    whole sign-off,    +33.0     0       +11.3  0         0
                          not finished
 held-pool-1   406c534    GDS, base (flow)   +19.3     0       +10.6  0         0     63,872 cells at synthesis
 eco-8         406c534    change orders      +14.1     0       +10.6  0         0     292 and 145 cells added, moved
+held-pool-2   54ff5e3    GDS and changes,   +1.4      0       +10.8  0         0     change 1 343 cells, not taken
+                         trial (flow)
 ============= ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -174,3 +176,6 @@ Records:
   again.
 - `eco-8 <eco-8.rst>`_: both change orders on the base of held-pool-1;
   change 1 within the disturbance limit at 292 cells.
+- `held-pool-2 <held-pool-2.rst>`_: a held head left waiting after a miss
+  on its tag bank; the failing case and a fix that passes the bench but
+  moves change 1 to 343 cells, kept as a patch and not taken.
