@@ -59,6 +59,7 @@ held-pool-1   406c534    GDS, base (flow)   +19.3     0       +10.6  0         0
 eco-8         406c534    change orders      +14.1     0       +10.6  0         0     292 and 145 cells added, moved
 held-pool-2   54ff5e3    GDS and changes,   +1.4      0       +10.8  0         0     change 1 343 cells, not taken
                          trial (flow)
+signoff-10    406c534    whole sign-off     +33.0     0       +10.5  0         0     63,860 cells, die 29,919 um2
 ============= ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -176,6 +177,8 @@ Records:
   again.
 - `eco-8 <eco-8.rst>`_: both change orders on the base of held-pool-1;
   change 1 within the disturbance limit at 292 cells.
+- `signoff-10 <signoff-10.rst>`_: whole run of the base of held-pool-1
+  with ``--record``: SIGNOFF PASS, and the base's record renewed.
 - `held-pool-2 <held-pool-2.rst>`_: a held head left waiting after a miss
   on its tag bank; the failing case and a fix that passes the bench but
   moves change 1 to 343 cells, kept as a patch and not taken.

@@ -16,19 +16,19 @@ rtp_top,bench_slowhost_4k_64_rate,0.4571
 rtp_top,bench_slowhost_mix_64_bound,7.529
 rtp_top,bench_slowhost_mix_64_credit_rate,7.504
 rtp_top,bench_slowhost_mix_64_large_wait,142
-rtp_top,cell_area_um2,13124.1
+rtp_top,cell_area_um2,13227.3
 rtp_top,core_area_um2,28353
 rtp_top,die_area_um2,29919.5
 rtp_top,excepted_endpoints,92
 rtp_top,exceptions,12
-rtp_top,hold_slack_ns,0.011333
+rtp_top,hold_slack_ns,0.010521
 rtp_top,max_delays_ns,1
 rtp_top,period_ns,1
-rtp_top,power_mw,114.853
-rtp_top,setup_slack_ns,0.03296
-rtp_top,synth_cells,62987
-rtp_top,timed_endpoints,77904
-rtp_top,wire_length_um,627708
+rtp_top,power_mw,115.094
+rtp_top,setup_slack_ns,0.032999
+rtp_top,synth_cells,63860
+rtp_top,timed_endpoints,77912
+rtp_top,wire_length_um,631017
 rtp_top_eco1,bench_completion_rate,0.9988
 rtp_top_eco1,bench_grant_latency_cycles,7
 rtp_top_eco1,bench_grant_rate,0.9988
