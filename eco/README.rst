@@ -84,36 +84,33 @@ Neither change adds a flip-flop, so no clock leaf or scan chain changes.
 The first trials are recorded in ``runs/eco-1.rst``, and the edits on the
 base after design review E15 in ``runs/eco-4.rst``.
 The forms of change 1 tried on the base of the released-bit fix are in
-``runs/eco-7.rst``.
+``runs/eco-7.rst``, and both changes on the base of the held-pool fix in
+``runs/eco-8.rst``.
 
 Reserve
 -------
 
 The plan keeps 60 ps of setup slack on the two loops that the changes
-extend, and the flow holds them to it. On the routed base after design
-review E15 (run ``eco-4``, sign-off's parasitics at SS) the shared-credit
-loop into ``u_admit.sc_free`` has +108.3 ps and the arbiter's deficit loop
-into ``u_arbiter.deficit`` +109.1 ps. The rest of the block has +24.4 ps
-at its worst setup endpoint. Change 1 also reaches other endpoints through
-the grant decision (``grant4``, ``tokens4``, the wake registers and the
-bucket pool), which hold no reserve of their own.
+extend, and the flow holds them to it. On the routed base of 406c534 (run
+``signoff-10``, sign-off's parasitics at SS) the shared-credit loop into
+``u_admit.sc_free`` has +102.5 ps and the arbiter's deficit loop into
+``u_arbiter.deficit`` +87.6 ps. The rest of the block has +33.0 ps at its
+worst setup endpoint. Change 1 also reaches other endpoints through the
+grant decision (``grant4``, ``tokens4``, the wake registers and the bucket
+pool), which hold no reserve of their own.
 
-After the changes (run ``eco-4``, sign-off's parasitics at SS of each
-revision), the shared-credit loop has +74.8 ps, so change 1 took 33.5 ps
-of its reserve. That loop's worst path, from ``u_cpl.p3_ok`` through the
-pool's update adder into ``sc_free[11]``, passes no new cell: it slowed
-because setup repair gave five of the adder's full adders a slower
-threshold voltage. The arbiter's loop keeps +109.1 ps after change 2,
-because the rounded length joins the charge well before the loop's worst
-paths. Setup at SS is +22.3 ps on both revisions. Hold at FF is +12.3 ps
-after change 1 and +3.8 ps after change 2, on scan shift paths that leave
-port 3's length registers, whose nets change 2 rerouted.
+After the changes (run ``eco-8``, the parasitics of each revision's
+partial sign-off run at SS), the shared-credit loop has +69.5 ps, so
+change 1 took 33.0 ps of its reserve. The arbiter's loop keeps +92.4 ps
+after change 2, because the rounded length joins the charge well before
+the loop's worst paths. Why it gained 4.8 ps was not looked into. Setup at SS is +28.0 ps and hold at FF +10.5 ps on both
+revisions.
 
 ============================== =========== =========== ===========
 Loop, worst setup at SS        Base        Change 1    Change 2
 ============================== =========== =========== ===========
-shared credits (``sc_free``)   +108.3 ps   +74.8 ps    +74.8 ps
-arbiter (``deficit``)          +109.1 ps   +109.1 ps   +109.1 ps
+shared credits (``sc_free``)   +102.5 ps   +69.5 ps    +69.6 ps
+arbiter (``deficit``)          +87.6 ps    +87.6 ps    +92.4 ps
 ============================== =========== =========== ===========
 
 Shared-pool hold trials

@@ -159,7 +159,8 @@ Known weaknesses, none of them failed by sign-off:
   that draws a reserved tag then waits for a shared tag to come back, with
   its part free and its bank open (`held-pool-2`). A fix passes the bench,
   but the base synthesized from it moves change 1 to 343 cells, so it is
-  kept as `runs/held-pool-2.patch` and not taken.
+  kept as `runs/held-pool-2.patch`, which applies at commit 54ff5e3, and
+  not taken.
 - The reference model keeps a function's refill slack at its current rate
   and cuts tokens above a lowered burst only at the next grant, so a write
   that lowers the rate or burst of a streaming function can make it report
