@@ -60,6 +60,8 @@ eco-8         406c534    change orders      +14.1     0       +10.6  0         0
 held-pool-2   54ff5e3    GDS and changes,   +1.4      0       +10.8  0         0     change 1 343 cells, not taken
                          trial (flow)
 signoff-10    406c534    whole sign-off     +33.0     0       +10.5  0         0     63,860 cells, die 29,919 um2
+eco-9         4b5af33    GDS and changes,   -19.2     -336    +12.8  2         0     change 1 195 cells, not taken
+                         trial (flow)
 ============= ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -182,3 +184,6 @@ Records:
 - `held-pool-2 <held-pool-2.rst>`_: a held head left waiting after a miss
   on its tag bank; the failing case and a fix that passes the bench but
   moves change 1 to 343 cells, kept as a patch and not taken.
+- `eco-9 <eco-9.rst>`_: change 1 on a base whose credit-decision operands
+  are kept as nets: 195 cells, but setup missed by 19.2 ps and the base's
+  global route 2 tracks over; not taken.
