@@ -73,12 +73,35 @@ Findings
   from +88.1 ps to -2.5 ps on this base (the change stage's own loop
   report), where it gained 5 ps on the base of 406c534. On placement wires
   the paths through its new cells had +87.7 ps, so its repair did nothing.
-  Where the routed loop loses the time was not looked into.
+  On the routed wires the worst runs from
+  ``g_ingress[0].u_ingress.head_data[16]`` (an SDFHx1 driving 12.7 fF at a
+  slew of 201 ps) through ``eco2_cell_0``, ``_1``, ``_2`` and ``_11``, with
+  slews up to 149 ps, into ``u_arbiter.deficit[0][16]``.
 - Against the base of 406c534 this base has 930 fewer cells at synthesis
   and 6.8 ps less on the shared-credit loop. The base of ``held-pool-2``
   without the kept nets had 63,548 cells; its loops were not measured, so
   what the kept nets alone cost is not known. The cause of the 2 tracks of
   overflow was not looked into.
+
+Two changes to the repair
+-------------------------
+
+Each was tried once on change 1 of this trial, in the scratch copy's
+``flow/eco.tcl``, and neither is kept:
+
+- The three setup repairs limited to the cells of failing paths, because
+  the repair otherwise sizes cells of paths that met as well, which fits
+  the slower cells found on the loop. With the cell moves left out, the
+  repair then changed no cell, and setup was -218.3 ps.
+- A setup margin of 30 ps in place of 5 (the last repair at the margin
+  plus 15 ps, which is 20 ps at the margin of 5), for the 27 ps lost to
+  routing. The repair reached +14.9 ps on placement wires, added 4 buffers
+  and resized 230 cells, and the legalizer then moved 657 cells; routed
+  setup was -21.2 ps, and the shared-credit loop +16.7 ps.
+
+The copied decision's path from the scanner into ``spec_busy`` needs a
+faster form, and the change stage needs a repair on routed wires, before
+this base can carry change 1.
 
 Not done
 --------
