@@ -113,7 +113,10 @@ Open:
 - The wait of a held head after a miss on its tag bank (`held-pool-2`)
   stays open until change 1 has a form whose size does not follow the
   synthesis of the start. Change 1 took 292 cells on the base of 406c534,
-  343 on the base with that fix, and 371 on the base of 2b5a6de.
+  343 on the base with that fix, and 371 on the base of 2b5a6de. With the
+  credit decision's operands and results kept as nets it took 195 on the
+  base with the fix, but missed setup by 19.2 ps, and that base's global
+  route was 2 tracks over (`eco-9`, kept as `runs/eco-9-keep.patch`).
 - Each change revision needs a whole run with `--record` (change 2 also
   gets its `synth_cells` row), and every revision `make signoff
   SIGNOFF_FLAGS=--release` in a clean clone. The base's whole run took
