@@ -62,6 +62,8 @@ held-pool-2   54ff5e3    GDS and changes,   +1.4      0       +10.8  0         0
 signoff-10    406c534    whole sign-off     +33.0     0       +10.5  0         0     63,860 cells, die 29,919 um2
 eco-9         4b5af33    GDS and changes,   -19.2     -336    +12.8  2         0     change 1 195 cells, not taken
                          trial (flow)
+signoff-11    406c534    whole sign-off,    +28.0     0       +10.5  0         0     change 1, 292 cells added, moved
+                         change 1
 ============= ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -187,3 +189,6 @@ Records:
 - `eco-9 <eco-9.rst>`_: change 1 on a base whose credit-decision operands
   are kept as nets: 195 cells, but setup missed by 19.2 ps and the base's
   global route 2 tracks over; not taken.
+- `signoff-11 <signoff-11.rst>`_: whole run of change 1 on the base of
+  held-pool-1 with ``--record``: SIGNOFF PASS, and change 1's record
+  renewed.

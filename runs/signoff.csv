@@ -52,20 +52,20 @@ rtp_top_eco1,bench_slowhost_mix_64_bound,7.529
 rtp_top_eco1,bench_slowhost_mix_64_credit_rate,7.504
 rtp_top_eco1,bench_slowhost_mix_64_large_wait,142
 rtp_top_eco1,bench_slowhost_mix_64_shared_free_min,1408
-rtp_top_eco1,cell_area_um2,13062.8
+rtp_top_eco1,cell_area_um2,13241.3
 rtp_top_eco1,core_area_um2,28353
 rtp_top_eco1,die_area_um2,29919.5
-rtp_top_eco1,eco_cells,262
+rtp_top_eco1,eco_cells,292
 rtp_top_eco1,excepted_endpoints,92
 rtp_top_eco1,exceptions,12
-rtp_top_eco1,hold_slack_ns,0.011573
+rtp_top_eco1,hold_slack_ns,0.010521
 rtp_top_eco1,max_delays_ns,1
 rtp_top_eco1,period_ns,1
-rtp_top_eco1,power_mw,115.292
-rtp_top_eco1,setup_slack_ns,0.022403
-rtp_top_eco1,synth_cells,63901
-rtp_top_eco1,timed_endpoints,77340
-rtp_top_eco1,wire_length_um,641570
+rtp_top_eco1,power_mw,115.099
+rtp_top_eco1,setup_slack_ns,0.028002
+rtp_top_eco1,synth_cells,62981
+rtp_top_eco1,timed_endpoints,77912
+rtp_top_eco1,wire_length_um,632895
 rtp_top_eco2,bench_completion_rate,0.9988
 rtp_top_eco2,bench_grant_latency_cycles,7
 rtp_top_eco2,bench_grant_rate,0.9988
