@@ -229,7 +229,10 @@ signoff-base signoff-eco1 signoff-eco2: signoff-%:
 # Each part is a make of its own. Make runs a line that names $(MAKE) even
 # under -n, and a dry run must not start the sign-off command. The change
 # scripts' bad cases run without the level's overrides, which would send
-# change 1's rebuild to change 2's RTL.
+# change 1's rebuild to change 2's RTL. Make passes a variable set on its
+# command line both in MAKEFLAGS and in the environment of every recipe, so
+# both are cleared.
+LEVEL_OVERRIDES := LEVEL BUILD SIGNOFF_CONFIG RTL_DIR HAZARD_DESIGN CHECK_FLOORPLAN CLOCK_BAD_DEF SCAN_STAGE PLACED_STAGE
 signoff-checks: layout-picture $(if $(filter $(LEVEL),$(HANDOFF_LEVELS)),handoff-views)
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
@@ -238,7 +241,7 @@ signoff-checks: layout-picture $(if $(filter $(LEVEL),$(HANDOFF_LEVELS)),handoff
 	$(MAKE) check-final || status=1; \
 	$(MAKE) -k project-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) -k project-checks-fails clock-report-fails closure-paths-fails check-floorplan-fails || status=1; \
-	$(if $(filter eco2,$(LEVEL)),MAKEFLAGS= $(MAKE) -f flow/eco.mk eco-fails BUILD=$(BUILD_ROOT)/$(TOP) LEVEL=base || status=1;) \
+	$(if $(filter eco2,$(LEVEL)),env $(addprefix -u ,$(LEVEL_OVERRIDES)) MAKEFLAGS= $(MAKE) -f flow/eco.mk eco-fails BUILD=$(BUILD_ROOT)/$(TOP) LEVEL=base || status=1;) \
 	exit $$status
 
 # The folder is named here so that the clock report and the closure figures
