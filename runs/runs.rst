@@ -64,6 +64,8 @@ eco-9         4b5af33    GDS and changes,   -19.2     -336    +12.8  2         0
                          trial (flow)
 signoff-11    406c534    whole sign-off,    +28.0     0       +10.5  0         0     change 1, 292 cells added, moved
                          change 1
+signoff-12    406c534    whole sign-off,    +28.0     0       +10.5  0         0     change 2, 145 cells added
+                         change 2
 ============= ========== ================== ========= ======= ====== ========= ===== =============================
 
 Records:
@@ -192,3 +194,7 @@ Records:
 - `signoff-11 <signoff-11.rst>`_: whole run of change 1 on the base of
   held-pool-1 with ``--record``: SIGNOFF PASS, and change 1's record
   renewed.
+- `signoff-12 <signoff-12.rst>`_: whole run of change 2 on the base of
+  held-pool-1 with ``--record``: SIGNOFF PASS, change 2's record renewed
+  with its synthesis count, and the change scripts' bad cases stopped by
+  the level's RTL folder.

@@ -89,16 +89,17 @@ rtp_top_eco2,bench_slowhost_mix_64_bound,7.529
 rtp_top_eco2,bench_slowhost_mix_64_credit_rate,7.504
 rtp_top_eco2,bench_slowhost_mix_64_large_wait,142
 rtp_top_eco2,bench_slowhost_mix_64_shared_free_min,1408
-rtp_top_eco2,cell_area_um2,13080.8
+rtp_top_eco2,cell_area_um2,13259.4
 rtp_top_eco2,core_area_um2,28353
 rtp_top_eco2,die_area_um2,29919.5
-rtp_top_eco2,eco_cells,144
+rtp_top_eco2,eco_cells,145
 rtp_top_eco2,excepted_endpoints,92
 rtp_top_eco2,exceptions,12
-rtp_top_eco2,hold_slack_ns,0.011573
+rtp_top_eco2,hold_slack_ns,0.010521
 rtp_top_eco2,max_delays_ns,1
 rtp_top_eco2,period_ns,1
-rtp_top_eco2,power_mw,115.293
-rtp_top_eco2,setup_slack_ns,0.022401
-rtp_top_eco2,timed_endpoints,77340
-rtp_top_eco2,wire_length_um,641761
+rtp_top_eco2,power_mw,115.1
+rtp_top_eco2,setup_slack_ns,0.028008
+rtp_top_eco2,synth_cells,63217
+rtp_top_eco2,timed_endpoints,77912
+rtp_top_eco2,wire_length_um,633252
