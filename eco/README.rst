@@ -99,12 +99,12 @@ worst setup endpoint. Change 1 also reaches other endpoints through the
 grant decision (``grant4``, ``tokens4``, the wake registers and the bucket
 pool), which hold no reserve of their own.
 
-After the changes (run ``eco-8``, the parasitics of each revision's
-partial sign-off run at SS), the shared-credit loop has +69.5 ps, so
-change 1 took 33.0 ps of its reserve. The arbiter's loop keeps +92.4 ps
-after change 2, because the rounded length joins the charge well before
-the loop's worst paths. Why it gained 4.8 ps was not looked into. Setup at SS is +28.0 ps and hold at FF +10.5 ps on both
-revisions.
+After the changes (runs ``signoff-11`` and ``signoff-12``, the parasitics
+of each revision's whole sign-off run at SS), the shared-credit loop has
++69.5 ps, so change 1 took 33.0 ps of its reserve. The arbiter's loop
+keeps +92.4 ps after change 2, because the rounded length joins the charge
+well before the loop's worst paths. Why it gained 4.8 ps was not looked
+into. Setup at SS is +28.0 ps and hold at FF +10.5 ps on both revisions.
 
 ============================== =========== =========== ===========
 Loop, worst setup at SS        Base        Change 1    Change 2

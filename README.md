@@ -37,17 +37,19 @@ whole sign-off run with `--record` (`signoff-10`, SIGNOFF PASS, 28
 checks), which renewed its record. Both change orders laid on it by
 script are proved equal to their RTL and fit the disturbance limit of 300:
 change 1 takes 292 cells (283 added, 9 moved) and change 2 145 (`eco-8`).
-Each change revision passed every check but the port audit in a partial
-run (`eco-8`), and neither has had a whole run. Release 1.0 will be marked
-once every revision has passed a whole run with `--record` and a release
-run.
+Change 1 and change 2 each passed a whole run with `--record`
+(`signoff-11` and `signoff-12`, SIGNOFF PASS, 29 checks each), which
+renewed their records. Release 1.0 will be marked once every revision has
+passed a release run (`make signoff SIGNOFF_FLAGS=--release` in a clean
+clone). A release run allows no open item, so it cannot pass while the
+floorplan's utilization stands in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run that made it. The base's figures come from its
 whole run `signoff-10` (design files of 406c534), the change revisions'
-from their partial runs of `eco-8` on the same design files, which left out
-the audit of the port constraints. Every run that decided something has a
+from their whole runs `signoff-11` and `signoff-12` on the same design
+files. Every run that decided something has a
 record in [runs/](runs/runs.rst). Timing and power figures rest on the
 SRAM's typical-only timing view and are estimates where a path touches an
 SRAM.
@@ -56,7 +58,7 @@ SRAM.
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +33.0 ps, passing in both modes at SS, TT and FF | +28.0 ps for change 1 and for change 2 |
 | Hold at SS, TT and FF, 8 ps | slack >= 0 | +32.6, +21.6 and +10.5 ps | +32.6, +21.6 and +10.5 ps for each change |
-| Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings, sdc, constrained and exceptions pass | crossings pass; the port audit (sdc, constrained, exceptions, clocks) not run |
+| Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings, sdc, constrained and exceptions pass | the same for each change |
 | Grant rate, sustained workload | >= 0.998 | 0.9988 | 0.9988 |
 | Completion rate, sustained workload | >= 0.998 | 0.9988 | 0.9988 |
 | Latency without contention | <= 8 cycles | 7 cycles | 7 cycles |
@@ -68,10 +70,10 @@ SRAM.
 | Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7; routing, DRC and LVS pass | routing, DRC and LVS pass |
 | Static IR drop, SRAMs at 2 mW | <= 3% per rail | 1.33% VDD, 1.39% VSS | 1.39% at most |
 | Slew, capacitance, fanout | Liberty's and the SDC's | all within | all within |
-| Change orders' reserve | 60 ps on the two loops | +102.5 ps on the shared-credit loop, +87.6 ps on the deficit loop (`make closure-paths` on the parasitics of `signoff-10`) | change 1 leaves +69.5 ps on the shared-credit loop, change 2 +92.4 ps on the deficit loop, with the parasitics of their partial runs (`make closure-paths`, `eco-8`) |
+| Change orders' reserve | 60 ps on the two loops | +102.5 ps on the shared-credit loop, +87.6 ps on the deficit loop (`make closure-paths` on the parasitics of `signoff-10`) | change 1 leaves +69.5 ps on the shared-credit loop, change 2 +92.4 ps on the deficit loop, with the parasitics of their whole runs (`make closure-paths`, `signoff-11`, `signoff-12`) |
 | Power, sustained workload at TT | reported | 115.1 mW, 90.2 mW of it the SRAMs (estimate) | 115.1 mW |
 | Testbench | every run passes | 16 of 16 bench items, on RTL and netlists | 16 of 16 |
-| Mutants | 85% of 30, 70% of 20 control | 100% and 85% (30 of 30, 17 of 20 control; survivors 92, 93 and 104) | 100% and 85% (30 of 30, 17 of 20 control; survivors 92, 93 and 104) |
+| Mutants | 85% of 30, 70% of 20 control | 100% and 85% (30 of 30, 17 of 20 control; survivors 92, 93 and 104) | 100% and 90% (30 of 30, 18 of 20 control; survivors 93 and 104) |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | 99.5% of lines, 99.1% of branches |
 
 ## Status
@@ -116,15 +118,15 @@ Open:
   343 on the base with that fix, and 371 on the base of 2b5a6de. With the
   credit decision's operands and results kept as nets it took 195 on the
   base with the fix, but missed setup by 19.2 ps, and that base's global
-  route was 2 tracks over (`eco-9`, kept as `runs/eco-9-keep.patch`).
-- Each change revision needs a whole run with `--record` (change 2 also
-  gets its `synth_cells` row), and every revision `make signoff
-  SIGNOFF_FLAGS=--release` in a clean clone. The base's whole run took
-  2 hours 52 minutes (`signoff-10`) with the audit's two timing sessions
-  held by hand to a core each at a raised priority (`taskset`, `renice`),
-  and 4 hours 25 minutes beside
-  other runs without that (`signoff-9`). Nearly all of it is the port
-  audit.
+  route was 2 tracks over (`eco-9`). That trial is kept as
+  `runs/eco-9-keep.patch`, which applies at commit 4b5af33 after
+  `runs/held-pool-2.patch`, and is used by no build.
+- No revision has had a release run. A whole run takes about three hours,
+  nearly all of it the port audit: 2 hours 52 minutes for the base
+  (`signoff-10`), 2 hours 53 minutes and 3 hours 4 minutes for the change
+  revisions side by side (`signoff-11`, `signoff-12`), each with the
+  audit's two timing sessions held by hand to a core each at a raised
+  priority (`taskset`, `renice`).
 - The floorplan's utilization, 48.10% of the locked core against the
   statement of work's starting utilization of 46%, stands in
   `signoff/pending`. The replay and hold rules add about 474 um2 of cells
@@ -148,11 +150,12 @@ Known weaknesses, none of them failed by sign-off:
   or the step at which a hold turns strict, which the ports don't show.
   Two let a held head that missed on its tag bank wait on one shared pool
   rather than both, which can only add a replay (see `tb/README.rst`).
-  Sign-off's draw catches 17 of 20 control mutants on every revision of
-  406c534 (`signoff-10`, `eco-8`). Its mutant 92 ties the hold's credit
-  term of `token_covered` to 1. The shared run has since gained a case
-  that catches it (0.874 grants a cycle beside a head held on credits,
-  against 0.9985), which those runs did not hold. Mutant 93 only changes
+  Sign-off's draw caught 17 of 20 control mutants on the base
+  (`signoff-10`), leaving mutant 92, which ties the hold's credit term of
+  `token_covered` to 1. The shared run has since gained a case that
+  catches it (0.874 grants a cycle beside a head held on credits, against
+  0.9985), and the change revisions' whole runs catch 18 of 20
+  (`signoff-11`, `signoff-12`). Mutant 93 only changes
   where the round robin resumes after an idle cycle, which can change the
   order of two heads that become ready in the same cycle. The
   specification does not fix that order, so no test was written for it.
@@ -233,7 +236,9 @@ nearly all of it the audit of the port constraints, which traces each port
 on its own in two single-threaded timing sessions. It needs up to 33 GB in
 its first minutes, while every mode and corner is timed at once, and about
 15 GB after that, so two whole runs can't share a 48 GB machine
-(`record-2`). `SIGNOFF_FLAGS` is passed to the run of every level.
+(`record-2`), unless the second one runs with `-j 4`: the change revisions'
+runs shared it so at up to 36 GB (`signoff-11`, `signoff-12`).
+`SIGNOFF_FLAGS` is passed to the run of every level.
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`; a
 release run (`SIGNOFF_FLAGS=--release`) compares its figures with that
 file instead and cannot renew it.
