@@ -80,8 +80,11 @@ so ``make signoff`` ended in failure after SIGNOFF PASS. The level's
 ``RTL_DIR`` reached the sub-make through the environment: make puts a
 variable set on its command line there as well as in ``MAKEFLAGS``, and
 the mend of f79101d cleared only ``MAKEFLAGS``. The Makefile now also
-clears the level's variables from the environment of that sub-make. The
-bad cases were then run alone, with the level's variables set in the
-environment as make sets them (see the commit of that mend).
+clears the level's variables from the environment of that sub-make
+(dac355c). The bad cases were then run alone, with the level's variables
+set in the environment as make sets them, and both were refused as they
+must be, in 16 minutes: change 1's netlist against the RTL of both changes
+got no proof, and change 2's edit against a synthesis without change 2
+differed at 40 sinks.
 
 Not run: a release run (``--release``) of change 2.
