@@ -518,9 +518,9 @@ sets the part to its own shared part ``s``. While a head holds:
   while the pool on which it waits is live (see `Replay`_), with the held
   part in place of ``s``, or its record is a wake at once. It waits on the
   pool that its record names until its first miss under the hold, and then
-  on the pool of its last miss, or on both after a miss on its tag bank or
-  its order. The other pool is not consulted, because the head's own
-  reservation can cover it;
+  on the pool of its last miss. The other pool is not consulted, because
+  the head's own reservation can cover it. After a miss on its tag bank or
+  its order it is replayed at once, because it passed on both pools;
 - while a replay of the held head is in flight, a shared draw of another
   function passes only when it leaves the held part free
   (``SC - s_other >= s`` after the releases of its edge), and a shared tag

@@ -580,6 +580,7 @@ module rtp_defer
 
   function automatic logic [1:0] pools_of(logic [2:0] kind);
     case (kind)
+      WAKE_NOW: pools_of = 2'b00;
       WAKE_CREDIT: pools_of = 2'b01;
       WAKE_TAG: pools_of = 2'b10;
       default: pools_of = POOLS_BOTH;
@@ -913,7 +914,8 @@ module rtp_defer
   end
 
   // The held head waits on the pool of its last miss, first on the one that
-  // its record names. A miss on its tag bank or its order waits on both.
+  // its record names. After a miss on its tag bank or its order it goes
+  // again at once, since such a head passed on both pools.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       token_pools <= POOLS_BOTH;

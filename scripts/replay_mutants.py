@@ -344,16 +344,22 @@ MUTANTS = [
         "replace": "WAKE_TAG: pools_of = POOLS_BOTH;",
     },
     {
+        "name": "pools_bank_miss_as_both",
+        "file": "rtl/rtp_defer.sv",
+        "find": "WAKE_NOW: pools_of = 2'b00;",
+        "replace": "WAKE_NOW: pools_of = POOLS_BOTH;",
+    },
+    {
         "name": "pools_bank_miss_as_credit",
         "file": "rtl/rtp_defer.sv",
-        "find": "default: pools_of = POOLS_BOTH;",
-        "replace": "default: pools_of = 2'b01;",
+        "find": "WAKE_NOW: pools_of = 2'b00;",
+        "replace": "WAKE_NOW: pools_of = 2'b01;",
     },
     {
         "name": "pools_bank_miss_as_tag",
         "file": "rtl/rtp_defer.sv",
-        "find": "default: pools_of = POOLS_BOTH;",
-        "replace": "default: pools_of = 2'b10;",
+        "find": "WAKE_NOW: pools_of = 2'b00;",
+        "replace": "WAKE_NOW: pools_of = 2'b10;",
     },
 
     # configuration wake of a record on its way

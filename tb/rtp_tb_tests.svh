@@ -1708,6 +1708,7 @@ task automatic test_shared();
   credit_holder_beside_streams();
   holder_beside_tag_miss();
   holder_on_bank();
+  credit_holder_on_bank();
 endtask
 
 // Shared pool holds
@@ -3438,6 +3439,109 @@ task automatic holder_on_bank();
   release_held();
   wait_idle(5000);
   cfg_write(0, HEAD, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Func 158 reserves one tag, and 128-byte reads of funcs 160 to 167 hold
+// the other 511 on shared credits, so no shared tag is free and the one free
+// tag is its own. Func 159 reserves credits until 62 shared credits are free,
+// and a 4 KB read of func 158 misses its way to the hold on credits after
+// one credit back. 1-byte completions of reads in the free tag's bank then
+// write the bank back at every edge for WRITES cycles. The 64th byte of each
+// of those reads gives back one shared credit, which makes the credit pool
+// live, so the held head is replayed and misses on its bank. Once the writes
+// stop, 66 shared credits cover its part and its bank is open, and it must
+// be granted within BOUND cycles, while no shared tag comes back. A miss on
+// the bank says nothing of the tag pool, which a head on a reserved tag does
+// not need.
+task automatic credit_holder_on_bank();
+  localparam int HEAD = 158;
+  localparam int SILENT = 159;
+  localparam int FIRST_FILLER = 160;
+  localparam int FILLERS = 8;
+  localparam int HOLD_WAIT = 300;
+  localparam int WRITERS = 3;
+  localparam int WRITES = WRITERS * 127;
+  localparam int BOUND = 100;
+  bit outstanding [TAGS];
+  held_t writer [$];
+  int free_tag;
+  int bank;
+  int opened_free;
+  longint base;
+  longint last_write;
+
+  $display("  head held on shared credits, drawing a reserved tag, after a miss on its tag bank");
+  cfg_write(0, HEAD, quota_word(1, 0, 2048));
+  cfg_wait();
+  for (int i = 0; i < FILLERS; i++)
+    host_hold[FIRST_FILLER + i] = 1;
+
+  // the fillers take every shared tag
+  for (int i = 0; i < TAGS - 1; i++)
+    send(i % FILLERS, FIRST_FILLER + i % FILLERS, 128);
+  for (int i = 0; i < FILLERS; i++)
+    wait_granted(FIRST_FILLER + i, 2000);
+  foreach (held_q[i])
+    outstanding[held_q[i].tag] = 1;
+  free_tag = -1;
+  foreach (outstanding[t])
+    if (!outstanding[t])
+      free_tag = t;
+  bank = free_tag % 4;
+
+  // Pick the writers in the free tag's bank and take them off the host's
+  // list, so that the credit given back below comes from another read.
+  for (int i = 0; i < held_q.size() && writer.size() < WRITERS; i++)
+    if (held_q[i].tag % 4 == bank) begin
+      writer.push_back(held_q[i]);
+      held_q.delete(i);
+      i--;
+    end
+
+  // leave 62 shared credits
+  cfg_write(0, SILENT, quota_word(0, shared_free() - 62, 2048));
+  cfg_wait();
+
+  // One credit back keeps the pool live while the head misses its way to
+  // the hold, and the window has closed at the end of the wait.
+  send(1, HEAD, 4096);
+  wait_cycles(40);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew 64 shared credits with %0d free", HEAD, shared_free()));
+  give_back(FIRST_FILLER, FIRST_FILLER + FILLERS - 1, 1, cycle);
+  wait_cycles(HOLD_WAIT);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew 64 shared credits with %0d free", HEAD, shared_free()));
+
+  // write the bank back at every edge
+  base = cycle;
+  for (int k = 0; k < WRITES; k++)
+    schedule_cpl(writer[k / 127].tag, 1, 0, base + k);
+  while (cpl_sched.size() > 0)
+    @(posedge clk);
+  last_write = last_cpl_cycle;
+  opened_free = shared_free();
+  expect_true(queued(HEAD) == 1,
+              $sformatf("func %0d granted while its only free tag's bank %0d was written back", HEAD, bank));
+
+  // the bank opens with the part covered
+  while (queued(HEAD) > 0 && cycle - last_write < BOUND)
+    @(posedge clk);
+  expect_true(queued(HEAD) == 0,
+              $sformatf("held func %0d not granted within %0d cycles of the last write-back of its tag's bank, with %0d shared credits and no shared tag free",
+                        HEAD, BOUND, opened_free));
+  if (queued(HEAD) == 0)
+    $display("    func %0d granted %0d cycles after the last write-back of bank %0d, %0d shared credits free", HEAD,
+             func_granted[HEAD] - last_write, bank, opened_free);
+
+  // give everything back
+  foreach (writer[i])
+    schedule_cpl(writer[i].tag, model.t_bytes[writer[i].tag], 0, cycle + i);
+  for (int i = 0; i < FILLERS; i++)
+    host_hold[FIRST_FILLER + i] = 0;
+  release_held();
+  wait_idle(5000);
+  cfg_write(0, HEAD, quota_word(0, 0, 2048));
+  cfg_write(0, SILENT, quota_word(0, 0, 2048));
   cfg_wait();
 endtask
 

@@ -26,7 +26,7 @@ index cf7ba85..588bf1c 100644
       - The request is decided with the old values if it reaches admission
         before the write's slot, and with the new ones otherwise. For a
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 1d48a62..803d247 100644
+index 32cea04..329dd45 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -197,16 +197,21 @@ whole block.
@@ -61,8 +61,8 @@ index 1d48a62..803d247 100644
    and a shared tag from ``ST``. The tag context records ``s`` and whether
    the tag was shared.
 @@ -522,9 +527,9 @@ sets the part to its own shared part ``s``. While a head holds:
-   its order. The other pool is not consulted, because the head's own
-   reservation can cover it;
+   the head's own reservation can cover it. After a miss on its tag bank or
+   its order it is replayed at once, because it passed on both pools;
  - while a replay of the held head is in flight, a shared draw of another
 -  function passes only when it leaves the held part free
 -  (``SC - s_other >= s`` after the releases of its edge), and a shared tag

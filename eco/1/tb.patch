@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 358c117..1044a4b 100644
+index 91ebfbf..e99617c 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,6 +26,13 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
@@ -36,7 +36,7 @@ index 358c117..1044a4b 100644
                  Then two heads that each fail on a hold of the other (E2), a
                  reservation raised by 8 credits around the release that wakes a
                  64-credit head (E9), see `Review findings`_, and a head recorded on
-@@ -510,6 +521,59 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
+@@ -521,6 +532,59 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
                          and VF 58 only after the pool fills again
  ======= =============== ===================================================================
  
@@ -78,10 +78,10 @@ index 358c117..1044a4b 100644
 +                                                     beside a hold, the stream beside speculative
 +                                                     replays, the draws at the release edge, the held
 +                                                     heads on shared credits and on a shared tag and
-+                                                     the held heads beside full ports and beside a tag
-+                                                     miss set every level of free shared credits 257
-+                                                     higher, so that each draw meets the floor where it
-+                                                     met an empty pool.
++                                                     the held heads beside full ports, beside a tag miss
++                                                     and on credits and its bank set every level of free
++                                                     shared credits 257 higher, so that each draw meets
++                                                     the floor where it met an empty pool.
 +slow host at the floor                  ``slowhost`` The reads in flight hold at most 1,791 credits, 27
 +                                                     reads of 4 KB or 447 of 256 bytes, so the bounds
 +                                                     fall to 0.900, 0.711, 0.386 and 0.131 for 4 KB
@@ -199,7 +199,7 @@ index 44da573..9871c25 100644
        "workload": test_workload();
        "latency": test_latency();
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index c016d4b..7bf3b6e 100644
+index ae75b37..15a3a84 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
 @@ -59,9 +59,10 @@ task automatic test_slowhost();
@@ -287,7 +287,7 @@ index c016d4b..7bf3b6e 100644
      send(0, 84, 4096);
    wait_granted(84, 4000);
    for (int p = 1; p < 5; p++) begin
-@@ -1712,6 +1727,11 @@ endtask
+@@ -1713,6 +1728,11 @@ endtask
  
  // Shared pool holds
  
@@ -299,7 +299,7 @@ index c016d4b..7bf3b6e 100644
  function automatic int shared_free();
    return model.shared_cred_capacity() - model.shared_cred_held;
  endfunction
-@@ -1930,11 +1950,11 @@ task automatic credit_head_on_tags();
+@@ -1931,11 +1951,11 @@ task automatic credit_head_on_tags();
    host_hold[0] = 1;
    host_hold[4] = 1;
  
@@ -313,7 +313,7 @@ index c016d4b..7bf3b6e 100644
    wait_cycles(20);
    send(1, 1, 64);
    wait_cycles(40);
-@@ -2048,11 +2068,11 @@ task automatic hold_probes();
+@@ -2049,11 +2069,11 @@ task automatic hold_probes();
    for (int p = 0; p < 8; p++)
      waiter[p] = p == 1 ? HEAD : WAITERS + p;
  
@@ -327,7 +327,7 @@ index c016d4b..7bf3b6e 100644
  
    // The head needs 64, and its second read waits behind it. One credit
    // back leaves 63 free and keeps the pool live long enough for the head
-@@ -2116,7 +2136,7 @@ task automatic hold_probes();
+@@ -2117,7 +2137,7 @@ task automatic hold_probes();
    wait_cycles(HOLD_WAIT);
  
    // A split draw beside a head held on tags may leave the pool empty.
@@ -336,7 +336,7 @@ index c016d4b..7bf3b6e 100644
    send(2, SPLIT, 4096);
    wait_cycles(GRANT_BOUND);
    expect_true(queued(SPLIT) == 0,
-@@ -2218,7 +2238,7 @@ task automatic hold_take();
+@@ -2219,7 +2239,7 @@ task automatic hold_take();
    send(4, 46, 64);
    send(4, 46, 64);
    wait_granted(46, 200);
@@ -345,7 +345,7 @@ index c016d4b..7bf3b6e 100644
    host_hold[40] = 0;
    host_latency = 8;
  
-@@ -2291,7 +2311,7 @@ task automatic hold_next_slot();
+@@ -2292,7 +2312,7 @@ task automatic hold_next_slot();
    host_hold[FILLER] = 1;
    host_hold[HOLDER] = 1;
    host_hold[NEXT] = 1;
@@ -354,7 +354,7 @@ index c016d4b..7bf3b6e 100644
  
    // The holder misses its way to the hold while func 42 streams within its
    // reservation. Its reads space the holder's replays unevenly, because at
-@@ -2450,7 +2470,7 @@ task automatic replay_share();
+@@ -2451,7 +2471,7 @@ task automatic replay_share();
    int bound;
  
    $display("  stream beside %0d speculative replays", WAITERS);
@@ -363,7 +363,7 @@ index c016d4b..7bf3b6e 100644
    cfg_write(0, STREAM, quota_word(9, 64, 0));
    cfg_wait();
    host_hold[FILLER] = 1;
-@@ -2458,12 +2478,12 @@ task automatic replay_share();
+@@ -2459,12 +2479,12 @@ task automatic replay_share();
    for (int i = 0; i < WAITERS; i++)
      host_hold[FIRST_WAITER + i] = 1;
  
@@ -379,7 +379,7 @@ index c016d4b..7bf3b6e 100644
  
    // queue the stream's reads on own credits and the waiters on the pool
    for (int i = 0; i < READS; i++)
-@@ -2542,7 +2562,7 @@ task automatic replay_share();
+@@ -2543,7 +2563,7 @@ task automatic replay_share();
  
    // free exactly the held part by a reservation write, with no release
    left = waiters_left(FIRST_WAITER, WAITERS);
@@ -388,7 +388,7 @@ index c016d4b..7bf3b6e 100644
    cfg_wait();
    opened = cycle;
    while (waiters_left(FIRST_WAITER, WAITERS) == left && cycle - opened < WRITE_BOUND)
-@@ -2619,8 +2639,9 @@ task automatic part_at_release();
+@@ -2620,8 +2640,9 @@ task automatic part_at_release();
    for (int i = 0; i < HEADS; i++)
      host_hold[FIRST_HEAD + i] = 1;
  
@@ -400,7 +400,7 @@ index c016d4b..7bf3b6e 100644
    for (int i = 0; i < HEADS; i++)
      send(2, FIRST_HEAD + i, 640);
    wait_cycles(40);
-@@ -2638,7 +2659,8 @@ task automatic part_at_release();
+@@ -2639,7 +2660,8 @@ task automatic part_at_release();
      wait_cycles(HOLD_WAIT + repeats);
      left = waiters_left(FIRST_HEAD, HEADS);
      trial_start = cycle;
@@ -410,7 +410,7 @@ index c016d4b..7bf3b6e 100644
      expect_true(left > 0, $sformatf("no head waiting before trial %0d", trial));
  
      // return two credits and send the read around their release
-@@ -2685,8 +2707,8 @@ task automatic part_at_release();
+@@ -2686,8 +2708,8 @@ task automatic part_at_release();
          wait_cycles(GRANT_WAIT);
        end
        expect_true(queued(draw) == 0, $sformatf("func %0d not granted on a reservation of its whole read", draw));
@@ -421,7 +421,7 @@ index c016d4b..7bf3b6e 100644
        expect_true(waiters_left(FIRST_HEAD, HEADS) == left - 1,
                    $sformatf("%0d heads waiting after a repeated trial %0d, expected %0d",
                              waiters_left(FIRST_HEAD, HEADS), trial, left - 1));
-@@ -3040,11 +3062,11 @@ task automatic own_release_covers();
+@@ -3041,11 +3063,11 @@ task automatic own_release_covers();
  endtask
  
  // A 4 KB read of func 238 waits for 64 shared credits on its one reserved
@@ -438,7 +438,7 @@ index c016d4b..7bf3b6e 100644
  task automatic holder_on_credits();
    localparam int FILLER = 120;
    localparam int SILENT = 121;
-@@ -3072,10 +3094,10 @@ task automatic holder_on_credits();
+@@ -3073,10 +3095,10 @@ task automatic holder_on_credits();
    host_hold[TAKER] = 1;
    host_hold[HEAD] = 1;
  
@@ -451,7 +451,7 @@ index c016d4b..7bf3b6e 100644
    whole = take_held(FILLER);
  
    // queue the head, then let it miss its way to the hold
-@@ -3146,15 +3168,15 @@ task automatic holder_on_tag();
+@@ -3147,15 +3169,15 @@ task automatic holder_on_tag();
    host_hold[HEAD] = 1;
  
    // Funcs 236 and 239 take the shared tags. Func 120 leaves 63 shared
@@ -470,7 +470,7 @@ index c016d4b..7bf3b6e 100644
  
    // send the second read once the tag pool's window has closed
    wait_cycles(QUIET);
-@@ -3197,8 +3219,9 @@ task automatic holder_on_tag();
+@@ -3198,8 +3220,9 @@ task automatic holder_on_tag();
    cfg_wait();
  endtask
  
@@ -482,7 +482,7 @@ index c016d4b..7bf3b6e 100644
  // Funcs 160 to 167 then stream 64-byte reads within their reservations on
  // every port. A holder on credits alone is not replayed while the credit
  // pool is below its part, so every admission slot but the scrubber's must
-@@ -3227,7 +3250,7 @@ task automatic credit_holder_beside_streams();
+@@ -3228,7 +3251,7 @@ task automatic credit_holder_beside_streams();
    host_hold[FILLER] = 1;
    host_hold[HEAD] = 1;
    host_latency = 12;
@@ -491,7 +491,7 @@ index c016d4b..7bf3b6e 100644
  
    // One credit back keeps the pool live while the head misses its way to
    // the hold, and the window has closed at the end of the wait.
-@@ -3273,13 +3296,14 @@ task automatic credit_holder_beside_streams();
+@@ -3274,13 +3297,14 @@ task automatic credit_holder_beside_streams();
    cfg_wait();
  endtask
  
@@ -513,7 +513,7 @@ index c016d4b..7bf3b6e 100644
  task automatic holder_beside_tag_miss();
    localparam int FILLER = 130;
    localparam int SILENT = 131;
-@@ -3306,13 +3330,14 @@ task automatic holder_beside_tag_miss();
+@@ -3307,13 +3331,14 @@ task automatic holder_beside_tag_miss();
    host_hold[HEAD] = 1;
    host_hold[OTHER] = 1;
  
@@ -530,7 +530,45 @@ index c016d4b..7bf3b6e 100644
    whole = take_held(FILLER);
  
    // the head misses its way to the hold on credits
-@@ -3611,3 +3636,196 @@ task automatic test_order();
+@@ -3444,16 +3469,16 @@ endtask
+ 
+ // Func 158 reserves one tag, and 128-byte reads of funcs 160 to 167 hold
+ // the other 511 on shared credits, so no shared tag is free and the one free
+-// tag is its own. Func 159 reserves credits until 62 shared credits are free,
+-// and a 4 KB read of func 158 misses its way to the hold on credits after
+-// one credit back. 1-byte completions of reads in the free tag's bank then
+-// write the bank back at every edge for WRITES cycles. The 64th byte of each
+-// of those reads gives back one shared credit, which makes the credit pool
+-// live, so the held head is replayed and misses on its bank. Once the writes
+-// stop, 66 shared credits cover its part and its bank is open, and it must
+-// be granted within BOUND cycles, while no shared tag comes back. A miss on
+-// the bank says nothing of the tag pool, which a head on a reserved tag does
+-// not need.
++// tag is its own. Func 159 reserves credits until 62 shared credits above the
++// floor are free, and a 4 KB read of func 158 misses its way to the hold on
++// credits after one credit back. 1-byte completions of reads in the free
++// tag's bank then write the bank back at every edge for WRITES cycles. The
++// 64th byte of each of those reads gives back one shared credit, which makes
++// the credit pool live, so the held head is replayed and misses on its bank.
++// Once the writes stop, 66 shared credits above the floor cover its part and
++// its bank is open, and it must be granted within BOUND cycles, while no
++// shared tag comes back. A miss on the bank says nothing of the tag pool,
++// which a head on a reserved tag does not need.
+ task automatic credit_holder_on_bank();
+   localparam int HEAD = 158;
+   localparam int SILENT = 159;
+@@ -3499,8 +3524,8 @@ task automatic credit_holder_on_bank();
+       i--;
+     end
+ 
+-  // leave 62 shared credits
+-  cfg_write(0, SILENT, quota_word(0, shared_free() - 62, 2048));
++  // leave 62 shared credits above the floor
++  cfg_write(0, SILENT, quota_word(0, shared_free() - 62 - floor_credits(), 2048));
+   cfg_wait();
+ 
+   // One credit back keeps the pool live while the head misses its way to
+@@ -3715,3 +3740,196 @@ task automatic test_order();
    stop_feeds();
    rsp_random = 0;
  endtask

@@ -13,7 +13,7 @@ index 588bf1c..434e0aa 100644
         above a lowered cap is cut to the cap.
  ====== =====================================================================
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 803d247..bba53cf 100644
+index 329dd45..c2250b3 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -22,7 +22,8 @@ Data flow

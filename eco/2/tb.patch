@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 1044a4b..ea33cc6 100644
+index e99617c..bc23f01 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -27,11 +27,11 @@ watchdog ends every run. The bench runs in two-state and in four-state
@@ -29,7 +29,7 @@ index 1044a4b..ea33cc6 100644
                  issuing every cycle while its own read returns in 16 completions, the
                  protocol models' counterexamples, rate-limited functions with mixed
                  lengths on all ports, and random traffic with split completions and
-@@ -572,6 +573,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
+@@ -583,6 +584,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
                                                       ``FIGURE slowhost_<phase>_shared_free_min``, the
                                                       fewest shared credits that a draw left free in its
                                                       window.
@@ -165,10 +165,10 @@ index 9871c25..69d3fe7 100644
            large_grants++;
  
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index 7bf3b6e..37f8583 100644
+index 15a3a84..4dced2d 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
-@@ -3501,6 +3501,7 @@ task automatic test_order();
+@@ -3605,6 +3605,7 @@ task automatic test_order();
  
    start_run();
    first_grant();
@@ -176,7 +176,7 @@ index 7bf3b6e..37f8583 100644
    host_latency = 10;
  
    // back-to-back requests after idle take the refill once
-@@ -3829,3 +3830,84 @@ task automatic shared_floor();
+@@ -3933,3 +3934,84 @@ task automatic shared_floor();
    cfg_write(0, SPLIT, quota_word(0, 0, 2048));
    cfg_wait();
  endtask
