@@ -42,13 +42,13 @@ script, and proved against the patched RTL's synthesis.
    once an AIG miter (ABC) proves each equal to it. The pins where a signal
    enters the changed logic are found by what the cell's other inputs
    depend on, or by the registers that the cell reaches.
-#. New cells are added at those pins. On the routed base, synthesis has
-   merged the pool compare, the compare beside a hold, their ORs and the
-   select of the two registered excesses into one structure, in which
-   neither compare has a net of its own. Change 1 therefore copies the new
-   netlist's credit decision, the floor on both registered excesses
-   included, down to the nets that the start already computes, and moves
-   the loads of the start's decision to the copy. A start net stands in for a
+#. New cells are added at those pins. The base keeps the credit
+   decision's operands (``excess``, ``sc_reach``, ``sc_avail``) and results
+   (``sc_ok``, ``credit_beside``) as nets, while synthesis merges the logic
+   around them differently on each start. Change 1 copies the new
+   netlist's credit decision, the floor on the excess included, down to
+   the nets that the start already computes, the kept operands among them,
+   and moves the loads of the start's decision to the copy. A start net stands in for a
    net of the new netlist only once a miter proves the two equal, and no
    net behind the start's decision is taken, so that no loop can form.
    Some sinks can still read a second copy of the start's compares (the

@@ -638,9 +638,9 @@ module rtp_admit
   logic [9:0]  st_free;
   logic [11:0] sc_cap;
   logic [9:0]  st_cap;
-  logic [11:0] sc_avail;
+  (* keep *) logic [11:0] sc_avail;
   logic [9:0]  st_avail;
-  logic        sc_ok;
+  (* keep *) logic        sc_ok;
   logic        st_ok;
   logic        credit_blocked;
   logic        tag_blocked;
@@ -684,15 +684,19 @@ module rtp_admit
   // The shared part is clamp(excess - released, 0, credits), where excess is
   // the credits beyond the reservation room. Comparing excess with the pool
   // plus both releases keeps the clamp off the shared-credit loop.
-  logic signed [13:0] excess;
-  logic [13:0]        sc_reach;
+  // The credit decision's operands (excess, sc_reach, sc_avail) and results
+  // (sc_ok, credit_beside) are kept as nets, so that a change of the
+  // decision on the laid-out netlist starts from them, whatever synthesis
+  // makes of the logic around them.
+  (* keep *) logic signed [13:0] excess;
+  (* keep *) logic [13:0]        sc_reach;
 
   assign excess = ahead_granted ? excess_b3 : excess_a3;
   assign sc_reach = 14'(sc_free) + (rel_valid ? 14'(rel_shared_credits) : 14'd0) + 14'(rel_here_credits);
   assign sc_ok = (excess <= $signed(sc_reach)) || (12'(credits3) <= sc_avail);
   assign st_ok = !shared_tag || (st_avail != '0);
   // A draw beside a hold passes when it leaves the held part free.
-  logic credit_beside;
+  (* keep *) logic credit_beside;
   logic tag_beside;
 
   assign credit_beside = ((excess + $signed({7'd0, blk_credit_amount})) <= $signed(sc_reach))

@@ -1,31 +1,33 @@
 diff --git a/rtl/rtp_admit.sv b/rtl/rtp_admit.sv
-index aaad342..7589506 100644
+index 08187ad..e25060e 100644
 --- a/rtl/rtp_admit.sv
 +++ b/rtl/rtp_admit.sv
-@@ -682,21 +682,25 @@ module rtp_admit
+@@ -682,25 +682,29 @@ module rtp_admit
    assign sc_avail = sc_free + (rel_valid ? 12'(rel_shared_credits) : 12'd0);
    assign st_avail = st_free + 10'(rel_valid && rel_shared_tag);
    // The shared part is clamp(excess - released, 0, credits), where excess is
 -  // the credits beyond the reservation room. Comparing excess with the pool
 -  // plus both releases keeps the clamp off the shared-credit loop.
--  logic signed [13:0] excess;
 +  // the credits beyond the reservation room. A draw with a shared part must
-+  // leave more than SHARED_FLOOR credits free. The floor and the one credit
-+  // of the strict compare are added to both registered excesses and to the
-+  // credits, beside the three-operand sum, so the shared-credit loop keeps
-+  // its length.
++  // leave more than SHARED_FLOOR credits free, so the floor and the one
++  // credit of the strict compare are added to the excess and to the credits.
+   // The credit decision's operands (excess, sc_reach, sc_avail) and results
+   // (sc_ok, credit_beside) are kept as nets, so that a change of the
+   // decision on the laid-out netlist starts from them, whatever synthesis
+   // makes of the logic around them.
+   (* keep *) logic signed [13:0] excess;
+   (* keep *) logic [13:0]        sc_reach;
 +  logic signed [13:0] excess_floor;
-   logic [13:0]        sc_reach;
  
--  assign excess = ahead_granted ? excess_b3 : excess_a3;
-+  assign excess_floor = ahead_granted ? (excess_b3 + 14'(SHARED_FLOOR + 1)) : (excess_a3 + 14'(SHARED_FLOOR + 1));
+   assign excess = ahead_granted ? excess_b3 : excess_a3;
++  assign excess_floor = excess + 14'(SHARED_FLOOR + 1);
    assign sc_reach = 14'(sc_free) + (rel_valid ? 14'(rel_shared_credits) : 14'd0) + 14'(rel_here_credits);
 -  assign sc_ok = (excess <= $signed(sc_reach)) || (12'(credits3) <= sc_avail);
 +  assign sc_ok = (shared_need == '0) || (excess_floor <= $signed(sc_reach))
 +                 || ((12'(credits3) + 12'(SHARED_FLOOR + 1)) <= sc_avail);
    assign st_ok = !shared_tag || (st_avail != '0);
    // A draw beside a hold passes when it leaves the held part free.
-   logic credit_beside;
+   (* keep *) logic credit_beside;
    logic tag_beside;
  
 -  assign credit_beside = ((excess + $signed({7'd0, blk_credit_amount})) <= $signed(sc_reach))
@@ -36,10 +38,10 @@ index aaad342..7589506 100644
    assign credit_blocked = blk_credit && (blk_credit_func != func3) && (shared_need != '0) && !credit_beside;
    assign tag_blocked = blk_tag && (blk_tag_func != func3) && shared_tag && !tag_beside;
 diff --git a/rtl/rtp_defer.sv b/rtl/rtp_defer.sv
-index cde74b8..b6c1fbe 100644
+index b78bc4b..31fd14c 100644
 --- a/rtl/rtp_defer.sv
 +++ b/rtl/rtp_defer.sv
-@@ -761,12 +761,21 @@ module rtp_defer
+@@ -762,12 +762,21 @@ module rtp_defer
    logic [2:0] token_kind;
    logic       token_covered;
  

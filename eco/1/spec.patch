@@ -26,7 +26,7 @@ index cf7ba85..588bf1c 100644
       - The request is decided with the old values if it reaches admission
         before the write's slot, and with the new ones otherwise. For a
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 32cea04..329dd45 100644
+index 32cea04..a7ffdaa 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -197,16 +197,21 @@ whole block.
@@ -109,7 +109,7 @@ index 32cea04..329dd45 100644
  
  =============================== ===== ====== ==================================
  Port group                      In    Out    Internal budget (derived)
-@@ -971,3 +976,66 @@ mix, in credits a cycle         64        70        7.53      7.53
+@@ -971,3 +976,65 @@ mix, in credits a cycle         64        70        7.53      7.53
  
  The bounds are in grants a cycle except for the mix. The testbench
  measures each case and holds it to 0.98 of its bound.
@@ -163,15 +163,14 @@ index 32cea04..329dd45 100644
 +``excess`` minus the function's release at this edge, clamped to the range
 +0 to ``c``, the condition splits into the three terms above. Each compare
 +keeps its loop operand, ``sc_reach`` (the three-operand sum) or
-+``sc_avail``. The other operand is formed from registers beside the sum.
-+``excess + 257`` is added to both registered candidates (``excess_a3``,
-+``excess_b3``) ahead of their multiplexer, and ``c + 257`` needs no adder
-+because ``c`` is at most 64. The zero test of ``shared_need`` is the
-+reservation's own case, the room covering ``c`` or ``c`` being zero. The
-+loop thus gains one input on the OR after the compares, less than the
-+compare and AND that the 60 ps reserve was kept for. The compares beside a
-+hold take their 257 on the same registered operands, so they keep their
-+length too. The deferred store's test of a live pool takes the floor as
++``sc_avail``. The other operand is formed beside the sum: ``excess + 257``
++is added to ``excess``, the multiplexer of the two registered candidates,
++and ``c + 257`` needs no adder because ``c`` is at most 64. The zero test
++of ``shared_need`` is the reservation's own case, the room covering ``c``
++or ``c`` being zero. The shared-credit loop thus gains one input on the OR
++after the compares, less than the compare and AND that the 60 ps reserve
++was kept for. The compares beside a hold take their 257 on the same sum,
++``excess + 257``. The deferred store's test of a live pool takes the floor as
 +well: a part counts as covered when ``SC`` reaches ``s + 257``, or a
 +drained pool held at the floor would keep replays taking admission slots.
 +The 257 goes to the recorded part's side of each compare. No flip-flop is
