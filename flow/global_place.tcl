@@ -56,6 +56,28 @@ foreach net {VDD VSS} {
 }
 puts "supply check: every supply pin connected, grid whole"
 
+# Gates of eight inputs and more (the deferred store's record read
+# multiplexers, OA332 and the like) bring nine pins each onto M1 and M2.
+# Sixteen of them in one gcell needed 111% of what the detailed router can
+# fill on M2, and that global route ended over capacity, so each keeps a
+# free site on either side.
+set wide {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set inputs 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                incr inputs
+            }
+        }
+        if {$inputs >= 8 && ![$master isBlock]} {
+            lappend wide [$master getName]
+        }
+    }
+}
+puts "global place: [llength $wide] masters of eight inputs or more padded"
+set_placement_padding -masters $wide -left 1 -right 1
+
 # Spread the cells at a target density somewhat above the mean, to leave room
 # for scan, repair and the clock tree. The cells fill 47.7% of the locked
 # core at the floorplan, and at 0.60 single gcells of M2 went a track or two
