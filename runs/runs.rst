@@ -198,3 +198,7 @@ Records:
   held-pool-1 with ``--record``: SIGNOFF PASS, change 2's record renewed
   with its synthesis count, and the change scripts' bad cases stopped by
   the level's RTL folder.
+- `held-pool-3 <held-pool-3.rst>`_: the bank-miss replay laid out with
+  the kept decision nets and padded wide gates; change 1 at 200 cells,
+  change 2 at 146, and the three revisions' flow and partial sign-off
+  figures.
