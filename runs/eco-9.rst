@@ -107,6 +107,8 @@ Not done
 --------
 
 The base's overflow, change 1's setup and both loops are open, so nothing
-of this trial is in a revision. ``runs/eco-9-keep.patch`` applies at
-4b5af33 after ``runs/held-pool-2.patch`` and is used by no build. No
-sign-off check, bench run or mutant run was made on it.
+of this trial is in a revision. ``runs/eco-9-keep.patch`` applied at
+4b5af33 after ``runs/held-pool-2.patch``. No sign-off check, bench run or
+mutant run was made on it. The kept nets were taken in commit 8758af8,
+with the base's overflow mended by padding (``held-pool-3``), and the
+patch file was removed then.

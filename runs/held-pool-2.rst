@@ -54,10 +54,11 @@ The new synthesis of the start moves change 1 over the limit of 300 in
 both forms: form A copies 228 cells of the credit decision over the
 start's nets, where it copied 191 on the base of 406c534. The fix is
 therefore not taken, and the wait stays open. The RTL, specification,
-testbench, patch and replay-mutant edits are kept as
-``runs/held-pool-2.patch``, which applies at commit 54ff5e3 and is used by
-no build. Change 1 needs a form whose size does not follow the
-synthesis of the start before this fix can land.
+testbench, patch and replay-mutant edits were kept as
+``runs/held-pool-2.patch``, applying at commit 54ff5e3. Change 1 needed a
+form whose size does not follow the synthesis of the start before this
+fix could land. The fix was taken in commit 79a6c07 with the kept nets of
+``eco-9`` (``held-pool-3``), and the patch file was removed then.
 
 Not done
 --------
