@@ -1709,6 +1709,7 @@ task automatic test_shared();
   holder_beside_tag_miss();
   holder_on_bank();
   credit_holder_on_bank();
+  tag_holder_on_bank();
 endtask
 
 // Shared pool holds
@@ -3542,6 +3543,146 @@ task automatic credit_holder_on_bank();
   wait_idle(5000);
   cfg_write(0, HEAD, quota_word(0, 0, 2048));
   cfg_write(0, SILENT, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Func 168 reserves 121 credits and no tag, and func 121 reserves one tag
+// that it never uses. The first 4 KB read of func 168, within its
+// reservation, takes a shared tag, func 120 leaves 32 shared credits, and
+// 128-byte reads of funcs 160 to 167 within their own reservations take
+// every other shared tag, so the one free tag is that of func 121. A second
+// 4 KB read of func 168 then waits on a shared tag with a shared part of 7
+// credits, misses at three releases of its own first read and takes the
+// hold. Its part stays 64, because it never misses on credits. 1-byte
+// completions then write the free tag's bank back at every edge, and among
+// them the last completion of a filler read in that bank frees a shared tag
+// there, with reserved credits only. The tag opens the tag pool, so the
+// holder is replayed and misses on its bank. Once the writes stop it must be
+// granted within BOUND cycles with 4 shared credits, although no shared
+// credit has come back for the whole wait and the 32 free do not cover a
+// part of 64. A miss on the bank says that both pools passed.
+task automatic tag_holder_on_bank();
+  localparam int FILLER = 120;
+  localparam int SILENT = 121;
+  localparam int FIRST_WRITER = 160;
+  localparam int WRITER_FUNCS = 8;
+  localparam int HEAD = 168;
+  localparam int QUIET = 300;
+  localparam int GAP = 60;
+  localparam int HOLD_WAIT = 600;
+  localparam int LEAD = 8;
+  localparam int WRITERS = 2;
+  localparam int WRITES = WRITERS * 127;
+
+  // The holder is replayed again at once after each miss on its bank, and a
+  // replay is granted 8 cycles after its launch.
+  localparam int BOUND = 100;
+  bit outstanding [TAGS];
+  held_t own;
+  held_t freed;
+  held_t writer [$];
+  int reads;
+  int free_tag;
+  int bank;
+  int opened_free;
+  longint base;
+  longint last_write;
+
+  $display("  head held on a shared tag with a small shared part, after a miss on its tag bank");
+  for (int i = 0; i < WRITER_FUNCS; i++)
+    cfg_write(0, FIRST_WRITER + i, quota_word(0, 128, 2048));
+  cfg_write(0, HEAD, quota_word(0, 121, 2048));
+  cfg_wait();
+  host_hold[FILLER] = 1;
+  host_hold[HEAD] = 1;
+  for (int i = 0; i < WRITER_FUNCS; i++)
+    host_hold[FIRST_WRITER + i] = 1;
+
+  // func 168 takes a shared tag, func 120 leaves 32 shared credits
+  send(1, HEAD, 4096);
+  wait_granted(HEAD, 200);
+  own = take_held(HEAD);
+  leave_shared(FILLER, SILENT, 1, 32);
+
+  // A read that finds no free tag at all fails on its bank with a wake at
+  // once, which a hold replays whatever the pools hold. The fillers
+  // therefore leave the tag of func 121 free.
+  reads = TAGS - 1 - model.outstanding;
+  for (int i = 0; i < reads; i++)
+    send(i % WRITER_FUNCS, FIRST_WRITER + i % WRITER_FUNCS, 128);
+  for (int i = 0; i < WRITER_FUNCS; i++)
+    wait_granted(FIRST_WRITER + i, 2000);
+  foreach (held_q[i])
+    outstanding[held_q[i].tag] = 1;
+  outstanding[own.tag] = 1;
+  free_tag = -1;
+  foreach (outstanding[t])
+    if (!outstanding[t])
+      free_tag = t;
+  bank = free_tag % 4;
+
+  // send the second read once the tag pool's window has closed
+  wait_cycles(QUIET);
+  send(2, HEAD, 4096);
+  wait_cycles(40);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew a shared tag with none free", HEAD));
+
+  // each release of one reserved credit of its own gives it one replay
+  for (int i = 0; i < 3; i++) begin
+    wait_cycles(GAP);
+    schedule_cpl(own.tag, 64, 0, cycle);
+  end
+  wait_cycles(HOLD_WAIT);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew a shared tag with none free", HEAD));
+
+  // pick a read to free and the writers in the free tag's bank
+  freed.tag = -1;
+  for (int i = 0; i < held_q.size() && writer.size() < WRITERS; i++)
+    if (held_q[i].func >= FIRST_WRITER && held_q[i].func < FIRST_WRITER + WRITER_FUNCS && held_q[i].tag % 4 == bank) begin
+      if (freed.tag < 0)
+        freed = held_q[i];
+      else
+        writer.push_back(held_q[i]);
+      held_q.delete(i);
+      i--;
+    end
+
+  // write the bank back at every edge, and free a shared tag among the writes
+  base = cycle;
+  for (int k = 0; k < WRITES; k++)
+    schedule_cpl(writer[k / 127].tag, 1, 0, base + k + (k < LEAD ? 0 : 1));
+  schedule_cpl(freed.tag, freed.len, 0, base + LEAD);
+  while (cpl_sched.size() > 0)
+    @(posedge clk);
+  last_write = last_cpl_cycle;
+  opened_free = shared_free();
+  expect_true(queued(HEAD) == 1,
+              $sformatf("func %0d granted while bank %0d, which holds every free tag, was written back", HEAD, bank));
+
+  // the bank opens with the shared part covered
+  while (queued(HEAD) > 0 && cycle - last_write < BOUND)
+    @(posedge clk);
+  expect_true(queued(HEAD) == 0,
+              $sformatf("held func %0d not granted within %0d cycles of the last write-back of bank %0d, with a shared tag and %0d shared credits free, below its held part of 64",
+                        HEAD, BOUND, bank, opened_free));
+  if (queued(HEAD) == 0)
+    $display("    func %0d granted %0d cycles after the last write-back of bank %0d, %0d shared credits free", HEAD,
+             func_granted[HEAD] - last_write, bank, opened_free);
+
+  // give everything back
+  foreach (writer[i])
+    schedule_cpl(writer[i].tag, model.t_bytes[writer[i].tag], 0, cycle + i);
+  schedule_cpl(own.tag, model.t_bytes[own.tag], 0, cycle + WRITERS);
+  host_hold[FILLER] = 0;
+  host_hold[HEAD] = 0;
+  for (int i = 0; i < WRITER_FUNCS; i++)
+    host_hold[FIRST_WRITER + i] = 0;
+  release_held();
+  wait_idle(5000);
+  for (int i = 0; i < WRITER_FUNCS; i++)
+    cfg_write(0, FIRST_WRITER + i, quota_word(0, 0, 2048));
+  cfg_write(0, SILENT, quota_word(0, 0, 2048));
+  cfg_write(0, HEAD, quota_word(0, 0, 2048));
   cfg_wait();
 endtask
 

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 91ebfbf..e99617c 100644
+index 88e0efe..da5a9e6 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,6 +26,13 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
@@ -36,7 +36,7 @@ index 91ebfbf..e99617c 100644
                  Then two heads that each fail on a hold of the other (E2), a
                  reservation raised by 8 credits around the release that wakes a
                  64-credit head (E9), see `Review findings`_, and a head recorded on
-@@ -521,6 +532,59 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
+@@ -535,6 +546,60 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
                          and VF 58 only after the pool fills again
  ======= =============== ===================================================================
  
@@ -78,10 +78,11 @@ index 91ebfbf..e99617c 100644
 +                                                     beside a hold, the stream beside speculative
 +                                                     replays, the draws at the release edge, the held
 +                                                     heads on shared credits and on a shared tag and
-+                                                     the held heads beside full ports, beside a tag miss
-+                                                     and on credits and its bank set every level of free
-+                                                     shared credits 257 higher, so that each draw meets
-+                                                     the floor where it met an empty pool.
++                                                     the held heads beside full ports, beside a tag
++                                                     miss, on credits and its bank and on a shared tag
++                                                     and its bank set every level of free shared credits
++                                                     257 higher, so that each draw meets the floor where
++                                                     it met an empty pool.
 +slow host at the floor                  ``slowhost`` The reads in flight hold at most 1,791 credits, 27
 +                                                     reads of 4 KB or 447 of 256 bytes, so the bounds
 +                                                     fall to 0.900, 0.711, 0.386 and 0.131 for 4 KB
@@ -199,7 +200,7 @@ index 44da573..9871c25 100644
        "workload": test_workload();
        "latency": test_latency();
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index ae75b37..15a3a84 100644
+index eba7436..4aafd12 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
 @@ -59,9 +59,10 @@ task automatic test_slowhost();
@@ -287,7 +288,7 @@ index ae75b37..15a3a84 100644
      send(0, 84, 4096);
    wait_granted(84, 4000);
    for (int p = 1; p < 5; p++) begin
-@@ -1713,6 +1728,11 @@ endtask
+@@ -1714,6 +1729,11 @@ endtask
  
  // Shared pool holds
  
@@ -299,7 +300,7 @@ index ae75b37..15a3a84 100644
  function automatic int shared_free();
    return model.shared_cred_capacity() - model.shared_cred_held;
  endfunction
-@@ -1931,11 +1951,11 @@ task automatic credit_head_on_tags();
+@@ -1932,11 +1952,11 @@ task automatic credit_head_on_tags();
    host_hold[0] = 1;
    host_hold[4] = 1;
  
@@ -313,7 +314,7 @@ index ae75b37..15a3a84 100644
    wait_cycles(20);
    send(1, 1, 64);
    wait_cycles(40);
-@@ -2049,11 +2069,11 @@ task automatic hold_probes();
+@@ -2050,11 +2070,11 @@ task automatic hold_probes();
    for (int p = 0; p < 8; p++)
      waiter[p] = p == 1 ? HEAD : WAITERS + p;
  
@@ -327,7 +328,7 @@ index ae75b37..15a3a84 100644
  
    // The head needs 64, and its second read waits behind it. One credit
    // back leaves 63 free and keeps the pool live long enough for the head
-@@ -2117,7 +2137,7 @@ task automatic hold_probes();
+@@ -2118,7 +2138,7 @@ task automatic hold_probes();
    wait_cycles(HOLD_WAIT);
  
    // A split draw beside a head held on tags may leave the pool empty.
@@ -336,7 +337,7 @@ index ae75b37..15a3a84 100644
    send(2, SPLIT, 4096);
    wait_cycles(GRANT_BOUND);
    expect_true(queued(SPLIT) == 0,
-@@ -2219,7 +2239,7 @@ task automatic hold_take();
+@@ -2220,7 +2240,7 @@ task automatic hold_take();
    send(4, 46, 64);
    send(4, 46, 64);
    wait_granted(46, 200);
@@ -345,7 +346,7 @@ index ae75b37..15a3a84 100644
    host_hold[40] = 0;
    host_latency = 8;
  
-@@ -2292,7 +2312,7 @@ task automatic hold_next_slot();
+@@ -2293,7 +2313,7 @@ task automatic hold_next_slot();
    host_hold[FILLER] = 1;
    host_hold[HOLDER] = 1;
    host_hold[NEXT] = 1;
@@ -354,7 +355,7 @@ index ae75b37..15a3a84 100644
  
    // The holder misses its way to the hold while func 42 streams within its
    // reservation. Its reads space the holder's replays unevenly, because at
-@@ -2451,7 +2471,7 @@ task automatic replay_share();
+@@ -2452,7 +2472,7 @@ task automatic replay_share();
    int bound;
  
    $display("  stream beside %0d speculative replays", WAITERS);
@@ -363,7 +364,7 @@ index ae75b37..15a3a84 100644
    cfg_write(0, STREAM, quota_word(9, 64, 0));
    cfg_wait();
    host_hold[FILLER] = 1;
-@@ -2459,12 +2479,12 @@ task automatic replay_share();
+@@ -2460,12 +2480,12 @@ task automatic replay_share();
    for (int i = 0; i < WAITERS; i++)
      host_hold[FIRST_WAITER + i] = 1;
  
@@ -379,7 +380,7 @@ index ae75b37..15a3a84 100644
  
    // queue the stream's reads on own credits and the waiters on the pool
    for (int i = 0; i < READS; i++)
-@@ -2543,7 +2563,7 @@ task automatic replay_share();
+@@ -2544,7 +2564,7 @@ task automatic replay_share();
  
    // free exactly the held part by a reservation write, with no release
    left = waiters_left(FIRST_WAITER, WAITERS);
@@ -388,7 +389,7 @@ index ae75b37..15a3a84 100644
    cfg_wait();
    opened = cycle;
    while (waiters_left(FIRST_WAITER, WAITERS) == left && cycle - opened < WRITE_BOUND)
-@@ -2620,8 +2640,9 @@ task automatic part_at_release();
+@@ -2621,8 +2641,9 @@ task automatic part_at_release();
    for (int i = 0; i < HEADS; i++)
      host_hold[FIRST_HEAD + i] = 1;
  
@@ -400,7 +401,7 @@ index ae75b37..15a3a84 100644
    for (int i = 0; i < HEADS; i++)
      send(2, FIRST_HEAD + i, 640);
    wait_cycles(40);
-@@ -2639,7 +2660,8 @@ task automatic part_at_release();
+@@ -2640,7 +2661,8 @@ task automatic part_at_release();
      wait_cycles(HOLD_WAIT + repeats);
      left = waiters_left(FIRST_HEAD, HEADS);
      trial_start = cycle;
@@ -410,7 +411,7 @@ index ae75b37..15a3a84 100644
      expect_true(left > 0, $sformatf("no head waiting before trial %0d", trial));
  
      // return two credits and send the read around their release
-@@ -2686,8 +2708,8 @@ task automatic part_at_release();
+@@ -2687,8 +2709,8 @@ task automatic part_at_release();
          wait_cycles(GRANT_WAIT);
        end
        expect_true(queued(draw) == 0, $sformatf("func %0d not granted on a reservation of its whole read", draw));
@@ -421,7 +422,7 @@ index ae75b37..15a3a84 100644
        expect_true(waiters_left(FIRST_HEAD, HEADS) == left - 1,
                    $sformatf("%0d heads waiting after a repeated trial %0d, expected %0d",
                              waiters_left(FIRST_HEAD, HEADS), trial, left - 1));
-@@ -3041,11 +3063,11 @@ task automatic own_release_covers();
+@@ -3042,11 +3064,11 @@ task automatic own_release_covers();
  endtask
  
  // A 4 KB read of func 238 waits for 64 shared credits on its one reserved
@@ -438,7 +439,7 @@ index ae75b37..15a3a84 100644
  task automatic holder_on_credits();
    localparam int FILLER = 120;
    localparam int SILENT = 121;
-@@ -3073,10 +3095,10 @@ task automatic holder_on_credits();
+@@ -3074,10 +3096,10 @@ task automatic holder_on_credits();
    host_hold[TAKER] = 1;
    host_hold[HEAD] = 1;
  
@@ -451,7 +452,7 @@ index ae75b37..15a3a84 100644
    whole = take_held(FILLER);
  
    // queue the head, then let it miss its way to the hold
-@@ -3147,15 +3169,15 @@ task automatic holder_on_tag();
+@@ -3148,15 +3170,15 @@ task automatic holder_on_tag();
    host_hold[HEAD] = 1;
  
    // Funcs 236 and 239 take the shared tags. Func 120 leaves 63 shared
@@ -470,7 +471,7 @@ index ae75b37..15a3a84 100644
  
    // send the second read once the tag pool's window has closed
    wait_cycles(QUIET);
-@@ -3198,8 +3220,9 @@ task automatic holder_on_tag();
+@@ -3199,8 +3221,9 @@ task automatic holder_on_tag();
    cfg_wait();
  endtask
  
@@ -482,7 +483,7 @@ index ae75b37..15a3a84 100644
  // Funcs 160 to 167 then stream 64-byte reads within their reservations on
  // every port. A holder on credits alone is not replayed while the credit
  // pool is below its part, so every admission slot but the scrubber's must
-@@ -3228,7 +3251,7 @@ task automatic credit_holder_beside_streams();
+@@ -3229,7 +3252,7 @@ task automatic credit_holder_beside_streams();
    host_hold[FILLER] = 1;
    host_hold[HEAD] = 1;
    host_latency = 12;
@@ -491,7 +492,7 @@ index ae75b37..15a3a84 100644
  
    // One credit back keeps the pool live while the head misses its way to
    // the hold, and the window has closed at the end of the wait.
-@@ -3274,13 +3297,14 @@ task automatic credit_holder_beside_streams();
+@@ -3275,13 +3298,14 @@ task automatic credit_holder_beside_streams();
    cfg_wait();
  endtask
  
@@ -513,7 +514,7 @@ index ae75b37..15a3a84 100644
  task automatic holder_beside_tag_miss();
    localparam int FILLER = 130;
    localparam int SILENT = 131;
-@@ -3307,13 +3331,14 @@ task automatic holder_beside_tag_miss();
+@@ -3308,13 +3332,14 @@ task automatic holder_beside_tag_miss();
    host_hold[HEAD] = 1;
    host_hold[OTHER] = 1;
  
@@ -530,7 +531,7 @@ index ae75b37..15a3a84 100644
    whole = take_held(FILLER);
  
    // the head misses its way to the hold on credits
-@@ -3444,16 +3469,16 @@ endtask
+@@ -3445,16 +3470,16 @@ endtask
  
  // Func 158 reserves one tag, and 128-byte reads of funcs 160 to 167 hold
  // the other 511 on shared credits, so no shared tag is free and the one free
@@ -557,7 +558,7 @@ index ae75b37..15a3a84 100644
  task automatic credit_holder_on_bank();
    localparam int HEAD = 158;
    localparam int SILENT = 159;
-@@ -3499,8 +3524,8 @@ task automatic credit_holder_on_bank();
+@@ -3500,8 +3525,8 @@ task automatic credit_holder_on_bank();
        i--;
      end
  
@@ -568,7 +569,78 @@ index ae75b37..15a3a84 100644
    cfg_wait();
  
    // One credit back keeps the pool live while the head misses its way to
-@@ -3715,3 +3740,196 @@ task automatic test_order();
+@@ -3548,19 +3573,19 @@ endtask
+ 
+ // Func 168 reserves 121 credits and no tag, and func 121 reserves one tag
+ // that it never uses. The first 4 KB read of func 168, within its
+-// reservation, takes a shared tag, func 120 leaves 32 shared credits, and
+-// 128-byte reads of funcs 160 to 167 within their own reservations take
+-// every other shared tag, so the one free tag is that of func 121. A second
+-// 4 KB read of func 168 then waits on a shared tag with a shared part of 7
+-// credits, misses at three releases of its own first read and takes the
+-// hold. Its part stays 64, because it never misses on credits. 1-byte
+-// completions then write the free tag's bank back at every edge, and among
+-// them the last completion of a filler read in that bank frees a shared tag
+-// there, with reserved credits only. The tag opens the tag pool, so the
+-// holder is replayed and misses on its bank. Once the writes stop it must be
+-// granted within BOUND cycles with 4 shared credits, although no shared
+-// credit has come back for the whole wait and the 32 free do not cover a
+-// part of 64. A miss on the bank says that both pools passed.
++// reservation, takes a shared tag, func 120 leaves 32 shared credits above
++// the floor, and 128-byte reads of funcs 160 to 167 within their own
++// reservations take every other shared tag, so the one free tag is that of
++// func 121. A second 4 KB read of func 168 then waits on a shared tag with a
++// shared part of 7 credits, misses at three releases of its own first read
++// and takes the hold. Its part stays 64, because it never misses on credits.
++// 1-byte completions then write the free tag's bank back at every edge, and
++// among them the last completion of a filler read in that bank frees a
++// shared tag there, with reserved credits only. The tag opens the tag pool,
++// so the holder is replayed and misses on its bank. Once the writes stop it
++// must be granted within BOUND cycles with 4 shared credits, although no
++// shared credit has come back for the whole wait and the 32 above the floor
++// do not cover a part of 64. A miss on the bank says that both pools passed.
+ task automatic tag_holder_on_bank();
+   localparam int FILLER = 120;
+   localparam int SILENT = 121;
+@@ -3598,11 +3623,11 @@ task automatic tag_holder_on_bank();
+   for (int i = 0; i < WRITER_FUNCS; i++)
+     host_hold[FIRST_WRITER + i] = 1;
+ 
+-  // func 168 takes a shared tag, func 120 leaves 32 shared credits
++  // func 168 takes a shared tag, func 120 leaves 32 shared credits above the floor
+   send(1, HEAD, 4096);
+   wait_granted(HEAD, 200);
+   own = take_held(HEAD);
+-  leave_shared(FILLER, SILENT, 1, 32);
++  leave_shared(FILLER, SILENT, 1, 32 + floor_credits());
+ 
+   // A read that finds no free tag at all fails on its bank with a wake at
+   // once, which a hold replays whatever the pools hold. The fillers
+@@ -3655,7 +3680,7 @@ task automatic tag_holder_on_bank();
+   while (cpl_sched.size() > 0)
+     @(posedge clk);
+   last_write = last_cpl_cycle;
+-  opened_free = shared_free();
++  opened_free = shared_free() - floor_credits();
+   expect_true(queued(HEAD) == 1,
+               $sformatf("func %0d granted while bank %0d, which holds every free tag, was written back", HEAD, bank));
+ 
+@@ -3663,11 +3688,11 @@ task automatic tag_holder_on_bank();
+   while (queued(HEAD) > 0 && cycle - last_write < BOUND)
+     @(posedge clk);
+   expect_true(queued(HEAD) == 0,
+-              $sformatf("held func %0d not granted within %0d cycles of the last write-back of bank %0d, with a shared tag and %0d shared credits free, below its held part of 64",
++              $sformatf("held func %0d not granted within %0d cycles of the last write-back of bank %0d, with a shared tag and %0d shared credits free above the floor, below its held part of 64",
+                         HEAD, BOUND, bank, opened_free));
+   if (queued(HEAD) == 0)
+-    $display("    func %0d granted %0d cycles after the last write-back of bank %0d, %0d shared credits free", HEAD,
+-             func_granted[HEAD] - last_write, bank, opened_free);
++    $display("    func %0d granted %0d cycles after the last write-back of bank %0d, %0d shared credits free above the floor",
++             HEAD, func_granted[HEAD] - last_write, bank, opened_free);
+ 
+   // give everything back
+   foreach (writer[i])
+@@ -3856,3 +3881,196 @@ task automatic test_order();
    stop_feeds();
    rsp_random = 0;
  endtask
