@@ -1710,6 +1710,7 @@ task automatic test_shared();
   holder_on_bank();
   credit_holder_on_bank();
   tag_holder_on_bank();
+  woken_holder_keeps_part();
 endtask
 
 // Shared pool holds
@@ -3682,6 +3683,122 @@ task automatic tag_holder_on_bank();
   for (int i = 0; i < WRITER_FUNCS; i++)
     cfg_write(0, FIRST_WRITER + i, quota_word(0, 0, 2048));
   cfg_write(0, SILENT, quota_word(0, 0, 2048));
+  cfg_write(0, HEAD, quota_word(0, 0, 2048));
+  cfg_wait();
+endtask
+
+// Funcs 236 and 239 reserve 64 and 128 credits and no tags, and their 4 KB
+// reads take the two shared tags, while func 120 leaves 63 shared credits. A
+// second read of func 239 waits on a shared tag, misses at three releases of
+// its own and takes the hold with a part of 64. Neither pool is live after
+// that, so the holder is not replayed, and a one-credit read of func 121 on
+// a reserved tag passes although it takes the held part. A bucket write to
+// func 239 that keeps its values then turns the holder's record into a wake
+// at once. A miss keeps the record, so the holder is replayed back to back
+// and keeps its part at all times after its second miss. A second
+// one-credit read of func 121 must then wait while func 239 holds, and both
+// must be granted once a shared tag comes back. The ports do not show the
+// edges of a held replay, so the case reads the part kept at all times
+// rather than the part kept while one replay is in flight.
+task automatic woken_holder_keeps_part();
+  localparam int FILLER = 120;
+  localparam int SILENT = 121;
+  localparam int TAKER = 236;
+  localparam int HEAD = 239;
+  localparam int QUIET = 300;
+  localparam int GAP = 60;
+  localparam int HOLD_WAIT = 600;
+  localparam int DRAW_LIMIT = 4000;
+
+  // The wake lands in the write's admission slot, ahead of its response,
+  // and two held replays of 8 cycles then make the part permanent.
+  localparam int SETTLE = 40;
+  localparam int BOUND = 100;
+  held_t own;
+  held_t taken;
+  longint start;
+
+  $display("  bucket write to the function of a head held on a shared tag, beside draws of its part");
+  cfg_write(0, FILLER, quota_word(255, 0, 2048));
+  cfg_write(0, SILENT, quota_word(TAGS - 257, 0, 2048));
+  cfg_write(0, TAKER, quota_word(0, 64, 2048));
+  cfg_write(0, HEAD, quota_word(0, 128, 2048));
+  cfg_wait();
+  host_hold[FILLER] = 1;
+  host_hold[SILENT] = 1;
+  host_hold[TAKER] = 1;
+  host_hold[HEAD] = 1;
+
+  // funcs 236 and 239 take the shared tags, func 120 leaves 63 shared credits
+  send(0, TAKER, 4096);
+  send(1, HEAD, 4096);
+  wait_granted(TAKER, 200);
+  wait_granted(HEAD, 200);
+  taken = take_held(TAKER);
+  own = take_held(HEAD);
+  draw_shared(0, FILLER, shared_free() - 63, DRAW_LIMIT);
+
+  // send the second read once the tag pool's window has closed
+  wait_cycles(QUIET);
+  send(1, HEAD, 4096);
+  wait_cycles(40);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew a shared tag with none free", HEAD));
+
+  // each release of one reserved credit of its own gives it one replay
+  for (int i = 0; i < 3; i++) begin
+    wait_cycles(GAP);
+    schedule_cpl(own.tag, 64, 0, cycle);
+  end
+  wait_cycles(HOLD_WAIT);
+  expect_true(queued(HEAD) == 1, $sformatf("func %0d drew a shared tag with none free", HEAD));
+
+  // the holder is not replayed, so a draw may take its part
+  send(3, SILENT, 64);
+  start = cycle;
+  while (queued(SILENT) > 0 && cycle - start < BOUND)
+    @(posedge clk);
+  expect_true(queued(SILENT) == 0,
+              $sformatf("func %0d not granted one shared credit of %0d free beside func %0d, held and not replayed",
+                        SILENT, shared_free(), HEAD));
+
+  // wake the holder with its own bucket values
+  cfg_write(1, HEAD, bucket_word(16'hffff, 511, 0));
+  cfg_wait();
+  wait_cycles(SETTLE);
+
+  // the same draw now meets a part kept at all times
+  send(3, SILENT, 64);
+  wait_cycles(BOUND);
+  expect_true(queued(SILENT) == 1,
+              $sformatf("func %0d drew one shared credit beside func %0d, leaving %0d free, below the held part of 64 that a bucket write should have made permanent by waking the holder",
+                        SILENT, HEAD, shared_free()));
+
+  // a freed shared tag grants the holder, and then the draw
+  schedule_cpl(taken.tag, taken.len, 0, cycle);
+  start = cycle;
+  while (queued(HEAD) > 0 && cycle - start < BOUND)
+    @(posedge clk);
+  expect_true(queued(HEAD) == 0,
+              $sformatf("held func %0d not granted within %0d cycles of a completion that freed a shared tag", HEAD, BOUND));
+  while (queued(SILENT) > 0 && cycle - start < 2 * BOUND)
+    @(posedge clk);
+  expect_true(queued(SILENT) == 0,
+              $sformatf("func %0d not granted within %0d cycles of a completion that freed a shared tag", SILENT, 2 * BOUND));
+  if (queued(HEAD) == 0 && queued(SILENT) == 0)
+    $display("    func %0d granted %0d cycles after the shared tag was freed, func %0d %0d cycles after it", HEAD,
+             func_granted[HEAD] - start, SILENT, func_granted[SILENT] - func_granted[HEAD]);
+
+  // give everything back
+  schedule_cpl(own.tag, model.t_bytes[own.tag], 0, cycle);
+  host_hold[FILLER] = 0;
+  host_hold[SILENT] = 0;
+  host_hold[TAKER] = 0;
+  host_hold[HEAD] = 0;
+  release_held();
+  wait_idle(3000);
+  cfg_write(0, FILLER, quota_word(0, 0, 2048));
+  cfg_write(0, SILENT, quota_word(0, 0, 2048));
+  cfg_write(0, TAKER, quota_word(0, 0, 2048));
   cfg_write(0, HEAD, quota_word(0, 0, 2048));
   cfg_wait();
 endtask

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 88e0efe..da5a9e6 100644
+index 5c3850d..4fae42f 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,6 +26,13 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
@@ -36,7 +36,7 @@ index 88e0efe..da5a9e6 100644
                  Then two heads that each fail on a hold of the other (E2), a
                  reservation raised by 8 credits around the release that wakes a
                  64-credit head (E9), see `Review findings`_, and a head recorded on
-@@ -535,6 +546,60 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
+@@ -545,6 +556,61 @@ E10     ``borrow``      VF 56 waits 800 bytes short with the pool cap at 0. The
                          and VF 58 only after the pool fills again
  ======= =============== ===================================================================
  
@@ -77,12 +77,13 @@ index 88e0efe..da5a9e6 100644
 +hold cases at the floor                 ``shared``   The credit head that misses on tags, the draws
 +                                                     beside a hold, the stream beside speculative
 +                                                     replays, the draws at the release edge, the held
-+                                                     heads on shared credits and on a shared tag and
-+                                                     the held heads beside full ports, beside a tag
-+                                                     miss, on credits and its bank and on a shared tag
-+                                                     and its bank set every level of free shared credits
-+                                                     257 higher, so that each draw meets the floor where
-+                                                     it met an empty pool.
++                                                     heads on shared credits and on a shared tag, the
++                                                     held heads beside full ports, beside a tag miss,
++                                                     on credits and its bank and on a shared tag and its
++                                                     bank, and the bucket write to a held head set every
++                                                     level of free shared credits 257 higher, so that
++                                                     each draw meets the floor where it met an empty
++                                                     pool.
 +slow host at the floor                  ``slowhost`` The reads in flight hold at most 1,791 credits, 27
 +                                                     reads of 4 KB or 447 of 256 bytes, so the bounds
 +                                                     fall to 0.900, 0.711, 0.386 and 0.131 for 4 KB
@@ -200,7 +201,7 @@ index 44da573..9871c25 100644
        "workload": test_workload();
        "latency": test_latency();
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index eba7436..4aafd12 100644
+index 26066ef..5f6f437 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
 @@ -59,9 +59,10 @@ task automatic test_slowhost();
@@ -288,7 +289,7 @@ index eba7436..4aafd12 100644
      send(0, 84, 4096);
    wait_granted(84, 4000);
    for (int p = 1; p < 5; p++) begin
-@@ -1714,6 +1729,11 @@ endtask
+@@ -1715,6 +1730,11 @@ endtask
  
  // Shared pool holds
  
@@ -300,7 +301,7 @@ index eba7436..4aafd12 100644
  function automatic int shared_free();
    return model.shared_cred_capacity() - model.shared_cred_held;
  endfunction
-@@ -1932,11 +1952,11 @@ task automatic credit_head_on_tags();
+@@ -1933,11 +1953,11 @@ task automatic credit_head_on_tags();
    host_hold[0] = 1;
    host_hold[4] = 1;
  
@@ -314,7 +315,7 @@ index eba7436..4aafd12 100644
    wait_cycles(20);
    send(1, 1, 64);
    wait_cycles(40);
-@@ -2050,11 +2070,11 @@ task automatic hold_probes();
+@@ -2051,11 +2071,11 @@ task automatic hold_probes();
    for (int p = 0; p < 8; p++)
      waiter[p] = p == 1 ? HEAD : WAITERS + p;
  
@@ -328,7 +329,7 @@ index eba7436..4aafd12 100644
  
    // The head needs 64, and its second read waits behind it. One credit
    // back leaves 63 free and keeps the pool live long enough for the head
-@@ -2118,7 +2138,7 @@ task automatic hold_probes();
+@@ -2119,7 +2139,7 @@ task automatic hold_probes();
    wait_cycles(HOLD_WAIT);
  
    // A split draw beside a head held on tags may leave the pool empty.
@@ -337,7 +338,7 @@ index eba7436..4aafd12 100644
    send(2, SPLIT, 4096);
    wait_cycles(GRANT_BOUND);
    expect_true(queued(SPLIT) == 0,
-@@ -2220,7 +2240,7 @@ task automatic hold_take();
+@@ -2221,7 +2241,7 @@ task automatic hold_take();
    send(4, 46, 64);
    send(4, 46, 64);
    wait_granted(46, 200);
@@ -346,7 +347,7 @@ index eba7436..4aafd12 100644
    host_hold[40] = 0;
    host_latency = 8;
  
-@@ -2293,7 +2313,7 @@ task automatic hold_next_slot();
+@@ -2294,7 +2314,7 @@ task automatic hold_next_slot();
    host_hold[FILLER] = 1;
    host_hold[HOLDER] = 1;
    host_hold[NEXT] = 1;
@@ -355,7 +356,7 @@ index eba7436..4aafd12 100644
  
    // The holder misses its way to the hold while func 42 streams within its
    // reservation. Its reads space the holder's replays unevenly, because at
-@@ -2452,7 +2472,7 @@ task automatic replay_share();
+@@ -2453,7 +2473,7 @@ task automatic replay_share();
    int bound;
  
    $display("  stream beside %0d speculative replays", WAITERS);
@@ -364,7 +365,7 @@ index eba7436..4aafd12 100644
    cfg_write(0, STREAM, quota_word(9, 64, 0));
    cfg_wait();
    host_hold[FILLER] = 1;
-@@ -2460,12 +2480,12 @@ task automatic replay_share();
+@@ -2461,12 +2481,12 @@ task automatic replay_share();
    for (int i = 0; i < WAITERS; i++)
      host_hold[FIRST_WAITER + i] = 1;
  
@@ -380,7 +381,7 @@ index eba7436..4aafd12 100644
  
    // queue the stream's reads on own credits and the waiters on the pool
    for (int i = 0; i < READS; i++)
-@@ -2544,7 +2564,7 @@ task automatic replay_share();
+@@ -2545,7 +2565,7 @@ task automatic replay_share();
  
    // free exactly the held part by a reservation write, with no release
    left = waiters_left(FIRST_WAITER, WAITERS);
@@ -389,7 +390,7 @@ index eba7436..4aafd12 100644
    cfg_wait();
    opened = cycle;
    while (waiters_left(FIRST_WAITER, WAITERS) == left && cycle - opened < WRITE_BOUND)
-@@ -2621,8 +2641,9 @@ task automatic part_at_release();
+@@ -2622,8 +2642,9 @@ task automatic part_at_release();
    for (int i = 0; i < HEADS; i++)
      host_hold[FIRST_HEAD + i] = 1;
  
@@ -401,7 +402,7 @@ index eba7436..4aafd12 100644
    for (int i = 0; i < HEADS; i++)
      send(2, FIRST_HEAD + i, 640);
    wait_cycles(40);
-@@ -2640,7 +2661,8 @@ task automatic part_at_release();
+@@ -2641,7 +2662,8 @@ task automatic part_at_release();
      wait_cycles(HOLD_WAIT + repeats);
      left = waiters_left(FIRST_HEAD, HEADS);
      trial_start = cycle;
@@ -411,7 +412,7 @@ index eba7436..4aafd12 100644
      expect_true(left > 0, $sformatf("no head waiting before trial %0d", trial));
  
      // return two credits and send the read around their release
-@@ -2687,8 +2709,8 @@ task automatic part_at_release();
+@@ -2688,8 +2710,8 @@ task automatic part_at_release();
          wait_cycles(GRANT_WAIT);
        end
        expect_true(queued(draw) == 0, $sformatf("func %0d not granted on a reservation of its whole read", draw));
@@ -422,7 +423,7 @@ index eba7436..4aafd12 100644
        expect_true(waiters_left(FIRST_HEAD, HEADS) == left - 1,
                    $sformatf("%0d heads waiting after a repeated trial %0d, expected %0d",
                              waiters_left(FIRST_HEAD, HEADS), trial, left - 1));
-@@ -3042,11 +3064,11 @@ task automatic own_release_covers();
+@@ -3043,11 +3065,11 @@ task automatic own_release_covers();
  endtask
  
  // A 4 KB read of func 238 waits for 64 shared credits on its one reserved
@@ -439,7 +440,7 @@ index eba7436..4aafd12 100644
  task automatic holder_on_credits();
    localparam int FILLER = 120;
    localparam int SILENT = 121;
-@@ -3074,10 +3096,10 @@ task automatic holder_on_credits();
+@@ -3075,10 +3097,10 @@ task automatic holder_on_credits();
    host_hold[TAKER] = 1;
    host_hold[HEAD] = 1;
  
@@ -452,7 +453,7 @@ index eba7436..4aafd12 100644
    whole = take_held(FILLER);
  
    // queue the head, then let it miss its way to the hold
-@@ -3148,15 +3170,15 @@ task automatic holder_on_tag();
+@@ -3149,15 +3171,15 @@ task automatic holder_on_tag();
    host_hold[HEAD] = 1;
  
    // Funcs 236 and 239 take the shared tags. Func 120 leaves 63 shared
@@ -471,7 +472,7 @@ index eba7436..4aafd12 100644
  
    // send the second read once the tag pool's window has closed
    wait_cycles(QUIET);
-@@ -3199,8 +3221,9 @@ task automatic holder_on_tag();
+@@ -3200,8 +3222,9 @@ task automatic holder_on_tag();
    cfg_wait();
  endtask
  
@@ -483,7 +484,7 @@ index eba7436..4aafd12 100644
  // Funcs 160 to 167 then stream 64-byte reads within their reservations on
  // every port. A holder on credits alone is not replayed while the credit
  // pool is below its part, so every admission slot but the scrubber's must
-@@ -3229,7 +3252,7 @@ task automatic credit_holder_beside_streams();
+@@ -3230,7 +3253,7 @@ task automatic credit_holder_beside_streams();
    host_hold[FILLER] = 1;
    host_hold[HEAD] = 1;
    host_latency = 12;
@@ -492,7 +493,7 @@ index eba7436..4aafd12 100644
  
    // One credit back keeps the pool live while the head misses its way to
    // the hold, and the window has closed at the end of the wait.
-@@ -3275,13 +3298,14 @@ task automatic credit_holder_beside_streams();
+@@ -3276,13 +3299,14 @@ task automatic credit_holder_beside_streams();
    cfg_wait();
  endtask
  
@@ -514,7 +515,7 @@ index eba7436..4aafd12 100644
  task automatic holder_beside_tag_miss();
    localparam int FILLER = 130;
    localparam int SILENT = 131;
-@@ -3308,13 +3332,14 @@ task automatic holder_beside_tag_miss();
+@@ -3309,13 +3333,14 @@ task automatic holder_beside_tag_miss();
    host_hold[HEAD] = 1;
    host_hold[OTHER] = 1;
  
@@ -531,7 +532,7 @@ index eba7436..4aafd12 100644
    whole = take_held(FILLER);
  
    // the head misses its way to the hold on credits
-@@ -3445,16 +3470,16 @@ endtask
+@@ -3446,16 +3471,16 @@ endtask
  
  // Func 158 reserves one tag, and 128-byte reads of funcs 160 to 167 hold
  // the other 511 on shared credits, so no shared tag is free and the one free
@@ -558,7 +559,7 @@ index eba7436..4aafd12 100644
  task automatic credit_holder_on_bank();
    localparam int HEAD = 158;
    localparam int SILENT = 159;
-@@ -3500,8 +3525,8 @@ task automatic credit_holder_on_bank();
+@@ -3501,8 +3526,8 @@ task automatic credit_holder_on_bank();
        i--;
      end
  
@@ -569,7 +570,7 @@ index eba7436..4aafd12 100644
    cfg_wait();
  
    // One credit back keeps the pool live while the head misses its way to
-@@ -3548,19 +3573,19 @@ endtask
+@@ -3549,19 +3574,19 @@ endtask
  
  // Func 168 reserves 121 credits and no tag, and func 121 reserves one tag
  // that it never uses. The first 4 KB read of func 168, within its
@@ -602,7 +603,7 @@ index eba7436..4aafd12 100644
  task automatic tag_holder_on_bank();
    localparam int FILLER = 120;
    localparam int SILENT = 121;
-@@ -3598,11 +3623,11 @@ task automatic tag_holder_on_bank();
+@@ -3599,11 +3624,11 @@ task automatic tag_holder_on_bank();
    for (int i = 0; i < WRITER_FUNCS; i++)
      host_hold[FIRST_WRITER + i] = 1;
  
@@ -616,7 +617,7 @@ index eba7436..4aafd12 100644
  
    // A read that finds no free tag at all fails on its bank with a wake at
    // once, which a hold replays whatever the pools hold. The fillers
-@@ -3655,7 +3680,7 @@ task automatic tag_holder_on_bank();
+@@ -3656,7 +3681,7 @@ task automatic tag_holder_on_bank();
    while (cpl_sched.size() > 0)
      @(posedge clk);
    last_write = last_cpl_cycle;
@@ -625,7 +626,7 @@ index eba7436..4aafd12 100644
    expect_true(queued(HEAD) == 1,
                $sformatf("func %0d granted while bank %0d, which holds every free tag, was written back", HEAD, bank));
  
-@@ -3663,11 +3688,11 @@ task automatic tag_holder_on_bank();
+@@ -3664,11 +3689,11 @@ task automatic tag_holder_on_bank();
    while (queued(HEAD) > 0 && cycle - last_write < BOUND)
      @(posedge clk);
    expect_true(queued(HEAD) == 0,
@@ -640,7 +641,56 @@ index eba7436..4aafd12 100644
  
    // give everything back
    foreach (writer[i])
-@@ -3856,3 +3881,196 @@ task automatic test_order();
+@@ -3688,18 +3713,18 @@ task automatic tag_holder_on_bank();
+ endtask
+ 
+ // Funcs 236 and 239 reserve 64 and 128 credits and no tags, and their 4 KB
+-// reads take the two shared tags, while func 120 leaves 63 shared credits. A
+-// second read of func 239 waits on a shared tag, misses at three releases of
+-// its own and takes the hold with a part of 64. Neither pool is live after
+-// that, so the holder is not replayed, and a one-credit read of func 121 on
+-// a reserved tag passes although it takes the held part. A bucket write to
+-// func 239 that keeps its values then turns the holder's record into a wake
+-// at once. A miss keeps the record, so the holder is replayed back to back
+-// and keeps its part at all times after its second miss. A second
+-// one-credit read of func 121 must then wait while func 239 holds, and both
+-// must be granted once a shared tag comes back. The ports do not show the
+-// edges of a held replay, so the case reads the part kept at all times
+-// rather than the part kept while one replay is in flight.
++// reads take the two shared tags, while func 120 leaves 63 shared credits
++// above the floor. A second read of func 239 waits on a shared tag, misses at
++// three releases of its own and takes the hold with a part of 64. Neither
++// pool is live after that, so the holder is not replayed, and a one-credit
++// read of func 121 on a reserved tag passes although it takes the held part.
++// A bucket write to func 239 that keeps its values then turns the holder's
++// record into a wake at once. A miss keeps the record, so the holder is
++// replayed back to back and keeps its part at all times after its second
++// miss. A second one-credit read of func 121 must then wait while func 239
++// holds, and both must be granted once a shared tag comes back. The ports do
++// not show the edges of a held replay, so the case reads the part kept at all
++// times rather than the part kept while one replay is in flight.
+ task automatic woken_holder_keeps_part();
+   localparam int FILLER = 120;
+   localparam int SILENT = 121;
+@@ -3729,14 +3754,15 @@ task automatic woken_holder_keeps_part();
+   host_hold[TAKER] = 1;
+   host_hold[HEAD] = 1;
+ 
+-  // funcs 236 and 239 take the shared tags, func 120 leaves 63 shared credits
++  // funcs 236 and 239 take the shared tags, func 120 leaves 63 shared
++  // credits above the floor
+   send(0, TAKER, 4096);
+   send(1, HEAD, 4096);
+   wait_granted(TAKER, 200);
+   wait_granted(HEAD, 200);
+   taken = take_held(TAKER);
+   own = take_held(HEAD);
+-  draw_shared(0, FILLER, shared_free() - 63, DRAW_LIMIT);
++  draw_shared(0, FILLER, shared_free() - 63 - floor_credits(), DRAW_LIMIT);
+ 
+   // send the second read once the tag pool's window has closed
+   wait_cycles(QUIET);
+@@ -3973,3 +3999,196 @@ task automatic test_order();
    stop_feeds();
    rsp_random = 0;
  endtask

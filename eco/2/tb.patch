@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index da5a9e6..89958f5 100644
+index 4fae42f..df3669c 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -27,11 +27,11 @@ watchdog ends every run. The bench runs in two-state and in four-state
@@ -29,7 +29,7 @@ index da5a9e6..89958f5 100644
                  issuing every cycle while its own read returns in 16 completions, the
                  protocol models' counterexamples, rate-limited functions with mixed
                  lengths on all ports, and random traffic with split completions and
-@@ -598,6 +599,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
+@@ -609,6 +610,19 @@ slow host at the floor                  ``slowhost`` The reads in flight hold at
                                                       ``FIGURE slowhost_<phase>_shared_free_min``, the
                                                       fewest shared credits that a draw left free in its
                                                       window.
@@ -165,10 +165,10 @@ index 9871c25..69d3fe7 100644
            large_grants++;
  
 diff --git a/tb/rtp_tb_tests.svh b/tb/rtp_tb_tests.svh
-index 4aafd12..c104bde 100644
+index 5f6f437..2fab623 100644
 --- a/tb/rtp_tb_tests.svh
 +++ b/tb/rtp_tb_tests.svh
-@@ -3746,6 +3746,7 @@ task automatic test_order();
+@@ -3864,6 +3864,7 @@ task automatic test_order();
  
    start_run();
    first_grant();
@@ -176,7 +176,7 @@ index 4aafd12..c104bde 100644
    host_latency = 10;
  
    // back-to-back requests after idle take the refill once
-@@ -4074,3 +4075,84 @@ task automatic shared_floor();
+@@ -4192,3 +4193,84 @@ task automatic shared_floor();
    cfg_write(0, SPLIT, quota_word(0, 0, 2048));
    cfg_wait();
  endtask
