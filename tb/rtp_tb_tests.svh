@@ -3421,8 +3421,9 @@ task automatic holder_on_bank();
   while (cpl_sched.size() > 0)
     @(posedge clk);
   last_write = last_cpl_cycle;
-  expect_true(func_granted[HEAD] <= last_write || queued(HEAD) == 1,
-              $sformatf("func %0d granted while its only tag's bank %0d was written back", HEAD, bank));
+  expect_true(queued(HEAD) == 1 || func_granted[HEAD] > last_write,
+              $sformatf("func %0d granted at cycle %0d while its only tag's bank %0d was written back up to cycle %0d",
+                        HEAD, func_granted[HEAD], bank, last_write));
 
   while (queued(HEAD) > 0 && cycle - last_write < BOUND)
     @(posedge clk);
