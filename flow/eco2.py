@@ -13,6 +13,7 @@ from eco_netlist import (PORT, Builder, Edit, Miter, compare_sinks, explain, fai
 PORTS = 8
 LENGTH_LSB = 16
 LENGTH_BITS = 13
+SCAN_PINS = ("SI", "SE")
 
 
 def main():
@@ -40,7 +41,9 @@ def main():
     sink_of = {}
 
     def sinks(inst):
-        # registers, SRAM and port pins that a cell reaches, by register name
+        # registers, SRAM and port pins that a cell reaches, by register name.
+        # A register's scan pins count apart, since a hold buffer can carry a
+        # length bit into the next deficit flop's scan input.
         if inst in sink_of:
             return sink_of[inst]
         found = set()
@@ -58,6 +61,8 @@ def main():
                         found.add(f"port {load_pin}")
                     elif library[insts[load][0]].kind == "logic":
                         stack.append(load)
+                    elif load_pin in SCAN_PINS:
+                        found.add(f"scan {load}")
                     else:
                         found.add(re.sub(r"\$.*", "", load))
         sink_of[inst] = found
