@@ -12,12 +12,13 @@ This guide describes the base revision and the change-2 revision with the
 design files of commit fd2648f. Measured figures of the base come from its
 release run ``signoff-5`` (record in ``runs/signoff-5.rst``) unless a table
 or sentence names another run. Those of change 2 come from the runs that
-`Revisions`_ names. That RTL has two faults of the deferred store, fixed at
-commits cac57bc (``hazard-1``) and 2b5a6de (``own-release-1``). The fixed
-base has had one whole sign-off run (``signoff-8``), and change 1 on it
-does not yet fit its disturbance limit (``eco-6``), so release 1.0 is not
-marked. Ports, pins, outline and budgets stay the same with the fixes, and
-the figures will be brought to their release runs. A run's build folder
+`Revisions`_ names. That RTL has four faults of the deferred store, fixed at
+commits cac57bc (``hazard-1``), 2b5a6de (``own-release-1``), 406c534
+(``held-pool-1``) and 79a6c07 (``held-pool-2``). The base and both change
+orders were laid out again from the RTL of 8758af8 (``held-pool-3``), and
+release 1.0 is not marked (see the README). Ports, pins, outline and
+budgets stay the same with the fixes, and the figures will be brought to
+their release runs. A run's build folder
 holds the files named below, under ``build/rtp_top/`` for the flow and
 ``build/signoff/rtp_top/`` for sign-off. Figures without a run come from the constraint or flow file
 that is named, and they do not move with the layout.

@@ -84,33 +84,39 @@ Neither change adds a flip-flop, so no clock leaf or scan chain changes.
 The first trials are recorded in ``runs/eco-1.rst``, and the edits on the
 base after design review E15 in ``runs/eco-4.rst``.
 The forms of change 1 tried on the base of the released-bit fix are in
-``runs/eco-7.rst``, and both changes on the base of the held-pool fix in
-``runs/eco-8.rst``.
+``runs/eco-7.rst``, both changes on the base of the held-pool fix in
+``runs/eco-8.rst``, change 1 on a base with the credit decision's nets kept
+in ``runs/eco-9.rst``, and both changes on the base of the bank-miss replay
+in ``runs/held-pool-3.rst``.
 
 Reserve
 -------
 
 The plan keeps 60 ps of setup slack on the two loops that the changes
-extend, and the flow holds them to it. On the routed base of 406c534 (run
-``signoff-10``, sign-off's parasitics at SS) the shared-credit loop into
-``u_admit.sc_free`` has +102.5 ps and the arbiter's deficit loop into
-``u_arbiter.deficit`` +87.6 ps. The rest of the block has +33.0 ps at its
+extend, and the flow holds them to it. On the routed base of 8758af8 (run
+``signoff-13``, sign-off's parasitics at SS) the shared-credit loop into
+``u_admit.sc_free`` has +107.4 ps and the arbiter's deficit loop into
+``u_arbiter.deficit`` +91.4 ps. The rest of the block has +32.7 ps at its
 worst setup endpoint. Change 1 also reaches other endpoints through the
 grant decision (``grant4``, ``tokens4``, the wake registers and the bucket
 pool), which hold no reserve of their own.
 
-After the changes (runs ``signoff-11`` and ``signoff-12``, the parasitics
-of each revision's whole sign-off run at SS), the shared-credit loop has
-+69.5 ps, so change 1 took 33.0 ps of its reserve. The arbiter's loop
-keeps +92.4 ps after change 2, because the rounded length joins the charge
-well before the loop's worst paths. Why it gained 4.8 ps was not looked
-into. Setup at SS is +28.0 ps and hold at FF +10.5 ps on both revisions.
+After the changes (runs ``signoff-14`` and `signoff-15`, the parasitics of
+each revision's whole sign-off run at SS), the shared-credit loop has
++98.7 ps, so change 1 took 8.7 ps of its reserve. Change 2 leaves
++38.9 ps on the arbiter's loop. Its worst path there starts at
+``g_ingress[1].u_ingress.head_data[16]``, whose SDFHx1 drives the new
+cells of the rounded length at a slow slew, and runs through four new
+cells of the regular threshold voltage at the smallest size
+(``held-pool-3``). The change stage repairs only paths that miss 5 ps, so
+it left them. Setup at SS is +30.5 ps on change 1 and +30.3 ps on
+change 2.
 
 ============================== =========== =========== ===========
 Loop, worst setup at SS        Base        Change 1    Change 2
 ============================== =========== =========== ===========
-shared credits (``sc_free``)   +102.5 ps   +69.5 ps    +69.6 ps
-arbiter (``deficit``)          +87.6 ps    +87.6 ps    +92.4 ps
+shared credits (``sc_free``)   +107.4 ps   +98.7 ps    +98.7 ps
+arbiter (``deficit``)          +91.4 ps    +91.4 ps    +38.9 ps
 ============================== =========== =========== ===========
 
 Shared-pool hold trials

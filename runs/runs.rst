@@ -202,3 +202,14 @@ Records:
   the kept decision nets and padded wide gates; change 1 at 200 cells,
   change 2 at 146, and the three revisions' flow and partial sign-off
   figures.
+- `mutants-8 <mutants-8.rst>`_: replay mutants on the bank-miss replay: 69
+  of 71 caught after two new cases of the shared run.
+- `signoff-13 <signoff-13.rst>`_: whole run of the base of held-pool-3
+  with ``--record``: SIGNOFF PASS, and the base's record renewed.
+- `signoff-14 <signoff-14.rst>`_: whole run of change 1 on the base of
+  held-pool-3 with ``--record``: SIGNOFF PASS, and change 1's record
+  renewed.
+- `signoff-15 <signoff-15.rst>`_: whole run of change 2 on the base of
+  held-pool-3: SIGNOFF PASS, but the project's scan checks found chain 7
+  broken by the change script, mended in 811e438; the mended revision has
+  no whole run yet.

@@ -16,19 +16,19 @@ rtp_top,bench_slowhost_4k_64_rate,0.4571
 rtp_top,bench_slowhost_mix_64_bound,7.529
 rtp_top,bench_slowhost_mix_64_credit_rate,7.504
 rtp_top,bench_slowhost_mix_64_large_wait,142
-rtp_top,cell_area_um2,13227.3
+rtp_top,cell_area_um2,12970.8
 rtp_top,core_area_um2,28353
 rtp_top,die_area_um2,29919.5
 rtp_top,excepted_endpoints,92
 rtp_top,exceptions,12
-rtp_top,hold_slack_ns,0.010521
+rtp_top,hold_slack_ns,0.012096
 rtp_top,max_delays_ns,1
 rtp_top,period_ns,1
-rtp_top,power_mw,115.094
-rtp_top,setup_slack_ns,0.032999
-rtp_top,synth_cells,63860
+rtp_top,power_mw,114.771
+rtp_top,setup_slack_ns,0.032723
+rtp_top,synth_cells,62930
 rtp_top,timed_endpoints,77912
-rtp_top,wire_length_um,631017
+rtp_top,wire_length_um,653955
 rtp_top_eco1,bench_completion_rate,0.9988
 rtp_top_eco1,bench_grant_latency_cycles,7
 rtp_top_eco1,bench_grant_rate,0.9988
@@ -52,20 +52,20 @@ rtp_top_eco1,bench_slowhost_mix_64_bound,7.529
 rtp_top_eco1,bench_slowhost_mix_64_credit_rate,7.504
 rtp_top_eco1,bench_slowhost_mix_64_large_wait,142
 rtp_top_eco1,bench_slowhost_mix_64_shared_free_min,1408
-rtp_top_eco1,cell_area_um2,13241.3
+rtp_top_eco1,cell_area_um2,12980.1
 rtp_top_eco1,core_area_um2,28353
 rtp_top_eco1,die_area_um2,29919.5
-rtp_top_eco1,eco_cells,292
+rtp_top_eco1,eco_cells,200
 rtp_top_eco1,excepted_endpoints,92
 rtp_top_eco1,exceptions,12
-rtp_top_eco1,hold_slack_ns,0.010521
+rtp_top_eco1,hold_slack_ns,0.012228
 rtp_top_eco1,max_delays_ns,1
 rtp_top_eco1,period_ns,1
-rtp_top_eco1,power_mw,115.099
-rtp_top_eco1,setup_slack_ns,0.028002
-rtp_top_eco1,synth_cells,62981
+rtp_top_eco1,power_mw,114.773
+rtp_top_eco1,setup_slack_ns,0.030501
+rtp_top_eco1,synth_cells,63216
 rtp_top_eco1,timed_endpoints,77912
-rtp_top_eco1,wire_length_um,632895
+rtp_top_eco1,wire_length_um,655010
 rtp_top_eco2,bench_completion_rate,0.9988
 rtp_top_eco2,bench_grant_latency_cycles,7
 rtp_top_eco2,bench_grant_rate,0.9988
@@ -89,17 +89,17 @@ rtp_top_eco2,bench_slowhost_mix_64_bound,7.529
 rtp_top_eco2,bench_slowhost_mix_64_credit_rate,7.504
 rtp_top_eco2,bench_slowhost_mix_64_large_wait,142
 rtp_top_eco2,bench_slowhost_mix_64_shared_free_min,1408
-rtp_top_eco2,cell_area_um2,13259.4
+rtp_top_eco2,cell_area_um2,12998.4
 rtp_top_eco2,core_area_um2,28353
 rtp_top_eco2,die_area_um2,29919.5
-rtp_top_eco2,eco_cells,145
+rtp_top_eco2,eco_cells,146
 rtp_top_eco2,excepted_endpoints,92
 rtp_top_eco2,exceptions,12
-rtp_top_eco2,hold_slack_ns,0.010521
+rtp_top_eco2,hold_slack_ns,0.008892
 rtp_top_eco2,max_delays_ns,1
 rtp_top_eco2,period_ns,1
-rtp_top_eco2,power_mw,115.1
-rtp_top_eco2,setup_slack_ns,0.028008
-rtp_top_eco2,synth_cells,63217
+rtp_top_eco2,power_mw,114.773
+rtp_top_eco2,setup_slack_ns,0.030269
+rtp_top_eco2,synth_cells,63914
 rtp_top_eco2,timed_endpoints,77912
-rtp_top_eco2,wire_length_um,633252
+rtp_top_eco2,wire_length_um,655486

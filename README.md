@@ -11,10 +11,10 @@ behaviour [doc/interface.rst](doc/interface.rst).
 
 ![Routed layout of the change-2 revision](doc/images/routed-change2.png)
 
-The picture is the routed change-2 revision of run `eco-8` (`make
+The picture is the routed change-2 revision of run `held-pool-3` (`make
 readme-picture`): SRAM pairs along the south edge, logic above them, every
 pin on the north edge. Both change orders were laid by script on the base
-revision of run `held-pool-1`, whose picture is
+revision of the same run, whose picture is
 [doc/images/routed.png](doc/images/routed.png). How to place, connect and
 time the block is in [doc/integration.rst](doc/integration.rst).
 
@@ -22,7 +22,7 @@ time the block is in [doc/integration.rst](doc/integration.rst).
 
 Release 1.0 is not marked. The design files of commit fd2648f passed
 release runs of the base (`signoff-5`) and change 1 (`signoff-6`), and
-change 2's run failed only its record check (`signoff-7`). Three faults of
+change 2's run failed only its record check (`signoff-7`). Four faults of
 the deferred store were then found and fixed, so those runs are kept only
 as the record of that design:
 
@@ -31,15 +31,21 @@ as the record of that design:
 | A head that the scanner wakes as the hold pointer takes it is replayed twice and granted twice | `hazard-1` | cac57bc |
 | A held head is not replayed on a wake at once, and a head on a shared pool is not offered again after a release of its own function | `own-release-1` | 2b5a6de |
 | A held head is replayed only while both shared pools are live, whichever pool it waits on | `held-pool-1` | 406c534 |
+| A held head that misses on its tag bank or its order waits on both shared pools, although it passed on both | `held-pool-2` | 79a6c07 |
 
-The base laid out again from the RTL of 406c534 (`held-pool-1`) passed a
-whole sign-off run with `--record` (`signoff-10`, SIGNOFF PASS, 28
+The base laid out again from the RTL of 8758af8 (`held-pool-3`) passed a
+whole sign-off run with `--record` (`signoff-13`, SIGNOFF PASS, 28
 checks), which renewed its record. Both change orders laid on it by
 script are proved equal to their RTL and fit the disturbance limit of 300:
-change 1 takes 292 cells (283 added, 9 moved) and change 2 145 (`eco-8`).
-Change 1 and change 2 each passed a whole run with `--record`
-(`signoff-11` and `signoff-12`, SIGNOFF PASS, 29 checks each), which
-renewed their records. Release 1.0 will be marked once every revision has
+change 1 takes 200 cells (191 added, 9 moved) and change 2 146
+(`held-pool-3`). Change 1 passed a whole run with `--record` (`signoff-14`, SIGNOFF PASS,
+29 checks), which renewed its record. Change 2's whole run (`signoff-15`)
+passed sign-off's 29 checks, but the project's scan checks after it found
+chain 7 broken: change 2's script had moved a hold buffer on the chain to
+the rounded length. The script is mended (811e438), and the mended change
+2 passes the scan checks and a partial run of frozen, equiv, slack,
+electrical, structure, routing and lvs (setup +30.3 ps, hold +8.9 ps), but
+has no whole run yet, so its figures below are those of `signoff-15`. Release 1.0 will be marked once every revision has
 passed a release run (`make signoff SIGNOFF_FLAGS=--release` in a clean
 clone). A release run allows no open item, so it cannot pass while the
 floorplan's utilization stands in `signoff/pending`.
@@ -47,8 +53,8 @@ floorplan's utilization stands in `signoff/pending`.
 ## Targets and results
 
 Each figure names the run that made it. The base's figures come from its
-whole run `signoff-10` (design files of 406c534), the change revisions'
-from their whole runs `signoff-11` and `signoff-12` on the same design
+whole run `signoff-13` (design files of 4211990), the change revisions'
+from their whole runs `signoff-14` and `signoff-15` on the same design
 files. Every run that decided something has a
 record in [runs/](runs/runs.rst). Timing and power figures rest on the
 SRAM's typical-only timing view and are estimates where a path touches an
@@ -56,37 +62,39 @@ SRAM.
 
 | Target | Specification | Base revision | Change revisions |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +33.0 ps, passing in both modes at SS, TT and FF | +28.0 ps for change 1 and for change 2 |
-| Hold at SS, TT and FF, 8 ps | slack >= 0 | +32.6, +21.6 and +10.5 ps | +32.6, +21.6 and +10.5 ps for each change |
+| Core clock, setup at SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, slack >= 0 | +32.7 ps, passing in both modes at SS, TT and FF | +30.5 ps for change 1, +30.3 ps for change 2 |
+| Hold at SS, TT and FF, 8 ps | slack >= 0 | +34.2, +22.2 and +12.1 ps | +34.3, +22.3 and +12.2 ps for change 1; +34.3, +20.5 and +8.9 ps for change 2 |
 | Time-reference clock | 156.25 MHz, asynchronous, 190 ps | constrained; crossings, sdc, constrained and exceptions pass | the same for each change |
-| Grant rate, sustained workload | >= 0.998 | 0.9988 | 0.9988 |
-| Completion rate, sustained workload | >= 0.998 | 0.9988 | 0.9988 |
-| Latency without contention | <= 8 cycles | 7 cycles | 7 cycles |
-| Grant rate with a slow host (design review E15) | >= 0.98 of what the reads in flight allow | 0.997 to 1.000 of every bound | 0.997 to 1.000 of every bound |
-| Change orders | at most 300 cells added plus moved each | \- | change 1: 292 (283 added, 9 moved); change 2: 145 added; each proved equal to its RTL |
-| Size | about 50,000 cells estimated | 63,860 cells at synthesis, 28% above the estimate, 78,521 placed | change 2: 63,217 cells at synthesis, 78,813 placed |
-| Outline | 2:1, long edge north, 46%; die at most 29,920 um2 | die 244.62 x 122.31 um (29,919 um2), locked; 48.10% at the floorplan, open | same outline, held by `frozen` |
+| Grant rate, sustained workload | >= 0.998 | 0.9988 | 0.9988 for each change |
+| Completion rate, sustained workload | >= 0.998 | 0.9988 | 0.9988 for each change |
+| Latency without contention | <= 8 cycles | 7 cycles | 7 cycles for each change |
+| Grant rate with a slow host (design review E15) | >= 0.98 of what the reads in flight allow | 0.997 to 1.000 of every bound | 0.997 to 1.000 of every bound for each change |
+| Change orders | at most 300 cells added plus moved each | \- | change 1: 200 (191 added, 9 moved); change 2: 146 added; each proved equal to its RTL |
+| Size | about 50,000 cells estimated | 62,930 cells at synthesis, 26% above the estimate, 76,823 placed | change 2: 63,914 cells at synthesis, 77,039 placed |
+| Outline | 2:1, long edge north, 46%; die at most 29,920 um2 | die 244.62 x 122.31 um (29,919 um2), locked; 47.87% at the floorplan, open | same outline, held by `frozen` |
 | Pins | north edge, hub's order | all 1,280 on the north edge in order | unchanged, held by `frozen` |
 | Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7; routing, DRC and LVS pass | routing, DRC and LVS pass |
-| Static IR drop, SRAMs at 2 mW | <= 3% per rail | 1.33% VDD, 1.39% VSS | 1.39% at most |
+| Static IR drop, SRAMs at 2 mW | <= 3% per rail | 1.33% VDD, 1.39% VSS | 1.33% VDD, 1.39% VSS for each change |
 | Slew, capacitance, fanout | Liberty's and the SDC's | all within | all within |
-| Change orders' reserve | 60 ps on the two loops | +102.5 ps on the shared-credit loop, +87.6 ps on the deficit loop (`make closure-paths` on the parasitics of `signoff-10`) | change 1 leaves +69.5 ps on the shared-credit loop, change 2 +92.4 ps on the deficit loop, with the parasitics of their whole runs (`make closure-paths`, `signoff-11`, `signoff-12`) |
-| Power, sustained workload at TT | reported | 115.1 mW, 90.2 mW of it the SRAMs (estimate) | 115.1 mW |
-| Testbench | every run passes | 16 of 16 bench items, on RTL and netlists | 16 of 16 |
-| Mutants | 85% of 30, 70% of 20 control | 100% and 85% (30 of 30, 17 of 20 control; survivors 92, 93 and 104) | 100% and 90% (30 of 30, 18 of 20 control; survivors 93 and 104) |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | 99.5% of lines, 99.1% of branches |
+| Change orders' reserve | 60 ps on the two loops | +107.4 ps on the shared-credit loop, +91.4 ps on the deficit loop (`make closure-paths` on the parasitics of `signoff-13`) | change 1 leaves +98.7 ps on the shared-credit loop, change 2 +38.9 ps on the deficit loop, with the parasitics of their whole runs (`make closure-paths`, `signoff-14`, `signoff-15`) |
+| Power, sustained workload at TT | reported | 114.8 mW, 90.2 mW of it the SRAMs (estimate) | 114.8 mW for each change |
+| Testbench | every run passes | 16 of 16 bench items, on RTL and netlists | 16 of 16 for each change |
+| Mutants | 85% of 30, 70% of 20 control | 100% and 90% (30 of 30, 18 of 20 control; survivors 93 and 104) | 100% and 90% for each change (18 of 20 control; survivors 93 and 104) |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | 99.4% of lines, 98.9% of branches for each change |
 
 ## Status
 
 The RTL was frozen at commit b39085d. The freeze was lifted for design
 review E15 at commit 41de91a, and every RTL change since names E15 or the
 review finding that it answers. The freeze is declared again at commit
-fd2648f, which ends that work. It was lifted three times since, each time
-by one RTL change that names its failing runs: cac57bc for the `hazard` run
-(`hazard-1`), 2b5a6de for three cases of the `shared` run
-(`own-release-1`), and 406c534 for two more cases of that run
-(`held-pool-1`). The freeze stands again from 406c534. The change orders'
-patches were rebased onto it.
+fd2648f, which ends that work. It was lifted four times since, each time
+by an RTL change that names its failing runs or reports: cac57bc for the
+`hazard` run (`hazard-1`), 2b5a6de for three cases of the `shared` run
+(`own-release-1`), 406c534 for two more cases of that run
+(`held-pool-1`), and 79a6c07 for one more (`held-pool-2`), with 8758af8,
+which keeps the credit decision's nets for change 1's limit (`eco-9`,
+`held-pool-3`) and changes no function. The freeze stands again from
+8758af8. The change orders' patches were rebased onto it.
 
 The base carries the new replay and hold rules of the specification
 ([doc/plan.rst](doc/plan.rst), Replay and Shared-pool holds): heads that
@@ -102,32 +110,24 @@ revisions.
 
 The base is laid out from the final RTL on the outline recorded at the
 first freeze, with the flow's wire values fitted to sign-off's extraction
-(`rc-1`), slew repairs that see the scan and test enables, and repairs that
-keep the synthesized logic (`closure-3`). It was laid out again from the
-RTL of 406c534 (`held-pool-1`), and both change orders were laid on it by
-`flow/eco1.py` and `flow/eco2.py` (`eco-8`). The scripts of the forms of
-change 1 that `eco-7` tried and dropped stay in
+(`rc-1`), slew repairs that see the scan and test enables, repairs that
+keep the synthesized logic (`closure-3`), and a free site beside each gate
+of eight inputs or more at global placement (`held-pool-3`). It was laid
+out again from the RTL of 8758af8, and both change orders were laid on it
+by `flow/eco1.py` and `flow/eco2.py` (`held-pool-3`). The scripts of the
+forms of change 1 that `eco-7` tried and dropped stay in
 `runs/eco-7-decision.patch`, which applies at commit 8f02d54 and is used
 by no build.
 
 Open:
 
-- The wait of a held head after a miss on its tag bank (`held-pool-2`)
-  stays open until change 1 has a form whose size does not follow the
-  synthesis of the start. Change 1 took 292 cells on the base of 406c534,
-  343 on the base with that fix, and 371 on the base of 2b5a6de. With the
-  credit decision's operands and results kept as nets it took 195 on the
-  base with the fix, but missed setup by 19.2 ps, and that base's global
-  route was 2 tracks over (`eco-9`). That trial is kept as
-  `runs/eco-9-keep.patch`, which applies at commit 4b5af33 after
-  `runs/held-pool-2.patch`, and is used by no build.
-- No revision has had a release run. A whole run takes about three hours,
-  nearly all of it the port audit: 2 hours 52 minutes for the base
-  (`signoff-10`), 2 hours 53 minutes and 3 hours 4 minutes for the change
-  revisions side by side (`signoff-11`, `signoff-12`), each with the
-  audit's two timing sessions held by hand to a core each at a raised
-  priority (`taskset`, `renice`).
-- The floorplan's utilization, 48.10% of the locked core against the
+- The mended change 2 (811e438) has no whole run yet (`signoff-15`). No
+  revision has had a release run. Whole runs took 1 hour 46 minutes for
+  the base, 1 hour 50 minutes for change 1 and 1 hour 46 minutes for
+  change 2, two or three side by side, nearly all of it the port audit,
+  whose two timing sessions were held by hand to a core each at a raised
+  priority (`taskset`, `renice`; `signoff-13` to `signoff-15`).
+- The floorplan's utilization, 47.87% of the locked core against the
   statement of work's starting utilization of 46%, stands in
   `signoff/pending`. The replay and hold rules add about 474 um2 of cells
   at the floorplan, the hold's own pool register and its read of the
@@ -136,37 +136,38 @@ Open:
 
 Known weaknesses, none of them failed by sign-off:
 
-- The block is 28% larger than the statement of work's estimate of about
-  50,000 cells (63,872 at synthesis, `held-pool-1`).
+- The block is 26% larger than the statement of work's estimate of about
+  50,000 cells (62,930 at synthesis, `signoff-13`).
 - A mix of 4 KB and 256-byte reads that the pool's credits bind, rather
   than one grant a cycle, reached only about 0.97 of its credit bound in
   trials (`replay-1`): one decision a cycle, in arrival order, can't fit the
   lengths to the credits free. The `slowhost` run's mix is bound by one
   grant a cycle and is met.
-- Four of the 70 mutants of the replay and hold logic survive the
-  testbench, and a fifth is caught only because it exceeds the repeat
-  limit of the draws at the release edge; `make replay-mutants` fails
-  while they survive. Two change the number of misses that starve a head
-  or the step at which a hold turns strict, which the ports don't show.
-  Two let a held head that missed on its tag bank wait on one shared pool
-  rather than both, which can only add a replay (see `tb/README.rst`).
-  Sign-off's draw caught 17 of 20 control mutants on the base
-  (`signoff-10`), leaving mutant 92, which ties the hold's credit term of
-  `token_covered` to 1. The shared run has since gained a case that
-  catches it (0.874 grants a cycle beside a head held on credits, against
-  0.9985), and the change revisions' whole runs catch 18 of 20
-  (`signoff-11`, `signoff-12`). Mutant 93 only changes
-  where the round robin resumes after an idle cycle, which can change the
-  order of two heads that become ready in the same cycle. The
-  specification does not fix that order, so no test was written for it.
-  104 is equivalent as before.
-- A held head that misses on its tag bank or its order waits on both
-  shared pools, although it passed on both. A head held on shared credits
-  that draws a reserved tag then waits for a shared tag to come back, with
-  its part free and its bank open (`held-pool-2`). A fix passes the bench,
-  but the base synthesized from it moves change 1 to 343 cells, so it is
-  kept as `runs/held-pool-2.patch`, which applies at commit 54ff5e3, and
-  not taken.
+- Two of the 71 mutants of the replay and hold logic survive the
+  testbench, and a third is caught only because it exceeds the repeat
+  limit of the draws at the release edge (`mutants-7`); `make
+  replay-mutants` fails while they survive (`mutants-8`). The two change
+  the number of misses that starve a head or the step at which a hold
+  turns strict, which the ports don't show (see `tb/README.rst`).
+  Sign-off's draw caught 18 of 20 control mutants on every revision
+  (`signoff-13` to `signoff-15`). Mutant 93 only changes where the round robin resumes
+  after an idle cycle, which can change the order of two heads that become
+  ready in the same cycle. The specification does not fix that order, so
+  no test was written for it. 104 is equivalent as before.
+- A configuration write to the function of a held head turns its record
+  into a wake at once, and a miss keeps that record, so the held head is
+  replayed back to back until it is granted, as the specification's
+  Shared-pool holds and wake rules state. Streams beside it then lose a
+  slot to each replay, as the `shared` run's case beside full ports shows
+  for a head replayed every 8 cycles (0.874 grants a cycle against
+  0.9985). The `shared` run's bucket write to a held head relies on these
+  replays.
+- A request that finds no free tag in any bank, with every tag held, is
+  recorded as a miss on its tag bank, a wake at once, even when it is also
+  short of a shared tag. The specification's table of misses says that a
+  bank miss follows a pass on the counts. Such a head skips the live-pool
+  rule and is replayed at every round of the scanner, or back to back while
+  it holds. No check compares the two.
 - The reference model keeps a function's refill slack at its current rate
   and cuts tokens above a lowered burst only at the next grant, so a write
   that lowers the rate or burst of a streaming function can make it report
